@@ -1,0 +1,413 @@
+.. ===========================================================================
+.. spec.rst : Knot-ZSC engine specification
+.. ===========================================================================
+
+=====================================
+Knot-ZSC zerocheck sumcheck engine
+=====================================
+
+1 Design
+========
+
+Knot-ZSC is the prover side of a zerocheck. For a table of 2^n rows
+(n from 1 to 20) and eight columns, it runs the sumcheck protocol on
+eq(tau, x) * C(x), where C is the gate held in microcode. The standard gate
+is C = q_M*a*b + q_L*a + q_R*b + q_O*c + q_C, and the engine assumes that C
+vanishes on every row of the table.
+
+The engine is built as three hardened levels. Four identical lanes evaluate C
+in lockstep under one microcode sequencer, each on its own quarter of the rows.
+The equality partition holds the two halves of eq(tau, x), weights the lanes'
+sums and forms each round polynomial. The top holds the sequencer, the stream,
+transcript and AHB-Lite interfaces, the clock-domain crossing, the reset
+synchronizers and the root clock gates.
+
+The levels are listed in the following table.
+
+========== ================ ===================================================== ============ ======================
+Level      Instances        Content                                               Cells (est.) Macros
+========== ================ ===================================================== ============ ======================
+zsc_lane   u_lane0..u_lane3 two QM31 multiplier slices, adders, 8 x 128 registers 25,000       8 fakeram_256x128
+zsc_eq     u_eq             eq tables, inverses, weighting, round polynomial      19,000       8 fakeram_256x128
+zsc_top    (top)            sequencer, streams, transcript, AHB-Lite, CDC, gates  10,000 own   1 fakeram7_64x256
+========== ================ ===================================================== ============ ======================
+
+LANE_MULTS in zsc_pkg sets the number of base-field multipliers in a lane
+(1 to 3, currently 2). The equality partition has EQ_MULTS = 3.
+
+2 Arithmetic
+============
+
+2.1 Fields
+----------
+
+The base field is M31, with p = 2^31 - 1. The extension is QM31:
+CM31 = M31[i]/(i^2 + 1) and QM31 = CM31[u]/(u^2 - (2 + i)).
+
+A 128-bit word holds (a0 + a1 i) + (b0 + b1 i) u as follows.
+
+======= ======
+Bits    Limb
+======= ======
+30:0    a0
+62:32   a1
+94:64   b0
+126:96  b1
+======= ======
+
+Bits 31, 63, 95 and 127 are zero in every word that the engine produces.
+They are ignored in every word that it takes in. A limb may hold p, which is a
+second code for zero. Every word that leaves on sout_ or tr_ is canonical
+(each limb from 0 to p - 1).
+
+2.2 Adder
+---------
+
+The base-field adder is a 31-bit add whose carry out is fed back as an
+increment (HiPAcc-LTE, An Integrated High Performance Accelerator for 3GPP LTE
+Stream Ciphers, section "Optimizations", modulo prime adder). For inputs from 0
+to p it returns a value from 1 to p when the sum is not zero, and p (not 0) for
+a zero sum. Subtraction adds the ones' complement of the subtrahend, which is
+its negation modulo p.
+
+2.3 Products
+------------
+
+A QM31 product takes nine base products.
+
+* CM31: (a + b i)(c + d i) = (ac - bd) + ((a + b)(c + d) - ac - bd) i, three
+  base products.
+* QM31: (A0 + A1 u)(B0 + B1 u) = A0 B0 + (2 + i) A1 B1
+  + ((A0 + A1)(B0 + B1) - A0 B0 - A1 B1) u, three CM31 products.
+
+The base multiplier reduces a 62-bit product by adding its high and low 31-bit
+halves with the end-around carry adder. Inputs may be p.
+
+3 Operation
+===========
+
+3.1 One instance
+----------------
+
+The host loads the microcode store and the entry registers over AHB-Lite,
+writes NUM_VARS and writes CTRL.START. The engine then takes tau, the table and
+the challenges as described below, and sends 5 coefficients per round and then
+the 8 folded column values on tr_out. STATUS.DONE is set at the end.
+
+The transcript traffic of an instance is listed in the following table.
+
+======================== ============ ==========================================
+Step                     Port         Words
+======================== ============ ==========================================
+tau                      tr_in        n words, tau_1 first
+round i, i = 1 to n      tr_out       g_i coefficients c0, c1, c2, c3, c4
+round i                  tr_in        challenge r_i
+end                      tr_out       8 folded values, column 0 first
+======================== ============ ==========================================
+
+3.2 Rows, lanes and pairs
+-------------------------
+
+Row index bits are x_1 (lowest, bound first) to x_n. The top two bits
+(x_(n-1), x_n) select the lane, so a lane holds 2^(n-2) rows for n >= 3.
+Rows 2j and 2j + 1 of a lane form pair j. The columns are numbered as follows.
+
+====== ===== ===== ===== ===== ===== ===== ===== =====
+Column 0     1     2     3     4     5     6     7
+====== ===== ===== ===== ===== ===== ===== ===== =====
+Name   q_L   q_R   q_O   q_M   q_C   a     b     c
+====== ===== ===== ===== ===== ===== ===== ===== =====
+
+In round i the number of free variables, pair variable included, is
+m = n - i + 1, and the table has 2^m rows. The round runs in one of three
+modes.
+
+=========== ================ =========================================================
+Mode        Condition        Rows
+=========== ================ =========================================================
+streamed    m > 10           each lane's 2^(m-2) rows arrive on sin_, twice
+on-chip     3 <= m <= 10     each lane holds 2^(m-2) rows in its banks
+gathered    m <= 2           lane 0 holds all 2^m rows; lanes 1 to 3 are ignored
+=========== ================ =========================================================
+
+The fold of a streamed round keeps its output in the banks when m <= 11 and
+sends it on sout_ when m > 11. After the fold of the round with m = 3, every
+lane holds one row, and the top gathers the four rows into lane 0 at
+addresses 0 to 3 (row of lane l to address l). With n <= 2 the table is loaded
+into lane 0 directly and every round is gathered.
+
+3.3 Round i
+-----------
+
+Let P be the product of eq(tau_k, r_k) over the bound variables (P = 1 in round
+1), and let s be the claim carried from the last round (s = 0 in round 1).
+With eq(t, X) = (1 - t) + (2t - 1) X, the round polynomial is
+
+    g_i(X) = P * eq(tau_i, X) * t_i(X),
+    t_i(X) = sum over x' of eq(tau_(>i), x') * C(r_1 .. r_(i-1), X, x'),
+
+where t_i is cubic and g_i has degree 4.
+
+1. Evaluate. The lanes compute, for every pair, the column values at
+   X = 0 (the even row f0), X = 2 (2 f1 - f0) and the leading coefficient
+   (X = infinity, f1 - f0). They evaluate C at X = 0 and X = 2, and the cubic
+   term dq_M * da * db at infinity. Each value is weighted by the pair's inner
+   eq value and accumulated. In round 1 the point X = 0 is skipped, because
+   t_1(0) = t_1(1) = 0 when C vanishes on the hypercube.
+2. Weight. At the end of every inner sweep each lane returns its partial sums,
+   and the equality partition multiplies them by the outer eq entry of that
+   sweep and lane and adds them into the round accumulators t0, t2 and tinf.
+3. Derive. t1 = (s - (1 - tau_i) t0) / tau_i (round 1: t0 = t1 = 0). With
+   c0 = t0, c3 = tinf, A = t1 - t0 - tinf and B = t2 - t0 - 8 tinf, the
+   remaining coefficients of t are c2 = (B - 2A) / 2 and c1 = A - c2.
+4. Send. With e0 = 1 - tau_i and e1 = 2 tau_i - 1, coefficient k of g_i is
+   P (e0 c_k + e1 c_(k-1)) for k = 0 to 4 (c_(-1) = c_4 = 0).
+5. Bind. On the challenge r_i, s becomes t_i(r_i) (Horner), P becomes
+   P (e0 + e1 r_i), one eq half is reduced (section 3.4), and r_i is broadcast
+   to the lanes.
+6. Fold. Every column of every pair is folded in place,
+   f'(j) = f(2j) + r_i (f(2j+1) - f(2j)), into lane address j.
+
+3.4 The split equality factor
+-----------------------------
+
+The variables summed in round 1 are x_2 to x_n. The inner half takes the lowest
+h_in of them and the outer half the rest, where
+
+    h_in = min(floor((n - 1) / 2), max(n - 3, 0)),
+
+so that the inner half holds lane-local bits only and the lane bits stay in the
+outer half. The tables are built once per instance:
+
+* E_in[k] = product over b < h_in of (bit b of k ? tau_(b+2) : 1 - tau_(b+2)),
+* E_out[k] = product over b < n - 1 - h_in of (bit b of k ? tau_(b+h_in+2) : 1 - tau_(b+h_in+2)).
+
+In round i the inner half has b_in = max(0, h_in - (i - 1)) bits and the outer
+half b_out = n - i - b_in bits. After round i, if b_in > 0 the inner table is
+reduced by pair sums (E_in'[k] = E_in[2k] + E_in[2k+1]), else the outer one is.
+A pair sum removes the lowest variable because (1 - t) + t = 1, so only adds
+are needed.
+
+In a distributed round the pair index j has n - i - 2 bits. Its low b_in bits
+are the inner index, and its high o = n - i - 2 - b_in bits are the outer
+lane-local index s. A sweep is the 2^b_in consecutive pairs that share s. The
+outer index of sweep s in lane l is (l << o) | s. In a gathered round every pair
+is a sweep, with outer index j, and only lane 0's sums are used.
+
+3.5 Zero coordinates of tau
+---------------------------
+
+t1 is derived with the inverse of tau_i, which does not exist for tau_i = 0.
+If any of tau_2 to tau_n is zero (every limb 0 or p), the engine sets
+STATUS.TAU_ZERO, sends no coefficient, takes no table and returns to idle.
+tau_1 = 0 is accepted, because round 1 needs no inverse.
+
+4 Microarchitecture
+===================
+
+4.1 Lane
+--------
+
+A lane contains eight banks (one column each, 256 x 128, one access a cycle,
+read data one cycle after the address), a pair buffer of 16 words for streamed
+rounds (index {row, column}), a register file of eight 128-bit registers, the
+QM31 adder and subtracter, the multiplier unit with LANE_MULTS base multipliers,
+the V register (the last value received on eqv) and three accumulators acc0 to
+acc2.
+
+Instructions arrive on the ucode bus, one a cycle, in order, and execute in
+the cycle after the lane's boundary register (E0). Operands are read from the
+register file at E0. The lane checks no hazard: the program is scheduled
+statically from the latencies below. An instruction that reads the result of
+instruction I may be issued at the earliest the stated number of cycles after
+I.
+
+========= =============================================== =========================
+Opcode    Action                                           Latency (cycles)
+========= =============================================== =========================
+0 NOP     none
+1 LD      rd <- bank[col][addr], or pbuf[{addr[0], col}]   LD_LATENCY = 3
+2 ST      bank[col][addr] <- ra, or unload <- ra (out)     bank read of addr 2 later
+3 ADD     rd <- ra + rb                                    ALU_LATENCY = 2
+4 SUB     rd <- ra - rb                                    ALU_LATENCY = 2
+5 MUL     rd <- ra * rb                                    LANE_MUL_LATENCY = 12
+6 MULV    rd <- ra * V                                     LANE_MUL_LATENCY = 12
+7 MULVA   acc_k <- acc_k + ra * V, at completion           SUM after SUM_DRAIN = 14
+8 SUM     sum <- acc_k, acc_k <- 0 (top only)              sum_valid 1 cycle after E0
+9 RDO     unload <- bank[col][addr] (top only)             unload_valid 2 after E0
+========= =============================================== =========================
+
+Opcodes 10 to 15 do nothing. The multiplier unit accepts one MUL, MULV or MULVA
+every LANE_MUL_INTERVAL = ceil(9 / LANE_MULTS) cycles (5 with two multipliers),
+and LANE_MUL_LATENCY = LANE_MUL_INTERVAL + 7. The register file has three
+write ports (load, adder, multiplier); if two write one register in a cycle the
+multiplier wins over the adder and the adder over the load. ST with out = 1
+gives unload_valid one cycle after E0. V is loaded from eqv_data two cycles
+after eqv_valid is seen at the lane's port (boundary register, then V). MULV
+and MULVA read V at E0.
+
+A load on the load bus writes bank[load_col][load_addr] (load_pbuf = 0) or
+pbuf[{load_addr[0], load_col}] (load_pbuf = 1) in the cycle after the boundary
+register. The top never sends a bank load while a program runs.
+
+4.2 Equality partition
+----------------------
+
+The equality partition keeps E_in in banks 0 to 3 (address k in bank k[9:8],
+row k[7:0]) and E_out in banks 4 to 7 likewise, the tau words and their
+inverses, P, s, the round number i and the three round accumulators. Its QM31
+multiplier has EQ_MULTS base multipliers. The round accumulator's QM31 add is
+a one-cycle loop.
+
+It takes commands from the top on cmd_* and words on chal_*.
+
+=============== ==================== =============================================================
+Command         Argument             Action
+=============== ==================== =============================================================
+START (1)       n in arg[4:0]        take the next n chal words as tau, check for zero (3.5),
+                                     compute the inverses of tau_2..tau_n, build E_in and E_out,
+                                     set i = 1, P = 1, s = 0; busy until done
+EQV (3)         inner index arg[9:0] eqv_valid with E_in[index] exactly EQV_LATENCY = 8 cycles later
+SWEEP (4)       s or j in arg[9:0]   tag for the next set of sums
+EVAL_DONE (5)   none                 finish weighting, send c0..c4 of g_i on coef, take the next
+                                     chal word as r_i, update s and P, reduce a table, send r_i
+                                     on eqv, then i = i + 1; busy until done
+=============== ==================== =============================================================
+
+A set of sums is one word per lane (sum0 to sum3, valid in the same cycle)
+for each point in order: t2 and tinf in round 1, t0, t2 and tinf after it.
+sum_room is high when the partition can take one more set. The top sends SWEEP
+and then issues the set's SUM instructions only while sum_room is high. busy is
+high from START or EVAL_DONE until the partition is ready for the next EQV;
+tau_zero is high from the check until the next START.
+
+4.3 Top
+-------
+
+4.3.1 Sequencer
+
+The microcode store holds 64 lines of eight 32-bit instructions. A program
+starts at an entry index (ENTRY_EVAL1, ENTRY_EVAL or ENTRY_FOLD) and runs to
+the instruction with last = 1. The stored format is given in the following
+table.
+
+===== ====== ==========================================================
+Bits  Field  Meaning
+===== ====== ==========================================================
+31:28 op     opcode
+27:25 rd     destination register
+24:22 ra     first source register
+21:19 rb     second source register
+18:16 col    bank or column
+15:14 k      accumulator
+13    sel    row of the pair for LD (0: row 2j, 1: row 2j+1)
+12    last   last instruction of the program
+11:8  wait   idle issue cycles after this instruction
+7:0   zero   reserved, written 0
+===== ====== ==========================================================
+
+The sequencer issues one instruction a cycle. An instruction with wait W is
+followed by W cycles with no issue. The issued format keeps bits 31:14 and
+replaces the rest with pbuf (bit 13), out (bit 12) and addr (bits 7:0). For LD,
+addr is 2j + sel on-chip and gathered, and {7'b0, sel} with pbuf = 1 when
+streamed. For ST, addr is j, and out = 1 when a streamed fold sends its rows on
+sout_. Microcode read to lane execute is four cycles: store read, top issue
+register, lane boundary register, execute.
+
+The sequencer runs the programs pair by pair and sweep by sweep. A program may
+start in the cycle after the last instruction of the previous one and its wait;
+the programs are scheduled so that this is safe. At the start of each pair of
+an evaluation it sends EQV with the pair's inner index. After the last pair of a
+sweep it waits SUM_DRAIN cycles, waits for sum_room, sends SWEEP and issues one
+SUM per point. After the last sweep it sends EVAL_DONE, passes the five
+coefficients to tr_out and the challenge from tr_in to the equality partition,
+waits until busy falls, and runs the fold.
+
+In a streamed round the top fills every lane's pair buffer from sin_ before
+each pair's program, and starts the next fill once that program has issued. A
+streamed fold that sends its rows on sout_ starts a pair only when the sout_
+buffer (32 words) is empty.
+
+4.3.2 Clock gating
+
+There are five root clock gates in the top region: one for each lane, one for
+the equality partition and one for the top's gated logic (sequencer, stream and
+transcript ports, partition buses). The control and status registers, the core
+half of the CDC, the reset distribution and the gate enables stay on the
+ungated root, so that an AHB-Lite access can always reach the engine. The gates
+are enabled from CTRL.START until the instance ends and the ports have drained.
+Before they close, sin_ready and tr_in_ready are registered low and the
+sout_ and tr_out buffers are empty, so every port shows no transfer while the
+clocks are stopped. Every gate is forced on while the core reset is asserted
+and for 16 cycles after, so that the partitions' registered resets are applied.
+The test enable of every gate is scan_en.
+
+5 Clocks, modes and resets
+==========================
+
+5.1 Clocks and modes
+--------------------
+
+=========== =========== ============ ===========================================
+Clock       Period      Domain       Notes
+=========== =========== ============ ===========================================
+core_clk    0.909 ns    core         all partitions, top datapath
+fabric_clk  2.0 ns      fabric       AHB-Lite slave and its half of the CDC
+both        10 ns       shift mode   scan shift
+=========== =========== ============ ===========================================
+
+core_clk and fabric_clk are asynchronous. The modes are func (test_mode = 0,
+scan_en = 0) and shift (test_mode = 1, scan_en = 1).
+
+5.2 Resets
+----------
+
+core_rst_n and fabric_rst_n are asserted asynchronously and released through
+zsc_sync in their own domain. Each synchronizer output passes two more flops
+before any logic or clock-gate enable uses it, so that every synchronous-reset
+flop sees the assertion at one edge. Every other flop has a synchronous reset
+or none. Each partition takes a registered reset (core_rst_n port) from the top.
+
+Each reset is also synchronized into the other domain, and either reset clears
+both halves of the request/acknowledge handshake. Address, write data and read
+data that the handshake holds are not reset, and stay stable while the other
+side can sample them.
+
+============== ======================================================================
+Reset          Effect
+============== ======================================================================
+core_rst_n     engine to idle, instance state lost, microcode store contents kept,
+               registers to reset values; AHB-Lite accesses get ERROR while it is
+               seen in the fabric domain; sin_ready, tr_in_ready low; sout_valid,
+               tr_out_valid low
+fabric_rst_n   AHB-Lite slave to idle (hreadyout high, OKAY), pending request dropped;
+               the core half of the handshake is cleared; the engine keeps running
+============== ======================================================================
+
+Each reset must be held low for at least 32 core_clk cycles and 32 fabric_clk
+cycles. This covers the synchronizer and its two extra flops in both domains,
+the partitions' registered reset, the forced-on clock gates, and a handshake
+in flight.
+
+6 Budgets
+=========
+
+Timing budgets hold at SS (0.63 V, 100 C) with 5% OCV, 27 ps setup and 8 ps
+hold uncertainty.
+
+====================================== ============================================
+Item                                   Budget
+====================================== ============================================
+path between partitions                20% of the period in each partition (182 ps),
+                                       40% for the top-level wire (364 ps), 20% for
+                                       uncertainty, OCV and skew between levels
+top-level path between partitions      register to register, no logic
+sin_, sout_ ports                      410 ps outside, about 470 ps inside
+tr_ ports                              500 ps outside
+ahb_ ports                             800 ps outside (fabric_clk)
+core clock insertion                   250 ps to a partition pin, 300 ps inside
+core clock skew                        40 ps in a partition, 60 ps between levels
+SLVT                                   at most 25% of cells at every level
+idle standard-cell power               at most 15% of workload standard-cell power
+static IR drop                         0.5% in each partition, 1.5% in the top
+====================================== ============================================
