@@ -1,0 +1,77 @@
+.. ===========================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ===========================================================================
+
+==========================
+Knot-ZSC design review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, and again
+later from the plan and the requirements alone. Each finding below gives the
+failing case, its severity, the fix (or the reason for none) and the test or
+run that covers it. Status refers to the design as built at the commit named in
+the README.
+
+1.1 First review
+----------------
+
+The first review's findings are listed in the following table.
+
+==== ======== ===================================================== ====================================================== =============================================
+ID   Severity Failing case                                          Fix                                                    Covered by
+==== ======== ===================================================== ====================================================== =============================================
+R1   high     Round 2 of n = 11: lanes computed t at 0, 2, 3 and     Lanes evaluate t at 0, 2 and infinity (round 1: 2      Model test of every round against brute force
+              infinity, so the claim saved nothing; 29 products a    and infinity); t(1) is derived from the claim and the  (model/test_model.py); bench workload's
+              pair and 16,704 cycles a round before overhead.        inverse of tau_i (specification section 3.3).          round_cycles against the goal.
+R2   high     n = 10, round 1: one outer weight per lane gave a      A lane returns partial sums after every inner sweep;   Model against brute force for n = 1 to 12;
+              wrong sum (1 expected, -4 computed with tau_10 = 3);   each is weighted by its own outer entry; the inner     bench runs n10, small (n = 1 to 3) and
+              with n = 3 the inner half held a lane bit.             half holds lane-local bits only (section 3.4).         workload checking every coefficient.
+R3   high     The sequencer closed the gate that clocked the CDC's   Enables, reset distribution, CDC core half and         Bench run idle (all gates closed, then load
+              core half; the first AHB-Lite write never completed.   registers on the ungated root; gates forced on         and start; reset while idle); gate-level
+                                                                     during reset (section 4.3.2).                          simulation from random starts.
+R4   high     Core reset during a four-phase write to START cleared  Core reset synchronized into the fabric domain;       Bench runs core_reset, fabric_reset and
+              the acknowledge; START was performed twice.            accesses get ERROR while it is seen; either reset      resets (core reset at every fabric cycle of a
+                                                                     clears both handshake halves (section 5.2).            write to START).
+R5   medium   LANE_MULTS = 1 would miss a goal locked for two        Goal bench_round_cycles <= 16,000 * 2 / LANE_MULTS,    signoff goals check on the workload run.
+              multipliers.                                           locked again if LANE_MULTS changes.
+R6   medium   The size ceiling is twice each estimate, so a lane of  No change: the ceiling bounds the size check only;     Cell counts of each synthesis in runs/.
+              50,000 cells would pass.                               LANE_MULTS is chosen against 25,000, and the README
+                                                                     reports each count against its estimate.
+R7   medium   Revision B removed 34.00 um of a 567 um die, 20 nm     Both outlines derived together at RTL freeze; strip    Revision B pin comparison and the CI
+              short of 6%; moved partitions left the top's tracks.   rounded up to the site; partitions on a 1.728 um x     floorplan check.
+                                                                     grid.
+R8   medium   25% + 50% + 25% of the period left nothing for         20% in each partition, 40% for the top wire, 20%       Partition SDC budgets; flat timing across the
+              uncertainty, OCV and skew; a path missed by 74 ps.     held back (section 6).                                 levels at SS and FF.
+R9   medium   Lane buses on two faces put 512 wires through a        Every lane port on its center-column face; diagonal    Top global route overflow per channel; CI
+              crossing with about 560 tracks.                        buses over the partner; per-layer track budget.        floorplan check of pin sides.
+==== ======== ===================================================== ====================================================== =============================================
+
+1.2 Second review
+-----------------
+
+The second review's cases are listed in the following table.
+
+==== ======== ===================================================== ====================================================== =============================================
+ID   Severity Failing case                                          Fix                                                    Covered by
+==== ======== ===================================================== ====================================================== =============================================
+S1   high     Diagonal buses between the top region and u_lane0      The lane buses are narrow (ucode 33, load 141, unload  Top global route overflow per channel segment
+              cannot leave M7 over zsc_eq sideways, so they run up   129 wires). Buses between zsc_eq and u_lane2/u_lane3   (not built yet).
+              the vertical channel; Revision B leaves 8 um.          leave zsc_eq's south face and cross the top region.
+                                                                     Only u_lane0's and u_lane1's diagonal buses (303
+                                                                     wires) climb a channel, against about 488 vertical
+                                                                     tracks on M3, M5 and M7 in 8 um.
+S2   high     Closing the root gates froze sin_ready at 1 and        Ready outputs are registered low and sout_ and tr_out  Bench run idle: no port shows a transfer
+              tr_out_valid at 1, so beats were lost or repeated.     drain before the gates close; ready rises only after   while idle.
+                                                                     the clocks run (section 4.3.2).
+S3   high     Fabric reset alone cleared held address and data       Only request and acknowledge state is reset; held      Bench runs fabric_reset and resets.
+              while the core was sampling them.                      address, write data and read data are not
+                                                                     (section 5.2).
+S4   medium   n = 20, late rounds: 12 weighting products a pair      zsc_eq has EQ_MULTS = 3 (36 cycles a set) and a        Equality partition unit test with a burst of
+              outran zsc_eq and no stall was defined.                one-set buffer; the top issues SUM only on sum_room.   sets (not built yet).
+S5   medium   An asynchronously asserted reset reached synchronous-  Each synchronizer output passes two more flops before  signoff crossings check of the reset scheme.
+              reset flops at an arbitrary phase, so tr_valid and     any use (section 5.2).
+              tr_data could disagree for a cycle.
+==== ======== ===================================================== ====================================================== =============================================
