@@ -13,24 +13,28 @@ module zsc_m31_mul (
   // Carry-save tree sizes
   // --------------------------------------------------------------------------
 
-  // Every partial product is taken modulo p, so bit i of b selects a rotated
-  // left by i, and the carry out of bit 30 of each compressor wraps to bit 0.
+  // Radix-4 Booth digits of b give 16 partial products. Each is taken modulo
+  // p, where a times 4^j is a rotation left by 2j and a negation is the ones'
+  // complement, and the carry out of bit 30 of each compressor wraps to bit 0.
   // The tree then stays 31 bits wide and needs no separate reduction of the
   // 62-bit product.
-  localparam int LEVELS = 8;
-  localparam int SPLIT  = 5;
+  localparam int DIGITS = 16;
+  localparam int LEVELS = 6;
+  localparam int SPLIT  = 4;
 
   function automatic int row_count(input int level);
     int rows;
-    rows = 31;
+    rows = DIGITS;
     for (int step = 0; step < level; step++) begin
       rows = (rows / 3) * 2 + rows % 3;
     end
     return rows;
   endfunction
 
-  logic [30:0] product [0:30];
-  logic [30:0] split_q [0:row_count(SPLIT) - 1];
+  localparam int SPLIT_ROWS = row_count(SPLIT);
+
+  logic [30:0] product [0:DIGITS - 1];
+  logic [30:0] split_q [0:SPLIT_ROWS - 1];
   logic [30:0] sum_q;
   logic [30:0] carry_q;
   logic [30:0] total;
@@ -39,11 +43,31 @@ module zsc_m31_mul (
   // Partial products
   // --------------------------------------------------------------------------
 
-  for (genvar index = 0; index < 31; index++) begin : g_product
-    logic [30:0] rotated;
+  // A zero a would turn every negative digit into a row of ones, which is p
+  // and not 0, so negation is held off for it. The result is then 0 exactly
+  // when a or b is 0, as with a plain product.
+  logic [32:0] digit_bits;
+  logic [30:0] doubled;
+  logic        nonzero;
 
-    assign rotated = (a << index) | (a >> (31 - index));
-    assign product[index] = b[index] ? rotated : 31'b0;
+  assign digit_bits = {1'b0, b, 1'b0};
+  assign doubled = {a[29:0], a[30]};
+  assign nonzero = |a;
+
+  for (genvar index = 0; index < DIGITS; index++) begin : g_product
+    logic        one;
+    logic        two;
+    logic        negative;
+    logic [30:0] magnitude;
+    logic [30:0] signed_row;
+
+    assign one = digit_bits[2*index + 1] ^ digit_bits[2*index];
+    assign two = (digit_bits[2*index + 2] & ~digit_bits[2*index + 1] & ~digit_bits[2*index])
+               | (~digit_bits[2*index + 2] & digit_bits[2*index + 1] & digit_bits[2*index]);
+    assign negative = digit_bits[2*index + 2] & nonzero;
+    assign magnitude = ({31{one}} & a) | ({31{two}} & doubled);
+    assign signed_row = magnitude ^ {31{negative}};
+    assign product[index] = (signed_row << (2*index)) | (signed_row >> (31 - 2*index));
   end
 
   // --------------------------------------------------------------------------
@@ -91,7 +115,7 @@ module zsc_m31_mul (
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < row_count(SPLIT); index++) begin
+    for (int index = 0; index < SPLIT_ROWS; index++) begin
       split_q[index] <= g_level[SPLIT - 1].result[index];
     end
   end

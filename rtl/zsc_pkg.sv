@@ -10,7 +10,7 @@ package zsc_pkg;
   localparam logic [30:0] P          = 31'h7fffffff;
 
   // Sizing
-  localparam int LANE_MULTS   = 2;
+  localparam int LANE_MULTS   = 1;
   localparam int EQ_MULTS     = 3;
   localparam int LANES        = 4;
   localparam int COLUMNS      = 8;

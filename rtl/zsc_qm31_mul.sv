@@ -21,9 +21,10 @@ module zsc_qm31_mul #(
   // Base products
   // --------------------------------------------------------------------------
 
-  // Product k uses the sum of the limbs set in its mask, on both operands:
-  //   0 a0   1 a1   2 a0+a1   3 b0   4 b1   5 b0+b1
-  //   6 a0+b0   7 a1+b1   8 a0+a1+b0+b1
+  // Product k multiplies the sums of the limbs set in its mask, taken from
+  // each operand (limbs 0 to 3 hold a0, a1, b0 and b1 of the word layout):
+  //   k       0   1   2     3   4   5     6     7     8
+  //   limbs   0   1   0+1   2   3   2+3   0+2   1+3   0+1+2+3
   // Product k is issued in slot k / MULTS to multiplier k % MULTS.
   function automatic logic [3:0] product_mask(input int product);
     case (product)
