@@ -33,7 +33,9 @@ zsc_top    (top)            sequencer, streams, transcript, AHB-Lite, CDC, gates
 ========== ================ ===================================================== ============ ======================
 
 LANE_MULTS in zsc_pkg sets the number of base-field multipliers in a lane
-(1 to 3, currently 2). The equality partition has EQ_MULTS = 3.
+(1 to 3). The first synthesis gave 48,163 lane cells with two multipliers,
+each 4,630 cells, so LANE_MULTS = 1 brings the lane nearest its estimate and is
+used. The equality partition has EQ_MULTS = 3.
 
 2 Arithmetic
 ============
@@ -66,9 +68,9 @@ second code for zero. Every word that leaves on sout_ or tr_ is canonical
 The base-field adder is a 31-bit add whose carry out is fed back as an
 increment (HiPAcc-LTE, An Integrated High Performance Accelerator for 3GPP LTE
 Stream Ciphers, section "Optimizations", modulo prime adder). For inputs from 0
-to p it returns a value from 1 to p when the sum is not zero, and p (not 0) for
-a zero sum. Subtraction adds the ones' complement of the subtrahend, which is
-its negation modulo p.
+to p it returns a value from 1 to p. A zero sum gives p, except 0 + 0, which
+gives 0. Subtraction adds the ones' complement of the subtrahend, which is its
+negation modulo p.
 
 2.3 Products
 ------------
@@ -81,7 +83,9 @@ A QM31 product takes nine base products.
   + ((A0 + A1)(B0 + B1) - A0 B0 - A1 B1) u, three CM31 products.
 
 The base multiplier reduces a 62-bit product by adding its high and low 31-bit
-halves with the end-around carry adder. Inputs may be p.
+halves with the end-around carry adder. Inputs may be p. It returns 0 when an
+input is 0 and a value from 1 to p otherwise. Which code of zero a QM31 limb
+takes is not specified.
 
 3 Operation
 ===========
@@ -237,14 +241,24 @@ Opcode    Action                                           Latency (cycles)
 9 RDO     unload <- bank[col][addr] (top only)             unload_valid 2 after E0
 ========= =============================================== =========================
 
-Opcodes 10 to 15 do nothing. The multiplier unit accepts one MUL, MULV or MULVA
-every LANE_MUL_INTERVAL = ceil(9 / LANE_MULTS) cycles (5 with two multipliers),
-and LANE_MUL_LATENCY = LANE_MUL_INTERVAL + 7. The register file has three
+Opcodes 10 to 15 do nothing. The latencies above are for two multipliers. The
+multiplier unit accepts one MUL, MULV or MULVA every LANE_MUL_INTERVAL =
+ceil(9 / LANE_MULTS) cycles (9 with one multiplier, 5 with two), and
+LANE_MUL_LATENCY = LANE_MUL_INTERVAL + 7 (16 with one), with SUM_DRAIN =
+LANE_MUL_LATENCY + 2. MULVA with k = 3 is discarded and SUM with k = 3 returns
+zero. A SUM that meets a MULVA completion on one accumulator returns the old
+total, and the product starts the new one. The register file has three
 write ports (load, adder, multiplier); if two write one register in a cycle the
 multiplier wins over the adder and the adder over the load. ST with out = 1
 gives unload_valid one cycle after E0. V is loaded from eqv_data two cycles
 after eqv_valid is seen at the lane's port (boundary register, then V). MULV
 and MULVA read V at E0.
+
+ST writes its bank in the cycle after E0. A bank load goes before an ST write,
+and an ST write before an E0 read, so an LD or RDO of a column must not follow
+an ST of that column in the next cycle. Bits 31, 63, 95 and 127 of eqv_data and
+load_data are dropped at the boundary. The lane registers core_rst_n once more
+before use.
 
 A load on the load bus writes bank[load_col][load_addr] (load_pbuf = 0) or
 pbuf[{load_addr[0], load_col}] (load_pbuf = 1) in the cycle after the boundary
@@ -313,6 +327,14 @@ addr is 2j + sel on-chip and gathered, and {7'b0, sel} with pbuf = 1 when
 streamed. For ST, addr is j, and out = 1 when a streamed fold sends its rows on
 sout_. Microcode read to lane execute is four cycles: store read, top issue
 register, lane boundary register, execute.
+
+Every program keeps the following rules, which model/ucode.py checks on a
+cycle-level lane model with two back-to-back copies of each program: every
+register value is written and last read inside its own program, the multiplier
+interval holds across the boundary, every MULV and MULVA of an evaluation is at
+offset 10 or later, only column 7 is stored in a program's last cycle, and no
+program begins with a load of column 7. An evaluation is never followed
+directly by a fold, because the round's sums come between them.
 
 The sequencer runs the programs pair by pair and sweep by sweep. A program may
 start in the cycle after the last instruction of the previous one and its wait;
