@@ -1,0 +1,190 @@
+// ============================================================================
+// zsc_top_tr.sv : transcript port, challenges in and coefficients out
+// ============================================================================
+
+module zsc_top_tr (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         port_enable,
+
+  input  logic         tr_in_valid,
+  output logic         tr_in_ready,
+  input  logic [127:0] tr_in_data,
+  output logic         tr_out_valid,
+  input  logic         tr_out_ready,
+  output logic [127:0] tr_out_data,
+
+  input  logic         expect_start,
+  input  logic [4:0]   expect_count,
+  input  logic         abort,
+  output logic         in_busy,
+  output logic         room,
+  output logic         fifo_empty,
+  output logic         idle,
+  output logic         quiet,
+
+  output logic         chal_valid,
+  output logic [127:0] chal_data,
+  input  logic         coef_valid,
+  input  logic [127:0] coef_data,
+  input  logic         final_valid,
+  input  logic [127:0] final_data
+);
+
+  localparam logic [127:0] WORD_MASK = {4{1'b0, 31'h7fffffff}};
+  localparam logic [30:0]  P         = 31'h7fffffff;
+
+  // Limbs equal to p leave as 0
+  function automatic logic [127:0] canonical(input logic [127:0] value);
+    logic [127:0] result;
+    for (int limb = 0; limb < 4; limb++) begin
+      result[32 * limb +: 32] = (value[32 * limb +: 31] == P) ? 32'd0 : {1'b0, value[32 * limb +: 31]};
+    end
+    return result;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Challenges and tau
+  // --------------------------------------------------------------------------
+
+  logic         ready_q;
+  logic [4:0]   expect_q;
+  logic         chal_valid_q;
+  logic [127:0] in_data_q;
+  logic         transfer;
+
+  assign transfer = tr_in_valid & ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ready_q      <= 1'b0;
+      expect_q     <= 5'd0;
+      chal_valid_q <= 1'b0;
+    end else begin
+      ready_q      <= ~abort & ~expect_start & ((expect_q > 5'd1) | ((expect_q == 5'd1) & ~transfer));
+      chal_valid_q <= transfer & ~abort;
+      if (expect_start) begin
+        expect_q <= expect_count;
+      end else if (abort) begin
+        expect_q <= 5'd0;
+      end else if (transfer) begin
+        expect_q <= expect_q - 5'd1;
+      end
+    end
+  end
+
+  // The word register loads whenever ready is high, so the valid pin only
+  // reaches a few flops. A load without a transfer is never forwarded.
+  always_ff @(posedge clk) begin
+    if (ready_q) begin
+      in_data_q <= tr_in_data & WORD_MASK;
+    end
+  end
+
+  assign tr_in_ready = ready_q & port_enable;
+  assign chal_valid  = chal_valid_q;
+  assign chal_data   = in_data_q;
+  assign in_busy     = (expect_q != 5'd0) | chal_valid_q;
+
+  // --------------------------------------------------------------------------
+  // Output buffer
+  // --------------------------------------------------------------------------
+
+  logic         coef_valid_q;
+  logic [127:0] coef_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      coef_valid_q <= 1'b0;
+    end else begin
+      coef_valid_q <= coef_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coef_data_q <= coef_data;
+  end
+
+  // One-hot pointers keep the word enables and the read select one gate
+  // from flops
+  logic [127:0] fifo_word [0:7];
+  logic [7:0]   write_q;
+  logic [7:0]   read_q;
+  logic [3:0]   count_q;
+  logic         push;
+  logic         pop;
+  logic [127:0] push_word;
+  logic [3:0]   count_up;
+  logic [3:0]   count_down;
+  logic [127:0] head_word;
+  logic         out_valid_q;
+  logic [127:0] out_data_q;
+
+  assign push       = (coef_valid_q | final_valid) & ~abort;
+  assign pop        = (~out_valid_q | tr_out_ready) & (count_q != 4'd0) & ~abort;
+  assign push_word  = coef_valid_q ? canonical(coef_data_q) : canonical(final_data);
+
+  // tr_out_ready arrives late, so it only selects a count made in advance
+  assign count_up   = count_q + 4'd1;
+  assign count_down = count_q - 4'd1;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 8; entry++) begin
+      if ((coef_valid_q || final_valid) && write_q[entry]) begin
+        fifo_word[entry] <= push_word;
+      end
+    end
+  end
+
+  always_comb begin
+    head_word = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      if (read_q[entry]) begin
+        head_word = head_word | fifo_word[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || abort) begin
+      write_q <= 8'd1;
+      read_q  <= 8'd1;
+      count_q <= 4'd0;
+    end else begin
+      if (push) begin
+        write_q <= {write_q[6:0], write_q[7]};
+      end
+      if (pop) begin
+        read_q <= {read_q[6:0], read_q[7]};
+      end
+      if (push && !pop) begin
+        count_q <= count_up;
+      end else if (pop && !push) begin
+        count_q <= count_down;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_valid_q <= 1'b0;
+    end else if (~out_valid_q | tr_out_ready) begin
+      out_valid_q <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      out_data_q <= head_word;
+    end
+  end
+
+  assign tr_out_valid = out_valid_q & port_enable;
+  assign tr_out_data  = out_data_q;
+
+  assign room       = count_q <= 4'd3;
+  assign fifo_empty = count_q == 4'd0;
+  assign idle       = fifo_empty & ~out_valid_q;
+  assign quiet      = ~ready_q & ~chal_valid_q & idle;
+
+endmodule

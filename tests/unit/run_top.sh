@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_top.sh : build and run the top-level smoke test
+# ============================================================================
+
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${UNIT_BUILD_DIR:-$root/build/unit}/zsc_top_smoke_tb
+mkdir -p "$work"
+
+# Packages first, then the rest of the RTL. PARTITION_SOURCES, when set,
+# replaces the lane and equality partition files with other models.
+sources=$(ls "$root"/rtl/*_pkg.sv)
+for file in "$root"/rtl/*.sv; do
+  case "$file" in
+    *_pkg.sv) continue ;;
+  esac
+  if [ -n "${PARTITION_SOURCES:-}" ]; then
+    case "$(basename "$file")" in
+      zsc_lane*.sv | zsc_eq*.sv | zsc_bank.sv) continue ;;
+    esac
+  fi
+  sources="$sources $file"
+done
+sources="$sources ${PARTITION_SOURCES:-} $root/sim/*.sv"
+
+rm -rf "$work/obj"
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module zsc_top_smoke_tb --Mdir "$work/obj" -o zsc_top_smoke_tb \
+    $sources "$root/tests/unit/zsc_top_smoke_tb.sv" > "$work/build.log" 2>&1; then
+  echo "FAIL zsc_top_smoke_tb (build, see $work/build.log)"
+  exit 1
+fi
+
+"$work/obj/zsc_top_smoke_tb" > "$work/run.log" 2>&1
+status=$?
+summary=$(grep -E "checks" "$work/run.log" | tr '\n' ' ')
+if [ $status -eq 0 ] && grep -q '^TEST PASS$' "$work/run.log" && ! grep -q "TEST FAIL" "$work/run.log"; then
+  echo "PASS zsc_top_smoke_tb $summary"
+else
+  grep -E "MISS" "$work/run.log" | head -20
+  echo "FAIL zsc_top_smoke_tb $summary(see $work/run.log)"
+  exit 1
+fi
