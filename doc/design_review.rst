@@ -69,8 +69,10 @@ S2   high     Closing the root gates froze sin_ready at 1 and        Ready outpu
 S3   high     Fabric reset alone cleared held address and data       Only request and acknowledge state is reset; held      Bench runs fabric_reset and resets.
               while the core was sampling them.                      address, write data and read data are not
                                                                      (section 5.2).
-S4   medium   n = 20, late rounds: 12 weighting products a pair      zsc_eq has EQ_MULTS = 3 (36 cycles a set) and a        Equality partition unit test with a burst of
-              outran zsc_eq and no stall was defined.                one-set buffer; the top issues SUM only on sum_room.   sets (not built yet).
+S4   medium   n = 20, late rounds: 12 weighting products a pair      With one lane multiplier a set arrives at most every   Equality partition unit test, case late:
+              outran zsc_eq and no stall was defined.                121 cycles and zsc_eq's one multiplier weights it in   n = 20, round 11, 128 sets back to back,
+                                                                     108; a one-set buffer, and the top issues SUM only on  sum_room held back 127 of 127 SWEEPs, no
+                                                                     sum_room.                                              sum lost.
 S5   medium   An asynchronously asserted reset reached synchronous-  Each synchronizer output passes two more flops before  signoff crossings check of the reset scheme.
               reset flops at an arbitrary phase, so tr_valid and     any use (section 5.2).
               tr_data could disagree for a cycle.

@@ -35,7 +35,8 @@ zsc_top    (top)            sequencer, streams, transcript, AHB-Lite, CDC, gates
 LANE_MULTS in zsc_pkg sets the number of base-field multipliers in a lane
 (1 to 3). The first synthesis gave 48,163 lane cells with two multipliers,
 each 4,630 cells, so LANE_MULTS = 1 brings the lane nearest its estimate and is
-used. The equality partition has EQ_MULTS = 3.
+used. The equality partition has EQ_MULTS = 1: a set of 12 weighting products
+takes 108 cycles, and the lanes send at most one set every 121 cycles.
 
 2 Arithmetic
 ============
@@ -291,7 +292,13 @@ EVAL_DONE (5)   none                 finish weighting, send c0..c4 of g_i on coe
 A set of sums is one word per lane (sum0 to sum3, valid in the same cycle)
 for each point in order: t2 and tinf in round 1, t0, t2 and tinf after it.
 sum_room is high when the partition can take one more set. The top sends SWEEP
-and then issues the set's SUM instructions only while sum_room is high. busy is
+and then issues the set's SUM instructions only while sum_room is high.
+sum_room is low by the second cycle after SWEEP is on cmd_*, so the top ignores
+it for one cycle after each SWEEP. busy rises two cycles after START or
+EVAL_DONE at the port. START is accepted at any time and restarts the
+partition, and EVAL_DONE is ignored while busy. A challenge may arrive at any
+time after EVAL_DONE and is held until it is used. In a gathered round every
+lane still raises sum valid, and the words of lanes 1 to 3 are ignored. busy is
 high from START or EVAL_DONE until the partition is ready for the next EQV;
 tau_zero is high from the check until the next START.
 
@@ -352,7 +359,7 @@ buffer (32 words) is empty.
 
 4.3.2 Clock gating
 
-There are five root clock gates in the top region: one for each lane, one for
+There are six root clock gates in the top region: one for each lane, one for
 the equality partition and one for the top's gated logic (sequencer, stream and
 transcript ports, partition buses). The control and status registers, the core
 half of the CDC, the reset distribution and the gate enables stay on the

@@ -93,6 +93,7 @@ module zsc_eq (
   logic         weight_issue;
   logic [3:0]   weight_slot;
   logic [1:0]   weight_acc;
+  logic         mul_soon;
   logic         sum_write;
   logic [1:0]   sum_acc;
   logic [4:0]   select_a;
@@ -280,6 +281,7 @@ module zsc_eq (
     .weight_issue  (weight_issue),
     .weight_slot   (weight_slot),
     .weight_acc    (weight_acc),
+    .mul_soon      (mul_soon),
     .select_a      (select_a),
     .select_b      (select_b),
     .operand_mode  (operand_mode),
@@ -310,6 +312,7 @@ module zsc_eq (
     .first_round (first_round),
     .gathered    (gathered),
     .sweep_bits  (sweep_bits),
+    .mul_soon    (mul_soon),
     .hold        (weight_hold),
     .hold_next   (weight_hold_next),
     .active      (weight_active),

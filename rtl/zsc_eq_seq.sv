@@ -34,6 +34,7 @@ module zsc_eq_seq
   input  logic         weight_issue,
   input  logic [3:0]   weight_slot,
   input  logic [1:0]   weight_acc,
+  output logic         mul_soon,
 
   // Operand capture
   output logic [4:0]   select_a,
@@ -60,6 +61,7 @@ module zsc_eq_seq
 
   localparam int          PIPE  = zsc_pkg::mul_latency(zsc_pkg::EQ_MULTS) + 1;
   localparam int          GAP   = zsc_pkg::mul_interval(zsc_pkg::EQ_MULTS);
+  localparam int          AGE   = $clog2(GAP + 1);
   // Exponent p - 2 below its top bit, for the inverse by Fermat
   localparam logic [29:0] POWER = 30'h3FFFFFFD;
 
@@ -81,7 +83,7 @@ module zsc_eq_seq
   logic [9:0]  power_v;
   logic [9:0]  mask_v;
   logic [4:0]  count_b;
-  logic [2:0]  mul_age;
+  logic [AGE - 1:0] mul_age;
   logic [6:0]  pipe [PIPE];
   logic [6:0]  pipe_next [PIPE];
   logic [15:0] pending;
@@ -178,7 +180,7 @@ module zsc_eq_seq
     if (instr.check.wait_pipe && pipe_busy) begin
       hold = 1'b1;
     end
-    if (instr.check.is_mul && !skip && mul_age < 3'(GAP)) begin
+    if (instr.check.is_mul && !skip && mul_age < AGE'(GAP)) begin
       hold = 1'b1;
     end
     if (instr.check.uses_a && pending[instr.src_a[3:0]]) begin
@@ -285,13 +287,15 @@ module zsc_eq_seq
   assign eqv_select = instr.op == U_EQV;
   assign eqv_send = fire && eqv_select;
 
+  assign mul_soon = mul_age >= AGE'(GAP - 2);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mul_age <= 3'(GAP);
+      mul_age <= AGE'(GAP);
     end else if (mul_issue) begin
-      mul_age <= 3'd1;
-    end else if (mul_age != 3'(GAP)) begin
-      mul_age <= mul_age + 3'd1;
+      mul_age <= AGE'(1);
+    end else if (mul_age != AGE'(GAP)) begin
+      mul_age <= mul_age + AGE'(1);
     end
   end
 

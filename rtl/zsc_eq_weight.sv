@@ -19,6 +19,9 @@ module zsc_eq_weight (
   input  logic       gathered,
   input  logic [4:0] sweep_bits,
 
+  // Multiplier free two cycles ahead
+  input  logic       mul_soon,
+
   // Held set, outer entry read and product issue
   output logic       hold,
   output logic       hold_next,
@@ -55,14 +58,15 @@ module zsc_eq_weight (
   // Product sequence
   // --------------------------------------------------------------------------
 
-  // Each product takes three cycles: outer entry read, bank output, then
-  // operand capture, which matches the multiplier's issue interval.
+  // A product takes an outer entry read, the bank output and the operand
+  // capture. The read waits until the multiplier will take the issue two
+  // cycles later, because the bank output is valid for one cycle only.
   assign begin_set = hold && !active && points == set_points;
   assign last = acc == 2'd2 && (gathered || lane == 2'd3);
   assign issue = active && phase == 2'd2;
   assign issue_slot = {acc + 2'd1, lane};
   assign issue_acc = acc;
-  assign read_req = begin_set || (active && phase == 2'd0);
+  assign read_req = (begin_set || (active && phase == 2'd0)) && mul_soon;
   assign lane_base = 10'(lane) << sweep_bits;
   assign read_index = gathered ? tag : (lane_base | tag);
   assign hold_next = sweep || (hold && !(issue && last));
@@ -82,7 +86,7 @@ module zsc_eq_weight (
       end
       if (begin_set) begin
         active <= 1'b1;
-        phase <= 2'd1;
+        phase <= mul_soon ? 2'd1 : 2'd0;
         acc <= first_acc;
       end else if (issue && last) begin
         active <= 1'b0;
@@ -97,7 +101,7 @@ module zsc_eq_weight (
         end else begin
           acc <= acc + 2'd1;
         end
-      end else if (active) begin
+      end else if (active && (phase != 2'd0 || mul_soon)) begin
         phase <= phase + 2'd1;
       end
     end

@@ -11,7 +11,7 @@ package zsc_pkg;
 
   // Sizing
   localparam int LANE_MULTS   = 1;
-  localparam int EQ_MULTS     = 3;
+  localparam int EQ_MULTS     = 1;
   localparam int LANES        = 4;
   localparam int COLUMNS      = 8;
   localparam int REGS         = 8;

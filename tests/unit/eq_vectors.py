@@ -71,8 +71,11 @@ def canon_word(value):
 
 
 def instance(script, rng, n, tau, rounds=None, start_with_word=True, gaps=False,
-             early_challenge=False, burst_round=None):
-    """Adds one whole instance (or its first rounds) to the script."""
+             early_challenge=False, burst_round=None, sparse=False):
+    """Adds one whole instance (or its first rounds) to the script.
+
+    With sparse, the rounds before burst_round send only their first and last set.
+    """
     script.add(OP_START, flags=1 if start_with_word else 0, arg=n)
     for word in tau:
         script.add(OP_CHAL, flags=rng.randrange(3) if gaps else 0, word=word)
@@ -104,6 +107,8 @@ def instance(script, rng, n, tau, rounds=None, start_with_word=True, gaps=False,
             sweep_bits = n - i - 2 - b_in
             sets = [(s, [(lane << sweep_bits) | s for lane in range(4)])
                     for s in range(1 << sweep_bits)]
+        if sparse and i < burst_round and len(sets) > 2:
+            sets = [sets[0], sets[-1]]
 
         accs = [1, 2] if i == 1 else [0, 1, 2]
         totals = [zm.ZERO, zm.ZERO, zm.ZERO]
@@ -184,6 +189,12 @@ def case_n20(rng):
     return script
 
 
+def case_late(rng):
+    script = Script()
+    instance(script, rng, 20, random_tau(rng, 20), rounds=11, burst_round=11, sparse=True)
+    return script
+
+
 def case_small(rng):
     script = Script()
     instance(script, rng, 1, random_tau(rng, 1))
@@ -236,6 +247,7 @@ CASES = {
     "n3": (case_n3, 3),
     "n11": (case_n11, 11),
     "n20": (case_n20, 20),
+    "late": (case_late, 21),
     "small": (case_small, 12),
     "restart": (case_restart, 4),
 }

@@ -39,7 +39,7 @@ run() {
   esac
 }
 
-for case in n3 n11 n20 small restart; do
+for case in n3 n11 n20 late small restart; do
   run "$case" "$OUT/obj/zsc_eq_tb" +script="$OUT/eq_$case.hex"
 done
 for case in n3 small restart; do

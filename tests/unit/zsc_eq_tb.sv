@@ -100,6 +100,7 @@ module zsc_eq_tb;
   int           last_cmd = 0;
   logic [2:0]   last_op = 3'd0;
   int           last_sweep = -100;
+  int           sweep_port = -100;
   logic         busy_seen = 1'b0;
   int           start_longest = 0;
   int           eval_longest = 0;
@@ -150,6 +151,12 @@ module zsc_eq_tb;
       if (coef_valid) begin
         coef_seen.push_back(coef_data);
       end
+      if (cmd_valid && cmd_op == zsc_pkg::EQ_CMD_SWEEP) begin
+        sweep_port = cycle;
+      end
+      if (cycle == sweep_port + 2 && sum_room) begin
+        fail("sum_room still high 2 cycles after SWEEP");
+      end
       if (busy) begin
         busy_seen = 1'b1;
       end
@@ -173,7 +180,9 @@ module zsc_eq_tb;
   int           lane_gap;
   int           burst_first;
   int           burst_sets;
+  int           burst_stalls;
   logic         in_burst = 1'b0;
+  logic         stalled;
 
   task automatic tick();
     @(posedge clk);
@@ -303,8 +312,12 @@ module zsc_eq_tb;
           eqv_expect <= word;
         end
         OP_SWEEP: begin
+          stalled = 1'b0;
           tick();
           while (cycle < last_sweep + 3 || !sum_room) begin
+            if (cycle >= last_sweep + 3) begin
+              stalled = 1'b1;
+            end
             tick();
           end
           command(zsc_pkg::EQ_CMD_SWEEP, arg[9:0]);
@@ -344,10 +357,20 @@ module zsc_eq_tb;
           if (arg == 16'd1) begin
             in_burst = 1'b1;
             burst_sets = 0;
+            burst_stalls = 0;
           end else begin
             in_burst = 1'b0;
             $display("sets back to back: %0d cycles from the first SWEEP to the last of %0d",
                      last_sweep - burst_first, burst_sets);
+            if (burst_sets > 1) begin
+              $display("sets back to back: %0.1f cycles per set, %0d SWEEPs held by sum_room",
+                       real'(last_sweep - burst_first) / real'(burst_sets - 1), burst_stalls);
+            end
+
+            // Every set after the first must find the partition still weighting
+            if (burst_stalls < burst_sets - 1) begin
+              fail($sformatf("sum_room held %0d of %0d SWEEPs", burst_stalls, burst_sets - 1));
+            end
           end
         end
         OP_RESET: begin
@@ -375,6 +398,9 @@ module zsc_eq_tb;
       if (op == OP_SWEEP && in_burst) begin
         if (burst_sets == 0) begin
           burst_first = last_sweep;
+        end
+        if (stalled) begin
+          burst_stalls++;
         end
         burst_sets++;
       end
