@@ -1,0 +1,60 @@
+# ============================================================================
+# zsc_lane.toml : lane partition sign-off configuration
+# ============================================================================
+
+include  = "signoff/zsc_lane.limits.toml"
+design   = "designs/zsc_lane.json"
+patience = 2
+
+[files]
+synth = "build/zsc_lane/synth.v"
+odb   = "build/zsc_lane/final.odb"
+gds   = "build/zsc_lane/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/zsc_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/zsc_lane.sdc"]
+
+# ----------------------------------------------------------------------------
+# Partition ports
+# ----------------------------------------------------------------------------
+
+# Every port keeps 80% of the period outside, so that 20% is left inside the
+# partition on each path between partitions.
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0, 80]
+output_pct = [0, 80]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# The lane's bench runs inside the top's RTL, which holds the microcode store.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and the test enables of the clock gates are added after synthesis"

@@ -1,0 +1,2103 @@
+// ============================================================================
+// zsc_tb.sv : self-checking top-level testbench for zsc_top
+// ============================================================================
+
+module zsc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  typedef logic [127:0] word_t;
+  typedef logic [255:0] beat_t;
+
+  typedef enum int {RESP_OKAY, RESP_ERROR, RESP_LOST} resp_t;
+  typedef enum int {SB_IDLE, SB_ACTIVE, SB_LENIENT} sb_mode_t;
+  typedef enum int {PROOF_RUNNING, PROOF_DONE, PROOF_TAU_ZERO, PROOF_KILLED, PROOF_ABORTED,
+                    PROOF_FAILED} proof_result_t;
+
+  localparam logic [30:0] PRIME = 31'h7fffffff;
+
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CTRL        = 12'h004;
+  localparam logic [11:0] REG_STATUS      = 12'h008;
+  localparam logic [11:0] REG_NUM_VARS    = 12'h00c;
+  localparam logic [11:0] REG_ENTRY_EVAL1 = 12'h010;
+  localparam logic [11:0] REG_ENTRY_EVAL  = 12'h014;
+  localparam logic [11:0] REG_ENTRY_FOLD  = 12'h018;
+  localparam logic [11:0] REG_STAT_ROUND  = 12'h01c;
+  localparam logic [11:0] REG_STAT_CYCLES = 12'h020;
+  localparam logic [11:0] REG_UCODE       = 12'h800;
+
+  localparam logic [31:0] ID_VALUE   = 32'h5a534331;
+  localparam logic [31:0] CTRL_START = 32'h1;
+  localparam logic [31:0] CTRL_ABORT = 32'h2;
+
+  localparam int STATUS_BUSY     = 0;
+  localparam int STATUS_DONE     = 1;
+  localparam int STATUS_TAU_ZERO = 2;
+  localparam int STATUS_BAD_N    = 3;
+
+  localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ    = 2'b11;
+  localparam logic [2:0] HSIZE_BYTE    = 3'b000;
+  localparam logic [2:0] HSIZE_HALF    = 3'b001;
+  localparam logic [2:0] HSIZE_WORD    = 3'b010;
+  localparam logic [2:0] HSIZE_DOUBLE  = 3'b011;
+
+  localparam int AHB_SINGLE  = 0;
+  localparam int AHB_BURST   = 1;
+  localparam int AHB_IGNORED = 2;
+
+  localparam int MAX_VARS     = 12;
+  localparam int MAX_BEATS    = 4 << MAX_VARS;
+  localparam int MAX_ROWS     = 1 << MAX_VARS;
+  localparam int STREAM_ABOVE = 10;
+  localparam int SOUT_ABOVE   = 11;
+
+  localparam int RESET_CORE_MIN   = 32;
+  localparam int RESET_FABRIC_MIN = 32;
+  localparam int RESET_LONG       = 40;
+
+  // A reset needs a few edges to pass its synchronizer and the two flops after it, so ports are
+  // judged from the fifth edge of a reset on.
+  localparam int GRACE = 4;
+
+  // Outputs are sampled on the clock edge and inputs change this long after it. Verilator lets
+  // an always block see a write that a task makes on the same edge, so the bench never writes
+  // on an edge.
+  localparam real DRIVE_NS = 0.1;
+
+  localparam int  AHB_TIMEOUT    = 2000;
+  localparam int  MAX_ERRORS     = 10;
+  localparam longint PROGRESS_LIMIT = 200000;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         fabric_clk;
+  logic         fabric_rst_n;
+
+  logic         sin_valid;
+  logic         sin_ready;
+  logic [255:0] sin_data;
+  logic         sout_valid;
+  logic         sout_ready;
+  logic [255:0] sout_data;
+
+  logic         tr_in_valid;
+  logic         tr_in_ready;
+  logic [127:0] tr_in_data;
+  logic         tr_out_valid;
+  logic         tr_out_ready;
+  logic [127:0] tr_out_data;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+
+  logic         scan_en;
+  logic         test_mode;
+  logic [21:0]  scan_in;
+  logic [21:0]  scan_out;
+
+  // single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  zsc_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .sin_valid     (sin_valid),
+    .sin_ready     (sin_ready),
+    .sin_data      (sin_data),
+    .sout_valid    (sout_valid),
+    .sout_ready    (sout_ready),
+    .sout_data     (sout_data),
+    .tr_in_valid   (tr_in_valid),
+    .tr_in_ready   (tr_in_ready),
+    .tr_in_data    (tr_in_data),
+    .tr_out_valid  (tr_out_valid),
+    .tr_out_ready  (tr_out_ready),
+    .tr_out_data   (tr_out_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin : core_clock
+    real period_ns;
+    int  period_ps;
+    int  high_ps;
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0);
+    high_ps   = period_ps / 2;
+    core_clk  = 1'b0;
+    forever begin
+      #((period_ps - high_ps) / 1000.0);
+      core_clk = 1'b1;
+      #(high_ps / 1000.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin : fabric_clock
+    real period_ns;
+    int  seed_value;
+    int  period_ps;
+    int  high_ps;
+    int  phase_ps;
+    period_ns  = 2.0;
+    seed_value = 1;
+    void'($value$plusargs("fabric_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed_value));
+    period_ps  = int'(period_ns * 1000.0);
+    high_ps    = period_ps / 2;
+    phase_ps   = 137 + ((seed_value & 32'h7fff) * 7919) % 1000;
+    fabric_clk = 1'b0;
+    #(phase_ps / 1000.0);
+    forever begin
+      fabric_clk = 1'b1;
+      #(high_ps / 1000.0);
+      fabric_clk = 1'b0;
+      #((period_ps - high_ps) / 1000.0);
+    end
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  // run settings
+  string  test_name;
+  string  vector_dir;
+  int     seed;
+  int     sin_gap_pct;
+  int     tr_in_gap_pct;
+  int     sout_stall_pct;
+  int     tr_out_stall_pct;
+  int     dirty_inputs;
+  int     errors;
+  logic [63:0] rng_state;
+
+  // cycle counts
+  longint core_cycle;
+  longint progress_cycle;
+  real    fabric_edge_ns;
+  int     core_reset_age;
+  int     fabric_reset_age;
+  int     fabric_reset_count;
+  bit     ahb_error_pending;
+  bit     ahb_idle_dphase;
+
+  // microcode image
+  logic [31:0] ucode_image [0:511];
+  logic [31:0] entry_image [0:2];
+  int          ucode_last;
+
+  // case data
+  string        case_name;
+  int           case_n;
+  bit           case_tau_zero;
+  word_t        case_tau   [0:MAX_VARS-1];
+  word_t        case_chal  [0:MAX_VARS-1];
+  word_t        case_coef  [0:5*MAX_VARS-1];
+  word_t        case_final [0:7];
+  beat_t        case_table [0:MAX_BEATS-1];
+
+  // instance as sent
+  word_t        tau_send   [0:MAX_VARS-1];
+  word_t        tau_sent   [0:MAX_VARS-1];
+  word_t        chal_sent  [0:MAX_VARS-1];
+  bit           expect_tau_zero;
+  bit           check_coef;
+  int           sin_due;
+  int           tr_in_due;
+  int           sout_due;
+  word_t        cur_rows   [0:MAX_ROWS-1][0:7];
+  word_t        next_rows  [0:MAX_ROWS/2-1][0:7];
+
+  // proof options
+  bit           opt_hold_tau;
+  bit           opt_busy_checks;
+  int           opt_abort_cycles;
+  bit           opt_zero_tau1;
+  bit           opt_zero_as_p;
+  bit           opt_poll;
+  int           opt_stat_round;
+
+  // proof control
+  bit            proof_pending;
+  string         proof_request;
+  bit            proof_stop;
+  bit            proof_killed;
+  bit            start_issued;
+  bit            hooks_done;
+  bit            poll_pause;
+  proof_result_t proof_result;
+  longint        start_cycle;
+  longint        proof_cycles;
+  int            start_write_cycles;
+  int            proofs_done;
+
+  // port bookkeeping
+  bit           sin_open;
+  bit           tr_in_open;
+  bit           ports_forced;
+  int           sin_count;
+  int           tr_in_count;
+  int           sout_count;
+  longint       tr_in_cycle [0:2*MAX_VARS-1];
+  longint       coef_cycle  [0:5*MAX_VARS-1];
+
+  // scoreboard
+  sb_mode_t     sb_mode;
+  int           sb_words;
+  word_t        sb_claim;
+  word_t        round_coef [0:4];
+  word_t        final_seen [0:7];
+
+  // AHB-Lite master
+  bit           ahb_busy;
+  bit           ahb_pending;
+  int           ahb_req_kind;
+  bit           ahb_req_write;
+  bit           ahb_req_select;
+  logic [11:0]  ahb_req_addr;
+  logic [31:0]  ahb_req_wdata;
+  logic [31:0]  ahb_req_wdata_second;
+  logic [2:0]   ahb_req_size;
+  logic [1:0]   ahb_req_trans;
+  logic [31:0]  ahb_rsp_data;
+  resp_t        ahb_rsp;
+  resp_t        ahb_rsp_second;
+  logic         ahb_dphase;
+  int           ahb_last_cycles;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    errors++;
+    $display("[%0.3f ns] ERROR %s", $realtime, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("stopping after %0d errors", errors);
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
+  function automatic void note_progress();
+    progress_cycle = core_cycle;
+  endfunction
+
+  function automatic string resp_name(resp_t resp);
+    case (resp)
+      RESP_OKAY:  return "OKAY";
+      RESP_ERROR: return "ERROR";
+      default:    return "LOST";
+    endcase
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      note($sformatf("test %s: %0d proofs, %0d core cycles", test_name, proofs_done, core_cycle));
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endtask
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  function automatic logic [31:0] rand32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[31:0] ^ rng_state[63:32];
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + int'(rand32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    if (percent <= 0) return 1'b0;
+    return rand_range(0, 99) < percent;
+  endfunction
+
+  function automatic word_t junk_word();
+    return {rand32(), rand32(), rand32(), rand32()};
+  endfunction
+
+  function automatic beat_t junk_beat();
+    return {junk_word(), junk_word()};
+  endfunction
+
+  // ==========================================================================
+  // Field arithmetic
+  // ==========================================================================
+
+  function automatic logic [30:0] limb_of(word_t w, int k);
+    logic [30:0] value;
+    value = w[32*k +: 31];
+    return (value == PRIME) ? 31'd0 : value;
+  endfunction
+
+  function automatic word_t canonical(word_t w);
+    word_t result;
+    result = '0;
+    for (int k = 0; k < 4; k++) result[32*k +: 31] = limb_of(w, k);
+    return result;
+  endfunction
+
+  function automatic bit is_canonical(word_t w);
+    for (int k = 0; k < 4; k++) begin
+      if (w[32*k+31]) return 1'b0;
+      if (w[32*k +: 31] == PRIME) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic word_t pack_word(logic [30:0] a0, logic [30:0] a1, logic [30:0] b0,
+                                      logic [30:0] b1);
+    return {1'b0, b1, 1'b0, b0, 1'b0, a1, 1'b0, a0};
+  endfunction
+
+  function automatic logic [30:0] fp_add(logic [30:0] a, logic [30:0] b);
+    logic [31:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    if (sum >= {1'b0, PRIME}) sum = sum - {1'b0, PRIME};
+    return sum[30:0];
+  endfunction
+
+  function automatic logic [30:0] fp_sub(logic [30:0] a, logic [30:0] b);
+    return fp_add(a, (b == 31'd0) ? 31'd0 : PRIME - b);
+  endfunction
+
+  function automatic logic [30:0] fp_mul(logic [30:0] a, logic [30:0] b);
+    logic [63:0] product;
+    product = {33'd0, a} * {33'd0, b};
+    product = product % {33'd0, PRIME};
+    return product[30:0];
+  endfunction
+
+  function automatic word_t q_add(word_t x, word_t y);
+    return pack_word(fp_add(limb_of(x, 0), limb_of(y, 0)), fp_add(limb_of(x, 1), limb_of(y, 1)),
+                     fp_add(limb_of(x, 2), limb_of(y, 2)), fp_add(limb_of(x, 3), limb_of(y, 3)));
+  endfunction
+
+  function automatic word_t q_sub(word_t x, word_t y);
+    return pack_word(fp_sub(limb_of(x, 0), limb_of(y, 0)), fp_sub(limb_of(x, 1), limb_of(y, 1)),
+                     fp_sub(limb_of(x, 2), limb_of(y, 2)), fp_sub(limb_of(x, 3), limb_of(y, 3)));
+  endfunction
+
+  // (A0 + A1 u)(B0 + B1 u) with u^2 = 2 + i
+  function automatic word_t q_mul(word_t x, word_t y);
+    logic [30:0] a0, a1, b0, b1, c0, c1, d0, d1;
+    logic [30:0] low_re, low_im, high_re, high_im, twist_re, twist_im, cross_re, cross_im;
+    a0 = limb_of(x, 0);
+    a1 = limb_of(x, 1);
+    b0 = limb_of(x, 2);
+    b1 = limb_of(x, 3);
+    c0 = limb_of(y, 0);
+    c1 = limb_of(y, 1);
+    d0 = limb_of(y, 2);
+    d1 = limb_of(y, 3);
+
+    // A0 B0
+    low_re = fp_sub(fp_mul(a0, c0), fp_mul(a1, c1));
+    low_im = fp_add(fp_mul(a0, c1), fp_mul(a1, c0));
+
+    // A1 B1, then times (2 + i)
+    high_re  = fp_sub(fp_mul(b0, d0), fp_mul(b1, d1));
+    high_im  = fp_add(fp_mul(b0, d1), fp_mul(b1, d0));
+    twist_re = fp_sub(fp_add(high_re, high_re), high_im);
+    twist_im = fp_add(high_re, fp_add(high_im, high_im));
+
+    // A0 B1 + A1 B0
+    cross_re = fp_add(fp_sub(fp_mul(a0, d0), fp_mul(a1, d1)), fp_sub(fp_mul(b0, c0), fp_mul(b1, c1)));
+    cross_im = fp_add(fp_add(fp_mul(a0, d1), fp_mul(a1, d0)), fp_add(fp_mul(b0, c1), fp_mul(b1, c0)));
+
+    return pack_word(fp_add(low_re, twist_re), fp_add(low_im, twist_im), cross_re, cross_im);
+  endfunction
+
+  function automatic word_t fold_value(word_t even, word_t odd, word_t challenge);
+    return q_add(even, q_mul(challenge, q_sub(odd, even)));
+  endfunction
+
+  // g at x from round_coef, Horner
+  function automatic word_t round_poly_at(word_t x);
+    word_t value;
+    value = round_coef[4];
+    for (int k = 3; k >= 0; k--) value = q_add(q_mul(value, x), round_coef[k]);
+    return value;
+  endfunction
+
+  // standard gate on q_L, q_R, q_O, q_M, q_C, a, b, c
+  function automatic word_t gate_value();
+    word_t value;
+    value = q_mul(q_mul(final_seen[3], final_seen[5]), final_seen[6]);
+    value = q_add(value, q_mul(final_seen[0], final_seen[5]));
+    value = q_add(value, q_mul(final_seen[1], final_seen[6]));
+    value = q_add(value, q_mul(final_seen[2], final_seen[7]));
+    return q_add(value, final_seen[4]);
+  endfunction
+
+  function automatic word_t eq_tau_r();
+    word_t one;
+    word_t value;
+    word_t term;
+    one   = 128'd1;
+    value = one;
+    for (int k = 0; k < case_n; k++) begin
+      term  = q_add(q_mul(q_sub(one, tau_sent[k]), q_sub(one, chal_sent[k])),
+                    q_mul(tau_sent[k], chal_sent[k]));
+      value = q_mul(value, term);
+    end
+    return value;
+  endfunction
+
+  function automatic word_t zero_limbs_as_p(word_t w);
+    word_t result;
+    result = w;
+    for (int k = 0; k < 4; k++) begin
+      if (result[32*k +: 31] == 31'd0) result[32*k +: 31] = PRIME;
+    end
+    return result;
+  endfunction
+
+  // ignored bits set and zero limbs written as p, at random
+  function automatic word_t dirty_word(word_t w);
+    word_t       result;
+    logic [31:0] draw;
+    result = w;
+    for (int k = 0; k < 4; k++) begin
+      draw = rand32();
+      if (draw[0] && result[32*k +: 31] == 31'd0) result[32*k +: 31] = PRIME;
+      if (draw[1]) result[32*k+31] = 1'b1;
+    end
+    return result;
+  endfunction
+
+  function automatic word_t input_word(word_t w);
+    return (dirty_inputs != 0) ? dirty_word(w) : w;
+  endfunction
+
+  function automatic beat_t input_beat(beat_t b);
+    return {input_word(b[255:128]), input_word(b[127:0])};
+  endfunction
+
+  // ==========================================================================
+  // Stream order
+  // ==========================================================================
+
+  // global row of sin_ beat b of a table with 2^m rows
+  function automatic int beat_row(int b, int m);
+    int rows_per_lane;
+    if (m <= 2) return b / 4;
+    rows_per_lane = 1 << (m - 2);
+    return ((b / 8) % 4) * rows_per_lane + 2 * (b / 32) + (b / 4) % 2;
+  endfunction
+
+  // global row of the next table carried by sout_ beat b of a fold over 2^m rows
+  function automatic int sout_row(int b, int m);
+    return ((b / 4) % 4) * (1 << (m - 3)) + b / 16;
+  endfunction
+
+  function automatic beat_t next_table_beat(int b, int m);
+    int row;
+    int pair;
+    row  = beat_row(b, m);
+    pair = b % 4;
+    return {next_rows[row][2*pair+1], next_rows[row][2*pair]};
+  endfunction
+
+  function automatic void decode_table(int m);
+    int row;
+    int pair;
+    for (int b = 0; b < (4 << m); b++) begin
+      row  = beat_row(b, m);
+      pair = b % 4;
+      cur_rows[row][2*pair]   = canonical(case_table[b][127:0]);
+      cur_rows[row][2*pair+1] = canonical(case_table[b][255:128]);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Vector files
+  // ==========================================================================
+
+  function automatic string vector_file(string name);
+    return {vector_dir, "/", name, ".hex"};
+  endfunction
+
+  task automatic load_images();
+    for (int k = 0; k < 512; k++) ucode_image[k] = 32'hdead_0001;
+    for (int k = 0; k < 3; k++) entry_image[k] = 32'hffff_ffff;
+    $readmemh(vector_file("ucode"), ucode_image, 0, 511);
+    $readmemh(vector_file("entries"), entry_image, 0, 2);
+    ucode_last = 0;
+    for (int k = 0; k < 512; k++) begin
+      if (ucode_image[k] == 32'hdead_0001) begin
+        fail($sformatf("ucode.hex is short or missing at line %0d", k));
+        break;
+      end
+      if (ucode_image[k] != 32'd0) ucode_last = k;
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (entry_image[k] > 32'd511) fail($sformatf("entries.hex line %0d is missing or out of range", k));
+    end
+  endtask
+
+  function automatic bit word_read_ok(word_t w);
+    return w != '1;
+  endfunction
+
+  task automatic load_case(input string name);
+    logic [31:0] meta [0:0];
+    int          beats;
+    case_name = name;
+    meta[0]   = 32'hffff_ffff;
+    $readmemh(vector_file({name, "_meta"}), meta, 0, 0);
+    case_n = int'(meta[0]);
+    if (case_n < 1 || case_n > MAX_VARS) begin
+      fail($sformatf("case %s: meta file missing or n = %0d out of the bench's range", name, case_n));
+      case_n = 1;
+      return;
+    end
+
+    for (int k = 0; k < MAX_VARS; k++) case_tau[k] = '1;
+    $readmemh(vector_file({name, "_tau"}), case_tau, 0, case_n - 1);
+    case_tau_zero = 1'b0;
+    for (int k = 0; k < case_n; k++) begin
+      if (!word_read_ok(case_tau[k])) fail($sformatf("case %s: tau file short", name));
+      if (k > 0 && canonical(case_tau[k]) == '0) case_tau_zero = 1'b1;
+    end
+
+    // a zero tau case takes no table and gives no coefficient
+    if (case_tau_zero) return;
+
+    beats = 4 << case_n;
+    for (int k = 0; k < beats; k++) case_table[k] = '1;
+    for (int k = 0; k < MAX_VARS; k++) case_chal[k] = '1;
+    for (int k = 0; k < 5 * MAX_VARS; k++) case_coef[k] = '1;
+    for (int k = 0; k < 8; k++) case_final[k] = '1;
+    $readmemh(vector_file({name, "_table"}), case_table, 0, beats - 1);
+    $readmemh(vector_file({name, "_chal"}), case_chal, 0, case_n - 1);
+    $readmemh(vector_file({name, "_coef"}), case_coef, 0, 5 * case_n - 1);
+    $readmemh(vector_file({name, "_final"}), case_final, 0, 7);
+    if (case_table[beats-1] == '1) fail($sformatf("case %s: table file short", name));
+    if (!word_read_ok(case_chal[case_n-1])) fail($sformatf("case %s: challenge file short", name));
+    if (!word_read_ok(case_coef[5*case_n-1])) fail($sformatf("case %s: coefficient file short", name));
+    if (!word_read_ok(case_final[7])) fail($sformatf("case %s: final file short", name));
+  endtask
+
+  // ==========================================================================
+  // Core-domain monitors
+  // ==========================================================================
+
+  function automatic void sin_transfer();
+    note_progress();
+    if (!sin_open) begin
+      fail($sformatf("port sin_: beat %0d taken when no beat was due", sin_count));
+      return;
+    end
+    sin_count++;
+    if (sin_count > sin_due) fail($sformatf("port sin_: beat %0d taken beyond the %0d due", sin_count, sin_due));
+  endfunction
+
+  function automatic void tr_in_transfer();
+    note_progress();
+    if (!tr_in_open) begin
+      fail($sformatf("port tr_in: word %0d taken when no word was due", tr_in_count));
+      return;
+    end
+    if (tr_in_count < 2 * MAX_VARS) tr_in_cycle[tr_in_count] = core_cycle;
+    tr_in_count++;
+    if (tr_in_count > tr_in_due) fail($sformatf("port tr_in: word %0d taken beyond the %0d due", tr_in_count, tr_in_due));
+  endfunction
+
+  function automatic void round_complete(int round);
+    word_t at_zero;
+    word_t at_one;
+    at_zero = round_coef[0];
+    at_one  = round_coef[0];
+    for (int k = 1; k < 5; k++) at_one = q_add(at_one, round_coef[k]);
+    if (q_add(at_zero, at_one) != sb_claim)
+      fail($sformatf("round %0d port tr_out: g(0) + g(1) = %h, claim from the last round %h", round,
+                     q_add(at_zero, at_one), sb_claim));
+    sb_claim = round_poly_at(chal_sent[round-1]);
+  endfunction
+
+  function automatic void final_check();
+    word_t expected;
+    expected = q_mul(eq_tau_r(), gate_value());
+    if (expected != sb_claim)
+      fail($sformatf("round %0d port tr_out: g_n(r_n) = %h, eq(tau, r) C(final values) = %h", case_n,
+                     sb_claim, expected));
+  endfunction
+
+  function automatic void tr_out_transfer(word_t w);
+    int round;
+    int index;
+    note_progress();
+    if (!is_canonical(w)) fail($sformatf("port tr_out: word %0d not canonical: %h", sb_words, w));
+    if (sb_mode == SB_LENIENT) return;
+    if (sb_mode == SB_IDLE) begin
+      fail($sformatf("port tr_out: word %h sent with no instance running", w));
+      return;
+    end
+    if (expect_tau_zero) begin
+      fail($sformatf("port tr_out: word %h sent after a zero tau coordinate", w));
+      return;
+    end
+    if (sb_words >= 5 * case_n + 8) begin
+      fail($sformatf("port tr_out: word %0d sent beyond the instance's last: %h", sb_words, w));
+      return;
+    end
+
+    if (sb_words < 5 * case_n) begin
+      round = sb_words / 5 + 1;
+      index = sb_words % 5;
+      coef_cycle[sb_words] = core_cycle;
+      if (check_coef && w != case_coef[sb_words])
+        fail($sformatf("MISMATCH case %s round %0d port tr_out word %0d (c%0d): got %h expected %h",
+                       case_name, round, sb_words, index, w, case_coef[sb_words]));
+      round_coef[index] = canonical(w);
+      if (index == 4) round_complete(round);
+    end else begin
+      index = sb_words - 5 * case_n;
+      if (w != case_final[index])
+        fail($sformatf("MISMATCH case %s final port tr_out word %0d (column %0d): got %h expected %h",
+                       case_name, sb_words, index, w, case_final[index]));
+      final_seen[index] = canonical(w);
+      if (index == 7) final_check();
+    end
+    sb_words++;
+  endfunction
+
+  function automatic void sout_transfer(beat_t beat);
+    int    row;
+    int    column;
+    word_t got;
+    word_t expected;
+    note_progress();
+    for (int half = 0; half < 2; half++) begin
+      got = (half == 1) ? beat[255:128] : beat[127:0];
+      if (!is_canonical(got)) fail($sformatf("port sout_: word %0d not canonical: %h", 2 * sout_count + half, got));
+    end
+    if (sb_mode == SB_LENIENT) return;
+    if (sb_mode == SB_IDLE || sout_count >= sout_due || tr_in_count <= case_n) begin
+      fail($sformatf("port sout_: beat %0d sent when none was due", sout_count));
+      return;
+    end
+
+    row = sout_row(sout_count, case_n);
+    for (int half = 0; half < 2; half++) begin
+      column   = 2 * (sout_count % 4) + half;
+      got      = (half == 1) ? beat[255:128] : beat[127:0];
+      expected = fold_value(cur_rows[2*row][column], cur_rows[2*row+1][column], chal_sent[0]);
+      if (got != expected)
+        fail($sformatf("MISMATCH case %s round 1 port sout_ word %0d (row %0d column %0d): got %h expected %h",
+                       case_name, 2 * sout_count + half, row, column, got, expected));
+      next_rows[row][column] = got;
+    end
+    sout_count++;
+  endfunction
+
+  always @(posedge core_clk) begin : core_monitor
+    bit quiet;
+    bit grace;
+    core_cycle++;
+    quiet = !core_rst_n && core_reset_age >= GRACE;
+    grace = !core_rst_n && core_reset_age < GRACE;
+    core_reset_age = core_rst_n ? 0 : core_reset_age + 1;
+
+    if (quiet) begin
+      if (sin_ready)    fail("port sin_: sin_ready high during core reset");
+      if (tr_in_ready)  fail("port tr_in: tr_in_ready high during core reset");
+      if (sout_valid)   fail("port sout_: sout_valid high during core reset");
+      if (tr_out_valid) fail("port tr_out: tr_out_valid high during core reset");
+    end
+
+    if (!grace) begin
+      if (sin_valid && sin_ready)       sin_transfer();
+      if (tr_in_valid && tr_in_ready)   tr_in_transfer();
+      if (tr_out_valid && tr_out_ready) tr_out_transfer(tr_out_data);
+      if (sout_valid && sout_ready)     sout_transfer(sout_data);
+    end
+
+    if (core_cycle - progress_cycle > PROGRESS_LIMIT) begin
+      fail($sformatf("watchdog: no transfer on any port for %0d core cycles", PROGRESS_LIMIT));
+      progress_cycle = core_cycle;
+    end
+  end
+
+  // output back-pressure
+  initial begin : ready_driver
+    forever begin
+      @(posedge core_clk);
+      #(DRIVE_NS);
+      if (ports_forced) begin
+        sout_ready   <= 1'b1;
+        tr_out_ready <= 1'b1;
+      end else begin
+        sout_ready   <= !chance(sout_stall_pct);
+        tr_out_ready <= !chance(tr_out_stall_pct);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // AHB-Lite monitor
+  // ==========================================================================
+
+  always @(posedge fabric_clk) begin : ahb_monitor
+    fabric_edge_ns = $realtime;
+    if (!fabric_rst_n) begin
+      if (fabric_reset_age >= GRACE && (!ahb_hreadyout || ahb_hresp))
+        fail("port ahb_: slave not idle (hreadyout high, OKAY) during fabric reset");
+      fabric_reset_age++;
+      ahb_error_pending = 1'b0;
+    end else begin
+      fabric_reset_age = 0;
+      if (ahb_error_pending) begin
+        if (!(ahb_hresp && ahb_hreadyout)) fail("port ahb_: ERROR response not completed in its second cycle");
+        ahb_error_pending = 1'b0;
+      end else if (ahb_hresp && !ahb_hreadyout) begin
+        ahb_error_pending = 1'b1;
+      end else if (ahb_hresp) begin
+        fail("port ahb_: one-cycle ERROR response");
+      end
+      if (!ahb_dphase && ahb_hresp) fail("port ahb_: ERROR with no transfer in its data phase");
+      if (ahb_idle_dphase && !ahb_hreadyout) fail("port ahb_: wait state in the data phase of an IDLE transfer");
+    end
+    ahb_idle_dphase = fabric_rst_n && ahb_hsel && ahb_htrans == HTRANS_IDLE && ahb_hreadyout;
+  end
+
+  // ==========================================================================
+  // Global watchdog
+  // ==========================================================================
+
+  initial begin : watchdog
+    string name;
+    int    limit_us;
+    name     = "";
+    void'($value$plusargs("test=%s", name));
+    case (name)
+      "n12":          limit_us = 1000;
+      default:        limit_us = 400;
+    endcase
+    void'($value$plusargs("timeout_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run not finished after %0d us", limit_us));
+    $display("BENCH FAIL");
+    $finish(0);
+  end
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+
+  // each ends at a drive point, DRIVE_NS after an edge
+  task automatic core_step();
+    @(posedge core_clk);
+    #(DRIVE_NS);
+  endtask
+
+  task automatic fabric_step();
+    @(posedge fabric_clk);
+    #(DRIVE_NS);
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+    #(DRIVE_NS);
+  endtask
+
+  task automatic wait_fabric(input int cycles);
+    repeat (cycles) @(posedge fabric_clk);
+    #(DRIVE_NS);
+  endtask
+
+  task automatic wait_start();
+    while (!start_issued) core_step();
+  endtask
+
+  task automatic wait_hooks();
+    while (!hooks_done && !proof_stop) core_step();
+  endtask
+
+  function automatic bit at_fabric_drive_point();
+    real since;
+    since = $realtime - fabric_edge_ns;
+    return since > DRIVE_NS - 0.0005 && since < DRIVE_NS + 0.0005;
+  endfunction
+
+  // Each access is carried out by the ahb_master process below, so that its code exists once.
+  task automatic ahb_request(input int kind, input bit write, input bit select, input logic [11:0] addr,
+                             input logic [31:0] wdata, input logic [31:0] wdata_second,
+                             input logic [2:0] size, input logic [1:0] trans);
+    while (ahb_busy || !fabric_rst_n || !at_fabric_drive_point()) fabric_step();
+    ahb_busy             = 1'b1;
+    ahb_req_kind         = kind;
+    ahb_req_write        = write;
+    ahb_req_select       = select;
+    ahb_req_addr         = addr;
+    ahb_req_wdata        = wdata;
+    ahb_req_wdata_second = wdata_second;
+    ahb_req_size         = size;
+    ahb_req_trans        = trans;
+    ahb_pending          = 1'b1;
+    wait (!ahb_pending);
+    ahb_busy = 1'b0;
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              input logic [2:0] size, input logic [1:0] trans,
+                              output logic [31:0] rdata, output resp_t resp);
+    ahb_request(AHB_SINGLE, write, 1'b1, addr, wdata, 32'd0, size, trans);
+    rdata = ahb_rsp_data;
+    resp  = ahb_rsp;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    resp_t       resp;
+    ahb_transfer(1'b1, addr, data, HSIZE_WORD, HTRANS_NONSEQ, unused, resp);
+    if (resp != RESP_OKAY) fail($sformatf("port ahb_: write 0x%03h = %h got %s", addr, data, resp_name(resp)));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data);
+    resp_t resp;
+    ahb_transfer(1'b0, addr, 32'd0, HSIZE_WORD, HTRANS_NONSEQ, data, resp);
+    if (resp != RESP_OKAY) fail($sformatf("port ahb_: read 0x%03h got %s", addr, resp_name(resp)));
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] addr, input logic [31:0] expected);
+    logic [31:0] data;
+    ahb_read(addr, data);
+    if (data != expected) fail($sformatf("port ahb_: read 0x%03h = %h, expected %h", addr, data, expected));
+  endtask
+
+  task automatic ahb_expect_error(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                  input logic [2:0] size, input string reason);
+    logic [31:0] unused;
+    resp_t       resp;
+    ahb_transfer(write, addr, wdata, size, HTRANS_NONSEQ, unused, resp);
+    if (resp != RESP_ERROR)
+      fail($sformatf("port ahb_: %s 0x%03h (%s) got %s, expected ERROR", write ? "write" : "read", addr,
+                     reason, resp_name(resp)));
+  endtask
+
+  // retries while the core reset is still seen in the fabric domain
+  task automatic ahb_read_settled(input logic [11:0] addr, output logic [31:0] data);
+    resp_t resp;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      ahb_transfer(1'b0, addr, 32'd0, HSIZE_WORD, HTRANS_NONSEQ, data, resp);
+      if (resp == RESP_OKAY) return;
+      wait_fabric(4);
+    end
+    fail($sformatf("port ahb_: read 0x%03h still gets %s long after the resets ended", addr, resp_name(resp)));
+  endtask
+
+  // NONSEQ then SEQ, pipelined
+  task automatic ahb_burst_write(input logic [11:0] addr, input logic [31:0] first, input logic [31:0] second,
+                                 output resp_t first_resp, output resp_t second_resp);
+    ahb_request(AHB_BURST, 1'b1, 1'b1, addr, first, second, HSIZE_WORD, HTRANS_NONSEQ);
+    first_resp  = ahb_rsp;
+    second_resp = ahb_rsp_second;
+  endtask
+
+  // address phase that the slave must ignore
+  task automatic ahb_ignored_write(input bit select, input logic [1:0] trans, input logic [11:0] addr,
+                                   input logic [31:0] data);
+    ahb_request(AHB_IGNORED, 1'b1, select, addr, data, 32'd0, HSIZE_WORD, trans);
+  endtask
+
+  // ==========================================================================
+  // AHB-Lite master process
+  // ==========================================================================
+
+  task automatic ahb_address_phase(input logic [11:0] addr, input logic [1:0] trans, input int reset_mark,
+                                   inout int cycles, output bit taken);
+    logic ready;
+    taken      = 1'b0;
+    ahb_hsel   <= ahb_req_select;
+    ahb_haddr  <= addr;
+    ahb_htrans <= trans;
+    ahb_hwrite <= ahb_req_write;
+    ahb_hsize  <= ahb_req_size;
+    do begin
+      @(posedge fabric_clk);
+      ready = ahb_hreadyout;
+      #(DRIVE_NS);
+      cycles++;
+      if (fabric_reset_count != reset_mark) return;
+      if (cycles > AHB_TIMEOUT) begin
+        fail($sformatf("port ahb_: address phase at 0x%03h not taken in %0d cycles", addr, AHB_TIMEOUT));
+        return;
+      end
+    end while (!ready);
+    taken = 1'b1;
+  endtask
+
+  // the caller drives the next address phase, if any, before this is called
+  task automatic ahb_data_phase(input logic [31:0] wdata, input int reset_mark, inout int cycles,
+                                output logic [31:0] rdata, output resp_t resp);
+    logic        ready;
+    logic        error;
+    logic [31:0] data;
+    resp       = RESP_LOST;
+    rdata      = '0;
+    ahb_hwdata <= wdata;
+    ahb_dphase <= 1'b1;
+    do begin
+      @(posedge fabric_clk);
+      ready = ahb_hreadyout;
+      error = ahb_hresp;
+      data  = ahb_hrdata;
+      #(DRIVE_NS);
+      cycles++;
+      if (fabric_reset_count != reset_mark) return;
+      if (cycles > AHB_TIMEOUT) begin
+        fail($sformatf("port ahb_: access at 0x%03h hangs (hreadyout low for %0d cycles)", ahb_req_addr,
+                       AHB_TIMEOUT));
+        return;
+      end
+    end while (!ready);
+    rdata = data;
+    resp  = error ? RESP_ERROR : RESP_OKAY;
+  endtask
+
+  initial begin : ahb_master
+    int          cycles;
+    int          reset_mark;
+    bit          taken;
+    logic [31:0] unused;
+    forever begin
+      wait (ahb_pending);
+      reset_mark     = fabric_reset_count;
+      cycles         = 0;
+      ahb_rsp        = RESP_LOST;
+      ahb_rsp_second = RESP_LOST;
+      ahb_rsp_data   = '0;
+      ahb_address_phase(ahb_req_addr, ahb_req_trans, reset_mark, cycles, taken);
+      if (taken) begin
+        case (ahb_req_kind)
+          AHB_SINGLE: begin
+            ahb_hsel   <= 1'b0;
+            ahb_htrans <= HTRANS_IDLE;
+            ahb_data_phase(ahb_req_wdata, reset_mark, cycles, ahb_rsp_data, ahb_rsp);
+          end
+          AHB_BURST: begin
+            ahb_haddr  <= ahb_req_addr + 12'd4;
+            ahb_htrans <= HTRANS_SEQ;
+            ahb_data_phase(ahb_req_wdata, reset_mark, cycles, unused, ahb_rsp);
+            ahb_hsel   <= 1'b0;
+            ahb_htrans <= HTRANS_IDLE;
+            ahb_data_phase(ahb_req_wdata_second, reset_mark, cycles, unused, ahb_rsp_second);
+          end
+          default: begin
+            ahb_hsel   <= 1'b0;
+            ahb_htrans <= HTRANS_IDLE;
+            ahb_hwdata <= ahb_req_wdata;
+            wait_fabric(4);
+            ahb_rsp = RESP_OKAY;
+          end
+        endcase
+      end
+      if (fabric_reset_count == reset_mark) ahb_dphase <= 1'b0;
+      if (ahb_rsp != RESP_LOST) begin
+        ahb_last_cycles = cycles;
+        note_progress();
+      end
+      ahb_pending = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic hold_reset(input int core_edges, input int fabric_edges);
+    fork
+      repeat (core_edges) @(posedge core_clk);
+      repeat (fabric_edges) @(posedge fabric_clk);
+    join
+  endtask
+
+  // valids high with junk and readies high, so that any transfer shows
+  task automatic probe_ports();
+    core_step();
+    probe_ports_now();
+  endtask
+
+  task automatic probe_ports_now();
+    sin_valid    <= 1'b1;
+    sin_data     <= junk_beat();
+    sin_open     <= 1'b0;
+    tr_in_valid  <= 1'b1;
+    tr_in_data   <= junk_word();
+    tr_in_open   <= 1'b0;
+    ports_forced = 1'b1;
+  endtask
+
+  task automatic release_ports();
+    core_step();
+    sin_valid    <= 1'b0;
+    tr_in_valid  <= 1'b0;
+    sin_open     <= 1'b0;
+    tr_in_open   <= 1'b0;
+    ports_forced = 1'b0;
+  endtask
+
+  task automatic power_up(input int core_edges, input int fabric_edges);
+    fork
+      begin
+        repeat (core_edges) @(posedge core_clk);
+        #(rand_range(50, 800) / 1000.0);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (fabric_edges) @(posedge fabric_clk);
+        #(rand_range(50, 1800) / 1000.0);
+        fabric_rst_n = 1'b1;
+      end
+    join
+    wait_fabric(16);
+  endtask
+
+  // Asserted at the caller's time and released at a fabric drive point, so that an access can
+  // start in the first cycle after. The probe starts with the reset, inside its grace edges.
+  task automatic core_reset_pulse(input int core_edges, input int fabric_edges);
+    core_rst_n   = 1'b0;
+    proof_stop   = 1'b1;
+    proof_killed = 1'b1;
+    if (proof_result == PROOF_RUNNING) proof_result = PROOF_KILLED;
+    sb_mode = SB_IDLE;
+    probe_ports_now();
+    hold_reset(core_edges, fabric_edges);
+    fabric_step();
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset_pulse(input int fabric_edges, input int core_edges);
+    fabric_rst_n = 1'b0;
+    fabric_reset_count++;
+    ahb_hsel     <= 1'b0;
+    ahb_htrans   <= HTRANS_IDLE;
+    ahb_dphase   <= 1'b0;
+    hold_reset(core_edges, fabric_edges);
+    fabric_step();
+    fabric_rst_n = 1'b1;
+  endtask
+
+  // engine idle, registers at reset values, no port transfer
+  task automatic check_after_core_reset(input resp_t first_resp, input int first_num_vars);
+    logic [31:0] data;
+    wait_core(200);
+    ahb_read_settled(REG_STATUS, data);
+    if (data != 32'd0) fail($sformatf("STATUS = %h after a core reset, expected 0 (no instance started)", data));
+    ahb_expect(REG_NUM_VARS, (first_resp == RESP_OKAY) ? first_num_vars : 0);
+    ahb_expect(REG_ENTRY_EVAL1, 32'd0);
+    ahb_expect(REG_ENTRY_EVAL, 32'd0);
+    ahb_expect(REG_ENTRY_FOLD, 32'd0);
+    ahb_expect(REG_STAT_ROUND, 32'd0);
+    ahb_expect(REG_STAT_CYCLES, 32'd0);
+    wait_core(50);
+    release_ports();
+  endtask
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
+  task automatic load_ucode();
+    for (int k = 0; k <= ucode_last; k++) ahb_write(REG_UCODE + 12'(4 * k), ucode_image[k]);
+  endtask
+
+  task automatic configure(input int n);
+    ahb_write(REG_NUM_VARS, n);
+    ahb_write(REG_ENTRY_EVAL1, entry_image[0]);
+    ahb_write(REG_ENTRY_EVAL, entry_image[1]);
+    ahb_write(REG_ENTRY_FOLD, entry_image[2]);
+    ahb_write(REG_STAT_ROUND, opt_stat_round);
+  endtask
+
+  task automatic default_options();
+    opt_hold_tau     = 1'b0;
+    opt_busy_checks  = 1'b0;
+    opt_abort_cycles = -1;
+    opt_zero_tau1    = 1'b0;
+    opt_zero_as_p    = 1'b0;
+    opt_poll         = 1'b0;
+    opt_stat_round   = 0;
+  endtask
+
+  // ==========================================================================
+  // Instance preparation
+  // ==========================================================================
+
+  task automatic prepare_instance();
+    word_t value;
+    expect_tau_zero = 1'b0;
+    for (int k = 0; k < case_n; k++) begin
+      value = case_tau[k];
+      if (k == 0 && opt_zero_tau1) value = '0;
+      if (opt_zero_as_p) value = zero_limbs_as_p(value);
+      tau_send[k] = value;
+      tau_sent[k] = canonical(value);
+      if (k > 0 && tau_sent[k] == '0) expect_tau_zero = 1'b1;
+      chal_sent[k] = canonical(case_chal[k]);
+    end
+    check_coef = !opt_zero_tau1;
+
+    if (expect_tau_zero) begin
+      sin_due   = 0;
+      tr_in_due = case_n;
+    end else begin
+      tr_in_due = 2 * case_n;
+      sin_due   = (case_n <= STREAM_ABOVE) ? (4 << case_n) : 0;
+      for (int m = case_n; m > STREAM_ABOVE; m--) sin_due += 2 * (4 << m);
+    end
+    sout_due = (!expect_tau_zero && case_n > SOUT_ABOVE) ? (4 << (case_n - 1)) : 0;
+    if (sout_due > 0) decode_table(case_n);
+
+    sin_count   = 0;
+    tr_in_count = 0;
+    sout_count  = 0;
+    sb_words    = 0;
+    sb_claim    = '0;
+  endtask
+
+  // ==========================================================================
+  // Stream and transcript drivers
+  // ==========================================================================
+
+  function automatic int pick_gap(int percent);
+    return chance(percent) ? rand_range(1, 6) : 0;
+  endfunction
+
+  task automatic send_sin(input beat_t beat, output bit stopped);
+    int   gap;
+    logic taken;
+    stopped = 1'b0;
+    gap     = pick_gap(sin_gap_pct);
+    if (gap > 0) begin
+      sin_valid <= 1'b0;
+      repeat (gap) begin
+        core_step();
+        if (proof_stop) begin
+          stopped = 1'b1;
+          return;
+        end
+      end
+    end
+    sin_valid <= 1'b1;
+    sin_data  <= beat;
+    do begin
+      @(posedge core_clk);
+      taken = sin_ready;
+      #(DRIVE_NS);
+      if (proof_stop) begin
+        stopped = 1'b1;
+        return;
+      end
+    end while (!taken);
+  endtask
+
+  task automatic send_tr(input word_t word, output bit stopped);
+    int   gap;
+    logic taken;
+    stopped = 1'b0;
+    gap     = pick_gap(tr_in_gap_pct);
+    if (gap > 0) begin
+      tr_in_valid <= 1'b0;
+      repeat (gap) begin
+        core_step();
+        if (proof_stop) begin
+          stopped = 1'b1;
+          return;
+        end
+      end
+    end
+    tr_in_valid <= 1'b1;
+    tr_in_data  <= word;
+    do begin
+      @(posedge core_clk);
+      taken = tr_in_ready;
+      #(DRIVE_NS);
+      if (proof_stop) begin
+        stopped = 1'b1;
+        return;
+      end
+    end while (!taken);
+  endtask
+
+  task automatic send_pass(input int m, input bit from_sout, output bit stopped);
+    beat_t beat;
+    stopped = 1'b0;
+    for (int b = 0; b < (4 << m); b++) begin
+      beat = from_sout ? next_table_beat(b, m) : case_table[b];
+      send_sin(input_beat(beat), stopped);
+      if (stopped) return;
+    end
+  endtask
+
+  // junk stays valid until the instance ends; taking it is an error
+  task automatic sin_junk();
+    sin_open  <= 1'b0;
+    sin_valid <= 1'b1;
+    sin_data  <= junk_beat();
+    while (!proof_stop) core_step();
+  endtask
+
+  task automatic tr_in_junk();
+    tr_in_open  <= 1'b0;
+    tr_in_valid <= 1'b1;
+    tr_in_data  <= junk_word();
+    while (!proof_stop) core_step();
+  endtask
+
+  task automatic drive_sin();
+    bit stopped;
+    int round;
+    core_step();
+    while (!start_issued && !proof_stop) core_step();
+    if (proof_stop) return;
+    if (expect_tau_zero) begin
+      sin_junk();
+      return;
+    end
+
+    sin_open <= 1'b1;
+    if (case_n <= STREAM_ABOVE) begin
+      send_pass(case_n, 1'b0, stopped);
+      if (stopped) return;
+    end else begin
+      round = 1;
+      for (int m = case_n; m > STREAM_ABOVE; m--) begin
+        if (round > 1) begin
+          sin_valid <= 1'b0;
+          while (sout_count < sout_due && !proof_stop) core_step();
+          if (proof_stop) return;
+        end
+        repeat (2) begin
+          send_pass(m, round > 1, stopped);
+          if (stopped) return;
+        end
+        round++;
+      end
+    end
+    sin_junk();
+  endtask
+
+  task automatic drive_tr_in();
+    bit stopped;
+    core_step();
+    while (!start_issued && !proof_stop) core_step();
+    if (opt_hold_tau) wait_hooks();
+    if (proof_stop) return;
+
+    tr_in_open <= 1'b1;
+    for (int k = 0; k < case_n; k++) begin
+      send_tr(input_word(tau_send[k]), stopped);
+      if (stopped) return;
+    end
+
+    if (!expect_tau_zero) begin
+      for (int round = 1; round <= case_n; round++) begin
+        tr_in_valid <= 1'b0;
+        while (sb_words < 5 * round && !proof_stop) core_step();
+        if (proof_stop) return;
+        send_tr(input_word(case_chal[round-1]), stopped);
+        if (stopped) return;
+      end
+    end
+    tr_in_junk();
+  endtask
+
+  // ==========================================================================
+  // Instance control
+  // ==========================================================================
+
+  task automatic wait_status_idle(output logic [31:0] status);
+    resp_t resp;
+    status = '0;
+    for (int poll = 0; poll < 1000; poll++) begin
+      while (poll_pause) fabric_step();
+      ahb_transfer(1'b0, REG_STATUS, 32'd0, HSIZE_WORD, HTRANS_NONSEQ, status, resp);
+      if (proof_killed) return;
+      if (resp == RESP_OKAY && !status[STATUS_BUSY]) return;
+      if (resp == RESP_ERROR) fail("port ahb_: STATUS read got ERROR");
+      wait_fabric(8);
+    end
+    fail("STATUS.BUSY never fell at the end of the instance");
+  endtask
+
+  // background STATUS reads while an instance runs
+  task automatic poll_status();
+    logic [31:0] status;
+    resp_t       resp;
+    int          round;
+    int          last_round;
+    last_round = 0;
+    while (!proof_stop) begin
+      for (int k = rand_range(16, 48); k > 0 && !proof_stop; k--) fabric_step();
+      if (proof_stop) break;
+      if (poll_pause || !hooks_done) continue;
+      ahb_transfer(1'b0, REG_STATUS, 32'd0, HSIZE_WORD, HTRANS_NONSEQ, status, resp);
+      if (proof_stop || resp == RESP_LOST) continue;
+      if (resp == RESP_ERROR) begin
+        fail("port ahb_: STATUS read during an instance got ERROR");
+        continue;
+      end
+      round = int'(status[12:8]);
+      if (sb_words < 5 * case_n && !status[STATUS_BUSY])
+        fail($sformatf("STATUS = %h: BUSY low while coefficients are still due", status));
+      if (status[STATUS_BUSY] && status[STATUS_DONE]) fail($sformatf("STATUS = %h: BUSY and DONE both set", status));
+      if (round > case_n) fail($sformatf("STATUS round %0d beyond n = %0d", round, case_n));
+      if (round < last_round) fail($sformatf("STATUS round went back from %0d to %0d", last_round, round));
+      last_round = round;
+    end
+  endtask
+
+  // writes that must be refused while BUSY
+  task automatic busy_checks();
+    logic [31:0] status;
+    logic [11:0] word_addr;
+    word_addr = REG_UCODE + 12'(4 * entry_image[1]);
+    ahb_read(REG_STATUS, status);
+    if (!status[STATUS_BUSY] || status[STATUS_DONE] || status[STATUS_TAU_ZERO] || status[STATUS_BAD_N])
+      fail($sformatf("STATUS = %h just after START, expected BUSY alone", status));
+    ahb_expect_error(1'b1, REG_CTRL, CTRL_START, HSIZE_WORD, "START while BUSY");
+    ahb_expect_error(1'b1, REG_NUM_VARS, 32'd5, HSIZE_WORD, "NUM_VARS while BUSY");
+    ahb_expect_error(1'b1, REG_ENTRY_EVAL1, 32'h1ff, HSIZE_WORD, "ENTRY_EVAL1 while BUSY");
+    ahb_expect_error(1'b1, REG_ENTRY_EVAL, 32'h1ff, HSIZE_WORD, "ENTRY_EVAL while BUSY");
+    ahb_expect_error(1'b1, REG_ENTRY_FOLD, 32'h1ff, HSIZE_WORD, "ENTRY_FOLD while BUSY");
+    ahb_expect_error(1'b1, word_addr, ~ucode_image[entry_image[1]], HSIZE_WORD, "UCODE write while BUSY");
+    ahb_expect_error(1'b0, word_addr, 32'd0, HSIZE_WORD, "UCODE read while BUSY");
+    ahb_expect_error(1'b0, REG_CTRL, 32'd0, HSIZE_WORD, "CTRL read");
+    ahb_read(REG_STATUS, status);
+    if (!status[STATUS_BUSY]) fail($sformatf("STATUS = %h: refused accesses ended the instance", status));
+  endtask
+
+  task automatic abort_instance();
+    logic [31:0] status;
+    ahb_write(REG_CTRL, CTRL_ABORT);
+    sb_mode     = SB_LENIENT;
+    proof_stop  = 1'b1;
+    core_step();
+    sin_valid   <= 1'b0;
+    tr_in_valid <= 1'b0;
+    wait_status_idle(status);
+    if (status[STATUS_DONE]) fail($sformatf("STATUS = %h after ABORT, DONE must stay 0", status));
+    wait_core(20);
+    sb_mode = SB_IDLE;
+    probe_ports();
+    wait_core(300);
+    release_ports();
+    proof_result = PROOF_ABORTED;
+  endtask
+
+  task automatic control_proof();
+    logic [31:0] status;
+    logic [31:0] unused;
+    resp_t       resp;
+    sb_mode      = SB_ACTIVE;
+    start_cycle  = core_cycle;
+    start_issued = 1'b1;
+    if (test_name == "workload") $display("FIGURE workload_from_ns %0d", longint'($realtime));
+    ahb_transfer(1'b1, REG_CTRL, CTRL_START, HSIZE_WORD, HTRANS_NONSEQ, unused, resp);
+    if (proof_killed) return;
+    if (resp != RESP_OKAY) begin
+      fail($sformatf("case %s: START got %s", case_name, resp_name(resp)));
+      proof_result = PROOF_FAILED;
+      proof_stop   = 1'b1;
+      return;
+    end
+    start_write_cycles = ahb_last_cycles;
+
+    if (opt_busy_checks) busy_checks();
+    if (opt_abort_cycles >= 0) begin
+      if (!opt_hold_tau) hooks_done = 1'b1;
+      wait_core(opt_abort_cycles);
+      if (!proof_killed) abort_instance();
+      return;
+    end
+    hooks_done = 1'b1;
+
+    if (expect_tau_zero) begin
+      while (tr_in_count < case_n && !proof_stop) core_step();
+      if (proof_stop) return;
+      wait_status_idle(status);
+      if (proof_killed) return;
+      if (!status[STATUS_TAU_ZERO] || status[STATUS_BAD_N])
+        fail($sformatf("case %s: STATUS = %h after a zero tau coordinate, expected TAU_ZERO", case_name, status));
+      wait_core(300);
+      proof_result = PROOF_TAU_ZERO;
+    end else begin
+      while (sb_words < 5 * case_n + 8 && !proof_stop) core_step();
+      if (proof_stop) return;
+      wait_status_idle(status);
+      if (proof_killed) return;
+      if (!status[STATUS_DONE] || status[STATUS_TAU_ZERO] || status[STATUS_BAD_N])
+        fail($sformatf("case %s: STATUS = %h at the end, expected DONE alone", case_name, status));
+      proof_result = PROOF_DONE;
+    end
+    if (test_name == "workload") $display("FIGURE workload_to_ns %0d", longint'($realtime));
+    proof_cycles = core_cycle - start_cycle;
+    proof_stop   = 1'b1;
+  endtask
+
+  // The instance is run by the proof_runner process below, so that its code exists once.
+  task automatic run_proof(input string name);
+    proof_request = name;
+    proof_pending = 1'b1;
+    wait (!proof_pending);
+  endtask
+
+  task automatic execute_proof(input string name);
+    load_case(name);
+    prepare_instance();
+    configure(case_n);
+    proof_stop   = 1'b0;
+    proof_killed = 1'b0;
+    hooks_done   = 1'b0;
+    proof_result = PROOF_RUNNING;
+    fork
+      drive_tr_in();
+      drive_sin();
+      control_proof();
+      begin
+        if (opt_poll) poll_status();
+      end
+    join
+    start_issued = 1'b0;
+    if (proof_killed) begin
+      note($sformatf("case %s: stopped by a core reset", name));
+      return;
+    end
+
+    core_step();
+    sin_valid   <= 1'b0;
+    tr_in_valid <= 1'b0;
+    sin_open    <= 1'b0;
+    tr_in_open  <= 1'b0;
+    sb_mode     = SB_IDLE;
+    if (proof_result == PROOF_DONE || proof_result == PROOF_TAU_ZERO) begin
+      if (sin_count != sin_due) fail($sformatf("case %s port sin_: %0d beats taken, %0d due", name, sin_count, sin_due));
+      if (tr_in_count != tr_in_due)
+        fail($sformatf("case %s port tr_in: %0d words taken, %0d due", name, tr_in_count, tr_in_due));
+      if (sout_count != sout_due)
+        fail($sformatf("case %s port sout_: %0d beats sent, %0d due", name, sout_count, sout_due));
+      proofs_done++;
+      if (proof_result == PROOF_DONE)
+        note($sformatf("case %s (n = %0d): done in %0d core cycles, START write %0d fabric cycles", name, case_n,
+                       proof_cycles, start_write_cycles));
+      else
+        note($sformatf("case %s (n = %0d): tau zero in %0d core cycles", name, case_n, proof_cycles));
+    end else if (proof_result == PROOF_ABORTED) begin
+      note($sformatf("case %s: aborted", name));
+    end
+  endtask
+
+  initial begin : proof_runner
+    forever begin
+      wait (proof_pending);
+      execute_proof(proof_request);
+      proof_pending = 1'b0;
+    end
+  end
+
+  task automatic expect_done(input string name);
+    if (proof_result != PROOF_DONE) fail($sformatf("case %s did not complete", name));
+  endtask
+
+  // ==========================================================================
+  // Interrupted instances
+  // ==========================================================================
+
+  task automatic core_reset_during(input string name, input int delay, input int core_edges, input int fabric_edges);
+    resp_t       first_resp;
+    resp_t       resp;
+    logic [31:0] unused;
+    fork
+      run_proof(name);
+      begin
+        wait_start();
+        wait_core(delay);
+        note($sformatf("core reset %0d core cycles into case %s", delay, name));
+        fork
+          core_reset_pulse(core_edges, fabric_edges);
+          begin
+            wait_fabric(8);
+            ahb_transfer(1'b0, REG_ID, 32'd0, HSIZE_WORD, HTRANS_NONSEQ, unused, resp);
+            if (!core_rst_n && resp != RESP_ERROR)
+              fail($sformatf("port ahb_: read of ID during core reset got %s, expected ERROR", resp_name(resp)));
+          end
+        join
+        ahb_transfer(1'b1, REG_NUM_VARS, 32'd3, HSIZE_WORD, HTRANS_NONSEQ, unused, first_resp);
+        if (first_resp == RESP_LOST) fail("port ahb_: first access after core reset lost");
+        check_after_core_reset(first_resp, 3);
+      end
+    join
+  endtask
+
+  task automatic fabric_reset_during(input string name, input int delay, input int fabric_edges, input int core_edges);
+    resp_t       resp;
+    logic [31:0] unused;
+    logic [31:0] value;
+    fork
+      run_proof(name);
+      begin
+        wait_start();
+        wait_hooks();
+        wait_core(delay);
+        for (int k = 0; k < 400 && !ahb_dphase; k++) fabric_step();
+        note($sformatf("fabric reset %0d core cycles into case %s, access in flight: %0d", delay, name, ahb_dphase));
+        poll_pause = 1'b1;
+        fabric_reset_pulse(fabric_edges, core_edges);
+        value = 32'(rand_range(1, 31));
+        ahb_transfer(1'b1, REG_STAT_ROUND, value, HSIZE_WORD, HTRANS_NONSEQ, unused, resp);
+        if (resp != RESP_OKAY) fail($sformatf("port ahb_: first access after fabric reset got %s", resp_name(resp)));
+        ahb_expect(REG_STAT_ROUND, value);
+        ahb_expect(REG_ID, ID_VALUE);
+        poll_pause = 1'b0;
+      end
+    join
+    expect_done(name);
+  endtask
+
+  task automatic both_resets_during(input string name, input int delay);
+    resp_t       first_resp;
+    logic [31:0] unused;
+    int          offset_ps;
+    bit          core_first;
+    offset_ps  = rand_range(0, 20000);
+    core_first = rand32() % 2 == 0;
+    fork
+      run_proof(name);
+      begin
+        wait_start();
+        wait_hooks();
+        wait_core(delay);
+        note($sformatf("both resets %0d core cycles into case %s, %s first by %0d ps", delay, name,
+                       core_first ? "core" : "fabric", offset_ps));
+        fork
+          begin
+            if (!core_first) #(offset_ps / 1000.0);
+            core_reset_pulse(RESET_CORE_MIN, RESET_FABRIC_MIN);
+          end
+          begin
+            if (core_first) #(offset_ps / 1000.0);
+            fabric_reset_pulse(RESET_FABRIC_MIN, RESET_CORE_MIN);
+          end
+        join
+        ahb_transfer(1'b1, REG_NUM_VARS, 32'd3, HSIZE_WORD, HTRANS_NONSEQ, unused, first_resp);
+        if (first_resp == RESP_LOST) fail("port ahb_: first access after both resets lost");
+        check_after_core_reset(first_resp, 3);
+      end
+    join
+  endtask
+
+  // core reset in fabric cycle k of a write to CTRL.START
+  task automatic start_trial(input int k, output resp_t resp);
+    logic [31:0] unused;
+    configure(1);
+    sb_mode      = SB_LENIENT;
+    proof_result = PROOF_RUNNING;
+    core_step();
+    tr_in_valid  <= 1'b1;
+    tr_in_data   <= case_tau[0];
+    tr_in_open   <= 1'b1;
+    tr_in_due    = 1 << 30;
+
+    // the address phase is driven now, and the reset falls inside fabric cycle k
+    fabric_step();
+    fork
+      ahb_transfer(1'b1, REG_CTRL, CTRL_START, HSIZE_WORD, HTRANS_NONSEQ, unused, resp);
+      begin
+        wait_fabric(k);
+        #(rand_range(50, 1750) / 1000.0);
+        core_reset_pulse(RESET_CORE_MIN, RESET_FABRIC_MIN);
+      end
+    join
+    if (resp == RESP_LOST) fail($sformatf("START trial %0d: response lost", k));
+    check_after_core_reset(RESP_ERROR, 0);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  task automatic test_workload();
+    logic [31:0] cycles;
+    longint      upper;
+    longint      lower;
+    power_up(RESET_LONG, RESET_LONG);
+    load_ucode();
+    opt_stat_round = 2;
+    run_proof("n11");
+    expect_done("n11");
+    if (proof_result != PROOF_DONE || case_n < 3) return;
+
+    // round 2 starts after r_1 is taken and before its first coefficient, and round 3 likewise
+    ahb_read(REG_STAT_CYCLES, cycles);
+    upper = coef_cycle[10] - tr_in_cycle[case_n];
+    lower = tr_in_cycle[case_n+1] - coef_cycle[5];
+    note($sformatf("STAT_CYCLES for round 2 = %0d, bounds from the ports (%0d, %0d)", cycles, lower, upper));
+    if (cycles == 0 || longint'(cycles) >= upper || longint'(cycles) <= lower)
+      fail($sformatf("STAT_CYCLES = %0d outside the bounds (%0d, %0d) seen at the ports", cycles, lower, upper));
+    $display("FIGURE round_cycles %0d", cycles);
+  endtask
+
+  task automatic test_n10();
+    power_up(RESET_LONG, RESET_LONG);
+    load_ucode();
+    run_proof("n10");
+    expect_done("n10");
+  endtask
+
+  task automatic test_small();
+    power_up(RESET_LONG, RESET_LONG);
+    load_ucode();
+    run_proof("n01");
+    expect_done("n01");
+    run_proof("n02");
+    expect_done("n02");
+    run_proof("n03");
+    expect_done("n03");
+  endtask
+
+  task automatic test_n12();
+    power_up(RESET_LONG, RESET_LONG);
+    load_ucode();
+    run_proof("n12");
+    expect_done("n12");
+  endtask
+
+  task automatic test_idle();
+    real idle_from;
+    power_up(RESET_LONG, RESET_LONG);
+
+    // no microcode, every gate closed
+    probe_ports();
+    idle_from = $realtime;
+    wait_core(3000);
+    $display("FIGURE idle_from_ns %0d", longint'(idle_from));
+    $display("FIGURE idle_to_ns %0d", longint'($realtime));
+
+    core_reset_pulse(RESET_LONG, RESET_LONG);
+    check_after_core_reset(RESP_ERROR, 0);
+    probe_ports();
+    wait_core(500);
+    release_ports();
+
+    load_ucode();
+    run_proof("n03");
+    expect_done("n03");
+
+    // idle again after an instance, then a core reset; the microcode must survive it
+    probe_ports();
+    wait_core(1500);
+    core_reset_pulse(RESET_LONG, RESET_LONG);
+    check_after_core_reset(RESP_ERROR, 0);
+    run_proof("n03");
+    expect_done("n03");
+  endtask
+
+  task automatic test_core_reset();
+    power_up(RESET_LONG, RESET_LONG);
+    load_ucode();
+
+    opt_poll = 1'b1;
+    core_reset_during("n10", rand_range(200, 6000), 48, 48);
+    core_reset_during("n03", rand_range(50, 600), RESET_LONG, RESET_LONG);
+    opt_poll = 1'b0;
+
+    run_proof("n10");
+    expect_done("n10");
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [31:0] data;
+    resp_t       resp;
+    power_up(RESET_LONG, RESET_LONG);
+    load_ucode();
+
+    opt_poll = 1'b1;
+    fabric_reset_during("n10", rand_range(500, 8000), RESET_LONG, RESET_LONG);
+    opt_poll = 1'b0;
+
+    // while idle, then an instance
+    fabric_reset_pulse(RESET_LONG, RESET_LONG);
+    ahb_transfer(1'b0, REG_ID, 32'd0, HSIZE_WORD, HTRANS_NONSEQ, data, resp);
+    if (resp != RESP_OKAY || data != ID_VALUE)
+      fail($sformatf("port ahb_: read of ID just after fabric reset got %s %h", resp_name(resp), data));
+    run_proof("n03");
+    expect_done("n03");
+  endtask
+
+  task automatic test_resets();
+    int    length;
+    resp_t resp;
+    int    errors_seen;
+    power_up(RESET_CORE_MIN, RESET_FABRIC_MIN);
+    load_ucode();
+
+    // reference length of a small instance
+    run_proof("n03");
+    expect_done("n03");
+    length = int'(proof_cycles);
+
+    opt_poll = 1'b1;
+    core_reset_during("n03", rand_range(10, length), RESET_CORE_MIN, RESET_FABRIC_MIN);
+    run_proof("n02");
+    expect_done("n02");
+    fabric_reset_during("n03", rand_range(10, length / 2), RESET_FABRIC_MIN, RESET_CORE_MIN);
+    both_resets_during("n03", rand_range(10, length));
+    opt_poll = 1'b0;
+    run_proof("n01");
+    expect_done("n01");
+
+    errors_seen = 0;
+    length      = start_write_cycles;
+    for (int k = 0; k <= length + 3; k++) begin
+      start_trial(k, resp);
+      if (resp == RESP_ERROR) errors_seen++;
+      note($sformatf("START trial: core reset in fabric cycle %0d of %0d, response %s", k, length, resp_name(resp)));
+    end
+    if (errors_seen == 0) note("no START trial saw an ERROR response");
+
+    run_proof("n03");
+    expect_done("n03");
+  endtask
+
+  task automatic test_backpressure();
+    power_up(RESET_LONG, RESET_LONG);
+    load_ucode();
+    run_proof("n02");
+    expect_done("n02");
+    run_proof("n03");
+    expect_done("n03");
+    run_proof("n10");
+    expect_done("n10");
+  endtask
+
+  task automatic check_field(input logic [11:0] addr, input logic [31:0] mask);
+    ahb_write(addr, 32'hffff_ffff);
+    ahb_expect(addr, mask);
+    ahb_write(addr, 32'h0);
+    ahb_expect(addr, 32'h0);
+  endtask
+
+  task automatic check_bad_n(input logic [31:0] value);
+    logic [31:0] status;
+    ahb_write(REG_NUM_VARS, value);
+    probe_ports();
+    ahb_write(REG_CTRL, CTRL_START);
+    wait_core(100);
+    ahb_read(REG_STATUS, status);
+    if (!status[STATUS_BAD_N] || status[STATUS_BUSY])
+      fail($sformatf("START with NUM_VARS = %h: STATUS = %h, expected BAD_N without BUSY", value, status));
+    wait_core(200);
+    release_ports();
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] unused;
+    resp_t       resp;
+    resp_t       second_resp;
+    logic [11:0] line_addr;
+    power_up(RESET_LONG, RESET_LONG);
+
+    // reset values and field widths
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_STATUS, 32'd0);
+    ahb_expect(REG_NUM_VARS, 32'd0);
+    ahb_expect(REG_ENTRY_EVAL1, 32'd0);
+    ahb_expect(REG_ENTRY_EVAL, 32'd0);
+    ahb_expect(REG_ENTRY_FOLD, 32'd0);
+    ahb_expect(REG_STAT_ROUND, 32'd0);
+    ahb_expect(REG_STAT_CYCLES, 32'd0);
+    check_field(REG_NUM_VARS, 32'h1f);
+    check_field(REG_ENTRY_EVAL1, 32'h1ff);
+    check_field(REG_ENTRY_EVAL, 32'h1ff);
+    check_field(REG_ENTRY_FOLD, 32'h1ff);
+    check_field(REG_STAT_ROUND, 32'h1f);
+
+    // read-only registers keep their value, whatever the response
+    ahb_transfer(1'b1, REG_ID, 32'h0, HSIZE_WORD, HTRANS_NONSEQ, unused, resp);
+    ahb_transfer(1'b1, REG_STATUS, 32'hffff_ffff, HSIZE_WORD, HTRANS_NONSEQ, unused, resp);
+    ahb_transfer(1'b1, REG_STAT_CYCLES, 32'hffff_ffff, HSIZE_WORD, HTRANS_NONSEQ, unused, resp);
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_STATUS, 32'd0);
+    ahb_expect(REG_STAT_CYCLES, 32'd0);
+
+    // error responses
+    ahb_write(REG_NUM_VARS, 32'd7);
+    ahb_expect_error(1'b0, REG_CTRL, 32'd0, HSIZE_WORD, "CTRL read");
+    ahb_expect_error(1'b0, 12'h024, 32'd0, HSIZE_WORD, "unmapped");
+    ahb_expect_error(1'b1, 12'h024, 32'd1, HSIZE_WORD, "unmapped");
+    ahb_expect_error(1'b0, 12'h100, 32'd0, HSIZE_WORD, "unmapped");
+    ahb_expect_error(1'b1, 12'h400, 32'd1, HSIZE_WORD, "unmapped");
+    ahb_expect_error(1'b0, 12'h7fc, 32'd0, HSIZE_WORD, "unmapped");
+    ahb_expect_error(1'b0, 12'h001, 32'd0, HSIZE_WORD, "unaligned");
+    ahb_expect_error(1'b1, 12'h00d, 32'd5, HSIZE_WORD, "unaligned");
+    ahb_expect_error(1'b0, 12'h802, 32'd0, HSIZE_WORD, "unaligned");
+    ahb_expect_error(1'b1, REG_NUM_VARS, 32'd9, HSIZE_BYTE, "byte size");
+    ahb_expect_error(1'b1, REG_NUM_VARS, 32'd9, HSIZE_HALF, "halfword size");
+    ahb_expect_error(1'b1, REG_NUM_VARS, 32'd9, HSIZE_DOUBLE, "doubleword size");
+    ahb_expect_error(1'b0, REG_ID, 32'd0, HSIZE_BYTE, "byte size");
+    ahb_expect(REG_NUM_VARS, 32'd7);
+
+    // address phases the slave must ignore
+    ahb_ignored_write(1'b0, HTRANS_NONSEQ, REG_NUM_VARS, 32'd11);
+    ahb_ignored_write(1'b1, HTRANS_IDLE, REG_NUM_VARS, 32'd12);
+    ahb_expect(REG_NUM_VARS, 32'd7);
+
+    // microcode store, read back, and words of one line written apart
+    load_ucode();
+    for (int k = 0; k <= ucode_last; k++) ahb_expect(REG_UCODE + 12'(4 * k), ucode_image[k]);
+    line_addr = REG_UCODE + 12'(4 * 504);
+    for (int k = 0; k < 8; k++) ahb_write(line_addr + 12'(4 * k), 32'h1000_0000 * k + 32'h0123_4567 + k);
+    for (int k = 0; k < 8; k++) ahb_expect(line_addr + 12'(4 * k), 32'h1000_0000 * k + 32'h0123_4567 + k);
+    ahb_burst_write(line_addr + 12'd8, 32'hcafe_0002, 32'hcafe_0003, resp, second_resp);
+    if (resp != RESP_OKAY || second_resp != RESP_OKAY)
+      fail($sformatf("port ahb_: burst write got %s, %s", resp_name(resp), resp_name(second_resp)));
+    ahb_expect(line_addr + 12'd4, 32'h1123_4568);
+    ahb_expect(line_addr + 12'd8, 32'hcafe_0002);
+    ahb_expect(line_addr + 12'd12, 32'hcafe_0003);
+    ahb_expect(line_addr + 12'd16, 32'h4123_456b);
+    for (int k = 0; k < 8; k++) ahb_write(line_addr + 12'(4 * k), ucode_image[504 + k]);
+
+    // NUM_VARS out of range
+    check_bad_n(32'd0);
+    check_bad_n(32'd21);
+    check_bad_n(32'hffff_ffff);
+
+    // refused accesses while BUSY, then the instance must still be right
+    opt_hold_tau    = 1'b1;
+    opt_busy_checks = 1'b1;
+    run_proof("n03");
+    expect_done("n03");
+    default_options();
+    ahb_expect(REG_NUM_VARS, 32'd3);
+    ahb_expect(REG_ENTRY_EVAL1, entry_image[0]);
+    ahb_expect(REG_ENTRY_EVAL, entry_image[1]);
+    ahb_expect(REG_ENTRY_FOLD, entry_image[2]);
+    ahb_expect(REG_UCODE + 12'(4 * entry_image[1]), ucode_image[entry_image[1]]);
+
+    // ABORT while waiting for tau, and in mid-traffic
+    opt_hold_tau     = 1'b1;
+    opt_abort_cycles = 50;
+    run_proof("n03");
+    default_options();
+    opt_abort_cycles = rand_range(300, 3000);
+    run_proof("n10");
+    default_options();
+
+    run_proof("n02");
+    expect_done("n02");
+    run_proof("n03");
+    expect_done("n03");
+  endtask
+
+  task automatic test_tau_zero();
+    power_up(RESET_LONG, RESET_LONG);
+    load_ucode();
+
+    run_proof("tz");
+    if (proof_result != PROOF_TAU_ZERO) fail("case tz did not end with TAU_ZERO");
+
+    // tau_1 = 0 is accepted; coefficients are then checked by the claims alone
+    opt_zero_tau1 = 1'b1;
+    run_proof("n03");
+    expect_done("n03 with tau_1 = 0");
+    opt_zero_as_p = 1'b1;
+    run_proof("n03");
+    expect_done("n03 with tau_1 = p");
+    default_options();
+
+    opt_zero_as_p = 1'b1;
+    run_proof("tz");
+    if (proof_result != PROOF_TAU_ZERO) fail("case tz with limbs of p did not end with TAU_ZERO");
+    default_options();
+
+    run_proof("n03");
+    expect_done("n03");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  task automatic initialize();
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+    sin_valid    <= 1'b0;
+    sin_data     <= '0;
+    sout_ready   <= 1'b1;
+    tr_in_valid  <= 1'b0;
+    tr_in_data   <= '0;
+    tr_out_ready <= 1'b1;
+    ahb_hsel     <= 1'b0;
+    ahb_haddr    <= '0;
+    ahb_htrans   <= HTRANS_IDLE;
+    ahb_hwrite   <= 1'b0;
+    ahb_hsize    <= HSIZE_WORD;
+    ahb_hwdata   <= '0;
+    scan_en      <= 1'b0;
+    test_mode    <= 1'b0;
+    scan_in      <= '0;
+
+    errors             = 0;
+    core_cycle         = 0;
+    progress_cycle     = 0;
+    core_reset_age     = 0;
+    fabric_reset_age   = 0;
+    fabric_reset_count = 0;
+    ahb_error_pending  = 1'b0;
+    ahb_idle_dphase    = 1'b0;
+    ahb_busy           = 1'b0;
+    ahb_pending        = 1'b0;
+    ahb_dphase         <= 1'b0;
+    ahb_last_cycles    = 0;
+    sin_open           <= 1'b0;
+    tr_in_open         <= 1'b0;
+    ports_forced       = 1'b0;
+    sin_count          = 0;
+    tr_in_count        = 0;
+    sout_count         = 0;
+    sin_due            = 0;
+    tr_in_due          = 0;
+    sout_due           = 0;
+    sb_mode            = SB_IDLE;
+    sb_words           = 0;
+    sb_claim           = '0;
+    case_n             = 1;
+    case_name          = "";
+    proof_stop         = 1'b1;
+    proof_pending      = 1'b0;
+    proof_killed       = 1'b0;
+    start_issued       = 1'b0;
+    hooks_done         = 1'b0;
+    poll_pause         = 1'b0;
+    proof_result       = PROOF_RUNNING;
+    proof_cycles       = 0;
+    start_cycle        = 0;
+    start_write_cycles = 8;
+    proofs_done        = 0;
+    default_options();
+
+    test_name        = "workload";
+    vector_dir       = "tb/vectors";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("vectors=%s", vector_dir));
+
+    // defaults of each test, which plusargs override
+    seed             = 1;
+    sin_gap_pct      = 0;
+    tr_in_gap_pct    = 0;
+    sout_stall_pct   = 0;
+    tr_out_stall_pct = 0;
+    dirty_inputs     = 0;
+    case (test_name)
+      "n12": begin
+        sin_gap_pct      = 20;
+        tr_in_gap_pct    = 30;
+        sout_stall_pct   = 30;
+        tr_out_stall_pct = 30;
+      end
+      "core_reset":   seed = 3;
+      "fabric_reset": seed = 4;
+      "resets":       seed = 5;
+      "backpressure": begin
+        seed             = 6;
+        sin_gap_pct      = 30;
+        tr_in_gap_pct    = 40;
+        sout_stall_pct   = 40;
+        tr_out_stall_pct = 50;
+      end
+      "ahb": begin
+        seed         = 7;
+        dirty_inputs = 1;
+      end
+      "tau_zero":     seed = 8;
+      default:        ;
+    endcase
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("sin_gap=%d", sin_gap_pct));
+    void'($value$plusargs("tr_in_gap=%d", tr_in_gap_pct));
+    void'($value$plusargs("sout_stall=%d", sout_stall_pct));
+    void'($value$plusargs("tr_out_stall=%d", tr_out_stall_pct));
+    void'($value$plusargs("dirty=%d", dirty_inputs));
+    rng_state = 64'h9e37_79b9_7f4a_7c15 ^ {32'd0, seed};
+    if (rng_state == 64'd0) rng_state = 64'd1;
+    note($sformatf("test %s, seed %0d, gaps sin_ %0d%% tr_in %0d%%, stalls sout_ %0d%% tr_out %0d%%, dirty inputs %0d",
+                   test_name, seed, sin_gap_pct, tr_in_gap_pct, sout_stall_pct, tr_out_stall_pct, dirty_inputs));
+    load_images();
+  endtask
+
+  initial begin : main
+    initialize();
+    case (test_name)
+      "workload":     test_workload();
+      "n10":          test_n10();
+      "small":        test_small();
+      "n12":          test_n12();
+      "idle":         test_idle();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "resets":       test_resets();
+      "backpressure": test_backpressure();
+      "ahb":          test_ahb();
+      "tau_zero":     test_tau_zero();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
