@@ -256,6 +256,9 @@ module zsc_tb;
   bit           opt_zero_as_p;
   bit           opt_poll;
   int           opt_stat_round;
+  int           opt_abort_word;
+  int           opt_hold_word;
+  int           opt_hold_cycles;
 
   // proof control
   bit            proof_pending;
@@ -275,9 +278,11 @@ module zsc_tb;
   bit           sin_open;
   bit           tr_in_open;
   bit           ports_forced;
+  bit           tr_out_hold;
   int           sin_count;
   int           tr_in_count;
   int           sout_count;
+  int           tr_out_count;
   longint       tr_in_cycle [0:2*MAX_VARS-1];
   longint       coef_cycle  [0:5*MAX_VARS-1];
 
@@ -681,6 +686,7 @@ module zsc_tb;
     int round;
     int index;
     note_progress();
+    tr_out_count++;
     if (!is_canonical(w)) fail($sformatf("port tr_out: word %0d not canonical: %h", sb_words, w));
     if (sb_mode == SB_LENIENT) return;
     if (sb_mode == SB_IDLE) begin
@@ -783,7 +789,7 @@ module zsc_tb;
         tr_out_ready <= 1'b1;
       end else begin
         sout_ready   <= !chance(sout_stall_pct);
-        tr_out_ready <= !chance(tr_out_stall_pct);
+        tr_out_ready <= !tr_out_hold && !chance(tr_out_stall_pct);
       end
     end
   end
@@ -1115,7 +1121,8 @@ module zsc_tb;
     proof_stop   = 1'b1;
     proof_killed = 1'b1;
     if (proof_result == PROOF_RUNNING) proof_result = PROOF_KILLED;
-    sb_mode = SB_IDLE;
+    sb_mode     = SB_IDLE;
+    tr_out_hold = 1'b0;
     probe_ports_now();
     hold_reset(core_edges, fabric_edges);
     fabric_step();
@@ -1173,6 +1180,9 @@ module zsc_tb;
     opt_zero_as_p    = 1'b0;
     opt_poll         = 1'b0;
     opt_stat_round   = 0;
+    opt_abort_word   = -1;
+    opt_hold_word    = -1;
+    opt_hold_cycles  = 0;
   endtask
 
   // ==========================================================================
@@ -1285,7 +1295,7 @@ module zsc_tb;
     end
   endtask
 
-  // junk stays valid until the instance ends; taking it is an error
+  // junk stays valid until the instance ends, and taking it is an error
   task automatic sin_junk();
     sin_open  <= 1'b0;
     sin_valid <= 1'b1;
@@ -1403,6 +1413,15 @@ module zsc_tb;
     end
   endtask
 
+  // tr_out_ready held low from word opt_hold_word on, so that words wait in the tr_out buffer
+  task automatic hold_tr_out();
+    while (sb_words < opt_hold_word && !proof_stop) core_step();
+    if (proof_stop) return;
+    tr_out_hold = 1'b1;
+    for (int k = 0; k < opt_hold_cycles && !proof_stop; k++) core_step();
+    tr_out_hold = 1'b0;
+  endtask
+
   // writes that must be refused while BUSY
   task automatic busy_checks();
     logic [31:0] status;
@@ -1425,13 +1444,28 @@ module zsc_tb;
 
   task automatic abort_instance();
     logic [31:0] status;
+    bit          pending;
+    int          delivered;
+    pending = tr_out_hold && tr_out_valid;
     ahb_write(REG_CTRL, CTRL_ABORT);
     sb_mode     = SB_LENIENT;
     proof_stop  = 1'b1;
     core_step();
     sin_valid   <= 1'b0;
     tr_in_valid <= 1'b0;
+
+    // A word that waits on tr_out at ABORT must still leave, and the engine stays busy until it has.
+    if (tr_out_hold) begin
+      wait_core(100);
+      ahb_read(REG_STATUS, status);
+      note($sformatf("ABORT with a word waiting on tr_out: %0d, STATUS = %h", pending, status));
+      if (pending && !status[STATUS_BUSY])
+        fail($sformatf("STATUS = %h: idle after ABORT before the word waiting on tr_out has left", status));
+      delivered   = tr_out_count;
+      tr_out_hold = 1'b0;
+    end
     wait_status_idle(status);
+    if (pending && tr_out_count == delivered) fail("port tr_out: the word waiting at ABORT was never sent");
     if (status[STATUS_DONE]) fail($sformatf("STATUS = %h after ABORT, DONE must stay 0", status));
     wait_core(20);
     sb_mode = SB_IDLE;
@@ -1460,9 +1494,16 @@ module zsc_tb;
     start_write_cycles = ahb_last_cycles;
 
     if (opt_busy_checks) busy_checks();
-    if (opt_abort_cycles >= 0) begin
+    if (opt_abort_cycles >= 0 || opt_abort_word >= 0) begin
       if (!opt_hold_tau) hooks_done = 1'b1;
-      wait_core(opt_abort_cycles);
+      if (opt_abort_word >= 0) begin
+        while (sb_words < opt_abort_word && !proof_stop) core_step();
+        tr_out_hold = 1'b1;
+        for (int k = 0; k < PROGRESS_LIMIT && !tr_out_valid && !proof_stop; k++) core_step();
+        wait_core(20);
+      end else begin
+        wait_core(opt_abort_cycles);
+      end
       if (!proof_killed) abort_instance();
       return;
     end
@@ -1512,6 +1553,9 @@ module zsc_tb;
       control_proof();
       begin
         if (opt_poll) poll_status();
+      end
+      begin
+        if (opt_hold_word >= 0) hold_tr_out();
       end
     join
     start_issued = 1'b0;
@@ -1739,7 +1783,7 @@ module zsc_tb;
     run_proof("n03");
     expect_done("n03");
 
-    // idle again after an instance, then a core reset; the microcode must survive it
+    // idle again after an instance, then a core reset that the microcode must survive
     probe_ports();
     wait_core(1500);
     core_reset_pulse(RESET_LONG, RESET_LONG);
@@ -1820,8 +1864,11 @@ module zsc_tb;
     load_ucode();
     run_proof("n02");
     expect_done("n02");
+    opt_hold_word   = 5 * 3 + 2;
+    opt_hold_cycles = 400;
     run_proof("n03");
     expect_done("n03");
+    default_options();
     run_proof("n10");
     expect_done("n10");
   endtask
@@ -1938,6 +1985,9 @@ module zsc_tb;
     opt_abort_cycles = rand_range(300, 3000);
     run_proof("n10");
     default_options();
+    opt_abort_word = 0;
+    run_proof("n03");
+    default_options();
 
     run_proof("n02");
     expect_done("n02");
@@ -1952,7 +2002,7 @@ module zsc_tb;
     run_proof("tz");
     if (proof_result != PROOF_TAU_ZERO) fail("case tz did not end with TAU_ZERO");
 
-    // tau_1 = 0 is accepted; coefficients are then checked by the claims alone
+    // tau_1 = 0 is accepted, and the coefficients are then checked by the claims alone
     opt_zero_tau1 = 1'b1;
     run_proof("n03");
     expect_done("n03 with tau_1 = 0");
@@ -2008,9 +2058,11 @@ module zsc_tb;
     sin_open           <= 1'b0;
     tr_in_open         <= 1'b0;
     ports_forced       = 1'b0;
+    tr_out_hold        = 1'b0;
     sin_count          = 0;
     tr_in_count        = 0;
     sout_count         = 0;
+    tr_out_count       = 0;
     sin_due            = 0;
     tr_in_due          = 0;
     sout_due           = 0;
