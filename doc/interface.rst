@@ -105,7 +105,8 @@ Offset   Name          Acc  Reset     Description
 0x800+4k UCODE[k]      RW   kept      instruction k, k = 0 to 511
 ======== ============= ==== ========= ===========================================================
 
-Unused bits read 0 and ignore writes. The following cases meet on one register
+Unused bits read 0 and ignore writes. hrdata is 0 in the OKAY response to a
+write. The following cases meet on one register
 or resource, with the stated outcome.
 
 * START while BUSY: ERROR response, no effect.

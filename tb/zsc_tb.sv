@@ -1035,6 +1035,10 @@ module zsc_tb;
             ahb_hsel   <= 1'b0;
             ahb_htrans <= HTRANS_IDLE;
             ahb_data_phase(ahb_req_wdata, reset_mark, cycles, ahb_rsp_data, ahb_rsp);
+            if (ahb_req_write && ahb_rsp == RESP_OKAY && ahb_rsp_data !== 32'd0) begin
+              fail($sformatf("port ahb_: hrdata %08h in the OKAY response to a write at 0x%03h",
+                             ahb_rsp_data, ahb_req_addr));
+            end
           end
           AHB_BURST: begin
             ahb_haddr  <= ahb_req_addr + 12'd4;
