@@ -407,8 +407,8 @@ Reset          Effect
 ============== ======================================================================
 core_rst_n     engine to idle, instance state lost, microcode store contents kept,
                registers to reset values; AHB-Lite accesses get ERROR while it is
-               seen in the fabric domain; sin_ready, tr_in_ready low; sout_valid,
-               tr_out_valid low
+               seen in the fabric domain; from the fourth core_clk edge after
+               assertion, sin_ready, tr_in_ready, sout_valid and tr_out_valid low
 fabric_rst_n   AHB-Lite slave to idle (hreadyout high, OKAY), pending request dropped;
                the core half of the handshake is cleared; the engine keeps running
 ============== ======================================================================

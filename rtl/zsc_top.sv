@@ -45,7 +45,6 @@ module zsc_top (
 
   logic       core_reset_n;
   logic       fabric_reset_n;
-  logic       core_port_enable;
   logic       core_reset_in_fabric;
   logic       handshake_core_clear_n;
   logic       handshake_fabric_clear_n;
@@ -68,7 +67,6 @@ module zsc_top (
     .ports_quiet              (ports_quiet),
     .core_reset_n             (core_reset_n),
     .fabric_reset_n           (fabric_reset_n),
-    .core_port_enable         (core_port_enable),
     .core_reset_in_fabric     (core_reset_in_fabric),
     .handshake_core_clear_n   (handshake_core_clear_n),
     .handshake_fabric_clear_n (handshake_fabric_clear_n),
@@ -289,7 +287,6 @@ module zsc_top (
   zsc_top_sin u_sin (
     .clk          (top_clk),
     .reset_n      (top_reset_n),
-    .port_enable  (core_port_enable),
     .sin_valid    (sin_valid),
     .sin_ready    (sin_ready),
     .sin_data     (sin_data),
@@ -321,7 +318,6 @@ module zsc_top (
   zsc_top_sout u_sout (
     .clk          (top_clk),
     .reset_n      (top_reset_n),
-    .port_enable  (core_port_enable),
     .unload_valid (unload_valid),
     .unload_data0 (unload_data0),
     .unload_data1 (unload_data1),
@@ -352,7 +348,6 @@ module zsc_top (
   zsc_top_tr u_tr (
     .clk          (top_clk),
     .reset_n      (top_reset_n),
-    .port_enable  (core_port_enable),
     .tr_in_valid  (tr_in_valid),
     .tr_in_ready  (tr_in_ready),
     .tr_in_data   (tr_in_data),

@@ -13,7 +13,6 @@ module zsc_top_reset (
   input  logic       ports_quiet,
   output logic       core_reset_n,
   output logic       fabric_reset_n,
-  output logic       core_port_enable,
   output logic       core_reset_in_fabric,
   output logic       handshake_core_clear_n,
   output logic       handshake_fabric_clear_n,
@@ -72,11 +71,6 @@ module zsc_top_reset (
   assign fabric_in_core_release = test_mode ? fabric_rst_n : fabric_in_core_sync;
   assign fabric_release         = test_mode ? fabric_rst_n : fabric_sync;
   assign core_in_fabric_release = test_mode ? core_rst_n   : core_in_fabric_sync;
-
-  // The stream handshakes are masked by the synchronizer output itself, which
-  // falls with the reset pin, so that no port shows a transfer from the first
-  // edge of a reset. No flop uses it ahead of the two stages below.
-  assign core_port_enable = core_release;
 
   // --------------------------------------------------------------------------
   // Core domain

@@ -5,7 +5,6 @@
 module zsc_top_sin (
   input  logic         clk,
   input  logic         reset_n,
-  input  logic         port_enable,
 
   input  logic         sin_valid,
   output logic         sin_ready,
@@ -162,7 +161,7 @@ module zsc_top_sin (
     end
   end
 
-  assign sin_ready = ready_q & port_enable;
+  assign sin_ready = ready_q;
   assign busy      = job_active_q;
   assign quiet     = ~ready_q & ~hold_q & (load_valid == 4'd0);
 

@@ -5,7 +5,6 @@
 module zsc_top_sout (
   input  logic         clk,
   input  logic         reset_n,
-  input  logic         port_enable,
 
   input  logic [3:0]   unload_valid,
   input  logic [127:0] unload_data0,
@@ -236,7 +235,7 @@ module zsc_top_sout (
     end
   end
 
-  assign sout_valid = sout_valid_q & port_enable;
+  assign sout_valid = sout_valid_q;
   assign sout_data  = sout_data_q;
 
   assign busy  = (tag_count_q != 4'd0) | (group_count_q != 4'd0) | draining_q | gathering_q;

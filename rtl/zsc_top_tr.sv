@@ -5,7 +5,6 @@
 module zsc_top_tr (
   input  logic         clk,
   input  logic         reset_n,
-  input  logic         port_enable,
 
   input  logic         tr_in_valid,
   output logic         tr_in_ready,
@@ -81,7 +80,7 @@ module zsc_top_tr (
     end
   end
 
-  assign tr_in_ready = ready_q & port_enable;
+  assign tr_in_ready = ready_q;
   assign chal_valid  = chal_valid_q;
   assign chal_data   = in_data_q;
   assign in_busy     = (expect_q != 5'd0) | chal_valid_q;
@@ -179,7 +178,7 @@ module zsc_top_tr (
     end
   end
 
-  assign tr_out_valid = out_valid_q & port_enable;
+  assign tr_out_valid = out_valid_q;
   assign tr_out_data  = out_data_q;
 
   assign room       = count_q <= 4'd3;
