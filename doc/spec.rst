@@ -409,8 +409,10 @@ core_rst_n     engine to idle, instance state lost, microcode store contents kep
                registers to reset values; AHB-Lite accesses get ERROR while it is
                seen in the fabric domain; from the fourth core_clk edge after
                assertion, sin_ready, tr_in_ready, sout_valid and tr_out_valid low
-fabric_rst_n   AHB-Lite slave to idle (hreadyout high, OKAY), pending request dropped;
-               the core half of the handshake is cleared; the engine keeps running
+fabric_rst_n   AHB-Lite slave to idle, pending request dropped; the core half of the
+               handshake is cleared; the engine keeps running. The pin itself holds
+               hreadyout high and hresp low while it is low, as AHB-Lite requires, so
+               the slave stands beside the north-edge pins to keep that path short
 ============== ======================================================================
 
 Each reset must be held low for at least 32 core_clk cycles and 32 fabric_clk
