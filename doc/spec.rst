@@ -442,3 +442,78 @@ SLVT                                   at most 25% of cells at every level
 idle standard-cell power               at most 15% of workload standard-cell power
 static IR drop                         0.5% in each partition, 1.5% in the top
 ====================================== ============================================
+
+7 Floorplan
+===========
+
+7.1 Outlines
+------------
+
+The partitions are square and route to M6 with their supply pins on M6. The
+top is a 1.5:1 rectangle routing to M7, with M8 and M9 for power. The outlines
+below come from the placed cell areas of the flow runs named in runs/runs.rst
+(runs 9, 10 and 11) and are fixed again at RTL freeze, together with the
+Revision B outline.
+
+========================== ================ =================================================
+Item                       Size             Derivation
+========================== ================ =================================================
+zsc_lane core              178.2 um square  (5,978 um2 cells + 11,236 um2 banks) / 54%
+zsc_eq core                180.4 um square  (5,644 um2 cells + 11,236 um2 banks) / 52%
+partition die              core + 2.16 um   halo for the M5 and M6 rings of each side
+channels                   11.0 um          at most 12 um, on the 1.728 um grid in x
+margins                    west 12.1, south 17.3, north 16.3, east 34.2 um
+top die                    617.7 x 411.8 um three columns and two rows of partitions, 1.5:1
+========================== ================ =================================================
+
+The partitions stand in a 3 x 2 grid: u_lane0, u_eq and u_lane1 (mirrored
+MY) in the north row, u_lane2, the top region and u_lane3 (mirrored MY) in
+the south row. Every lane's ports stand on its face toward the center column.
+In each lane the eight banks stand in four columns of two along the outer
+edge, with their pins toward the datapath, which stands next to the port face
+(the row arrangement was also placed; runs/runs.rst, section 2.2).
+
+7.2 Track budget
+----------------
+
+Above a partition the top has only M7, which is vertical, so every horizontal
+top-level wire runs in a channel or a margin. The usable tracks of an 11.0 um
+channel are M3 306, M5 229 and M7 172 vertically, and M4 229 and M6 172
+horizontally (M2 carries the rails). With Revision B's 8 um channels they fall
+to M3 222, M5 166 and M7 125. The demand of each region is given in the
+following table.
+
+============================= ============================================ ======== ===============
+Region                        Wires                                        Count    Tracks (layers)
+============================= ============================================ ======== ===============
+vertical channel, north half  u_lane0 (u_lane1) diagonal buses: ucode,     313      707 (M3, M5, M7)
+                              load, unload, clock, reset, scan
+vertical channel, north half  crossings u_lane0 to u_eq: eqv, sum          258      401 (M4, M6)
+vertical channel, south half  u_lane2 (u_lane3) diagonal buses: eqv, sum   258      707 (M3, M5, M7)
+vertical channel, south half  crossings u_lane2 to top region: ucode,      303      401 (M4, M6)
+                              load, unload
+horizontal channel, west      sin_ from the west margin                    258      401 (M4, M6)
+horizontal channel, east      tr_ from the east margin                     260      401 (M4, M6)
+south margin                  sout_ to the west margin                     258      630 (M4, M6)
+north margin                  ahb_, fabric_clk, fabric_rst_n               84       594 (M4, M6)
+============================= ============================================ ======== ===============
+
+The diagonal buses of u_lane2 and u_lane3 leave zsc_eq's south face and cross
+the top region, so only u_lane0's and u_lane1's climb a channel. In Revision B
+the 313 wires of a north half use 61% of its 513 vertical tracks.
+
+The first top-level global route (run 11) overflowed, mostly over the
+partitions, because the top's cells were not held to these regions. Fences
+for the port registers in the margins and for the sequencer in the top region
+are the next step.
+
+8 Power grid
+============
+
+The partitions have M1 and M2 followpins and M5 and M6 straps, with their
+supply pins on M6. The top has M7 straps that reach the partitions' M6 pins
+and an M8 and M9 mesh. The top's own rows reach M7 by via stacks, because M5
+and M6 straps at the top would run into the partitions' obstructions. The
+microcode store has its own M5 and M6 straps joined to M7. Static IR drop is
+shared as 0.5% in each partition and 1.5% in the top, at 4 mW per SRAM, with
+the top fed at bump sites, each rail on a 50 um grid with 16 um pads.

@@ -241,7 +241,7 @@ foreach bterm [$block getBTerms] {
             if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
                 lappend too_high "$name on $layer"
             }
-            if {$level eq "zsc_top" && $edge in {north south} && [microns [$box xMax] - [$die xMin]] > $pin_span * $die_width} {
+            if {$level eq "zsc_top" && $edge in {north south} && [microns [expr {[$box xMax] - [$die xMin]}]] > $pin_span * $die_width} {
                 lappend too_far $name
             }
         }
@@ -330,14 +330,14 @@ if {[dict exists $target partitions]} {
     set wide {}
     foreach {first second} {u_lane0 u_eq u_eq u_lane1} {
         if {![dict exists $boxes $first] || ![dict exists $boxes $second]} continue
-        set gap [microns [[dict get $boxes $second] xMin] - [[dict get $boxes $first] xMax]]
+        set gap [microns [expr {[[dict get $boxes $second] xMin] - [[dict get $boxes $first] xMax]}]]
         if {$gap > $channel_width + 1e-3} {
             lappend wide [format "%s to %s %.2f um" $first $second $gap]
         }
     }
     foreach {upper lower} {u_lane0 u_lane2 u_lane1 u_lane3} {
         if {![dict exists $boxes $upper] || ![dict exists $boxes $lower]} continue
-        set gap [microns [[dict get $boxes $upper] yMin] - [[dict get $boxes $lower] yMax]]
+        set gap [microns [expr {[[dict get $boxes $upper] yMin] - [[dict get $boxes $lower] yMax]}]]
         if {$gap > $channel_width + 1e-3} {
             lappend wide [format "%s to %s %.2f um" $upper $lower $gap]
         }

@@ -1,0 +1,39 @@
+# =============================================================================
+# common.mk : flow settings shared by every level
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+export CORNER                  = WC
+export ASAP7_USE_VT            = RVT LVT SLVT
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export SYNTH_SCRIPT            = $(PROJECT_ROOT)/flow/scripts/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS  = 909
+
+# The stock adder map (FAx1, HAxp5) and the internal ABC pass of synth leave
+# the multipliers slow at SS, so both are off and the final ABC maps for delay.
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+
+# DFFHQx4 has no scan twin, so it must never be mapped. The platform sets
+# DONT_USE_CELLS itself, so the whole list is passed on make's command line.
+export DONT_USE_LIST           = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export CLOCK_GATE_CELL         = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS    = 4
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# Synthesis without SLVT left the lane 80 ps short with a TNS of -35 ns, so
+# synthesis keeps all three flavors. After repair, every SLVT cell whose worst
+# slack exceeds SLVT_RECOVERY_PS goes back to LVT.
+export NUM_CORES               = 4
+export MAX_FANOUT              = 24
+export SLVT_RECOVERY_PS        = 150

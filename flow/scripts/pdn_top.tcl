@@ -1,0 +1,66 @@
+# =============================================================================
+# pdn_top.tcl : top power grid over the partitions
+# =============================================================================
+
+set input_db $::env(OUT)/3_scan.odb
+source flow/scripts/load.tcl
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Supply connections
+# -----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Standard-cell grid and mesh
+# -----------------------------------------------------------------------------
+
+# The M8 and M9 mesh carries the supply from the bumps down to M7 straps,
+# and the rows join M7 through via stacks. There are no M5 or M6 straps,
+# since those layers belong to the partitions. M6 to M7 vias are spread to
+# 78 nm and M8 to M9 vias to 114 nm, because the default arrays break the
+# kit's V6 spacing and the GDS via check.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# -----------------------------------------------------------------------------
+# Partitions and store
+# -----------------------------------------------------------------------------
+
+# The partitions' supply pins are their M6 straps, which the M7 straps cross.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {zsc_lane zsc_eq} \
+  -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# The store's supply straps are on M4. Its own M5 and M6 straps carry them
+# up to the top's M7 straps, since M5 runs parallel to M7.
+define_pdn_grid -name store -voltage_domains CORE -macro -cells fakeram7_64x256 \
+  -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid store -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid store -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid store -layers {M4 M5}
+add_pdn_connect -grid store -layers {M5 M6}
+add_pdn_connect -grid store -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out/4_pdn.odb

@@ -1,0 +1,56 @@
+# =============================================================================
+# config.mk : zsc_lane synthesis and implementation settings
+# =============================================================================
+
+export PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = zsc_lane
+export DESIGN_NICKNAME  = zsc_lane
+
+export VERILOG_FILES   ?= $(PROJECT_ROOT)/rtl/zsc_pkg.sv \
+                          $(PROJECT_ROOT)/rtl/zsc_m31_add.sv \
+                          $(PROJECT_ROOT)/rtl/zsc_m31_mul.sv \
+                          $(PROJECT_ROOT)/rtl/zsc_qm31_addsub.sv \
+                          $(PROJECT_ROOT)/rtl/zsc_qm31_mul.sv \
+                          $(PROJECT_ROOT)/rtl/zsc_bank.sv \
+                          $(sort $(wildcard $(PROJECT_ROOT)/rtl/zsc_lane*.sv))
+export SDC_FILE        ?= $(PROJECT_ROOT)/constraints/zsc_lane.sdc
+
+export ADDITIONAL_LEFS  = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS  = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+include $(PROJECT_ROOT)/flow/common.mk
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Every port faces east, toward the center column, since u_lane1 and u_lane3
+# are mirrored at the top. Buses to the top region stand at the south end of
+# the face and those to zsc_eq at the north end. The banks stand against the
+# outer edges, as one row along the north edge (row) or as four columns of
+# two against the west edge (columns). The columns were kept because their
+# trial placement had less routing demand (global route 20.2% against 22.3%,
+# M4 to M6 down by a quarter to a half) and half the multiplier to register
+# file distance (27.5 um against 55.4 um).
+export FLOORPLAN_SCRIPT = flow/scripts/floorplan.tcl
+export PDN_SCRIPT       = flow/scripts/pdn.tcl
+export UTILIZATION      = 54
+export BANK_ARRANGEMENT ?= columns
+export PIN_RULES        = scan_*:east load_*:east unload_*:east ucode_*:east core_*:east sum_*:east eqv_*:east
+
+# -----------------------------------------------------------------------------
+# Scan and placement
+# -----------------------------------------------------------------------------
+
+export SCAN_CHAINS       = core_clk:0,1,2,3
+export SCAN_TAIL_EXCLUDE = *u_sync*
+export PLACE_DENSITY     = 0.60
+export TOP_ROUTING_LAYER = M6
+export GRT_ITERATIONS    = 20
+export PATH_CHECKS       = mul_to_regfile:u_mulunit*:u_regfile/*

@@ -1,0 +1,142 @@
+.. ===========================================================================
+.. runs.rst : implementation runs and their records
+.. ===========================================================================
+
+==================
+Knot-ZSC runs
+==================
+
+1 Run table
+===========
+
+Every run is on ASAP7 with NUM_CORES = 4, timed at SS (0.63 V, 100 C) with
+5% OCV and 27 ps setup uncertainty, after global placement and timing repair.
+Slack figures are the flow's own (one corner, ideal clocks, placement
+parasitics), not sign-off figures. Hold, DRC and area after routing are not
+measured yet, because no level has been routed. The runs are listed in the
+following table.
+
+=== ======== =============================================== ======== ======== ======== ======== ============ ======= =========
+Run Level    Change                                          Stage    Cells    WNS ps   TNS ps   GRT overflow Util. % SLVT %
+=== ======== =============================================== ======== ======== ======== ======== ============ ======= =========
+1   zsc_lane first full placement, banks in a row (north)    place    49,275   -60.6    -831     0            54.5    32.3
+2   zsc_eq   first full placement, banks in a row (north)    place    58,109   -88.5    -452     0            53.1    24.1
+3   zsc_top  floorplan and grid on abstracts of runs 1, 2    pdn      n/a      n/a      n/a      n/a          n/a     n/a
+4a  zsc_lane bank trial: row along the north edge            place    44,286   -79.6    -35,287  0            55.3    2
+4b  zsc_lane bank trial: four columns of two, west edge      place    43,545   -75.2    -22,426  0            54.8    2
+5   zsc_lane columns; SLVT recovered after repair            place    41,384   -23.7    -244     0            54.4    15.2
+6   zsc_eq   row; SLVT recovered after repair                place    44,295   -75.2    -216     0            52.9    14.5
+9   zsc_eq   port registers moved to their pins              place    44,110   -23.0    -30      0            52.8    14.7
+10  zsc_lane final scripts, LANE_MULTS = 1                   place    41,460   -23.4    -159     0            54.4    15.6
+11  zsc_top  on abstracts of runs 9, 10                      place    23,127   -352.9   -3,100   86,317       68.9    9.4
+=== ======== =============================================== ======== ======== ======== ======== ============ ======= =========
+
+Runs 7 and 8 were cut short when the RTL changed under them and are not
+listed. The cell counts at synthesis are given in section 2.1. The top's cells
+are its own; its utilization counts the partitions and the store.
+
+2 Records
+=========
+
+2.1 First synthesis and LANE_MULTS
+----------------------------------
+
+The first synthesis (ORFS Yosys, CORNER = WC, RVT first with LVT and SLVT,
+empty ADDER_MAP_FILE, -noabc, clock gates by Yosys clockgate with ICGx1)
+gave the following counts, which include the macros.
+
+======== ======= ======== ======================================================
+Level    Cells   Estimate Note
+======== ======= ======== ======================================================
+zsc_lane 48,163  25,000   two multipliers, each zsc_m31_mul 4,630 cells
+zsc_eq   49,966  19,000   EQ_MULTS = 3
+zsc_top  24,021  10,000   own cells; the 32-word sout_ buffer is 15,071
+======== ======= ======== ======================================================
+
+Each multiplier is 4,630 cells, so one multiplier brings the lane nearest its
+estimate (about 43,500) and LANE_MULTS was set to 1. The lane's microcode
+then takes 121 + 88 cycles a pair, and the equality partition's weighting (12
+products a set) fits in one multiplier as well (108 cycles a set), so
+EQ_MULTS was set to 1 too. After both changes the lane synthesizes to 40,034
+cells (run 10). The counts stay well above the estimates because the register
+file and pair buffer alone hold 3,072 flops, and the lane has about 6,000.
+The locked round-cycle goal of 16,000 was set for two multipliers, and the
+measured 27,353 cycles stand in signoff/pending against it.
+
+2.2 Bank arrangement of the lane (run 4)
+----------------------------------------
+
+Both arrangements of the plan were carried to global placement and timing
+repair on one netlist (SLVT barred in synthesis for the trial). The columns
+arrangement halves the multiplier-to-register-file distance and has less
+congestion on every layer, so it was kept.
+
+============================== ================ ==================
+Figure                         Row, north edge  Columns, west edge
+============================== ================ ==================
+WNS ps                         -79.6            -75.2
+TNS ps                         -35,287          -22,426
+mul to regfile slack ps        188.8            216.2
+mul to regfile distance um     55.4             27.5
+GRT usage total / M4 / M5 / M6 22.3/20.5/15.8/12.3 % 20.2/15.4/13.7/7.5 %
+============================== ================ ==================
+
+2.3 SLVT share (runs 1, 4, 5)
+-----------------------------
+
+Run 1 allowed SLVT in synthesis and reached 32.3% SLVT, over the 25% limit.
+Barring SLVT in synthesis (run 4) gave 2% but TNS of -22 to -35 ns. Its
+histogram showed about 8,000 of 15,938 SLVT cells with more than 150 ps of
+output slack, so run 5 allowed SLVT in synthesis and swapped every SLVT cell
+with more than 150 ps of slack to LVT after repair: 15.2% SLVT and WNS
+-23.7 ps.
+
+2.4 Port registers of the equality partition (runs 6, 9)
+--------------------------------------------------------
+
+In run 6 the worst paths were port paths: the tau_zero register stood
+135 um from its pin (arrival 230 ps against 155 ps required). The flow now
+moves each port register, through up to six single-fanout cells, next to its
+pin after global placement.
+
+========= ======= ======
+Figure    Run 6   Run 9
+========= ======= ======
+WNS ps    -75.2   -23.0
+TNS ps    -215.5  -30.4
+========= ======= ======
+
+2.5 Scan enable fanout (run 1)
+------------------------------
+
+The first attempt of run 1 was stopped: repair_design chained scan_en through
+45 BUFx16f cells (1.85 ns) and WNS on the SE pins was -1,036 ps. The flow now
+sets a maximum fanout of 24 before placement, which builds a buffer tree.
+
+2.6 Top level (runs 3, 11)
+--------------------------
+
+The top's grid needed three attempts. Core M6 straps ran 0.34 um into the
+partitions' obstruction at the west margin, so the top has no M5 or M6
+straps and its rows reach M7 by via stacks. The store's M4 supply pins were
+then unconnected (PSM-0038), and its own M5 straps, parallel to M7, got no
+via, so the store's grid has M5 and M6 straps with M6 to M7 vias. After that
+every supply shape was connected (PSM-0040).
+
+Run 11 missed by 352.9 ps. The failing endpoints were outputs driven
+combinationally from the reset inputs: sin_ready, tr_in_ready and
+tr_out_valid (core_rst_n through the synchronizer's clear arc) and
+ahb_hreadyout and ahb_hresp (fabric_rst_n pin). The stream handshakes now come
+straight from their registers (RTL change "Drive the stream handshake outputs
+straight from their registers"). The AHB-Lite outputs keep the pin term,
+because the bus requires hreadyout high during reset, and their path is left
+to placement beside the north-edge pins.
+
+Global routing of run 11 ended with 86,317 overflow (M2 36.8k, M3 14.7k,
+M4 7.9k, M5 15.4k, M6 4.4k, M7 7.2k). Of the first 20,000 markers, 16,000 lay
+over u_eq, u_lane0 and u_lane1, where the abstracts leave no horizontal
+layer, and 2,000 in the two channels. Above a partition the top has only M7,
+which is vertical, so every horizontal top-level wire must use a channel or a
+margin. This is the case of the design review's findings R9 and S1, and the
+top floorplan needs the per-layer channel budget of the specification
+(section 7) before it can route. It is open.
