@@ -471,7 +471,13 @@ MY) in the north row, u_lane2, the top region and u_lane3 (mirrored MY) in
 the south row. Every lane's ports stand on its face toward the center column.
 In each lane the eight banks stand in four columns of two along the outer
 edge, with their pins toward the datapath, which stands next to the port face
-(the row arrangement was also placed; runs/runs.rst, section 2.2).
+(the row arrangement was also placed; runs/runs.rst, section 2.2). A single
+row of eight banks does not fit along one 178 um edge (8 x 84 um), so the row
+trial stood along the north edge. The lane's clock pin is at the middle of its
+east face, because one layout serves both rows. zsc_eq has the sum buses of
+u_lane0 and u_lane2 on its west face, those of u_lane1 and u_lane3 on its east
+face, and every other port, eqv included, on its south face. Partitions stand
+on the 1.728 um grid in x and y.
 
 7.2 Track budget
 ----------------
@@ -488,7 +494,8 @@ Region                        Wires                                        Count
 ============================= ============================================ ======== ===============
 vertical channel, north half  u_lane0 (u_lane1) diagonal buses: ucode,     313      707 (M3, M5, M7)
                               load, unload, clock, reset, scan
-vertical channel, north half  crossings u_lane0 to u_eq: eqv, sum          258      401 (M4, M6)
+vertical channel, north half  eqv from zsc_eq's south face to u_lane0      129      707 (M3, M5, M7)
+vertical channel, north half  crossings u_lane0 to u_eq: sum               129      401 (M4, M6)
 vertical channel, south half  u_lane2 (u_lane3) diagonal buses: eqv, sum   258      707 (M3, M5, M7)
 vertical channel, south half  crossings u_lane2 to top region: ucode,      303      401 (M4, M6)
                               load, unload
@@ -499,8 +506,10 @@ north margin                  ahb_, fabric_clk, fabric_rst_n               84   
 ============================= ============================================ ======== ===============
 
 The diagonal buses of u_lane2 and u_lane3 leave zsc_eq's south face and cross
-the top region, so only u_lane0's and u_lane1's climb a channel. In Revision B
-the 313 wires of a north half use 61% of its 513 vertical tracks.
+the top region, so only u_lane0's and u_lane1's climb a channel. With eqv on
+zsc_eq's south face, a north half carries 442 vertical wires, 63% of its 707
+tracks, but 86% of the 513 that Revision B leaves. Moving eqv to zsc_eq's west
+and east faces at RTL freeze brings Revision B back to 61%.
 
 The first top-level global route (run 11) overflowed, mostly over the
 partitions, because the top's cells were not held to these regions. Fences
