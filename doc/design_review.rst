@@ -57,12 +57,14 @@ The second review's cases are listed in the following table.
 ==== ======== ===================================================== ====================================================== =============================================
 ID   Severity Failing case                                          Fix                                                    Covered by
 ==== ======== ===================================================== ====================================================== =============================================
-S1   high     Diagonal buses between the top region and u_lane0      The lane buses are narrow (ucode 33, load 141, unload  Top global route overflow per channel segment
-              cannot leave M7 over zsc_eq sideways, so they run up   129 wires). Buses between zsc_eq and u_lane2/u_lane3   (not built yet).
+S1   high     Diagonal buses between the top region and u_lane0      The lane buses are narrow (ucode 33, load 141, unload  Top global route overflow per channel segment;
+              cannot leave M7 over zsc_eq sideways, so they run up   129 wires). Buses between zsc_eq and u_lane2/u_lane3   the first route (runs/runs.rst, run 12)
+              the vertical channel; Revision B leaves 8 um.          leave zsc_eq's south face and cross the top region.    overflowed by 97,379 and is open.
               the vertical channel; Revision B leaves 8 um.          leave zsc_eq's south face and cross the top region.
-                                                                     Only u_lane0's and u_lane1's diagonal buses (303
-                                                                     wires) climb a channel, against about 488 vertical
-                                                                     tracks on M3, M5 and M7 in 8 um.
+                                                                     Only u_lane0's and u_lane1's diagonal buses (313
+                                                                     wires with clock, reset and scan) climb a channel,
+                                                                     against 513 vertical tracks on M3, M5 and M7 in 8 um
+                                                                     (specification section 7.2).
 S2   high     Closing the root gates froze sin_ready at 1 and        Ready outputs are registered low and sout_ and tr_out  Bench run idle: no port shows a transfer
               tr_out_valid at 1, so beats were lost or repeated.     drain before the gates close; ready rises only after   while idle.
                                                                      the clocks run (section 4.3.2).
