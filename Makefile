@@ -48,10 +48,10 @@ test:
 	bash tests/unit/run_eq.sh
 	bash tests/unit/run_top.sh
 
-ci-function:
-	signoff run signoff/zsc_top.toml --only lock,design,bench,coverage,mutants
-	signoff run signoff/zsc_lane.toml --only lock,design,bench
-	signoff run signoff/zsc_eq.toml --only lock,design,bench
+ci-function: $(addprefix ci-function-,zsc_top zsc_lane zsc_eq)
+
+ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants
 
 # The lane is the main partition: CI takes it through global placement and
 # holds every level's constraints to the limits with signoff's early checks.
@@ -67,4 +67,4 @@ floorplan-check:
 	  echo "check_floorplan passed a bad layout"; exit 1; fi
 
 ci:
-	$(MAKE) --no-print-directory -j 3 test ci-function ci-flow
+	$(MAKE) --no-print-directory -j 5 test ci-function ci-flow

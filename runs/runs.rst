@@ -29,6 +29,8 @@ Run Level    Change                                          Stage    Cells    W
 9   zsc_eq   port registers moved to their pins              place    44,110   -23.0    -30      0            52.8    14.7
 10  zsc_lane final scripts, LANE_MULTS = 1                   place    41,460   -23.4    -159     0            54.4    15.6
 11  zsc_top  on abstracts of runs 9, 10                      place    23,127   -352.9   -3,100   86,317       68.9    9.4
+12  zsc_top  stream handshakes straight from registers       place    23,183   -190.0   -2,982   97,379       68.9    12.2
+13  zsc_top  port stages in RTL, port cells moved to margins place    24,607   -236.7   -621     118,109      n/a     8.1
 === ======== =============================================== ======== ======== ======== ======== ============ ======= =========
 
 Runs 7 and 8 were cut short when the RTL changed under them and are not
@@ -140,3 +142,60 @@ which is vertical, so every horizontal top-level wire must use a channel or a
 margin. This is the case of the design review's findings R9 and S1, and the
 top floorplan needs the per-layer channel budget of the specification
 (section 7) before it can route. It is open.
+
+2.7 Port stages of the top (runs 12, 13)
+----------------------------------------
+
+With the stream handshakes driven from their registers, run 12 missed by
+190.0 ps. Its worst path ran from tr_out_ready through 218 ps of wire into
+u_tr's FIFO counters, because the logic behind the port was placed far from
+the east pins:
+
+.. code-block:: text
+
+   500.0  500.0 v input external delay
+    12.2  512.2 v tr_out_ready (in)
+   218.0  814.2 v u_tr/wire18894/Y (BUFx16f_ASAP7_75t_SL)
+          1031.0   data arrival time
+           841.0   data required time
+          -190.0   slack (VIOLATED)
+
+Run 13 tried two fixes together. In the RTL every stream and transcript input
+went straight into a flop and every output came from one, and after global
+placement the cells on each side's port nets were moved into boxes in the
+margins (fence regions made global placement diverge, GPL-0304). TNS improved
+from -2,982 to -621 ps, but WNS fell to -236.7 ps: sin_ready's compare of a
+13-bit count against the table length stayed inside, 480 ps of wire from the
+west pins, and the north box (the width of u_eq) pulled the fabric_rst_n
+cells away from the north pins, so ahb_hreadyout missed by 133 ps. The
+sending ports of that RTL also dropped valid for a cycle when a word was not
+taken, which a valid/ready sink does not expect. Run 13 was rejected and
+nothing of it was kept. The next attempt should compute sin_ready from a
+down-counter of beats remaining, place the port logic by fences that the
+placer accepts, and keep the AHB-Lite reset path next to its pins.
+
+2.8 Function checks and surviving mutants
+-----------------------------------------
+
+signoff's function checks were run with --only lock,design,bench,coverage,
+mutants on each level (commit of this record). The partitions are tested
+where they stand in the top's bench, and each also runs its own unit bench
+as an extra bench.
+
+======== ============== ============== ================ ==================
+Level    Bench          Coverage       Mutants (all)    Mutants (control)
+======== ============== ============== ================ ==================
+zsc_top  11 of 11 pass  99.9% / 98.8%  30 of 30         20 of 20
+zsc_lane 12 of 12 pass  pass           30 of 30         20 of 20
+zsc_eq   16 of 16 pass  pass           30 of 30         19 of 20
+======== ============== ============== ================ ==================
+
+The first draws left survivors, and each got a better test. At the top, hrdata
+in a write response (the interface now states it is 0) and a root gate
+closing while tr_out held a word (an ABORT with a word waiting). In the lane,
+the write priority between a product and an add due one cycle later on each
+register, and a bank load leaving the pair buffer unchanged. In zsc_eq, a
+check that sum_room is low while busy covers it. One survivor is open: in
+zsc_eq's sequencer, rtl/zsc_eq_seq.sv line 384, the write-back tracking pipe
+stuck at 1 changes no value that the benches check. It most likely only adds
+stalls, and no bench bounds the partition's cycle counts yet.

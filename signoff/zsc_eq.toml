@@ -58,3 +58,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and the test enables of the clock gates are added after synthesis"
+
+# ----------------------------------------------------------------------------
+# Partition's own bench
+# ----------------------------------------------------------------------------
+
+# Command scripts written by tests/unit/eq_vectors.py from the reference model:
+# every round of n = 3 and 11, small n, restarts and a reset mid-set, and 128
+# sets of sums back to back in round 11 of n = 20.
+[[extra_bench]]
+top      = "zsc_eq_tb"
+files    = ["tests/unit/zsc_eq_tb.sv"]
+plusargs = ["+script=tests/cases/eq/eq_n3.hex", "+script=tests/cases/eq/eq_n11.hex",
+            "+script=tests/cases/eq/eq_small.hex", "+script=tests/cases/eq/eq_restart.hex",
+            "+script=tests/cases/eq/eq_late.hex"]

@@ -58,3 +58,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and the test enables of the clock gates are added after synthesis"
+
+# ----------------------------------------------------------------------------
+# Lane's own bench
+# ----------------------------------------------------------------------------
+
+# Directed and random instruction sequences against a cycle-accurate reference,
+# including write-port priority cases that no scheduled program reaches.
+[[extra_bench]]
+top      = "zsc_lane_tb"
+files    = ["tests/unit/zsc_unit_ref_pkg.sv", "tests/unit/zsc_lane_tb.sv"]
+plusargs = ["+seed=1"]

@@ -102,6 +102,8 @@ module zsc_eq_tb;
   int           last_sweep = -100;
   int           sweep_port = -100;
   logic         busy_seen = 1'b0;
+  logic         busy_before = 1'b0;
+  logic         room_before = 1'b0;
   int           start_longest = 0;
   int           eval_longest = 0;
 
@@ -160,6 +162,11 @@ module zsc_eq_tb;
       if (busy) begin
         busy_seen = 1'b1;
       end
+      if (busy && busy_before && room_before) begin
+        fail("sum_room high in a cycle that busy covers");
+      end
+      busy_before = busy;
+      room_before = sum_room;
       if (scan_out != 4'b0) begin
         fail("scan_out not tied low");
       end
@@ -167,6 +174,7 @@ module zsc_eq_tb;
     if (cycle > WATCHDOG) begin
       $display("ERROR watchdog at cycle %0d", cycle);
       $display("EQ TEST FAIL");
+      $display("BENCH FAIL");
       $finish;
     end
   end
@@ -273,6 +281,7 @@ module zsc_eq_tb;
     if (!$value$plusargs("script=%s", path)) begin
       $display("ERROR no +script");
       $display("EQ TEST FAIL");
+      $display("BENCH FAIL");
       $finish;
     end
     $readmemh(path, script);
@@ -413,8 +422,10 @@ module zsc_eq_tb;
     $display("longest START %0d cycles, longest EVAL_DONE %0d cycles", start_longest, eval_longest);
     if (errors == 0) begin
       $display("EQ TEST PASS");
+      $display("BENCH PASS");
     end else begin
       $display("EQ TEST FAIL (%0d errors)", errors);
+      $display("BENCH FAIL");
     end
     $finish;
   end

@@ -406,6 +406,27 @@ module zsc_lane_tb;
     issue(OP_ADD, 3, 4, 4);
     idle(MUL_DUE);
 
+    // Multiplier over adder on every register, and an add due one cycle
+    // after a product replaces it
+    for (int target = 0; target < 8; target++) begin
+      for (int late = 0; late < 2; late++) begin
+        issue(OP_MUL, target, 4, 5);
+        idle(MUL_DUE - ALU_DUE - 1 + late);
+        issue(OP_ADD, target, 6, 7);
+        idle(MUL_DUE);
+        dump_registers();
+      end
+    end
+
+    // A bank load leaves the pair buffer alone
+    send_load(1'b1, 3, 0, pick_word());
+    idle(1);
+    send_load(1'b0, 3, 0, pick_word());
+    idle(2);
+    issue(OP_LD, 2, 0, 0, 3, 0, 1, 0, 0);
+    idle(LD_DUE);
+    dump_registers();
+
     // Unused opcodes and NOP change nothing
     for (int op = 10; op < 16; op++) begin
       issue(4'(op), op % 8, 1, 2, 3, 1, 1, 1, 5);
@@ -539,8 +560,10 @@ module zsc_lane_tb;
     $display("zsc_lane: %0d checks, %0d misses", checks, errors);
     if (errors == 0 && checks > 1000 && expect_unload.size() == 0 && expect_sum.size() == 0) begin
       $display("TEST PASS");
+      $display("BENCH PASS");
     end else begin
       $display("TEST FAIL");
+      $display("BENCH FAIL");
     end
     $finish;
   end
@@ -548,6 +571,7 @@ module zsc_lane_tb;
   initial begin
     #5ms;
     $display("TEST FAIL watchdog");
+    $display("BENCH FAIL");
     $finish;
   end
 

@@ -84,7 +84,7 @@ which judges every level. Only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and unit tests, `signoff run --only lock,design,bench,coverage,mutants` at the top, lock, design and bench at the partitions, the lane flow through global placement, `signoff run --early` at every level, and the floorplan check |
+| `make ci` | The test command: model and unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the lane flow through global placement, `signoff run --early` at every level, and the floorplan check |
 | `make test` | Model and unit tests only |
 | `make place` | Every level through placement |
 | `make signoff` | Not complete yet: the flow stops after placement |
