@@ -25,16 +25,16 @@ whole sign-off run are not done. Every open sign-off item stands in
 The targets of the hand-off sheet are listed below against what has been
 measured. Timing figures are the flow's own after global placement and repair
 (SS, 5% OCV, ideal clocks), not sign-off figures. The function figures come
-from `signoff run signoff/zsc_top.toml --only lock,design,bench,coverage,mutants`
-on commit 77c2541; the placement figures from runs 9, 10 and 12 of
-runs/runs.rst on the RTL of that commit.
+from `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants`
+at each level on commit 7d02b17, whose RTL is that of commit 77c2541; the
+placement figures come from runs 9, 10 and 12 of runs/runs.rst on that RTL.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Core clock at SS | 909 ps, worst slack no worse than -45 ps after placement | lane -23.4 ps, zsc_eq -23.0 ps, top -190.0 ps | partitions met; top open |
 | Testbench | 11 runs pass | 11 of 11 BENCH PASS, 24 s | met |
 | Coverage | 90% lines and branches | 99.9% lines, 98.8% branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 30/30 and 20/20, lane 30/30 and 20/20, zsc_eq 30/30 and 19/20 | met; one zsc_eq survivor listed in runs/runs.rst |
 | Round cycles (n = 11, round 2) | 16,000 locked; 32,000 for LANE_MULTS = 1 by the specification's rule | 27,353 | open against the locked bound |
 | Cells (estimate) | lane 25,000, zsc_eq 19,000, top 10,000 | 40,034, 42,465, 17,807 at synthesis | over the estimates |
 | SLVT share | at most 25% | lane 15.6%, zsc_eq 14.7%, top 12.2% (placed) | met after placement |
