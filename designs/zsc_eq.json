@@ -27,6 +27,8 @@
       "rtl/zsc_lane_mulunit.sv",
       "rtl/zsc_lane_pbuf.sv",
       "rtl/zsc_lane_regfile.sv",
+      "rtl/zsc_port_rx.sv",
+      "rtl/zsc_port_tx.sv",
       "rtl/zsc_top.sv",
       "rtl/zsc_top_ahb.sv",
       "rtl/zsc_top_regs.sv",

@@ -27,6 +27,8 @@
       "rtl/zsc_eq_round.sv",
       "rtl/zsc_eq_seq.sv",
       "rtl/zsc_eq_weight.sv",
+      "rtl/zsc_port_rx.sv",
+      "rtl/zsc_port_tx.sv",
       "rtl/zsc_top.sv",
       "rtl/zsc_top_ahb.sv",
       "rtl/zsc_top_regs.sv",

@@ -10,7 +10,7 @@ Knot-ZSC interface
 ===========
 
 All core-domain ports are sampled and driven by registers on core_clk. The
-ahb_ ports are on fabric_clk. The top's ports are listed in the following
+``ahb_`` ports are on fabric_clk. The top's ports are listed in the following
 table.
 
 ================== ===== ======= ========== ====================================================
@@ -58,7 +58,7 @@ is in reset or its clock is stopped.
 2 Stream order
 ==============
 
-A table of 2^m rows with m >= 3 is sent on sin_ as follows, with L = 2^(m-2)
+A table of 2^m rows with m >= 3 is sent on ``sin_`` as follows, with L = 2^(m-2)
 rows per lane:
 
     for j in 0 .. L/2 - 1, for lane l in 0 .. 3, for row r in (2j, 2j+1),
@@ -70,12 +70,12 @@ On-chip tables (n <= 10) are sent once, after tau. A streamed round takes the
 round's table twice: once after the challenge of the previous round (after tau
 in round 1) for evaluation, and again after its own challenge for the fold.
 
-A streamed fold with m > 11 sends its output on sout_ in the order
+A streamed fold with m > 11 sends its output on ``sout_`` in the order
 
     for j in 0 .. L/2 - 1, for lane l in 0 .. 3: four beats of row j of lane l,
 
 which is global row l*(L/2) + j of the next round's table. The host sends that
-table back in the sin_ order above for the next round.
+table back in the ``sin_`` order above for the next round.
 
 3 AHB-Lite slave
 ================
@@ -171,8 +171,10 @@ coef_data         out   128   coefficient (may hold p as zero)
 busy              out   1     building, binding or reducing
 sum_room          out   1     room for one more set of sums
 tau_zero          out   1     a zero tau coordinate was found
-eqv_valid         out   1     V value valid, to all lanes
-eqv_data          out   128   word
+eqv_west_valid    out   1     V value valid, west face, to u_lane0 and u_lane2
+eqv_west_data     out   128   word, west face
+eqv_east_valid    out   1     copy of eqv_west_valid, east face, to u_lane1 and u_lane3
+eqv_east_data     out   128   copy of eqv_west_data, east face
 sum0_valid ..     in    1     lane sum valid
 sum3_valid
 sum0_data ..      in    128   lane sum word

@@ -60,7 +60,7 @@ Bits    Limb
 
 Bits 31, 63, 95 and 127 are zero in every word that the engine produces.
 They are ignored in every word that it takes in. A limb may hold p, which is a
-second code for zero. Every word that leaves on sout_ or tr_ is canonical
+second code for zero. Every word that leaves on ``sout_`` or ``tr_`` is canonical
 (each limb from 0 to p - 1).
 
 2.2 Adder
@@ -136,7 +136,7 @@ gathered    m <= 2           lane 0 holds all 2^m rows; lanes 1 to 3 are ignored
 =========== ================ =========================================================
 
 The fold of a streamed round keeps its output in the banks when m <= 11 and
-sends it on sout_ when m > 11. After the fold of the round with m = 3, every
+sends it on ``sout_`` when m > 11. After the fold of the round with m = 3, every
 lane holds one row, and the top gathers the four rows into lane 0 at
 addresses 0 to 3 (row of lane l to address l). With n <= 2 the table is loaded
 into lane 0 directly and every round is gathered.
@@ -332,7 +332,7 @@ followed by W cycles with no issue. The issued format keeps bits 31:14 and
 replaces the rest with pbuf (bit 13), out (bit 12) and addr (bits 7:0). For LD,
 addr is 2j + sel on-chip and gathered, and {7'b0, sel} with pbuf = 1 when
 streamed. For ST, addr is j, and out = 1 when a streamed fold sends its rows on
-sout_. Microcode read to lane execute is four cycles: store read, top issue
+``sout_``. Microcode read to lane execute is four cycles: store read, top issue
 register, lane boundary register, execute.
 
 Every program keeps the following rules, which model/ucode.py checks on a
@@ -352,9 +352,9 @@ SUM per point. After the last sweep it sends EVAL_DONE, passes the five
 coefficients to tr_out and the challenge from tr_in to the equality partition,
 waits until busy falls, and runs the fold.
 
-In a streamed round the top fills every lane's pair buffer from sin_ before
+In a streamed round the top fills every lane's pair buffer from ``sin_`` before
 each pair's program, and starts the next fill once that program has issued. A
-streamed fold that sends its rows on sout_ starts a pair only when the sout_
+streamed fold that sends its rows on ``sout_`` starts a pair only when the ``sout_``
 buffer (32 words) is empty.
 
 4.3.2 Clock gating
@@ -366,7 +366,7 @@ half of the CDC, the reset distribution and the gate enables stay on the
 ungated root, so that an AHB-Lite access can always reach the engine. The gates
 are enabled from CTRL.START until the instance ends and the ports have drained.
 Before they close, sin_ready and tr_in_ready are registered low and the
-sout_ and tr_out buffers are empty, so every port shows no transfer while the
+``sout_`` and tr_out buffers are empty, so every port shows no transfer while the
 clocks are stopped. Every gate is forced on while the core reset is asserted
 and for 16 cycles after, so that the partitions' registered resets are applied.
 The test enable of every gate is scan_en.
@@ -433,9 +433,9 @@ path between partitions                20% of the period in each partition (182 
                                        40% for the top-level wire (364 ps), 20% for
                                        uncertainty, OCV and skew between levels
 top-level path between partitions      register to register, no logic
-sin_, sout_ ports                      410 ps outside, about 470 ps inside
-tr_ ports                              500 ps outside
-ahb_ ports                             800 ps outside (fabric_clk)
+``sin_``, ``sout_``                       410 ps outside, about 470 ps inside
+``tr_`` ports                           500 ps outside
+``ahb_`` ports                          800 ps outside (fabric_clk)
 core clock insertion                   250 ps to a partition pin, 300 ps inside
 core clock skew                        40 ps in a partition, 60 ps between levels
 SLVT                                   at most 25% of cells at every level
@@ -474,10 +474,11 @@ edge, with their pins toward the datapath, which stands next to the port face
 (the row arrangement was also placed; runs/runs.rst, section 2.2). A single
 row of eight banks does not fit along one 178 um edge (8 x 84 um), so the row
 trial stood along the north edge. The lane's clock pin is at the middle of its
-east face, because one layout serves both rows. zsc_eq has the sum buses of
-u_lane0 and u_lane2 on its west face, those of u_lane1 and u_lane3 on its east
-face, and every other port, eqv included, on its south face. Partitions stand
-on the 1.728 um grid in x and y.
+east face, because one layout serves both rows. zsc_eq drives eqv from two
+equal registers. The west copy and the sum buses of u_lane0 and u_lane2 stand
+on its west face, the east copy and the sums of u_lane1 and u_lane3 on its
+east face, and every other port on its south face. Partitions stand on the
+1.728 um grid in x and y.
 
 7.2 Track budget
 ----------------
@@ -494,9 +495,9 @@ Region                        Wires                                        Count
 ============================= ============================================ ======== ===============
 vertical channel, north half  u_lane0 (u_lane1) diagonal buses: ucode,     313      707 (M3, M5, M7)
                               load, unload, clock, reset, scan
-vertical channel, north half  eqv from zsc_eq's south face to u_lane0      129      707 (M3, M5, M7)
-vertical channel, north half  crossings u_lane0 to u_eq: sum               129      401 (M4, M6)
-vertical channel, south half  u_lane2 (u_lane3) diagonal buses: eqv, sum   258      707 (M3, M5, M7)
+vertical channel, north half  u_lane2 (u_lane3) to zsc_eq: eqv, sum        258      707 (M3, M5, M7)
+vertical channel, north half  crossings u_lane0 to u_eq: eqv, sum          258      401 (M4, M6)
+vertical channel, south half  u_lane2 (u_lane3) to zsc_eq: eqv, sum        258      707 (M3, M5, M7)
 vertical channel, south half  crossings u_lane2 to top region: ucode,      303      401 (M4, M6)
                               load, unload
 horizontal channel, west      sin_ from the west margin                    258      401 (M4, M6)
@@ -505,11 +506,14 @@ south margin                  sout_ to the west margin                     258  
 north margin                  ahb_, fabric_clk, fabric_rst_n               84       594 (M4, M6)
 ============================= ============================================ ======== ===============
 
-The diagonal buses of u_lane2 and u_lane3 leave zsc_eq's south face and cross
-the top region, so only u_lane0's and u_lane1's climb a channel. With eqv on
-zsc_eq's south face, a north half carries 442 vertical wires, 63% of its 707
-tracks, but 86% of the 513 that Revision B leaves. Moving eqv to zsc_eq's west
-and east faces at RTL freeze brings Revision B back to 61%.
+A lane's buses to the top region stand at the south end of its port face and
+those to zsc_eq at the north end, so u_lane0's diagonal buses climb only from
+the horizontal channel to the lower part of its face, and the buses of
+u_lane2 climb to the lower part of zsc_eq's west face. The counts above are
+therefore bounds for the busiest cut, 571 vertical wires in a north half,
+81% of 707 tracks and above the 513 that Revision B leaves. The real cut is
+lower because the two groups meet only between the bottom of zsc_eq's face
+and the top of u_lane0's lower pins. It is measured by global routing.
 
 The first top-level global route (run 11) overflowed, mostly over the
 partitions, because the top's cells were not held to these regions. Fences

@@ -20,8 +20,10 @@ module zsc_eq (
   output logic         sum_room,
   output logic         tau_zero,
 
-  output logic         eqv_valid,
-  output logic [127:0] eqv_data,
+  output logic         eqv_west_valid,
+  output logic [127:0] eqv_west_data,
+  output logic         eqv_east_valid,
+  output logic [127:0] eqv_east_data,
 
   input  logic         sum0_valid,
   input  logic [127:0] sum0_data,
@@ -123,6 +125,8 @@ module zsc_eq (
   logic [127:0] eqv_word;
 
   logic         busy_next;
+  logic         eqv_load;
+  logic [127:0] eqv_next;
 
   assign clk = core_clk;
 
@@ -391,12 +395,10 @@ module zsc_eq (
       busy <= 1'b0;
       sum_room <= 1'b0;
       coef_valid <= 1'b0;
-      eqv_valid <= 1'b0;
     end else begin
       busy <= busy_next;
       sum_room <= !busy_next && !weight_hold_next;
       coef_valid <= coef_send;
-      eqv_valid <= eqv_stage[EQV_DELAY + 1] || eqv_send;
     end
   end
 
@@ -406,11 +408,50 @@ module zsc_eq (
     if (coef_select) begin
       coef_data <= port_a;
     end
-    if (eqv_stage[EQV_DELAY + 1]) begin
-      eqv_data <= eqv_word;
-    end else if (eqv_select) begin
-      eqv_data <= port_a;
+  end
+
+  // --------------------------------------------------------------------------
+  // eqv copies, west and east faces
+  // --------------------------------------------------------------------------
+
+  // Each face has its own register, so each copy leaves from its own pin
+  // edge. keep on the registers and on their blocks stops synthesis from
+  // merging the two equal copies.
+  (* keep *) logic         eqv_west_valid_q;
+  (* keep *) logic [127:0] eqv_west_data_q;
+  (* keep *) logic         eqv_east_valid_q;
+  (* keep *) logic [127:0] eqv_east_data_q;
+
+  assign eqv_load = eqv_stage[EQV_DELAY + 1] || eqv_select;
+  assign eqv_next = eqv_stage[EQV_DELAY + 1] ? eqv_word : port_a;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eqv_west_valid_q <= 1'b0;
+    end else begin
+      eqv_west_valid_q <= eqv_stage[EQV_DELAY + 1] || eqv_send;
+    end
+    if (eqv_load) begin
+      eqv_west_data_q <= eqv_next;
     end
   end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eqv_east_valid_q <= 1'b0;
+    end else begin
+      eqv_east_valid_q <= eqv_stage[EQV_DELAY + 1] || eqv_send;
+    end
+    if (eqv_load) begin
+      eqv_east_data_q <= eqv_next;
+    end
+  end
+
+  assign eqv_west_valid = eqv_west_valid_q;
+  assign eqv_west_data  = eqv_west_data_q;
+  assign eqv_east_valid = eqv_east_valid_q;
+  assign eqv_east_data  = eqv_east_data_q;
 
 endmodule

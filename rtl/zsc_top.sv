@@ -374,8 +374,10 @@ module zsc_top (
   // Partitions
   // --------------------------------------------------------------------------
 
-  logic         eqv_valid;
-  logic [127:0] eqv_data;
+  logic         eqv_west_valid;
+  logic [127:0] eqv_west_data;
+  logic         eqv_east_valid;
+  logic [127:0] eqv_east_data;
   logic [3:0]   sum_valid;
   logic [127:0] sum_data0;
   logic [127:0] sum_data1;
@@ -387,8 +389,8 @@ module zsc_top (
     .core_rst_n   (lane_reset_n[0]),
     .ucode_valid  (ucode_valid),
     .ucode_instr  (ucode_instr),
-    .eqv_valid    (eqv_valid),
-    .eqv_data     (eqv_data),
+    .eqv_valid    (eqv_west_valid),
+    .eqv_data     (eqv_west_data),
     .load_valid   (load_valid[0]),
     .load_pbuf    (load_pbuf),
     .load_col     (load_col),
@@ -408,8 +410,8 @@ module zsc_top (
     .core_rst_n   (lane_reset_n[1]),
     .ucode_valid  (ucode_valid),
     .ucode_instr  (ucode_instr),
-    .eqv_valid    (eqv_valid),
-    .eqv_data     (eqv_data),
+    .eqv_valid    (eqv_east_valid),
+    .eqv_data     (eqv_east_data),
     .load_valid   (load_valid[1]),
     .load_pbuf    (load_pbuf),
     .load_col     (load_col),
@@ -429,8 +431,8 @@ module zsc_top (
     .core_rst_n   (lane_reset_n[2]),
     .ucode_valid  (ucode_valid),
     .ucode_instr  (ucode_instr),
-    .eqv_valid    (eqv_valid),
-    .eqv_data     (eqv_data),
+    .eqv_valid    (eqv_west_valid),
+    .eqv_data     (eqv_west_data),
     .load_valid   (load_valid[2]),
     .load_pbuf    (load_pbuf),
     .load_col     (load_col),
@@ -450,8 +452,8 @@ module zsc_top (
     .core_rst_n   (lane_reset_n[3]),
     .ucode_valid  (ucode_valid),
     .ucode_instr  (ucode_instr),
-    .eqv_valid    (eqv_valid),
-    .eqv_data     (eqv_data),
+    .eqv_valid    (eqv_east_valid),
+    .eqv_data     (eqv_east_data),
     .load_valid   (load_valid[3]),
     .load_pbuf    (load_pbuf),
     .load_col     (load_col),
@@ -467,31 +469,33 @@ module zsc_top (
   );
 
   zsc_eq u_eq (
-    .core_clk   (eq_clk),
-    .core_rst_n (eq_reset_n),
-    .cmd_valid  (cmd_valid),
-    .cmd_op     (cmd_op),
-    .cmd_arg    (cmd_arg),
-    .chal_valid (chal_valid),
-    .chal_data  (chal_data),
-    .coef_valid (coef_valid),
-    .coef_data  (coef_data),
-    .busy       (eq_busy),
-    .sum_room   (eq_sum_room),
-    .tau_zero   (eq_tau_zero),
-    .eqv_valid  (eqv_valid),
-    .eqv_data   (eqv_data),
-    .sum0_valid (sum_valid[0]),
-    .sum0_data  (sum_data0),
-    .sum1_valid (sum_valid[1]),
-    .sum1_data  (sum_data1),
-    .sum2_valid (sum_valid[2]),
-    .sum2_data  (sum_data2),
-    .sum3_valid (sum_valid[3]),
-    .sum3_data  (sum_data3),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in[19:16]),
-    .scan_out   (scan_out[19:16])
+    .core_clk       (eq_clk),
+    .core_rst_n     (eq_reset_n),
+    .cmd_valid      (cmd_valid),
+    .cmd_op         (cmd_op),
+    .cmd_arg        (cmd_arg),
+    .chal_valid     (chal_valid),
+    .chal_data      (chal_data),
+    .coef_valid     (coef_valid),
+    .coef_data      (coef_data),
+    .busy           (eq_busy),
+    .sum_room       (eq_sum_room),
+    .tau_zero       (eq_tau_zero),
+    .eqv_west_valid (eqv_west_valid),
+    .eqv_west_data  (eqv_west_data),
+    .eqv_east_valid (eqv_east_valid),
+    .eqv_east_data  (eqv_east_data),
+    .sum0_valid     (sum_valid[0]),
+    .sum0_data      (sum_data0),
+    .sum1_valid     (sum_valid[1]),
+    .sum1_data      (sum_data1),
+    .sum2_valid     (sum_valid[2]),
+    .sum2_data      (sum_data2),
+    .sum3_valid     (sum_valid[3]),
+    .sum3_data      (sum_data3),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[19:16]),
+    .scan_out       (scan_out[19:16])
   );
 
   // Top chains are stitched after synthesis

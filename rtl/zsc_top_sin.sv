@@ -34,10 +34,46 @@ module zsc_top_sin (
 
   localparam logic [12:0] FILL_BEATS = 13'd32;
 
-  logic         ready_q;
-  logic [255:0] beat_q;
-  logic         hold_q;
+  // --------------------------------------------------------------------------
+  // Port stage
+  // --------------------------------------------------------------------------
+
+  logic         grant_q;
+  logic [12:0]  grant_count_q;
+  logic         port_valid;
+  logic [255:0] port_data;
+  logic         port_quiet;
+  logic         take;
+
+  // Two entries are enough, because a beat takes two cycles on a lane's
+  // load bus
+  zsc_port_rx #(
+    .WIDTH       (256),
+    .DEPTH       (2),
+    .COUNT_WIDTH (13)
+  ) u_port (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .port_valid  (sin_valid),
+    .port_ready  (sin_ready),
+    .port_data   (sin_data),
+    .allow_load  (grant_q),
+    .allow_count (grant_count_q),
+    .flush       (abort),
+    .pending     (),
+    .quiet       (port_quiet),
+    .out_valid   (port_valid),
+    .out_data    (port_data),
+    .pop         (take)
+  );
+
+  // --------------------------------------------------------------------------
+  // Beat placement
+  // --------------------------------------------------------------------------
+
+  logic         beat_hold_q;
   logic         half_q;
+  logic [255:0] beat_q;
   logic [1:0]   beat_lane_q;
   logic [7:0]   beat_addr_q;
   logic [1:0]   beat_pair_q;
@@ -48,17 +84,10 @@ module zsc_top_sin (
   logic         small_q;
   logic [12:0]  count_q;
   logic [12:0]  total_q;
+  logic [12:0]  job_beats;
 
-  logic         transfer;
-
-  assign transfer = sin_valid & ready_q;
-
-  // --------------------------------------------------------------------------
-  // Beat placement
-  // --------------------------------------------------------------------------
-
-  logic [1:0] place_lane;
-  logic [7:0] place_addr;
+  logic [1:0]   place_lane;
+  logic [7:0]   place_addr;
 
   always_comb begin
     if (job_fill_q) begin
@@ -74,56 +103,61 @@ module zsc_top_sin (
   end
 
   // --------------------------------------------------------------------------
-  // Job and port
+  // Job
   // --------------------------------------------------------------------------
 
-  // A beat takes two cycles on a lane's load bus, so ready is dropped for
-  // the cycle after every transfer
+  // A beat is taken when the beat register is empty or sends its second word
+  assign take      = port_valid & (~beat_hold_q | half_q);
+  assign job_beats = job_fill ? FILL_BEATS : 13'd4 << num_vars;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ready_q      <= 1'b0;
+      grant_q      <= 1'b0;
       job_active_q <= 1'b0;
       job_fill_q   <= 1'b0;
       small_q      <= 1'b0;
       count_q      <= 13'd0;
       total_q      <= 13'd0;
-      hold_q       <= 1'b0;
+      beat_hold_q  <= 1'b0;
       half_q       <= 1'b0;
     end else begin
-      ready_q <= job_active_q & (count_q != total_q) & ~transfer & ~abort;
+      grant_q <= job_start & ~abort;
 
       if (job_start) begin
         job_active_q <= 1'b1;
         job_fill_q   <= job_fill;
         small_q      <= num_vars <= 5'd2;
         count_q      <= 13'd0;
-        total_q      <= job_fill ? FILL_BEATS : 13'd4 << num_vars;
+        total_q      <= job_beats;
       end else if (abort) begin
         job_active_q <= 1'b0;
-      end else if (job_active_q && count_q == total_q && !hold_q) begin
+      end else if (job_active_q && count_q == total_q && !beat_hold_q) begin
         job_active_q <= 1'b0;
-      end else if (transfer) begin
+      end else if (take) begin
         count_q <= count_q + 13'd1;
       end
 
       if (abort) begin
-        hold_q <= 1'b0;
-      end else if (transfer) begin
-        hold_q <= 1'b1;
-        half_q <= 1'b0;
-      end else if (hold_q) begin
-        half_q <= ~half_q;
-        hold_q <= ~half_q;
+        beat_hold_q <= 1'b0;
+      end else if (take) begin
+        beat_hold_q <= 1'b1;
+        half_q      <= 1'b0;
+      end else if (beat_hold_q) begin
+        half_q      <= ~half_q;
+        beat_hold_q <= ~half_q;
       end
     end
   end
 
-  // The beat register loads whenever ready is high, so the valid pin only
-  // reaches a few flops. Ready stays low while a held beat still has its
-  // first word to send, and a load without a transfer is never used.
   always_ff @(posedge clk) begin
-    if (ready_q) begin
-      beat_q      <= sin_data;
+    if (job_start) begin
+      grant_count_q <= job_beats;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      beat_q      <= port_data;
       beat_lane_q <= place_lane;
       beat_addr_q <= place_addr;
       beat_pair_q <= count_q[1:0];
@@ -138,7 +172,7 @@ module zsc_top_sin (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       load_valid <= 4'd0;
-    end else if (hold_q) begin
+    end else if (beat_hold_q) begin
       load_valid <= 4'b0001 << beat_lane_q;
     end else if (gather_valid) begin
       load_valid <= 4'b0001;
@@ -148,7 +182,7 @@ module zsc_top_sin (
   end
 
   always_ff @(posedge clk) begin
-    if (hold_q) begin
+    if (beat_hold_q) begin
       load_pbuf <= beat_pbuf_q;
       load_col  <= {beat_pair_q, half_q};
       load_addr <= beat_addr_q;
@@ -161,8 +195,7 @@ module zsc_top_sin (
     end
   end
 
-  assign sin_ready = ready_q;
-  assign busy      = job_active_q;
-  assign quiet     = ~ready_q & ~hold_q & (load_valid == 4'd0);
+  assign busy  = job_active_q;
+  assign quiet = port_quiet & ~grant_q & ~beat_hold_q & (load_valid == 4'd0);
 
 endmodule

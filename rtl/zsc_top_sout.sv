@@ -152,9 +152,8 @@ module zsc_top_sout (
   logic [3:0]   beat_q;
   logic         half_q;
   logic [255:0] beat;
-  logic         out_advance;
-  logic         sout_valid_q;
-  logic [255:0] sout_data_q;
+  logic         out_room;
+  logic         out_push;
 
   // One-hot select keeps the fanout of each select bit to one beat
   logic [15:0] beat_select_q;
@@ -168,7 +167,7 @@ module zsc_top_sout (
     end
   end
 
-  assign out_advance = ~sout_valid_q | sout_ready;
+  assign out_push = draining_q & out_room;
 
   always_ff @(posedge clk) begin
     if (!reset_n || abort) begin
@@ -190,7 +189,7 @@ module zsc_top_sout (
         group_count_q <= group_count_q + 4'd1;
       end
 
-      if (draining_q && out_advance) begin
+      if (out_push) begin
         beat_q        <= beat_q + 4'd1;
         beat_select_q <= beat_select_q << 1;
         if (beat_q == 4'd15) begin
@@ -221,25 +220,25 @@ module zsc_top_sout (
   // Folded stream output
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      sout_valid_q <= 1'b0;
-    end else if (out_advance) begin
-      sout_valid_q <= draining_q & ~abort;
-    end
-  end
+  logic port_quiet;
 
-  always_ff @(posedge clk) begin
-    if (out_advance && draining_q) begin
-      sout_data_q <= beat;
-    end
-  end
-
-  assign sout_valid = sout_valid_q;
-  assign sout_data  = sout_data_q;
+  // A beat that reached the port stage before an abort is still sent
+  zsc_port_tx #(
+    .WIDTH (256)
+  ) u_port (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .in_valid   (draining_q & ~abort),
+    .in_room    (out_room),
+    .in_data    (beat),
+    .quiet      (port_quiet),
+    .port_valid (sout_valid),
+    .port_ready (sout_ready),
+    .port_data  (sout_data)
+  );
 
   assign busy  = (tag_count_q != 4'd0) | (group_count_q != 4'd0) | draining_q | gathering_q;
   assign empty = (tag_count_q == 4'd0) & (group_count_q == 4'd0) & ~draining_q & ~gathering_q;
-  assign quiet = ~busy & ~sout_valid_q;
+  assign quiet = ~busy & port_quiet;
 
 endmodule

@@ -46,44 +46,57 @@ module zsc_top_tr (
   // Challenges and tau
   // --------------------------------------------------------------------------
 
-  logic         ready_q;
-  logic [4:0]   expect_q;
+  logic         expect_load_q;
+  logic [4:0]   expect_count_q;
+  logic         in_valid;
+  logic [127:0] in_data;
+  logic         in_pending;
+  logic         in_quiet;
   logic         chal_valid_q;
-  logic [127:0] in_data_q;
-  logic         transfer;
+  logic [127:0] chal_data_q;
 
-  assign transfer = tr_in_valid & ready_q;
+  zsc_port_rx #(
+    .WIDTH       (128),
+    .DEPTH       (3),
+    .COUNT_WIDTH (5)
+  ) u_in (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .port_valid  (tr_in_valid),
+    .port_ready  (tr_in_ready),
+    .port_data   (tr_in_data),
+    .allow_load  (expect_load_q),
+    .allow_count (expect_count_q),
+    .flush       (abort),
+    .pending     (in_pending),
+    .quiet       (in_quiet),
+    .out_valid   (in_valid),
+    .out_data    (in_data),
+    .pop         (1'b1)
+  );
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ready_q      <= 1'b0;
-      expect_q     <= 5'd0;
-      chal_valid_q <= 1'b0;
+      expect_load_q <= 1'b0;
+      chal_valid_q  <= 1'b0;
     end else begin
-      ready_q      <= ~abort & ~expect_start & ((expect_q > 5'd1) | ((expect_q == 5'd1) & ~transfer));
-      chal_valid_q <= transfer & ~abort;
-      if (expect_start) begin
-        expect_q <= expect_count;
-      end else if (abort) begin
-        expect_q <= 5'd0;
-      end else if (transfer) begin
-        expect_q <= expect_q - 5'd1;
-      end
+      expect_load_q <= expect_start & ~abort;
+      chal_valid_q  <= in_valid & ~abort;
     end
   end
 
-  // The word register loads whenever ready is high, so the valid pin only
-  // reaches a few flops. A load without a transfer is never forwarded.
   always_ff @(posedge clk) begin
-    if (ready_q) begin
-      in_data_q <= tr_in_data & WORD_MASK;
+    if (expect_start) begin
+      expect_count_q <= expect_count;
+    end
+    if (in_valid) begin
+      chal_data_q <= in_data & WORD_MASK;
     end
   end
 
-  assign tr_in_ready = ready_q;
-  assign chal_valid  = chal_valid_q;
-  assign chal_data   = in_data_q;
-  assign in_busy     = (expect_q != 5'd0) | chal_valid_q;
+  assign chal_valid = chal_valid_q;
+  assign chal_data  = chal_data_q;
+  assign in_busy    = expect_load_q | in_pending | chal_valid_q;
 
   // --------------------------------------------------------------------------
   // Output buffer
@@ -116,14 +129,15 @@ module zsc_top_tr (
   logic [3:0]   count_up;
   logic [3:0]   count_down;
   logic [127:0] head_word;
-  logic         out_valid_q;
-  logic [127:0] out_data_q;
+  logic         head_valid;
+  logic         out_room;
+  logic         out_quiet;
 
   assign push       = (coef_valid_q | final_valid) & ~abort;
-  assign pop        = (~out_valid_q | tr_out_ready) & (count_q != 4'd0) & ~abort;
+  assign head_valid = (count_q != 4'd0) & ~abort;
+  assign pop        = head_valid & out_room;
   assign push_word  = coef_valid_q ? canonical(coef_data_q) : canonical(final_data);
 
-  // tr_out_ready arrives late, so it only selects a count made in advance
   assign count_up   = count_q + 4'd1;
   assign count_down = count_q - 4'd1;
 
@@ -164,26 +178,24 @@ module zsc_top_tr (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      out_valid_q <= 1'b0;
-    end else if (~out_valid_q | tr_out_ready) begin
-      out_valid_q <= pop;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      out_data_q <= head_word;
-    end
-  end
-
-  assign tr_out_valid = out_valid_q;
-  assign tr_out_data  = out_data_q;
+  // A word that reached the port stage before an abort is still sent
+  zsc_port_tx #(
+    .WIDTH (128)
+  ) u_out (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .in_valid   (head_valid),
+    .in_room    (out_room),
+    .in_data    (head_word),
+    .quiet      (out_quiet),
+    .port_valid (tr_out_valid),
+    .port_ready (tr_out_ready),
+    .port_data  (tr_out_data)
+  );
 
   assign room       = count_q <= 4'd3;
   assign fifo_empty = count_q == 4'd0;
-  assign idle       = fifo_empty & ~out_valid_q;
-  assign quiet      = ~ready_q & ~chal_valid_q & idle;
+  assign idle       = fifo_empty & out_quiet;
+  assign quiet      = in_quiet & ~expect_load_q & ~chal_valid_q & idle;
 
 endmodule

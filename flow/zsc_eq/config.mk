@@ -32,14 +32,14 @@ include $(PROJECT_ROOT)/flow/common.mk
 # -----------------------------------------------------------------------------
 
 # The banks form one row along the north edge, which faces the die's north
-# margin. Sums from the west lanes enter on the west face and those from the
-# east lanes on the east face, lower lane first, and the rest faces the top
-# region below.
+# margin. The west face holds the sums of the west lanes and the eqv copy
+# that serves them, the east face the same for the east lanes, lower lane
+# first, and the rest faces the top region below.
 export FLOORPLAN_SCRIPT = flow/scripts/floorplan.tcl
 export PDN_SCRIPT       = flow/scripts/pdn.tcl
 export UTILIZATION      = 52
 export BANK_ARRANGEMENT = row
-export PIN_RULES        = sum2_*:west sum0_*:west sum3_*:east sum1_*:east *:south
+export PIN_RULES        = sum2_*:west eqv_west_*:west sum0_*:west sum3_*:east eqv_east_*:east sum1_*:east *:south
 
 # -----------------------------------------------------------------------------
 # Scan and placement

@@ -6,7 +6,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-OUT=build/eq/unit
+OUT=${EQ_UNIT_DIR:-build/eq/unit}
 mkdir -p "$OUT"
 
 RTL="rtl/zsc_pkg.sv rtl/zsc_eq_pkg.sv rtl/zsc_m31_add.sv rtl/zsc_m31_mul.sv

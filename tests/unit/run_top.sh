@@ -33,6 +33,27 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   exit 1
 fi
 
+# Port stages alone, random valid and ready against a scoreboard
+port_work=$(dirname "$work")/zsc_port_tb
+mkdir -p "$port_work"
+rm -rf "$port_work/obj"
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module zsc_port_tb --Mdir "$port_work/obj" -o zsc_port_tb \
+    "$root/rtl/zsc_port_rx.sv" "$root/rtl/zsc_port_tx.sv" "$root/tests/unit/zsc_port_tb.sv" \
+    > "$port_work/build.log" 2>&1; then
+  echo "FAIL zsc_port_tb (build, see $port_work/build.log)"
+  exit 1
+fi
+"$port_work/obj/zsc_port_tb" > "$port_work/run.log" 2>&1
+port_summary=$(grep -E "checks" "$port_work/run.log" | tr '\n' ' ')
+if grep -q '^TEST PASS$' "$port_work/run.log"; then
+  echo "PASS zsc_port_tb $port_summary"
+else
+  grep -E "MISS" "$port_work/run.log" | head -20
+  echo "FAIL zsc_port_tb $port_summary(see $port_work/run.log)"
+  exit 1
+fi
+
 "$work/obj/zsc_top_smoke_tb" > "$work/run.log" 2>&1
 status=$?
 summary=$(grep -E "checks" "$work/run.log" | tr '\n' ' ')

@@ -43,6 +43,8 @@ module zsc_eq_tb;
   logic         tau_zero;
   logic         eqv_valid;
   logic [127:0] eqv_data;
+  logic         eqv_east_valid;
+  logic [127:0] eqv_east_data;
   logic [3:0]   sum_valid = 4'b0;
   logic [127:0] sum_data [4];
   logic [3:0]   scan_out;
@@ -60,8 +62,10 @@ module zsc_eq_tb;
     .busy       (busy),
     .sum_room   (sum_room),
     .tau_zero   (tau_zero),
-    .eqv_valid  (eqv_valid),
-    .eqv_data   (eqv_data),
+    .eqv_west_valid (eqv_valid),
+    .eqv_west_data  (eqv_data),
+    .eqv_east_valid (eqv_east_valid),
+    .eqv_east_data  (eqv_east_data),
     .sum0_valid (sum_valid[0]),
     .sum0_data  (sum_data[0]),
     .sum1_valid (sum_valid[1]),
@@ -131,6 +135,25 @@ module zsc_eq_tb;
   // Counted on the falling edge so that every process reads one value
   always @(negedge clk) begin
     cycle++;
+  end
+
+  // The east copy must equal the west one in every cycle once the reset has
+  // reached the registers, and its data from the first word on. Before that
+  // a netlist run may start the two copies from different values.
+  int eqv_reset_edges = 0;
+  bit eqv_word_seen   = 1'b0;
+
+  always @(posedge clk) begin
+    eqv_reset_edges = rst_n ? eqv_reset_edges : eqv_reset_edges + 1;
+    if (eqv_valid) begin
+      eqv_word_seen = 1'b1;
+    end
+    if (eqv_reset_edges > 2 && eqv_east_valid !== eqv_valid) begin
+      fail($sformatf("eqv copies differ: valid west %b, east %b", eqv_valid, eqv_east_valid));
+    end
+    if (eqv_word_seen && eqv_east_data !== eqv_data) begin
+      fail($sformatf("eqv copies differ: data west %h, east %h", eqv_data, eqv_east_data));
+    end
   end
 
   always @(posedge clk) begin

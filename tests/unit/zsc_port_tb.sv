@@ -1,0 +1,401 @@
+// ============================================================================
+// zsc_port_tb.sv : port stages under random valid and ready
+// ============================================================================
+
+`timescale 1ps/1ps
+
+module zsc_port_tb;
+
+  localparam int HALF   = 455;
+  localparam int WIDTH  = 32;
+  localparam int CYCLES = 6000;
+
+  logic clk     = 1'b0;
+  logic reset_n = 1'b0;
+
+  always #(HALF) clk = ~clk;
+
+  int checks = 0;
+  int misses = 0;
+
+  task automatic check(input bit ok, input string what);
+    checks++;
+    if (!ok) begin
+      misses++;
+      if (misses <= 20) begin
+        $display("MISS %0t ps: %s", $time, what);
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Receiving stages, two and three entries
+  // --------------------------------------------------------------------------
+
+  logic             rx_port_valid [2];
+  logic             rx_port_ready [2];
+  logic [WIDTH-1:0] rx_port_data  [2];
+  logic             rx_allow_load [2];
+  logic [4:0]       rx_allow_count[2];
+  logic             rx_flush      [2];
+  logic             rx_pending    [2];
+  logic             rx_quiet      [2];
+  logic             rx_out_valid  [2];
+  logic [WIDTH-1:0] rx_out_data   [2];
+  logic             rx_pop        [2];
+
+  zsc_port_rx #(.WIDTH(WIDTH), .DEPTH(2), .COUNT_WIDTH(5)) u_rx2 (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .port_valid  (rx_port_valid[0]),
+    .port_ready  (rx_port_ready[0]),
+    .port_data   (rx_port_data[0]),
+    .allow_load  (rx_allow_load[0]),
+    .allow_count (rx_allow_count[0]),
+    .flush       (rx_flush[0]),
+    .pending     (rx_pending[0]),
+    .quiet       (rx_quiet[0]),
+    .out_valid   (rx_out_valid[0]),
+    .out_data    (rx_out_data[0]),
+    .pop         (rx_pop[0])
+  );
+
+  zsc_port_rx #(.WIDTH(WIDTH), .DEPTH(3), .COUNT_WIDTH(5)) u_rx3 (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .port_valid  (rx_port_valid[1]),
+    .port_ready  (rx_port_ready[1]),
+    .port_data   (rx_port_data[1]),
+    .allow_load  (rx_allow_load[1]),
+    .allow_count (rx_allow_count[1]),
+    .flush       (rx_flush[1]),
+    .pending     (rx_pending[1]),
+    .quiet       (rx_quiet[1]),
+    .out_valid   (rx_out_valid[1]),
+    .out_data    (rx_out_data[1]),
+    .pop         (rx_pop[1])
+  );
+
+  // --------------------------------------------------------------------------
+  // Sending stage
+  // --------------------------------------------------------------------------
+
+  logic             tx_in_valid;
+  logic             tx_in_room;
+  logic [WIDTH-1:0] tx_in_data;
+  logic             tx_quiet;
+  logic             tx_port_valid;
+  logic             tx_port_ready;
+  logic [WIDTH-1:0] tx_port_data;
+
+  zsc_port_tx #(.WIDTH(WIDTH)) u_tx (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .in_valid   (tx_in_valid),
+    .in_room    (tx_in_room),
+    .in_data    (tx_in_data),
+    .quiet      (tx_quiet),
+    .port_valid (tx_port_valid),
+    .port_ready (tx_port_ready),
+    .port_data  (tx_port_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Stimulus settings
+  // --------------------------------------------------------------------------
+
+  // Percentages, changed between phases
+  int valid_pct;
+  int ready_pct;
+  int flush_pct;
+  int load_pct;
+  bit draining;
+
+  // The first edge of a reset still shows the state from before it
+  int reset_age = 0;
+
+  always @(posedge clk) begin
+    reset_age <= reset_n ? 0 : reset_age + 1;
+  end
+
+  function automatic bit chance(input int percent);
+    return ($urandom_range(99) < percent);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Receiving scoreboards
+  // --------------------------------------------------------------------------
+
+  int unsigned rx_next_send [2];
+  int unsigned rx_next_take [2];
+  int          rx_allowed   [2];
+  int          rx_taken     [2];
+  int          rx_delivered [2];
+  bit          rx_flushed   [2];
+  bit          rx_held      [2];
+  logic [WIDTH-1:0] rx_held_data [2];
+
+  // Sampled at the rising edge, driven just after it
+  always @(posedge clk) begin
+    for (int unit = 0; unit < 2; unit++) begin
+      if (!reset_n) begin
+        if (reset_age > 0) begin
+          check(!rx_port_ready[unit] && !rx_out_valid[unit],
+                $sformatf("rx%0d: ready or valid high in reset", unit));
+        end
+        rx_held[unit] = 1'b0;
+      end else begin
+        // port side
+        if (rx_port_valid[unit] && rx_port_ready[unit]) begin
+          rx_taken[unit]++;
+          check(rx_taken[unit] <= rx_allowed[unit],
+                $sformatf("rx%0d: beat %0d taken beyond the %0d allowed", unit, rx_taken[unit], rx_allowed[unit]));
+          rx_next_send[unit]++;
+        end
+
+        // core side
+        if (rx_held[unit] && !rx_flushed[unit]) begin
+          check(rx_out_valid[unit] && rx_out_data[unit] == rx_held_data[unit],
+                $sformatf("rx%0d: head dropped or changed before the pop", unit));
+        end
+        if (rx_out_valid[unit]) begin
+          check(!rx_flushed[unit], $sformatf("rx%0d: beat delivered after a flush", unit));
+          check(rx_out_data[unit] == WIDTH'(rx_next_take[unit]),
+                $sformatf("rx%0d: got %0d expected %0d", unit, rx_out_data[unit], rx_next_take[unit]));
+          if (rx_pop[unit]) begin
+            rx_next_take[unit] = rx_out_data[unit] + 1;
+            rx_delivered[unit]++;
+            rx_held[unit] = 1'b0;
+          end else begin
+            rx_held[unit]      = 1'b1;
+            rx_held_data[unit] = rx_out_data[unit];
+          end
+        end else begin
+          rx_held[unit] = 1'b0;
+        end
+
+        if (rx_flush[unit]) begin
+          // beats taken up to the next edge are dropped
+          rx_flushed[unit] = 1'b1;
+          rx_held[unit]    = 1'b0;
+        end
+      end
+    end
+  end
+
+  initial begin : rx_driver
+    for (int unit = 0; unit < 2; unit++) begin
+      rx_port_valid[unit]  = 1'b0;
+      rx_port_data[unit]   = '0;
+      rx_allow_load[unit]  = 1'b0;
+      rx_allow_count[unit] = '0;
+      rx_flush[unit]       = 1'b0;
+      rx_pop[unit]         = 1'b0;
+      rx_next_send[unit]   = 0;
+      rx_next_take[unit]   = 0;
+      rx_allowed[unit]     = 0;
+      rx_taken[unit]       = 0;
+      rx_delivered[unit]   = 0;
+      rx_flushed[unit]     = 1'b0;
+    end
+    forever begin
+      @(posedge clk);
+      #1;
+      for (int unit = 0; unit < 2; unit++) begin
+        rx_allow_load[unit] = 1'b0;
+        rx_flush[unit]      = 1'b0;
+        if (!reset_n) begin
+          rx_port_valid[unit] = 1'b0;
+          continue;
+        end
+        if (draining) begin
+          rx_port_valid[unit] = rx_pending[unit];
+          rx_port_data[unit]  = WIDTH'(rx_next_send[unit]);
+          rx_pop[unit]        = 1'b1;
+          continue;
+        end
+
+        // A flushed stream restarts from the next number after one quiet cycle
+        if (rx_flushed[unit]) begin
+          if (rx_quiet[unit] && !rx_pending[unit]) begin
+            rx_flushed[unit]   = 1'b0;
+            rx_next_take[unit] = rx_next_send[unit];
+            rx_allowed[unit]   = rx_taken[unit];
+            rx_delivered[unit] = rx_taken[unit];
+          end
+        end else if (!rx_pending[unit] && !rx_port_ready[unit] && chance(load_pct)) begin
+          rx_allow_load[unit]  = 1'b1;
+          rx_allow_count[unit] = (load_pct == 100) ? 5'd31 : 5'($urandom_range(31, 1));
+          rx_allowed[unit]     = rx_taken[unit] + int'(rx_allow_count[unit]);
+        end else if (rx_pending[unit] && chance(flush_pct)) begin
+          rx_flush[unit] = 1'b1;
+        end
+
+        // The source holds valid and data until the beat is taken
+        if (!rx_port_valid[unit] || rx_port_ready[unit]) begin
+          rx_port_valid[unit] = chance(valid_pct);
+        end
+        rx_port_data[unit] = WIDTH'(rx_next_send[unit]);
+        rx_pop[unit]       = chance(ready_pct);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sending scoreboard
+  // --------------------------------------------------------------------------
+
+  int unsigned tx_next_push;
+  int unsigned tx_next_out;
+  int          tx_pushed;
+  int          tx_sent;
+  bit          tx_held;
+  logic [WIDTH-1:0] tx_held_data;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      if (reset_age > 0) begin
+        check(!tx_port_valid && !tx_in_room, "tx: valid or room high in reset");
+      end
+      tx_held = 1'b0;
+    end else begin
+      if (tx_in_valid && tx_in_room) begin
+        tx_pushed++;
+        tx_next_push++;
+      end
+      if (tx_held) begin
+        check(tx_port_valid, "tx: valid dropped without a transfer");
+        check(tx_port_data == tx_held_data, "tx: data changed before the transfer");
+      end
+      if (tx_port_valid) begin
+        check(tx_port_data == WIDTH'(tx_next_out),
+              $sformatf("tx: sent %0d expected %0d", tx_port_data, tx_next_out));
+        if (tx_port_ready) begin
+          tx_next_out = tx_port_data + 1;
+          tx_sent++;
+          tx_held = 1'b0;
+        end else begin
+          tx_held      = 1'b1;
+          tx_held_data = tx_port_data;
+        end
+      end else begin
+        tx_held = 1'b0;
+      end
+    end
+  end
+
+  initial begin : tx_driver
+    tx_in_valid   = 1'b0;
+    tx_in_data    = '0;
+    tx_port_ready = 1'b0;
+    tx_next_push  = 0;
+    tx_next_out   = 0;
+    tx_pushed     = 0;
+    tx_sent       = 0;
+    forever begin
+      @(posedge clk);
+      #1;
+      if (draining || !reset_n) begin
+        tx_in_valid   = 1'b0;
+        tx_port_ready = 1'b1;
+        continue;
+      end
+      tx_in_valid   = chance(valid_pct);
+      tx_in_data    = WIDTH'(tx_next_push);
+      tx_port_ready = chance(ready_pct);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Phases
+  // --------------------------------------------------------------------------
+
+  task automatic run_phase(input int cycles, input int valid_percent, input int ready_percent,
+                           input int flush_percent);
+    valid_pct = valid_percent;
+    ready_pct = ready_percent;
+    flush_pct = flush_percent;
+    load_pct  = (valid_percent == 100) ? 100 : 30;
+    draining  = 1'b0;
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // Let every stage empty, then check that nothing was lost
+  task automatic drain(input string name);
+    draining = 1'b1;
+    repeat (100) @(posedge clk);
+    for (int unit = 0; unit < 2; unit++) begin
+      check(rx_quiet[unit], $sformatf("rx%0d: not quiet after %s", unit, name));
+      if (!rx_flushed[unit]) begin
+        check(rx_delivered[unit] == rx_taken[unit],
+              $sformatf("rx%0d: %0d taken, %0d delivered after %s", unit, rx_taken[unit], rx_delivered[unit], name));
+      end
+    end
+    check(tx_quiet && !tx_port_valid, $sformatf("tx: not quiet after %s", name));
+    check(tx_sent == tx_pushed, $sformatf("tx: %0d pushed, %0d sent after %s", tx_pushed, tx_sent, name));
+    $display("%s: rx2 %0d beats, rx3 %0d beats, tx %0d beats", name, rx_delivered[0], rx_delivered[1], tx_sent);
+  endtask
+
+  // Streams restart from the scoreboard's position after a reset
+  task automatic pulse_reset();
+    @(posedge clk);
+    #1;
+    reset_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #1;
+    for (int unit = 0; unit < 2; unit++) begin
+      rx_next_take[unit] = rx_next_send[unit];
+      rx_allowed[unit]   = rx_taken[unit];
+      rx_delivered[unit] = rx_taken[unit];
+      rx_flushed[unit]   = 1'b0;
+    end
+    tx_next_out = tx_next_push;
+    tx_pushed   = tx_sent;
+    reset_n = 1'b1;
+  endtask
+
+  // Throughput with valid and ready always high
+  task automatic measure(input string name);
+    int rx_before [2];
+    int tx_before;
+    for (int unit = 0; unit < 2; unit++) rx_before[unit] = rx_delivered[unit];
+    tx_before = tx_sent;
+    run_phase(1000, 100, 100, 0);
+    $display("%s: per 1000 cycles rx2 %0d, rx3 %0d, tx %0d", name,
+             rx_delivered[0] - rx_before[0], rx_delivered[1] - rx_before[1], tx_sent - tx_before);
+    check(rx_delivered[0] - rx_before[0] >= 450, "rx2: below 45 beats in 100 cycles");
+    check(rx_delivered[1] - rx_before[1] >= 600, "rx3: below 60 beats in 100 cycles");
+    check(tx_sent - tx_before >= 990, "tx: below one beat a cycle");
+  endtask
+
+  initial begin
+    draining = 1'b1;
+    repeat (5) @(posedge clk);
+    #1;
+    reset_n = 1'b1;
+
+    run_phase(CYCLES, 60, 60, 0);
+    drain("random valid and ready");
+    run_phase(CYCLES, 90, 30, 0);
+    drain("slow core side");
+    run_phase(CYCLES, 30, 95, 0);
+    drain("slow port side");
+    run_phase(CYCLES, 70, 70, 2);
+    drain("flushes");
+    run_phase(500, 80, 50, 0);
+    pulse_reset();
+    run_phase(CYCLES, 70, 50, 0);
+    drain("reset in traffic");
+    measure("throughput");
+    drain("throughput");
+
+    $display("port stages: %0d checks, %0d misses", checks, misses);
+    if (misses == 0) begin
+      $display("TEST PASS");
+    end else begin
+      $display("TEST FAIL");
+    end
+    $finish;
+  end
+
+endmodule
