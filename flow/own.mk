@@ -1,0 +1,114 @@
+# =============================================================================
+# own.mk : the project's own checks beside sign-off
+# =============================================================================
+
+.PHONY: own own-bad
+
+own: own-gls own-flat own-layout own-ir
+own-bad: own-gls-bad own-layout-bad
+
+# =============================================================================
+# Scan shift and reset simulations
+# =============================================================================
+
+GLS_LEVELS = zsc_lane zsc_eq zsc_top
+GLS_CASES  = tests/cases
+GLS_BAD    = build/gls/bad
+
+.PHONY: own-gls own-gls-bad $(addprefix own-gls-,$(GLS_LEVELS))
+
+# -----------------------------------------------------------------------------
+# Levels
+# -----------------------------------------------------------------------------
+
+# LEVEL= picks one level and ODB= another database of it. The top takes its
+# partitions from the same stage of their own levels.
+own-gls: $(addprefix own-gls-,$(or $(LEVEL),$(GLS_LEVELS)))
+
+$(addprefix own-gls-,$(GLS_LEVELS)): own-gls-%:
+	@status=0; \
+	python3 scripts/scan_shift.py $* $(or $(ODB),build/$*/final.odb) || status=1; \
+	python3 scripts/reset_sim.py $* $(or $(ODB),build/$*/final.odb) || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Bad cases
+# -----------------------------------------------------------------------------
+
+# Each case must fail, and for its own fault: the log must hold the line given.
+define expect_failure
+	@python3 $(1) $(GLS_CASES)/$(2).v > $(GLS_BAD)/$(2).log 2>&1; status=$$?; cat $(GLS_BAD)/$(2).log; \
+	if [ $$status -eq 0 ]; then echo "$(2): a bad case passed"; exit 1; fi; \
+	grep -q -E '$(3)' $(GLS_BAD)/$(2).log || { echo "$(2): failed without the expected line"; exit 1; }
+endef
+
+own-gls-bad:
+	@mkdir -p $(GLS_BAD)
+	$(call expect_failure,scripts/scan_shift.py scan_case,scan_si_broken,chain 1 .*FAIL  cannot trace)
+	$(call expect_failure,scripts/scan_shift.py scan_case,scan_flop_skipped,in no chain.*flop11  FAIL)
+	$(call expect_failure,scripts/scan_shift.py scan_case,scan_se_tied,chain 0 .*inverting +FAIL)
+	$(call expect_failure,scripts/reset_sim.py reset_case,reset_ready_unreset,RESET FAIL .*offending: in_ready$$)
+
+# =============================================================================
+# Flat timing, layout figures and IR shares
+# =============================================================================
+
+OWN_LEVELS  = zsc_lane zsc_eq zsc_top
+OWN_BAD     = build/ownsta/bad
+OWN_STA     = sta -no_init -exit
+OWN_ROAD    = openroad -no_init -no_splash -exit
+
+.PHONY: own-flat own-layout own-ir own-layout-bad
+
+# Each corner is timed in a session of its own. Levels that are not routed
+# yet are estimated from their placed databases.
+own-flat:
+	@status=0; \
+	for corner in SS FF; do \
+	  TIMING_CORNER=$$corner $(OWN_STA) scripts/flat_timing.tcl || status=1; \
+	done; \
+	exit $$status
+
+# LEVEL= picks one level and LAYOUT= another .odb or .def of it.
+own-layout:
+	@status=0; \
+	for level in $(or $(LEVEL),$(OWN_LEVELS)); do \
+	  LEVEL=$$level $(if $(LAYOUT),LAYOUT=$(LAYOUT)) $(OWN_ROAD) scripts/layout_figures.tcl || status=1; \
+	done; \
+	exit $$status
+
+# IR_RUNS= gives other signoff output folders, as LEVEL=FOLDER words.
+own-ir:
+	python3 scripts/ir_share.py $(IR_RUNS)
+
+# -----------------------------------------------------------------------------
+# Bad cases of the flat timing, layout and IR scripts
+# -----------------------------------------------------------------------------
+
+# Each case must fail, and for its own fault: the log must hold the line given.
+define own_expect_failure
+	@$(2) > $(OWN_BAD)/$(1).log 2>&1; status=$$?; grep -E '^(FLAT|LAYOUT|IR) ' $(OWN_BAD)/$(1).log; \
+	if [ $$status -eq 0 ]; then echo "$(1): a bad case passed"; exit 1; fi; \
+	grep -q -E '$(strip $(3))' $(OWN_BAD)/$(1).log || { echo "$(1): failed without the expected line"; exit 1; }
+endef
+
+OWN_IR_CASE = tests/cases/ir_over_share
+
+own-layout-bad:
+	@mkdir -p $(OWN_BAD)
+	python3 tests/cases/flat_long_clock.py $(OWN_BAD)/flat_case
+	$(call own_expect_failure,flat_long_clock,\
+	  FLAT_BUILD=$(OWN_BAD)/flat_case FLAT_WORK=$(OWN_BAD)/flat $(OWN_STA) scripts/flat_timing.tcl,\
+	  ^FLAT FAIL +clock/insertion .*u_lane2/)
+	$(call own_expect_failure,layout_lane_bad,\
+	  LEVEL=zsc_lane LAYOUT=tests/cases/layout_lane_bad.def $(OWN_ROAD) scripts/layout_figures.tcl,\
+	  ^LAYOUT FAIL +slvt )
+	$(call own_expect_failure,layout_top_bad,\
+	  LEVEL=zsc_top LAYOUT=tests/cases/layout_top_bad.def $(OWN_ROAD) scripts/layout_figures.tcl,\
+	  ^LAYOUT FAIL +channel/u_eq[|]u_lane1 )
+	$(call own_expect_failure,ir_over_share,\
+	  python3 scripts/ir_share.py zsc_lane=$(OWN_IR_CASE)/zsc_lane zsc_eq=$(OWN_IR_CASE)/zsc_eq zsc_top=$(OWN_IR_CASE)/zsc_top,\
+	  ^IR FAIL +zsc_lane/VDD )
+	$(call own_expect_failure,ir_no_figure,\
+	  python3 scripts/ir_share.py zsc_lane=tests/cases/ir_no_figure/zsc_lane zsc_eq=$(OWN_IR_CASE)/zsc_eq zsc_top=$(OWN_IR_CASE)/zsc_top,\
+	  ^IR FAIL +zsc_lane .*no figure for VDD)
