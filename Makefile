@@ -2,7 +2,7 @@
 # Makefile : Knot-ZSC implementation flow
 # =============================================================================
 
-STAGES = synth floorplan scan pdn place report
+STAGES = synth floorplan scan pdn place report cts global_route route finish gds
 FLOW   = $(MAKE) --no-print-directory -f flow/stages.mk
 
 .PHONY: place report lane-compare $(foreach level,lane eq top,$(addprefix $(level)-,$(STAGES) abstract))
@@ -29,10 +29,43 @@ lane-compare:
 # Top
 # -----------------------------------------------------------------------------
 
-top-floorplan top-scan top-pdn top-place top-report: lane-abstract eq-abstract
+$(addprefix top-,$(filter-out synth gds,$(STAGES))): lane-abstract eq-abstract
+top-gds: lane-gds eq-gds lane-abstract eq-abstract
 
-$(addprefix top-,$(STAGES)):
+$(addprefix top-,$(STAGES) abstract):
 	$(FLOW) LEVEL=zsc_top $(@:top-%=%)
+
+# -----------------------------------------------------------------------------
+# Sign-off and hand-off
+# -----------------------------------------------------------------------------
+
+# Each level is built to GDS and signed off whole, partitions first, since
+# the top's run checks that each hardened block has passed its own.
+.PHONY: signoff handoff lane-signoff eq-signoff top-signoff
+
+lane-signoff: lane-gds
+	signoff run signoff/zsc_lane.toml --out build/signoff/zsc_lane
+
+eq-signoff: eq-gds
+	signoff run signoff/zsc_eq.toml --out build/signoff/zsc_eq
+
+top-signoff: top-gds lane-signoff eq-signoff
+	signoff run signoff/zsc_top.toml --out build/signoff/zsc_top
+
+signoff: top-signoff own
+
+# The integrator's views of every level: GDS, LEF, Liberty at SS, TT and FF,
+# netlist, parasitics and constraints.
+HANDOFF = build/handoff
+
+handoff: top-gds top-abstract
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for level in zsc_lane zsc_eq zsc_top; do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef \
+	    build/$$level/$$level.lef build/$$level/$${level}_ss.lib build/$$level/$${level}_tt.lib \
+	    build/$$level/$${level}_ff.lib constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
 
 # -----------------------------------------------------------------------------
 # Tests and continuous integration
@@ -68,3 +101,5 @@ floorplan-check:
 
 ci:
 	$(MAKE) --no-print-directory -j 5 test ci-function ci-flow
+
+include flow/own.mk

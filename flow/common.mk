@@ -37,3 +37,21 @@ export CLOCK_GATE_MIN_FLOPS    = 4
 export NUM_CORES               = 4
 export MAX_FANOUT              = 24
 export SLVT_RECOVERY_PS        = 150
+
+# -----------------------------------------------------------------------------
+# Clock tree and routing
+# -----------------------------------------------------------------------------
+
+# LVT buffers keep the partition's insertion inside its 300 ps budget. Fill
+# comes in every flavor, since a gap takes the implant of its neighbors.
+export CTS_ROOT_BUFFER         = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MACRO_BUFFER        = BUFx12f_ASAP7_75t_L
+export HOLD_MARGIN_PS          = 10
+
+# Setup repair on global-route parasitics works on the worst fifth of the
+# failing endpoints. With every endpoint it ground for half an hour on paths
+# that the detailed route moves anyway.
+export REPAIR_TNS_PCT          = 20
+FILL_MASTERS                   = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELL_LIST          = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))

@@ -18,7 +18,8 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 COMMON     = flow/scripts/load.tcl $(SDC_FILE) $(PARTITION_LEFS) $(PARTITION_LIBS)
 SYNTH_VARS = DESIGN_NAME VERILOG_FILES SDC_FILE ADDITIONAL_LEFS ADDITIONAL_LIBS SYNTH_BLACKBOXES \
              CORNER ASAP7_USE_VT SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE ADDER_MAP_FILE SYNTH_ARGS \
-             ABC_AREA ABC_CLOCK_PERIOD_IN_PS DONT_USE_LIST CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS
+             ABC_AREA ABC_CLOCK_PERIOD_IN_PS DONT_USE_LIST CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS \
+             SYNTH_KEEP_MODULES
 STAGE_VARS = DESIGN_NAME OUT SDC_FILE NUM_CORES DONT_USE_LIST ADDITIONAL_LEFS ADDITIONAL_LIBS \
              PARTITION_LEFS PARTITION_LIBS
 
@@ -26,7 +27,7 @@ KIT_LEFS     = $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS = $(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(ADDITIONAL_LEFS) $(PARTITION_LEFS)
 
-.PHONY: synth floorplan scan pdn place report abstract
+.PHONY: synth floorplan scan pdn place report cts global_route route finish gds abstract
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -68,13 +69,13 @@ pdn: scan
 	  --outputs $(OUT)/4_pdn.odb -- $(OPENROAD) $(PDN_SCRIPT)
 
 place: pdn
-	$(STAGE) --stage place --vars $(STAGE_VARS) SCAN_CHAINS SCAN_TAIL_EXCLUDE PLACE_DENSITY MAX_FANOUT SLVT_RECOVERY_PS \
+	$(STAGE) --stage place --vars $(STAGE_VARS) FENCES SCAN_CHAINS SCAN_TAIL_EXCLUDE PLACE_DENSITY MAX_FANOUT SLVT_RECOVERY_PS \
 	  --inputs $(OUT)/4_pdn.odb $(COMMON) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
-	  flow/scripts/port_registers.tcl \
+	  flow/scripts/port_registers.tcl $(if $(FENCES),flow/scripts/fences.tcl) \
 	  --outputs $(OUT)/placed.odb -- $(OPENROAD) flow/scripts/place.tcl
 
 report: place
-	$(STAGE) --stage report --vars $(STAGE_VARS) PATH_CHECKS TOP_ROUTING_LAYER GRT_ITERATIONS \
+	$(STAGE) --stage report --vars $(STAGE_VARS) PATH_CHECKS TOP_ROUTING_LAYER GRT_ITERATIONS GLOBAL_ROUTE_ARGS \
 	  --inputs $(OUT)/placed.odb $(COMMON) flow/scripts/report.tcl flow/scripts/picture.py \
 	  --outputs $(OUT)/reports/summary.txt $(OUT)/$(DESIGN_NAME)_placed.png -- bash -c '\
 	  $(OPENROAD) flow/scripts/report.tcl && \
@@ -82,12 +83,59 @@ report: place
 	    -rd png=$(OUT)/$(DESIGN_NAME)_placed.png -rd lefs="$(PICTURE_LEFS)"'
 
 # -----------------------------------------------------------------------------
+# Clock tree, routing and final views
+# -----------------------------------------------------------------------------
+
+# From the clock tree on, every stage loads SS and FF together.
+BACK_END = STAGE_CORNERS="SS FF"
+ROUTE_LEFS = $(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(ADDITIONAL_LEFS) $(PARTITION_LEFS)
+KIT_GDS    = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+cts: place
+	$(STAGE) --stage cts --vars $(STAGE_VARS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER HOLD_MARGIN_PS \
+	  --inputs $(OUT)/placed.odb $(COMMON) flow/scripts/cts.tcl \
+	  --outputs $(OUT)/6_cts.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/cts.tcl
+
+global_route: cts
+	$(STAGE) --stage global_route --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS GLOBAL_ROUTE_ARGS REPAIR_TNS_PCT \
+	  --inputs $(OUT)/6_cts.odb $(COMMON) flow/scripts/global_route.tcl \
+	  --outputs $(OUT)/7_1_global.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/global_route.tcl
+
+route: global_route
+	$(STAGE) --stage route --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST \
+	  --inputs $(OUT)/7_1_global.odb $(COMMON) flow/scripts/route.tcl \
+	  --outputs $(OUT)/7_route.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/route.tcl
+
+finish: route
+	$(STAGE) --stage finish --vars $(STAGE_VARS) \
+	  --inputs $(OUT)/7_route.odb $(COMMON) flow/scripts/finish.tcl \
+	  --outputs $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef \
+	  -- env $(BACK_END) $(OPENROAD) flow/scripts/finish.tcl
+
+# KLayout finds the LEFs of its technology file relative to the DEF, so the
+# technology file is written next to it.
+gds: finish
+	$(STAGE) --stage gds --vars DESIGN_NAME OUT PARTITION_GDS \
+	  --inputs $(OUT)/final.def $(PARTITION_GDS) \
+	  --outputs $(OUT)/final.gds $(OUT)/$(DESIGN_NAME)_routed.png -- bash -c '\
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(OUT)/klayout.lyt \
+	    --lef-files $(ROUTE_LEFS) --reference-dir $(OUT) && \
+	  GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(OUT)/final.def \
+	    -rd in_files="$(KIT_GDS) $(PARTITION_GDS)" -rd seal_file="" -rd out_file=$(OUT)/final.gds \
+	    -rd tech_file=$(OUT)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py && \
+	  klayout -b -r flow/scripts/picture.py -rd def_file=$(OUT)/final.def \
+	    -rd png=$(OUT)/$(DESIGN_NAME)_routed.png -rd lefs="$(PICTURE_LEFS)"'
+
+# -----------------------------------------------------------------------------
 # Partition views for the top
 # -----------------------------------------------------------------------------
 
-abstract: report
+abstract: finish
 	$(STAGE) --stage abstract --vars $(STAGE_VARS) \
-	  --inputs $(OUT)/placed.odb $(COMMON) flow/scripts/abstract.tcl \
-	  --outputs $(OUT)/$(DESIGN_NAME).lef $(OUT)/$(DESIGN_NAME)_ss.lib $(OUT)/$(DESIGN_NAME)_ff.lib -- bash -c '\
+	  --inputs $(OUT)/final.odb $(OUT)/final.spef $(COMMON) flow/scripts/abstract.tcl \
+	  --outputs $(OUT)/$(DESIGN_NAME).lef $(foreach corner,ss tt ff,$(OUT)/$(DESIGN_NAME)_$(corner).lib) -- bash -c '\
 	  LIB_CORNER=SS $(OPENROAD) flow/scripts/abstract.tcl && \
+	  LIB_CORNER=TT $(OPENROAD) flow/scripts/abstract.tcl && \
 	  LIB_CORNER=FF $(OPENROAD) flow/scripts/abstract.tcl'

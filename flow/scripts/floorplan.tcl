@@ -91,7 +91,9 @@ foreach name $banks {
 # -----------------------------------------------------------------------------
 
 # The clock pin takes the middle of its face, equally far from the two channel
-# crossings, because one layout serves lanes in both rows.
+# crossings, because one layout serves lanes in both rows. With a row of
+# banks along the north edge, the side pins stay below it, since registers
+# at pins beside a bank were legalized up to 100 um away.
 source flow/scripts/pins.tcl
 set clock_pin core_clk
 set corner_keepout 4.0
@@ -101,7 +103,11 @@ dict for {edge pins} [pins_by_edge $block $::env(PIN_RULES)] {
     set pins [linsert $pins [expr {[llength $pins] / 2}] $clock_pin]
   }
   set layers [expr {$edge in {east west} ? {M4 M6} : {M5}}]
-  place_edge_pins $block $edge $pins $layers $corner_keepout [expr {$die_side - $corner_keepout}]
+  set span_end [expr {$die_side - $corner_keepout}]
+  if {$edge in {east west} && $::env(BANK_ARRANGEMENT) eq "row"} {
+    set span_end [expr {$die_side - $bank_height - $corner_keepout}]
+  }
+  place_edge_pins $block $edge $pins $layers $corner_keepout $span_end
 }
 
 # -----------------------------------------------------------------------------

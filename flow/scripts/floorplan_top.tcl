@@ -103,23 +103,27 @@ foreach box $channels {
 # Pins
 # -----------------------------------------------------------------------------
 
-# North and south pins stay in the west 94% of the base width, clear of the
-# Revision B strip. Each clock pin stands on the center column, core_clk
-# below the top region's root gates and fabric_clk above the slave.
+# South pins stay in the west 94% of the base width, clear of the Revision B
+# strip, and north pins above zsc_eq, next to the AHB-Lite slave. Each clock
+# pin stands on the center column, core_clk below the top region's root gates
+# and fabric_clk above the slave.
 set corner_keepout 4.0
-set kept_width  [expr {0.94 * $die_width - $corner_keepout}]
-set center      [expr {$column_x1 + $eq_width / 2}]
-set clock_pins  {core_clk fabric_clk}
+set center [expr {$column_x1 + $eq_width / 2}]
+set spans [dict create \
+  south [list $corner_keepout [expr {0.94 * $die_width - $corner_keepout}]] \
+  north [list [expr {$column_x1 + $corner_keepout}] [expr {$column_x1 + $eq_width - $corner_keepout}]]]
+set clock_pins {core_clk fabric_clk}
 dict for {edge pins} [pins_by_edge $block $::env(PIN_RULES)] {
   if {$edge in {east west}} {
     place_edge_pins $block $edge $pins {M4 M6} $corner_keepout [expr {$die_height - $corner_keepout}]
     continue
   }
+  lassign [dict get $spans $edge] span_start span_end
   set clock [lsearch -inline -regexp $pins "^([join $clock_pins |])\$"]
   set pins  [lsearch -all -inline -exact -not $pins $clock]
   set half  [expr {[llength $pins] / 2}]
-  place_edge_pins $block $edge [lrange $pins 0 [expr {$half - 1}]] {M5 M7} $corner_keepout [expr {$center - 1}]
-  place_edge_pins $block $edge [lrange $pins $half end] {M5 M7} [expr {$center + 1}] $kept_width
+  place_edge_pins $block $edge [lrange $pins 0 [expr {$half - 1}]] {M5 M7} $span_start [expr {$center - 1}]
+  place_edge_pins $block $edge [lrange $pins $half end] {M5 M7} [expr {$center + 1}] $span_end
   if {$clock ne ""} {
     place_edge_pins $block $edge [list $clock] {M5} [expr {$center - 0.5}] [expr {$center + 0.5}]
   }

@@ -14,23 +14,40 @@ set out $::env(OUT)
 file mkdir $out/reports
 
 # -----------------------------------------------------------------------------
-# Timing views of one corner
+# Timing views
 # -----------------------------------------------------------------------------
 
-# Every stage times at SS. A view of another corner is written in a session
-# of its own, so that it never mixes corners.
-set lib_corner SS
+# Placement times at SS alone. The clock tree and routing stages load SS and
+# FF together (STAGE_CORNERS), so that hold is repaired at both. A partition
+# view is written in a session of one corner (LIB_CORNER), because with both
+# loaded the fast view takes the slow clock-to-output.
+set corners {SS}
 if {[info exists ::env(LIB_CORNER)]} {
-  set lib_corner $::env(LIB_CORNER)
+  set corners [list $::env(LIB_CORNER)]
+} elseif {[info exists ::env(STAGE_CORNERS)]} {
+  set corners $::env(STAGE_CORNERS)
+}
+set lib_corner [lindex $corners 0]
+set corner_flag {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
 source $platform/liberty_suppressions.tcl
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*]] 0]
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_flag [list -corner $corner]
   }
-}
-foreach lib [concat [env_list ADDITIONAL_LIBS] [env_list PARTITION_LIBS]] {
-  read_liberty $lib
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty {*}$corner_flag [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+    }
+  }
+  foreach lib [env_list ADDITIONAL_LIBS] {
+    read_liberty {*}$corner_flag $lib
+  }
+  foreach lib [env_list PARTITION_LIBS] {
+    read_liberty {*}$corner_flag [regsub {_ss\.lib$} $lib "_[string tolower $corner].lib"]
+  }
 }
 
 # -----------------------------------------------------------------------------
@@ -58,3 +75,17 @@ if {$input_db eq ""} {
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_LIST)
+
+# -----------------------------------------------------------------------------
+# Slack of each loaded corner
+# -----------------------------------------------------------------------------
+
+proc report_corner_slacks {stage {channel stdout}} {
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    puts $channel [format "%-8s %-3s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}

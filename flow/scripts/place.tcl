@@ -14,6 +14,9 @@ source flow/scripts/load.tcl
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+if {[env_list FENCES] ne ""} {
+  source flow/scripts/fences.tcl
+}
 
 # The partition budget leaves about 150 ps inside for a port path, so the
 # register behind each port is placed at its pin before the chains are cut.

@@ -88,7 +88,7 @@ foreach entry [env_list PATH_CHECKS] {
 # number is set by level.
 set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) 0.25
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
-global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) -verbose \
+global_route {*}[env_list GLOBAL_ROUTE_ARGS] -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) -verbose \
   -congestion_report_file $out/reports/congestion.rpt
 set overflow_cells 0
 set marker_category [$block findMarkerCategory "Global route"]

@@ -17,6 +17,12 @@ convert_liberty_areas
 foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
   setattr -mod -set gate_cost_equivalent 1 =$module
 }
+
+# Modules whose cells must keep their instance names whatever their size,
+# such as the port stages that the top moves beside their pins.
+foreach module [env_var_or_empty SYNTH_KEEP_MODULES] {
+  setattr -mod -set keep_hierarchy 1 *$module*
+}
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
 synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)

@@ -25,6 +25,8 @@ export VERILOG_FILES   ?= $(RTL)/zsc_pkg.sv \
                           $(RTL)/zsc_sync.sv \
                           $(RTL)/zsc_clock_gate.sv \
                           $(RTL)/zsc_ucode_ram.sv \
+                          $(RTL)/zsc_port_rx.sv \
+                          $(RTL)/zsc_port_tx.sv \
                           $(sort $(wildcard $(RTL)/zsc_top*.sv))
 export SDC_FILE        ?= $(PROJECT_ROOT)/constraints/zsc_top.sdc
 
@@ -39,6 +41,8 @@ export PARTITION_LEFS   = $(PROJECT_ROOT)/build/zsc_lane/zsc_lane.lef \
                           $(PROJECT_ROOT)/build/zsc_eq/zsc_eq.lef
 export PARTITION_LIBS   = $(PROJECT_ROOT)/build/zsc_lane/zsc_lane_ss.lib \
                           $(PROJECT_ROOT)/build/zsc_eq/zsc_eq_ss.lib
+export PARTITION_GDS    = $(PROJECT_ROOT)/build/zsc_lane/final.gds \
+                          $(PROJECT_ROOT)/build/zsc_eq/final.gds
 
 include $(PROJECT_ROOT)/flow/common.mk
 
@@ -52,7 +56,15 @@ export FLOORPLAN_SCRIPT = flow/scripts/floorplan_top.tcl
 export PDN_SCRIPT       = flow/scripts/pdn_top.tcl
 export CHANNEL_WIDTH    = 12
 export DIE_MARGINS      = 12 16 16 32
-export PIN_RULES        = sout_*:west sin_*:west tr_*:east ahb_*:north fabric_*:north *:south
+export PIN_RULES        = sout_*:west sin_*:west tr_*:east ahb_h[a-q]*:north ahb_hreadyout:north \
+                          fabric_rst_n:north ahb_hresp:north ahb_*:north fabric_*:north *:south
+
+# Port stages and the AHB-Lite slave stand in the margins beside their pins,
+# so their modules stay whole through synthesis and every cell keeps the
+# instance name that FENCES matches.
+export SYNTH_KEEP_MODULES = zsc_port_rx zsc_port_tx zsc_top_ahb
+export FENCES           = sin:west_north:^u_sin[/.]u_port[/.] sout:west_south:^u_sout[/.]u_port[/.] \
+                          tr_in:east_south:^u_tr[/.]u_in[/.] tr_out:east_north:^u_tr[/.]u_out[/.] ahb:north:^u_ahb[/.]
 
 # -----------------------------------------------------------------------------
 # Scan and placement
@@ -62,4 +74,9 @@ export SCAN_CHAINS       = core_clk:20 fabric_clk:21
 export SCAN_TAIL_EXCLUDE = *u_sync*
 export PLACE_DENSITY     = 0.60
 export TOP_ROUTING_LAYER = M7
+
+# Above the partitions the top has only M7. FastRoute's layer assignment then
+# put long vertical runs over the partitions on M3 at zero capacity (97,379
+# overflow, run 12), where CUGR's three-dimensional routing keeps them on M7.
+export GLOBAL_ROUTE_ARGS = -use_cugr
 export GRT_ITERATIONS    = 2

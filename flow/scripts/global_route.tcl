@@ -1,0 +1,45 @@
+# =============================================================================
+# global_route.tcl : global route and repair on its parasitics
+# =============================================================================
+
+set ::clock_tree_built 1
+set input_db $::env(OUT)/6_cts.odb
+source flow/scripts/load.tcl
+set_propagated_clock [all_clocks]
+
+# Synthesis must not map scan flops, but once the chains are in, repair may
+# size them and change their flavor. A port register's clock-to-output was
+# 106 ps of the 155 ps that a partition leaves inside.
+unset_dont_use [get_lib_cells */SDFH*]
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+pin_access
+global_route {*}[env_list GLOBAL_ROUTE_ARGS] -congestion_iterations 30 -verbose \
+  -congestion_report_file $out/reports/route_congestion.rpt
+
+# -----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {2000 600}
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -repair_tns $::env(REPAIR_TNS_PCT) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+global_route -start_incremental
+detailed_placement -max_displacement {2000 600}
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_corner_slacks global
+write_db $out/7_1_global.odb

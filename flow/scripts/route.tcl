@@ -1,0 +1,28 @@
+# =============================================================================
+# route.tcl : fill and detailed route
+# =============================================================================
+
+set ::clock_tree_built 1
+set input_db $::env(OUT)/7_1_global.odb
+source flow/scripts/load.tcl
+set_propagated_clock [all_clocks]
+
+# The layers of the global route hold for the detailed router.
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+
+# Fill goes in ahead of the detailed route, so that the router sees it.
+filler_placement $::env(FILL_CELL_LIST)
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $out/7_route.odb
