@@ -4,8 +4,9 @@
 
 module zsc_port_rx #(
   parameter int WIDTH       = 128,
-  parameter int DEPTH       = 3,
-  parameter int COUNT_WIDTH = 5
+  parameter int DEPTH       = 2,
+  parameter int COUNT_WIDTH = 5,
+  parameter int INTERVAL    = 1
 ) (
   input  logic                   clk,
   input  logic                   reset_n,
@@ -17,13 +18,33 @@ module zsc_port_rx #(
   input  logic                   allow_load,
   input  logic [COUNT_WIDTH-1:0] allow_count,
   input  logic                   flush,
-  output logic                   pending,
   output logic                   quiet,
 
   output logic                   out_valid,
-  output logic [WIDTH-1:0]       out_data,
-  input  logic                   pop
+  output logic [WIDTH-1:0]       out_data
 );
+
+  // --------------------------------------------------------------------------
+  // Core side inputs
+  // --------------------------------------------------------------------------
+
+  logic                   allow_load_q;
+  logic [COUNT_WIDTH-1:0] allow_count_q;
+  logic                   flush_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      allow_load_q <= 1'b0;
+      flush_q      <= 1'b0;
+    end else begin
+      allow_load_q <= allow_load;
+      flush_q      <= flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    allow_count_q <= allow_count;
+  end
 
   // --------------------------------------------------------------------------
   // Capture
@@ -34,7 +55,6 @@ module zsc_port_rx #(
   logic             capture_valid_q;
   logic [WIDTH-1:0] capture_data_q;
   logic             capture_ready_q;
-  logic             flush_q;
   logic             ready_q;
   logic             arrival;
 
@@ -43,97 +63,195 @@ module zsc_port_rx #(
     capture_data_q  <= port_data;
   end
 
+  // A beat taken while the flush is seen is dropped with the rest
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       capture_ready_q <= 1'b0;
-      flush_q         <= 1'b0;
     end else begin
-      capture_ready_q <= ready_q;
-      flush_q         <= flush;
+      capture_ready_q <= ready_q & ~flush_q;
     end
   end
 
-  // A beat taken in the cycle of a flush is dropped with the rest
   assign arrival = capture_valid_q & capture_ready_q & ~flush_q;
+
+  // --------------------------------------------------------------------------
+  // Send pacing
+  // --------------------------------------------------------------------------
+
+  // The core side takes every beat without a handshake, at most one in
+  // INTERVAL cycles
+  logic       send_allowed;
+  logic       send_next_allowed;
+  logic       send;
+
+  if (INTERVAL == 1) begin : g_every_cycle
+
+    assign send_allowed      = ~flush_q;
+    assign send_next_allowed = 1'b1;
+
+  end else begin : g_paced
+
+    logic [3:0] wait_q;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        wait_q <= 4'd0;
+      end else if (send) begin
+        wait_q <= 4'(INTERVAL - 1);
+      end else if (wait_q != 4'd0) begin
+        wait_q <= wait_q - 4'd1;
+      end
+    end
+
+    assign send_allowed      = (wait_q == 4'd0) & ~flush_q;
+    assign send_next_allowed = ~send & (wait_q <= 4'd1);
+
+  end
 
   // --------------------------------------------------------------------------
   // FIFO, head in entry 0
   // --------------------------------------------------------------------------
 
-  logic [DEPTH-1:0] valid_q;
-  logic [WIDTH-1:0] entry_q [DEPTH];
-  logic             shift;
-  logic [DEPTH-1:0] kept;
-  logic [DEPTH-1:0] fill;
+  // An arrival goes straight to the output register when the FIFO is empty.
+  // With INTERVAL 1 every arrival leaves at once, so DEPTH 0 builds no
+  // entries.
+  logic             head_valid;
+  logic [WIDTH-1:0] head_data;
+  logic             next_head_valid;
+  int               stored;
 
-  assign shift = pop & valid_q[0];
-  assign kept  = shift ? (valid_q >> 1) : valid_q;
-  assign fill  = arrival ? (~kept & {kept[DEPTH-2:0], 1'b1}) : '0;
+  assign send = send_allowed & (head_valid | arrival);
 
-  always_ff @(posedge clk) begin
-    if (!reset_n || flush) begin
-      valid_q <= '0;
-    end else begin
-      valid_q <= kept | fill;
-    end
-  end
+  if (DEPTH == 0) begin : g_direct
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < DEPTH - 1; entry++) begin
-      if (fill[entry]) begin
-        entry_q[entry] <= capture_data_q;
-      end else if (shift) begin
-        entry_q[entry] <= entry_q[entry + 1];
+    assign head_valid      = 1'b0;
+    assign head_data       = '0;
+    assign next_head_valid = 1'b0;
+    assign stored          = 0;
+
+  end else begin : g_fifo
+
+    logic [DEPTH-1:0] valid_q;
+    logic [WIDTH-1:0] entry_q [DEPTH];
+    logic             bypass;
+    logic             shift;
+    logic [DEPTH-1:0] kept;
+    logic [DEPTH-1:0] fill;
+    logic [DEPTH-1:0] next_valid;
+
+    assign shift      = send & valid_q[0];
+    assign bypass     = send & ~valid_q[0];
+    assign kept       = shift ? (valid_q >> 1) : valid_q;
+    assign fill       = (arrival & ~bypass) ? (~kept & {kept[DEPTH-2:0], 1'b1}) : '0;
+    assign next_valid = kept | fill;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n || flush_q) begin
+        valid_q <= '0;
+      end else begin
+        valid_q <= next_valid;
       end
     end
-    if (fill[DEPTH - 1]) begin
-      entry_q[DEPTH - 1] <= capture_data_q;
+
+    always_ff @(posedge clk) begin
+      for (int entry = 0; entry < DEPTH - 1; entry++) begin
+        if (fill[entry]) begin
+          entry_q[entry] <= capture_data_q;
+        end else if (shift) begin
+          entry_q[entry] <= entry_q[entry + 1];
+        end
+      end
+      if (fill[DEPTH - 1]) begin
+        entry_q[DEPTH - 1] <= capture_data_q;
+      end
+    end
+
+    always_comb begin
+      stored = 0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        stored = stored + int'(next_valid[entry]);
+      end
+    end
+
+    assign head_valid      = valid_q[0];
+    assign head_data       = entry_q[0];
+    assign next_head_valid = next_valid[0];
+
+  end
+
+  // --------------------------------------------------------------------------
+  // Output register
+  // --------------------------------------------------------------------------
+
+  // out_data holds between beats, so the core side can read a beat from its
+  // own capture flops for INTERVAL cycles
+  logic             out_valid_q;
+  logic [WIDTH-1:0] out_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_valid_q <= 1'b0;
+    end else begin
+      out_valid_q <= send;
     end
   end
 
-  assign out_valid = valid_q[0];
-  assign out_data  = entry_q[0];
+  always_ff @(posedge clk) begin
+    if (send) begin
+      out_data_q <= head_valid ? head_data : capture_data_q;
+    end
+  end
+
+  assign out_valid = out_valid_q;
+  assign out_data  = out_data_q;
 
   // --------------------------------------------------------------------------
   // Ready
   // --------------------------------------------------------------------------
 
-  // Ready is set from registered state alone. Every beat that can still
-  // arrive (held, captured, or taken at the coming edge) is counted against
-  // both the FIFO and the allowance, as if the core side never popped.
+  // Ready is set from registered state alone. The beat that ready can bring
+  // now and the one granted next both count against the FIFO. Only a send
+  // that is certain at the next edge (entry waiting and pacing open) frees a
+  // slot in advance.
   logic [COUNT_WIDTH-1:0] remaining_q;
   logic [1:0]             in_flight;
+  logic                   quiet_q;
+  logic                   next_send;
   int                     occupancy;
 
-  assign in_flight = {1'b0, arrival} + {1'b0, ready_q};
-
-  always_comb begin
-    occupancy = int'(in_flight);
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      occupancy = occupancy + int'(valid_q[entry]);
-    end
-  end
+  assign in_flight  = {1'b0, arrival} + {1'b0, ready_q};
+  assign next_send  = next_head_valid & send_next_allowed;
+  assign occupancy  = stored + int'(ready_q) + 1 - int'(next_send);
 
   always_ff @(posedge clk) begin
-    if (!reset_n || flush) begin
+    if (!reset_n || flush_q) begin
       remaining_q <= '0;
-    end else if (allow_load) begin
-      remaining_q <= allow_count;
+    end else if (allow_load_q) begin
+      remaining_q <= allow_count_q;
     end else if (arrival) begin
       remaining_q <= remaining_q - 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n || flush) begin
+    if (!reset_n || flush_q) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= (occupancy < DEPTH) & (remaining_q > COUNT_WIDTH'(in_flight));
+      ready_q <= ((DEPTH == 0) | (occupancy <= DEPTH)) & (remaining_q > COUNT_WIDTH'(in_flight));
+    end
+  end
+
+  // Quiet only when nothing is held, in flight or allowed, so ready stays low
+  // until the next allowance
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      quiet_q <= 1'b1;
+    end else begin
+      quiet_q <= ~allow_load_q & (remaining_q == '0) & ~ready_q & ~capture_ready_q & ~head_valid & ~out_valid_q;
     end
   end
 
   assign port_ready = ready_q;
-  assign pending    = (remaining_q != '0) | arrival | valid_q[0];
-  assign quiet      = ~ready_q & ~capture_ready_q & ~valid_q[0];
+  assign quiet      = quiet_q;
 
 endmodule

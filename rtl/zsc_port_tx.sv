@@ -1,9 +1,10 @@
 // ============================================================================
-// zsc_port_tx.sv : sending port stage, output and skid registers
+// zsc_port_tx.sv : sending port stage, input register and queue
 // ============================================================================
 
 module zsc_port_tx #(
-  parameter int WIDTH = 128
+  parameter int WIDTH = 128,
+  parameter int DEPTH = 5
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -18,60 +19,128 @@ module zsc_port_tx #(
   output logic [WIDTH-1:0] port_data
 );
 
-  logic             out_valid_q;
-  logic [WIDTH-1:0] out_data_q;
-  logic             skid_valid_q;
-  logic [WIDTH-1:0] skid_data_q;
-  logic             room_q;
-  logic             push;
-  logic             advance;
-
-  // room_q is the registered inverse of skid_valid_q, so a push never meets
-  // a full skid entry
-  assign push    = in_valid & room_q;
-  assign advance = ~out_valid_q | port_ready;
+  localparam int BUFFER = DEPTH - 1;
 
   // --------------------------------------------------------------------------
-  // Control
+  // Input register
   // --------------------------------------------------------------------------
+
+  logic             in_valid_q;
+  logic [WIDTH-1:0] in_data_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      out_valid_q  <= 1'b0;
-      skid_valid_q <= 1'b0;
-      room_q       <= 1'b0;
+      in_valid_q <= 1'b0;
     end else begin
-      if (advance) begin
-        out_valid_q  <= skid_valid_q | push;
-        skid_valid_q <= 1'b0;
-      end else if (push) begin
-        skid_valid_q <= 1'b1;
+      in_valid_q <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data_q <= in_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Buffer and output register
+  // --------------------------------------------------------------------------
+
+  // One-hot pointers keep port_ready away from the buffer words. It reaches
+  // only the output register, the read pointer and the counts.
+  logic [WIDTH-1:0]  buffer_word [BUFFER];
+  logic [BUFFER-1:0] write_q;
+  logic [BUFFER-1:0] read_q;
+  logic [3:0]        buffer_count_q;
+  logic              out_valid_q;
+  logic [WIDTH-1:0]  out_data_q;
+  logic [WIDTH-1:0]  buffer_head;
+  logic              buffer_empty;
+  logic              advance;
+  logic              buffer_pop;
+  logic              buffer_push;
+  logic              drain;
+
+  assign buffer_empty = buffer_count_q == 4'd0;
+  assign advance      = ~out_valid_q | port_ready;
+  assign buffer_pop   = advance & ~buffer_empty;
+  assign buffer_push  = in_valid_q & ~(advance & buffer_empty);
+  assign drain        = out_valid_q & port_ready;
+
+  always_comb begin
+    buffer_head = '0;
+    for (int entry = 0; entry < BUFFER; entry++) begin
+      if (read_q[entry]) begin
+        buffer_head = buffer_head | buffer_word[entry];
       end
-      room_q <= advance | ~(skid_valid_q | push);
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Data
-  // --------------------------------------------------------------------------
-
-  // The skid entry takes every push, so port_ready only reaches its valid
-  // flag
-  always_ff @(posedge clk) begin
-    if (push) begin
-      skid_data_q <= in_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && (skid_valid_q || in_valid)) begin
-      out_data_q <= skid_valid_q ? skid_data_q : in_data;
+    for (int entry = 0; entry < BUFFER; entry++) begin
+      if (buffer_push && write_q[entry]) begin
+        buffer_word[entry] <= in_data_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_q        <= BUFFER'(1);
+      read_q         <= BUFFER'(1);
+      buffer_count_q <= 4'd0;
+      out_valid_q    <= 1'b0;
+    end else begin
+      if (buffer_push) begin
+        write_q <= {write_q[BUFFER-2:0], write_q[BUFFER-1]};
+      end
+      if (buffer_pop) begin
+        read_q <= {read_q[BUFFER-2:0], read_q[BUFFER-1]};
+      end
+      buffer_count_q <= buffer_count_q + {3'd0, buffer_push} - {3'd0, buffer_pop};
+      if (advance) begin
+        out_valid_q <= ~buffer_empty | in_valid_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && (!buffer_empty || in_valid_q)) begin
+      out_data_q <= buffer_empty ? in_data_q : buffer_head;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Room and quiet
+  // --------------------------------------------------------------------------
+
+  // The caller registers in_room and then its own push, so a beat granted in
+  // cycle t reaches the input register in cycle t + 3. Room is therefore
+  // raised only if the queue also holds every beat that the last three
+  // grants can still bring, as if the port never took one.
+  logic       room_q;
+  logic [1:0] room_history_q;
+  logic       quiet_q;
+  int         held;
+
+  always_comb begin
+    held = int'(out_valid_q) + int'(buffer_count_q) + int'(in_valid_q) - int'(drain);
+    held = held + int'(room_q) + int'(room_history_q[0]) + int'(room_history_q[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      room_q         <= 1'b0;
+      room_history_q <= 2'd0;
+      quiet_q        <= 1'b1;
+    end else begin
+      room_q         <= held < DEPTH;
+      room_history_q <= {room_history_q[0], room_q};
+      quiet_q        <= ~out_valid_q & buffer_empty & ~in_valid_q;
     end
   end
 
   assign in_room    = room_q;
+  assign quiet      = quiet_q;
   assign port_valid = out_valid_q;
   assign port_data  = out_data_q;
-  assign quiet      = ~out_valid_q & ~skid_valid_q;
 
 endmodule

@@ -39,18 +39,20 @@ module zsc_top_sin (
   // --------------------------------------------------------------------------
 
   logic         grant_q;
+  logic [1:0]   grant_history_q;
   logic [12:0]  grant_count_q;
   logic         port_valid;
   logic [255:0] port_data;
   logic         port_quiet;
-  logic         take;
+  logic         port_quiet_q;
 
-  // Two entries are enough, because a beat takes two cycles on a lane's
-  // load bus
+  // The stage sends at most one beat in two cycles, because a beat takes two
+  // cycles on a lane's load bus
   zsc_port_rx #(
     .WIDTH       (256),
     .DEPTH       (2),
-    .COUNT_WIDTH (13)
+    .COUNT_WIDTH (13),
+    .INTERVAL    (2)
   ) u_port (
     .clk         (clk),
     .reset_n     (reset_n),
@@ -60,24 +62,21 @@ module zsc_top_sin (
     .allow_load  (grant_q),
     .allow_count (grant_count_q),
     .flush       (abort),
-    .pending     (),
     .quiet       (port_quiet),
     .out_valid   (port_valid),
-    .out_data    (port_data),
-    .pop         (take)
+    .out_data    (port_data)
   );
 
   // --------------------------------------------------------------------------
-  // Beat placement
+  // Beat registers
   // --------------------------------------------------------------------------
 
-  logic         beat_hold_q;
-  logic         half_q;
+  // beat_q copies the stage's output register every cycle. That register
+  // holds a beat for at least two cycles, so beat_q still holds it when the
+  // second word is sent.
+  logic         first_q;
+  logic         second_q;
   logic [255:0] beat_q;
-  logic [1:0]   beat_lane_q;
-  logic [7:0]   beat_addr_q;
-  logic [1:0]   beat_pair_q;
-  logic         beat_pbuf_q;
 
   logic         job_active_q;
   logic         job_fill_q;
@@ -102,26 +101,36 @@ module zsc_top_sin (
     end
   end
 
+  always_ff @(posedge clk) begin
+    beat_q <= port_data;
+  end
+
   // --------------------------------------------------------------------------
   // Job
   // --------------------------------------------------------------------------
 
-  // A beat is taken when the beat register is empty or sends its second word
-  assign take      = port_valid & (~beat_hold_q | half_q);
+  // Beats that the stage sends after an abort are dropped here, because
+  // abort is held until the ports are quiet
   assign job_beats = job_fill ? FILL_BEATS : 13'd4 << num_vars;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      grant_q      <= 1'b0;
-      job_active_q <= 1'b0;
-      job_fill_q   <= 1'b0;
-      small_q      <= 1'b0;
-      count_q      <= 13'd0;
-      total_q      <= 13'd0;
-      beat_hold_q  <= 1'b0;
-      half_q       <= 1'b0;
+      grant_q         <= 1'b0;
+      grant_history_q <= 2'd0;
+      port_quiet_q    <= 1'b1;
+      job_active_q    <= 1'b0;
+      job_fill_q      <= 1'b0;
+      small_q         <= 1'b0;
+      count_q         <= 13'd0;
+      total_q         <= 13'd0;
+      first_q         <= 1'b0;
+      second_q        <= 1'b0;
     end else begin
-      grant_q <= job_start & ~abort;
+      grant_q         <= job_start & ~abort;
+      grant_history_q <= {grant_history_q[0], grant_q};
+      port_quiet_q    <= port_quiet;
+      first_q         <= port_valid & ~abort;
+      second_q        <= first_q & ~abort;
 
       if (job_start) begin
         job_active_q <= 1'b1;
@@ -131,20 +140,10 @@ module zsc_top_sin (
         total_q      <= job_beats;
       end else if (abort) begin
         job_active_q <= 1'b0;
-      end else if (job_active_q && count_q == total_q && !beat_hold_q) begin
+      end else if (job_active_q && count_q == total_q && !first_q && !second_q) begin
         job_active_q <= 1'b0;
-      end else if (take) begin
+      end else if (second_q) begin
         count_q <= count_q + 13'd1;
-      end
-
-      if (abort) begin
-        beat_hold_q <= 1'b0;
-      end else if (take) begin
-        beat_hold_q <= 1'b1;
-        half_q      <= 1'b0;
-      end else if (beat_hold_q) begin
-        half_q      <= ~half_q;
-        beat_hold_q <= ~half_q;
       end
     end
   end
@@ -155,16 +154,6 @@ module zsc_top_sin (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      beat_q      <= port_data;
-      beat_lane_q <= place_lane;
-      beat_addr_q <= place_addr;
-      beat_pair_q <= count_q[1:0];
-      beat_pbuf_q <= job_fill_q;
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Load bus registers
   // --------------------------------------------------------------------------
@@ -172,8 +161,8 @@ module zsc_top_sin (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       load_valid <= 4'd0;
-    end else if (beat_hold_q) begin
-      load_valid <= 4'b0001 << beat_lane_q;
+    end else if (first_q || second_q) begin
+      load_valid <= 4'b0001 << place_lane;
     end else if (gather_valid) begin
       load_valid <= 4'b0001;
     end else begin
@@ -182,11 +171,11 @@ module zsc_top_sin (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_hold_q) begin
-      load_pbuf <= beat_pbuf_q;
-      load_col  <= {beat_pair_q, half_q};
-      load_addr <= beat_addr_q;
-      load_data <= (half_q ? beat_q[255:128] : beat_q[127:0]) & WORD_MASK;
+    if (first_q || second_q) begin
+      load_pbuf <= job_fill_q;
+      load_col  <= {count_q[1:0], second_q};
+      load_addr <= place_addr;
+      load_data <= (second_q ? beat_q[255:128] : beat_q[127:0]) & WORD_MASK;
     end else if (gather_valid) begin
       load_pbuf <= 1'b0;
       load_col  <= gather_col;
@@ -196,6 +185,9 @@ module zsc_top_sin (
   end
 
   assign busy  = job_active_q;
-  assign quiet = port_quiet & ~grant_q & ~beat_hold_q & (load_valid == 4'd0);
+
+  // The stage's quiet is two cycles old, so the last three grants are
+  // checked here
+  assign quiet = port_quiet_q & ~grant_q & (grant_history_q == 2'd0) & ~first_q & ~second_q & (load_valid == 4'd0);
 
 endmodule

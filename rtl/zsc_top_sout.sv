@@ -152,7 +152,7 @@ module zsc_top_sout (
   logic [3:0]   beat_q;
   logic         half_q;
   logic [255:0] beat;
-  logic         out_room;
+  logic         room_seen_q;
   logic         out_push;
 
   // One-hot select keeps the fanout of each select bit to one beat
@@ -167,7 +167,7 @@ module zsc_top_sout (
     end
   end
 
-  assign out_push = draining_q & out_room;
+  assign out_push = draining_q & room_seen_q & ~abort;
 
   always_ff @(posedge clk) begin
     if (!reset_n || abort) begin
@@ -220,25 +220,54 @@ module zsc_top_sout (
   // Folded stream output
   // --------------------------------------------------------------------------
 
-  logic port_quiet;
+  // A beat is pushed toward the port stage only on a registered copy of its
+  // room. Every beat pushed before an abort is still sent.
+  logic         out_room;
+  logic         port_quiet;
+  logic         port_quiet_q;
+  logic         send_q;
+  logic [255:0] send_data_q;
+  logic [1:0]   send_history_q;
 
-  // A beat that reached the port stage before an abort is still sent
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      room_seen_q    <= 1'b0;
+      port_quiet_q   <= 1'b1;
+      send_q         <= 1'b0;
+      send_history_q <= 2'd0;
+    end else begin
+      room_seen_q    <= out_room;
+      port_quiet_q   <= port_quiet;
+      send_q         <= out_push;
+      send_history_q <= {send_history_q[0], send_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_push) begin
+      send_data_q <= beat;
+    end
+  end
+
   zsc_port_tx #(
-    .WIDTH (256)
+    .WIDTH (256),
+    .DEPTH (5)
   ) u_port (
     .clk        (clk),
     .reset_n    (reset_n),
-    .in_valid   (draining_q & ~abort),
+    .in_valid   (send_q),
     .in_room    (out_room),
-    .in_data    (beat),
+    .in_data    (send_data_q),
     .quiet      (port_quiet),
     .port_valid (sout_valid),
     .port_ready (sout_ready),
     .port_data  (sout_data)
   );
 
+  // The stage's quiet is two cycles old, so the last three pushes are
+  // checked here
   assign busy  = (tag_count_q != 4'd0) | (group_count_q != 4'd0) | draining_q | gathering_q;
   assign empty = (tag_count_q == 4'd0) & (group_count_q == 4'd0) & ~draining_q & ~gathering_q;
-  assign quiet = ~busy & port_quiet;
+  assign quiet = ~busy & port_quiet_q & ~send_q & (send_history_q == 2'd0);
 
 endmodule

@@ -48,17 +48,20 @@ module zsc_top_tr (
 
   logic         expect_load_q;
   logic [4:0]   expect_count_q;
+  logic [1:0]   expect_history_q;
+  logic [4:0]   expected_q;
   logic         in_valid;
   logic [127:0] in_data;
-  logic         in_pending;
   logic         in_quiet;
+  logic         in_quiet_q;
   logic         chal_valid_q;
   logic [127:0] chal_data_q;
 
   zsc_port_rx #(
     .WIDTH       (128),
-    .DEPTH       (3),
-    .COUNT_WIDTH (5)
+    .DEPTH       (0),
+    .COUNT_WIDTH (5),
+    .INTERVAL    (1)
   ) u_in (
     .clk         (clk),
     .reset_n     (reset_n),
@@ -68,20 +71,33 @@ module zsc_top_tr (
     .allow_load  (expect_load_q),
     .allow_count (expect_count_q),
     .flush       (abort),
-    .pending     (in_pending),
     .quiet       (in_quiet),
     .out_valid   (in_valid),
-    .out_data    (in_data),
-    .pop         (1'b1)
+    .out_data    (in_data)
   );
 
+  // Words still arriving after an abort are dropped here, because abort is
+  // held until the ports are quiet
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      expect_load_q <= 1'b0;
-      chal_valid_q  <= 1'b0;
+      expect_load_q    <= 1'b0;
+      expect_history_q <= 2'd0;
+      expected_q       <= 5'd0;
+      in_quiet_q       <= 1'b1;
+      chal_valid_q     <= 1'b0;
     end else begin
-      expect_load_q <= expect_start & ~abort;
-      chal_valid_q  <= in_valid & ~abort;
+      expect_load_q    <= expect_start & ~abort;
+      expect_history_q <= {expect_history_q[0], expect_load_q};
+      in_quiet_q       <= in_quiet;
+      chal_valid_q     <= in_valid & ~abort;
+
+      if (abort) begin
+        expected_q <= 5'd0;
+      end else if (expect_start) begin
+        expected_q <= expect_count;
+      end else if (chal_valid_q) begin
+        expected_q <= expected_q - 5'd1;
+      end
     end
   end
 
@@ -89,14 +105,12 @@ module zsc_top_tr (
     if (expect_start) begin
       expect_count_q <= expect_count;
     end
-    if (in_valid) begin
-      chal_data_q <= in_data & WORD_MASK;
-    end
+    chal_data_q <= in_data & WORD_MASK;
   end
 
   assign chal_valid = chal_valid_q;
   assign chal_data  = chal_data_q;
-  assign in_busy    = expect_load_q | in_pending | chal_valid_q;
+  assign in_busy    = (expected_q != 5'd0) | chal_valid_q;
 
   // --------------------------------------------------------------------------
   // Output buffer
@@ -132,10 +146,10 @@ module zsc_top_tr (
   logic         head_valid;
   logic         out_room;
   logic         out_quiet;
+  logic         out_quiet_q;
 
   assign push       = (coef_valid_q | final_valid) & ~abort;
   assign head_valid = (count_q != 4'd0) & ~abort;
-  assign pop        = head_valid & out_room;
   assign push_word  = coef_valid_q ? canonical(coef_data_q) : canonical(final_data);
 
   assign count_up   = count_q + 4'd1;
@@ -178,24 +192,59 @@ module zsc_top_tr (
     end
   end
 
-  // A word that reached the port stage before an abort is still sent
+  // --------------------------------------------------------------------------
+  // Send register
+  // --------------------------------------------------------------------------
+
+  // A word is moved toward the port stage only on a registered copy of its
+  // room. Every word pushed before an abort is still sent.
+  logic         room_seen_q;
+  logic         send_q;
+  logic [127:0] send_data_q;
+  logic [1:0]   send_history_q;
+
+  assign pop = head_valid & room_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      room_seen_q    <= 1'b0;
+      out_quiet_q    <= 1'b1;
+      send_q         <= 1'b0;
+      send_history_q <= 2'd0;
+    end else begin
+      room_seen_q    <= out_room;
+      out_quiet_q    <= out_quiet;
+      send_q         <= pop;
+      send_history_q <= {send_history_q[0], send_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      send_data_q <= head_word;
+    end
+  end
+
   zsc_port_tx #(
-    .WIDTH (128)
+    .WIDTH (128),
+    .DEPTH (5)
   ) u_out (
     .clk        (clk),
     .reset_n    (reset_n),
-    .in_valid   (head_valid),
+    .in_valid   (send_q),
     .in_room    (out_room),
-    .in_data    (head_word),
+    .in_data    (send_data_q),
     .quiet      (out_quiet),
     .port_valid (tr_out_valid),
     .port_ready (tr_out_ready),
     .port_data  (tr_out_data)
   );
 
+  // The stage's quiet is two cycles old, so the last three pushes are
+  // checked here
   assign room       = count_q <= 4'd3;
   assign fifo_empty = count_q == 4'd0;
-  assign idle       = fifo_empty & out_quiet;
-  assign quiet      = in_quiet & ~expect_load_q & ~chal_valid_q & idle;
+  assign idle       = fifo_empty & out_quiet_q & ~send_q & (send_history_q == 2'd0);
+  assign quiet      = in_quiet_q & ~expect_load_q & (expect_history_q == 2'd0) & ~chal_valid_q & idle;
 
 endmodule

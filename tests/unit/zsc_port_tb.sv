@@ -29,22 +29,23 @@ module zsc_port_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Receiving stages, two and three entries
+  // Receiving stages, stream and transcript settings
   // --------------------------------------------------------------------------
 
-  logic             rx_port_valid [2];
-  logic             rx_port_ready [2];
-  logic [WIDTH-1:0] rx_port_data  [2];
-  logic             rx_allow_load [2];
-  logic [4:0]       rx_allow_count[2];
-  logic             rx_flush      [2];
-  logic             rx_pending    [2];
-  logic             rx_quiet      [2];
-  logic             rx_out_valid  [2];
-  logic [WIDTH-1:0] rx_out_data   [2];
-  logic             rx_pop        [2];
+  localparam int COUNT_WIDTH = 13;
+  localparam int INTERVAL [2] = '{2, 1};
 
-  zsc_port_rx #(.WIDTH(WIDTH), .DEPTH(2), .COUNT_WIDTH(5)) u_rx2 (
+  logic                   rx_port_valid [2];
+  logic                   rx_port_ready [2];
+  logic [WIDTH-1:0]       rx_port_data  [2];
+  logic                   rx_allow_load [2];
+  logic [COUNT_WIDTH-1:0] rx_allow_count[2];
+  logic                   rx_flush      [2];
+  logic                   rx_quiet      [2];
+  logic                   rx_out_valid  [2];
+  logic [WIDTH-1:0]       rx_out_data   [2];
+
+  zsc_port_rx #(.WIDTH(WIDTH), .DEPTH(2), .COUNT_WIDTH(COUNT_WIDTH), .INTERVAL(2)) u_rx_stream (
     .clk         (clk),
     .reset_n     (reset_n),
     .port_valid  (rx_port_valid[0]),
@@ -53,14 +54,12 @@ module zsc_port_tb;
     .allow_load  (rx_allow_load[0]),
     .allow_count (rx_allow_count[0]),
     .flush       (rx_flush[0]),
-    .pending     (rx_pending[0]),
     .quiet       (rx_quiet[0]),
     .out_valid   (rx_out_valid[0]),
-    .out_data    (rx_out_data[0]),
-    .pop         (rx_pop[0])
+    .out_data    (rx_out_data[0])
   );
 
-  zsc_port_rx #(.WIDTH(WIDTH), .DEPTH(3), .COUNT_WIDTH(5)) u_rx3 (
+  zsc_port_rx #(.WIDTH(WIDTH), .DEPTH(0), .COUNT_WIDTH(COUNT_WIDTH), .INTERVAL(1)) u_rx_word (
     .clk         (clk),
     .reset_n     (reset_n),
     .port_valid  (rx_port_valid[1]),
@@ -69,11 +68,9 @@ module zsc_port_tb;
     .allow_load  (rx_allow_load[1]),
     .allow_count (rx_allow_count[1]),
     .flush       (rx_flush[1]),
-    .pending     (rx_pending[1]),
     .quiet       (rx_quiet[1]),
     .out_valid   (rx_out_valid[1]),
-    .out_data    (rx_out_data[1]),
-    .pop         (rx_pop[1])
+    .out_data    (rx_out_data[1])
   );
 
   // --------------------------------------------------------------------------
@@ -126,16 +123,22 @@ module zsc_port_tb;
   // Receiving scoreboards
   // --------------------------------------------------------------------------
 
-  int unsigned rx_next_send [2];
-  int unsigned rx_next_take [2];
-  int          rx_allowed   [2];
-  int          rx_taken     [2];
-  int          rx_delivered [2];
-  bit          rx_flushed   [2];
-  bit          rx_held      [2];
-  logic [WIDTH-1:0] rx_held_data [2];
+  int unsigned      rx_next_send [2];
+  int unsigned      rx_next_take [2];
+  int               rx_allowed   [2];
+  int               rx_taken     [2];
+  int               rx_delivered [2];
+  bit               rx_flushed   [2];
+  bit               rx_grace     [2];
+  int               rx_gap       [2];
+  logic [WIDTH-1:0] rx_last_data [2];
 
-  // Sampled at the rising edge, driven just after it
+  function automatic bit rx_pending(input int unit);
+    return (rx_taken[unit] < rx_allowed[unit]) || (rx_delivered[unit] < rx_taken[unit]);
+  endfunction
+
+  // Sampled at the rising edge, driven just after it. The core side takes
+  // every beat, so each out_valid is a delivery.
   always @(posedge clk) begin
     for (int unit = 0; unit < 2; unit++) begin
       if (!reset_n) begin
@@ -143,7 +146,8 @@ module zsc_port_tb;
           check(!rx_port_ready[unit] && !rx_out_valid[unit],
                 $sformatf("rx%0d: ready or valid high in reset", unit));
         end
-        rx_held[unit] = 1'b0;
+        rx_gap[unit]   = INTERVAL[unit];
+        rx_grace[unit] = 1'b0;
       end else begin
         // port side
         if (rx_port_valid[unit] && rx_port_ready[unit]) begin
@@ -154,30 +158,29 @@ module zsc_port_tb;
         end
 
         // core side
-        if (rx_held[unit] && !rx_flushed[unit]) begin
-          check(rx_out_valid[unit] && rx_out_data[unit] == rx_held_data[unit],
-                $sformatf("rx%0d: head dropped or changed before the pop", unit));
-        end
         if (rx_out_valid[unit]) begin
-          check(!rx_flushed[unit], $sformatf("rx%0d: beat delivered after a flush", unit));
+          check(!rx_flushed[unit] || rx_grace[unit], $sformatf("rx%0d: beat delivered after a flush", unit));
+          check(rx_gap[unit] >= INTERVAL[unit],
+                $sformatf("rx%0d: beats %0d cycles apart", unit, rx_gap[unit]));
           check(rx_out_data[unit] == WIDTH'(rx_next_take[unit]),
                 $sformatf("rx%0d: got %0d expected %0d", unit, rx_out_data[unit], rx_next_take[unit]));
-          if (rx_pop[unit]) begin
-            rx_next_take[unit] = rx_out_data[unit] + 1;
-            rx_delivered[unit]++;
-            rx_held[unit] = 1'b0;
-          end else begin
-            rx_held[unit]      = 1'b1;
-            rx_held_data[unit] = rx_out_data[unit];
-          end
+          rx_next_take[unit] = rx_out_data[unit] + 1;
+          rx_last_data[unit] = rx_out_data[unit];
+          rx_delivered[unit]++;
+          rx_gap[unit] = 1;
         end else begin
-          rx_held[unit] = 1'b0;
+          if (rx_gap[unit] < INTERVAL[unit]) begin
+            check(rx_out_data[unit] == rx_last_data[unit],
+                  $sformatf("rx%0d: data changed in the cycle after a beat", unit));
+          end
+          rx_gap[unit]++;
         end
+        rx_grace[unit] = 1'b0;
 
+        // The beat sent in the cycle after a flush is still delivered
         if (rx_flush[unit]) begin
-          // beats taken up to the next edge are dropped
           rx_flushed[unit] = 1'b1;
-          rx_held[unit]    = 1'b0;
+          rx_grace[unit]   = 1'b1;
         end
       end
     end
@@ -190,13 +193,13 @@ module zsc_port_tb;
       rx_allow_load[unit]  = 1'b0;
       rx_allow_count[unit] = '0;
       rx_flush[unit]       = 1'b0;
-      rx_pop[unit]         = 1'b0;
       rx_next_send[unit]   = 0;
       rx_next_take[unit]   = 0;
       rx_allowed[unit]     = 0;
       rx_taken[unit]       = 0;
       rx_delivered[unit]   = 0;
       rx_flushed[unit]     = 1'b0;
+      rx_last_data[unit]   = '0;
     end
     forever begin
       @(posedge clk);
@@ -209,25 +212,24 @@ module zsc_port_tb;
           continue;
         end
         if (draining) begin
-          rx_port_valid[unit] = rx_pending[unit];
+          rx_port_valid[unit] = rx_taken[unit] < rx_allowed[unit];
           rx_port_data[unit]  = WIDTH'(rx_next_send[unit]);
-          rx_pop[unit]        = 1'b1;
           continue;
         end
 
-        // A flushed stream restarts from the next number after one quiet cycle
+        // A flushed stream restarts from the next number once the stage is quiet
         if (rx_flushed[unit]) begin
-          if (rx_quiet[unit] && !rx_pending[unit]) begin
+          if (rx_quiet[unit] && !rx_grace[unit]) begin
             rx_flushed[unit]   = 1'b0;
             rx_next_take[unit] = rx_next_send[unit];
             rx_allowed[unit]   = rx_taken[unit];
             rx_delivered[unit] = rx_taken[unit];
           end
-        end else if (!rx_pending[unit] && !rx_port_ready[unit] && chance(load_pct)) begin
+        end else if (!rx_pending(unit) && !rx_port_ready[unit] && chance(load_pct)) begin
           rx_allow_load[unit]  = 1'b1;
-          rx_allow_count[unit] = (load_pct == 100) ? 5'd31 : 5'($urandom_range(31, 1));
+          rx_allow_count[unit] = (load_pct == 100) ? COUNT_WIDTH'(4000) : COUNT_WIDTH'($urandom_range(31, 1));
           rx_allowed[unit]     = rx_taken[unit] + int'(rx_allow_count[unit]);
-        end else if (rx_pending[unit] && chance(flush_pct)) begin
+        end else if (rx_pending(unit) && chance(flush_pct)) begin
           rx_flush[unit] = 1'b1;
         end
 
@@ -236,7 +238,6 @@ module zsc_port_tb;
           rx_port_valid[unit] = chance(valid_pct);
         end
         rx_port_data[unit] = WIDTH'(rx_next_send[unit]);
-        rx_pop[unit]       = chance(ready_pct);
       end
     end
   end
@@ -259,9 +260,8 @@ module zsc_port_tb;
       end
       tx_held = 1'b0;
     end else begin
-      if (tx_in_valid && tx_in_room) begin
+      if (tx_in_valid) begin
         tx_pushed++;
-        tx_next_push++;
       end
       if (tx_held) begin
         check(tx_port_valid, "tx: valid dropped without a transfer");
@@ -284,25 +284,34 @@ module zsc_port_tb;
     end
   end
 
+  // The driver acts as the core side does: in_room goes through one register
+  // and the push through another, so a push follows room by two cycles
+  bit [1:0] tx_room_history;
+
   initial begin : tx_driver
-    tx_in_valid   = 1'b0;
-    tx_in_data    = '0;
-    tx_port_ready = 1'b0;
-    tx_next_push  = 0;
-    tx_next_out   = 0;
-    tx_pushed     = 0;
-    tx_sent       = 0;
+    tx_in_valid     = 1'b0;
+    tx_in_data      = '0;
+    tx_port_ready   = 1'b0;
+    tx_next_push    = 0;
+    tx_next_out     = 0;
+    tx_pushed       = 0;
+    tx_sent         = 0;
+    tx_room_history = 2'b00;
     forever begin
       @(posedge clk);
       #1;
+      if (tx_in_valid) begin
+        tx_next_push++;
+      end
       if (draining || !reset_n) begin
         tx_in_valid   = 1'b0;
         tx_port_ready = 1'b1;
-        continue;
+      end else begin
+        tx_in_valid   = tx_room_history[1] && chance(valid_pct);
+        tx_port_ready = chance(ready_pct);
       end
-      tx_in_valid   = chance(valid_pct);
-      tx_in_data    = WIDTH'(tx_next_push);
-      tx_port_ready = chance(ready_pct);
+      tx_in_data      = WIDTH'(tx_next_push);
+      tx_room_history = {tx_room_history[0], tx_in_room};
     end
   end
 
@@ -324,6 +333,10 @@ module zsc_port_tb;
   task automatic drain(input string name);
     draining = 1'b1;
     repeat (100) @(posedge clk);
+    for (int cycle = 0; cycle < 10000 && (rx_pending(0) || rx_pending(1)); cycle++) begin
+      @(posedge clk);
+    end
+    repeat (10) @(posedge clk);
     for (int unit = 0; unit < 2; unit++) begin
       check(rx_quiet[unit], $sformatf("rx%0d: not quiet after %s", unit, name));
       if (!rx_flushed[unit]) begin
@@ -333,7 +346,7 @@ module zsc_port_tb;
     end
     check(tx_quiet && !tx_port_valid, $sformatf("tx: not quiet after %s", name));
     check(tx_sent == tx_pushed, $sformatf("tx: %0d pushed, %0d sent after %s", tx_pushed, tx_sent, name));
-    $display("%s: rx2 %0d beats, rx3 %0d beats, tx %0d beats", name, rx_delivered[0], rx_delivered[1], tx_sent);
+    $display("%s: rx stream %0d beats, rx word %0d beats, tx %0d beats", name, rx_delivered[0], rx_delivered[1], tx_sent);
   endtask
 
   // Streams restart from the scoreboard's position after a reset
@@ -361,10 +374,10 @@ module zsc_port_tb;
     for (int unit = 0; unit < 2; unit++) rx_before[unit] = rx_delivered[unit];
     tx_before = tx_sent;
     run_phase(1000, 100, 100, 0);
-    $display("%s: per 1000 cycles rx2 %0d, rx3 %0d, tx %0d", name,
+    $display("%s: per 1000 cycles rx stream %0d, rx word %0d, tx %0d", name,
              rx_delivered[0] - rx_before[0], rx_delivered[1] - rx_before[1], tx_sent - tx_before);
-    check(rx_delivered[0] - rx_before[0] >= 450, "rx2: below 45 beats in 100 cycles");
-    check(rx_delivered[1] - rx_before[1] >= 600, "rx3: below 60 beats in 100 cycles");
+    check(rx_delivered[0] - rx_before[0] >= 495, "rx stream: below one beat in two cycles");
+    check(rx_delivered[1] - rx_before[1] >= 990, "rx word: below one beat a cycle");
     check(tx_sent - tx_before >= 990, "tx: below one beat a cycle");
   endtask
 
@@ -377,9 +390,9 @@ module zsc_port_tb;
     run_phase(CYCLES, 60, 60, 0);
     drain("random valid and ready");
     run_phase(CYCLES, 90, 30, 0);
-    drain("slow core side");
+    drain("slow sink");
     run_phase(CYCLES, 30, 95, 0);
-    drain("slow port side");
+    drain("sparse sources");
     run_phase(CYCLES, 70, 70, 2);
     drain("flushes");
     run_phase(500, 80, 50, 0);
