@@ -4,8 +4,8 @@
 
 .PHONY: own own-bad
 
-own: own-gls own-flat own-layout own-ir
-own-bad: own-gls-bad own-layout-bad
+own: own-gls own-flat own-layout own-ir own-power
+own-bad: own-gls-bad own-layout-bad own-power-bad
 
 # =============================================================================
 # Scan shift and reset simulations
@@ -112,3 +112,40 @@ own-layout-bad:
 	$(call own_expect_failure,ir_no_figure,\
 	  python3 scripts/ir_share.py zsc_lane=tests/cases/ir_no_figure/zsc_lane zsc_eq=$(OWN_IR_CASE)/zsc_eq zsc_top=$(OWN_IR_CASE)/zsc_top,\
 	  ^IR FAIL +zsc_lane .*no figure for VDD)
+
+# =============================================================================
+# Idle power
+# =============================================================================
+
+POWER_WORK = build/power
+POWER_BAD  = build/power/bad
+POWER_CASE = tests/cases/power_cut.saif
+
+.PHONY: own-power own-power-bad
+
+# POWER_TOP=, POWER_LANE= and POWER_EQ= give other databases of the levels.
+own-power:
+	python3 scripts/idle_power.py $(if $(POWER_TOP),--top $(POWER_TOP)) \
+	  $(if $(POWER_LANE),--lane $(POWER_LANE)) $(if $(POWER_EQ),--eq $(POWER_EQ))
+
+# -----------------------------------------------------------------------------
+# Bad cases
+# -----------------------------------------------------------------------------
+
+# Each case must fail, and for its own fault: the log must hold the line given.
+define power_expect_failure
+	@python3 scripts/idle_power.py --work $(POWER_BAD)/$(1) $(2) > $(POWER_BAD)/$(1).log 2>&1; status=$$?; \
+	grep -E '^POWER ' $(POWER_BAD)/$(1).log; \
+	if [ $$status -eq 0 ]; then echo "$(1): a bad case passed"; exit 1; fi; \
+	grep -q -E '$(strip $(3))' $(POWER_BAD)/$(1).log || { echo "$(1): failed without the expected line"; exit 1; }
+endef
+
+# The second case reuses the workload activity of the last own-power run.
+own-power-bad:
+	@mkdir -p $(POWER_BAD)
+	$(call power_expect_failure,power_cut,\
+	  --workload-activity $(POWER_CASE) --idle-activity $(POWER_CASE),\
+	  ^POWER FAIL +workload_u_lane0: .* pins annotated)
+	$(call power_expect_failure,power_idle_busy,\
+	  --workload-activity $(POWER_WORK)/workload.saif --idle-activity $(POWER_WORK)/workload.saif,\
+	  ^POWER FAIL +idle is 100.0% of workload power)
