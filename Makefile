@@ -43,14 +43,17 @@ $(addprefix top-,$(STAGES) abstract):
 # the top's run checks that each hardened block has passed its own.
 .PHONY: signoff handoff lane-signoff eq-signoff top-signoff
 
+SIGNOFF = signoff run -j $(SIGNOFF_CORES)
+SIGNOFF_CORES ?= 8
+
 lane-signoff: lane-gds
-	signoff run signoff/zsc_lane.toml --out build/signoff/zsc_lane
+	$(SIGNOFF) signoff/zsc_lane.toml --out build/signoff/zsc_lane
 
 eq-signoff: eq-gds
-	signoff run signoff/zsc_eq.toml --out build/signoff/zsc_eq
+	$(SIGNOFF) signoff/zsc_eq.toml --out build/signoff/zsc_eq
 
 top-signoff: top-gds lane-signoff eq-signoff
-	signoff run signoff/zsc_top.toml --out build/signoff/zsc_top
+	$(SIGNOFF) signoff/zsc_top.toml --out build/signoff/zsc_top
 
 signoff: top-signoff own
 

@@ -53,5 +53,7 @@ export HOLD_MARGIN_PS          = 10
 # failing endpoints. With every endpoint it ground for half an hour on paths
 # that the detailed route moves anyway.
 export REPAIR_TNS_PCT          = 20
+export SLEW_MARGIN_PCT         = 20
+export DRT_END_ITER           ?= 64
 FILL_MASTERS                   = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 export FILL_CELL_LIST          = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))

@@ -86,24 +86,25 @@ report: place
 # Clock tree, routing and final views
 # -----------------------------------------------------------------------------
 
-# From the clock tree on, every stage loads SS and FF together.
-BACK_END = STAGE_CORNERS="SS FF"
+# From the clock tree on, every stage loads SS, TT and FF together. With SS
+# and FF alone, sign-off found 260 hold misses at TT on the routed lane.
+BACK_END = STAGE_CORNERS="SS TT FF"
 ROUTE_LEFS = $(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(ADDITIONAL_LEFS) $(PARTITION_LEFS)
 KIT_GDS    = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 cts: place
-	$(STAGE) --stage cts --vars $(STAGE_VARS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER HOLD_MARGIN_PS \
+	$(STAGE) --stage cts --vars $(STAGE_VARS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_ARGS HOLD_MARGIN_PS \
 	  --inputs $(OUT)/placed.odb $(COMMON) flow/scripts/cts.tcl \
 	  --outputs $(OUT)/6_cts.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/cts.tcl
 
 global_route: cts
-	$(STAGE) --stage global_route --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS GLOBAL_ROUTE_ARGS REPAIR_TNS_PCT \
+	$(STAGE) --stage global_route --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS GLOBAL_ROUTE_ARGS REPAIR_TNS_PCT SLEW_MARGIN_PCT \
 	  --inputs $(OUT)/6_cts.odb $(COMMON) flow/scripts/global_route.tcl \
 	  --outputs $(OUT)/7_1_global.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/global_route.tcl
 
 route: global_route
-	$(STAGE) --stage route --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST \
+	$(STAGE) --stage route --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER \
 	  --inputs $(OUT)/7_1_global.odb $(COMMON) flow/scripts/route.tcl \
 	  --outputs $(OUT)/7_route.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/route.tcl
 

@@ -69,3 +69,20 @@ reason = "scan flops, chains and the test enables of the clock gates are added a
 top      = "zsc_lane_tb"
 files    = ["tests/unit/zsc_unit_ref_pkg.sv", "tests/unit/zsc_lane_tb.sv"]
 plusargs = ["+seed=1"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Bit 31 of each base-field limb is always zero on every 128-bit bus, and
+# bits 11:8 of an issued instruction carry no field.
+[[allow]]
+what   = "unread_input"
+names  = ["eqv_data[31]", "eqv_data[63]", "eqv_data[95]", "eqv_data[127]",
+          "load_data[31]", "load_data[63]", "load_data[95]", "load_data[127]"]
+reason = "bit 31 of each M31 limb is zero by the word format, so the lane never reads it"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ucode_instr[8]", "ucode_instr[9]", "ucode_instr[10]", "ucode_instr[11]"]
+reason = "the issued format has no field in bits 11:8; the stored wait count there is spent by the sequencer before issue"

@@ -18,7 +18,7 @@ set_wire_rc -signal -layer M3
 # register tree with delay buffers to match the slowest bank, which took the
 # registers to 450 ps. The memories' clock pins therefore come off before
 # the tree is built, and each is hung on a buffer of its own from the nearest
-# leaf of its original clock net afterwards. The buffer stands beside the
+# buffer of its original clock net's tree afterwards. The buffer stands beside the
 # leaf, so that the long wire to the memory does not slow the leaf's
 # registers, which were up to 43 ps late at FF when the wire hung on the leaf.
 set block [ord::get_db_block]
@@ -36,13 +36,13 @@ foreach inst [$block getInsts] {
 
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
-set leaves [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_leaf_*]
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}[env_list CTS_ARGS]
+set leaves [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]
 foreach entry $macro_clocks {
   lassign $entry iterm net_name
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
-  set pattern "^clkbuf_leaf_\\d+_[regsub -all {[][\\.$^*+?(){}|/]} $net_name {\\&}](_regs)?\$"
+  set pattern "^clkbuf_\\S+_[regsub -all {[][\\.$^*+?(){}|/]} $net_name {\\&}](_regs)?\$"
   set best ""
   set best_distance inf
   foreach leaf [lsearch -all -inline -regexp $leaves $pattern] {

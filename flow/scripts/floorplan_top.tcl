@@ -104,7 +104,11 @@ foreach box $channels {
 # -----------------------------------------------------------------------------
 
 # South pins stay in the west 94% of the base width, clear of the Revision B
-# strip, and north pins above zsc_eq, next to the AHB-Lite slave. Each clock
+# strip, and north pins above zsc_eq, next to the AHB-Lite slave. On the west
+# edge sout_ keeps to the lower part and sin_ to the upper part, so that
+# sout_ reaches the top region through the south margin and only sin_ takes
+# the horizontal channel, which the first global route found over capacity
+# along its west half when both used it. Each clock
 # pin stands on the center column, core_clk below the top region's root gates
 # and fabric_clk above the slave.
 set corner_keepout 4.0
@@ -114,7 +118,14 @@ set spans [dict create \
   north [list [expr {$column_x1 + $corner_keepout}] [expr {$column_x1 + $eq_width - $corner_keepout}]]]
 set clock_pins {core_clk fabric_clk}
 dict for {edge pins} [pins_by_edge $block $::env(PIN_RULES)] {
-  if {$edge in {east west}} {
+  if {$edge eq "west"} {
+    place_edge_pins $block $edge [lsearch -all -inline -glob $pins sout_*] {M4 M6} \
+      $corner_keepout [expr {0.3 * $die_height}]
+    place_edge_pins $block $edge [lsearch -all -inline -glob $pins sin_*] {M4 M6} \
+      [expr {0.62 * $die_height}] [expr {$die_height - $corner_keepout}]
+    continue
+  }
+  if {$edge eq "east"} {
     place_edge_pins $block $edge $pins {M4 M6} $corner_keepout [expr {$die_height - $corner_keepout}]
     continue
   }

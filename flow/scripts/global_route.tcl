@@ -27,8 +27,10 @@ global_route {*}[env_list GLOBAL_ROUTE_ARGS] -congestion_iterations 30 -verbose 
 # Repair on global-route parasitics
 # -----------------------------------------------------------------------------
 
+# Extracted wires read slower than the global route's estimate: the first
+# routed lane had 88 pins over the slew limit, so repair keeps a margin.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
 global_route -start_incremental
 detailed_placement -max_displacement {2000 600}
 global_route -end_incremental

@@ -24,5 +24,5 @@ check_placement -verbose
 # Detailed route
 # -----------------------------------------------------------------------------
 
-detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
 write_db $out/7_route.odb

@@ -79,4 +79,14 @@ export TOP_ROUTING_LAYER = M7
 # put long vertical runs over the partitions on M3 at zero capacity (97,379
 # overflow, run 12), where CUGR's three-dimensional routing keeps them on M7.
 export GLOBAL_ROUTE_ARGS = -use_cugr
+
+# The tree builder balanced the root gates against the partitions' own
+# insertion from their Liberty views with more than 40 delay buffers in a
+# chain (setup -9.3 ns after the tree), so the top's tree is built without
+# insertion-delay balancing.
+export CTS_ARGS         = -no_insertion_delay
+
+# The first detailed route of the top starts from global-route overflow, so
+# it stops after 12 iterations and keeps what violations remain.
+export DRT_END_ITER     = 12
 export GRT_ITERATIONS    = 2
