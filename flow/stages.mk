@@ -77,8 +77,12 @@ place: pdn
 report: place
 	$(STAGE) --stage report --vars $(STAGE_VARS) PATH_CHECKS TOP_ROUTING_LAYER GRT_ITERATIONS GLOBAL_ROUTE_ARGS \
 	  --inputs $(OUT)/placed.odb $(COMMON) flow/scripts/report.tcl flow/scripts/picture.py \
-	  --outputs $(OUT)/reports/summary.txt $(OUT)/$(DESIGN_NAME)_placed.png -- bash -c '\
+	  scripts/congestion_map.py \
+	  --outputs $(OUT)/reports/summary.txt $(OUT)/$(DESIGN_NAME)_placed.png $(OUT)/$(DESIGN_NAME)_congestion.png \
+	  -- bash -c '\
 	  $(OPENROAD) flow/scripts/report.tcl && \
+	  python3 scripts/congestion_map.py $(OUT)/reports/global.guide $(OUT)/placed.def \
+	    $(OUT)/$(DESIGN_NAME)_congestion.png > $(OUT)/reports/congestion_map.txt && \
 	  klayout -b -r flow/scripts/picture.py -rd def_file=$(OUT)/placed.def \
 	    -rd png=$(OUT)/$(DESIGN_NAME)_placed.png -rd lefs="$(PICTURE_LEFS)"'
 

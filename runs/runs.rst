@@ -52,7 +52,7 @@ Level    Cells   Estimate Note
 ======== ======= ======== ======================================================
 zsc_lane 48,163  25,000   two multipliers, each zsc_m31_mul 4,630 cells
 zsc_eq   49,966  19,000   EQ_MULTS = 3
-zsc_top  24,021  10,000   own cells; the 32-word sout_ buffer is 15,071
+zsc_top  24,021  10,000   own cells; the 32-word sout buffer is 15,071 
 ======== ======= ======== ======================================================
 
 Each multiplier is 4,630 cells, so one multiplier brings the lane nearest its
@@ -73,15 +73,15 @@ repair on one netlist (SLVT barred in synthesis for the trial). The columns
 arrangement halves the multiplier-to-register-file distance and has less
 congestion on every layer, so it was kept.
 
-============================== ================ ==================
-Figure                         Row, north edge  Columns, west edge
-============================== ================ ==================
-WNS ps                         -79.6            -75.2
-TNS ps                         -35,287          -22,426
-mul to regfile slack ps        188.8            216.2
-mul to regfile distance um     55.4             27.5
-GRT usage total / M4 / M5 / M6 22.3/20.5/15.8/12.3 % 20.2/15.4/13.7/7.5 %
-============================== ================ ==================
+============================== ====================== ======================
+Figure                         Row, north edge        Columns, west edge
+============================== ====================== ======================
+WNS ps                         -79.6                  -75.2
+TNS ps                         -35,287                -22,426
+mul to regfile slack ps        188.8                  216.2
+mul to regfile distance um     55.4                   27.5
+GRT usage total / M4 / M5 / M6 22.3/20.5/15.8/12.3 %  20.2/15.4/13.7/7.5 %
+============================== ====================== ======================
 
 2.3 SLVT share (runs 1, 4, 5)
 -----------------------------
@@ -199,3 +199,134 @@ check that sum_room is low while busy covers it. One survivor is open: in
 zsc_eq's sequencer, rtl/zsc_eq_seq.sv line 384, the write-back tracking pipe
 stuck at 1 changes no value that the benches check. It most likely only adds
 stalls, and no bench bounds the partition's cycle counts yet.
+
+3 Clock tree, routing and sign-off
+==================================
+
+From run 14 on, the flow continues past placement: clock tree (SS, TT and FF
+loaded, setup and hold repair), global route with repair on its parasitics,
+detailed route, extraction and GDS. The runs are listed in the following
+table. Slack figures marked "flow" are the flow's own after extraction;
+those marked "sign-off" come from a whole `signoff run` of the level.
+
+=== ======== ============================================== ============ ========= ================== ========= ===========
+Run Level    Change                                         Figures      Setup ps  Hold ps SS/TT/FF   DRC       Verdict
+=== ======== ============================================== ============ ========= ================== ========= ===========
+14  zsc_lane clock-tree trials on the placement of run 10   tree, SS     n/a       n/a                n/a       n/a
+15  zsc_top  global-route trials on the placement of run 13 global route n/a       n/a                n/a       n/a
+16  zsc_lane first route: memories off the tree, SS and FF  sign-off     -24.2     -16.9/-23.5/-27.4  0         FAIL
+17  zsc_top  port stages kept whole and moved to margins    place, flow  -233.0    n/a                n/a       n/a
+=== ======== ============================================== ============ ========= ================== ========= ===========
+
+3.1 Clock tree of a partition (run 14)
+--------------------------------------
+
+The tree builder puts memories and clock gates on one tree and balances the
+register tree against it. On the lane it padded the register tree with 13
+delay buffers (230 ps at SS) to match the slowest bank, which stands at the
+far west edge. Trials on the placement of run 10 gave the following latencies
+of the register clock pins at SS.
+
+========================================== ====== ====== ====== ======
+Tree                                       Min ps Median p95 ps Max ps
+========================================== ====== ====== ====== ======
+stock                                      301    417    443    451
+stock, -no_insertion_delay                 237    368    411    416
+stock, clock gates ICGx4 (LVT)             286    404    428    436
+memories' clock pins off during the tree   262    280    296    349
+memories off, -no_insertion_delay          158    300    314    339
+========================================== ====== ====== ====== ======
+
+The flow takes the memories' clock pins off the net while the tree is built
+and hangs each on a buffer of its own, fed from the nearest buffer of its
+original clock net. With the memory's long wire on a leaf net, that leaf's
+registers (load_addr_q, in the south-east corner) arrived 39 ps (SS) and
+43 ps (FF) after the mean, and hold at load_addr missed by 63 ps at FF after
+the tree, so the buffer now stands beside the leaf. -balance_levels changed
+nothing.
+
+3.2 Global routing of the top (run 15)
+--------------------------------------
+
+Over a partition the top may use M7 only, which is vertical. On the placement
+of run 13, FastRoute left M7 almost unused there: guides over u_eq held
+7,852 um of M3 (where the partition leaves no capacity) and 344 um of M7. A
+net from the top region to the north margin (u_regs/net16799) ran 190 um on
+M3 over u_eq, jogging on M2 at both ends. The same placement gave these
+overflows:
+
+====================================== ================ ===================================
+Router and layers                      Total overflow   Note
+====================================== ================ ===================================
+FastRoute, M2 to M7                    118,109          M2 54k, M3 15.7k, M4 19.2k, M5 17.0k
+FastRoute, M2 to M8 (probe only)       18,163           M7 18,747 um and M8 8,187 um over u_eq
+CUGR, M2 to M7                         6,328            6,167 nets; worst at M6 (390, 209) um
+====================================== ================ ===================================
+
+The lock allows no signal above M7 at the top, so M8 was a probe only. The
+top's global routing uses CUGR (GLOBAL_ROUTE_ARGS = -use_cugr).
+
+3.3 First routed lane (run 16)
+------------------------------
+
+The lane routed with no violation after six detailed-route iterations
+(13,258 after the first), and its GDS merged with the banks as empty cells.
+A whole sign-off run found the following (numbers from its report).
+
+=============== ============================================================
+Check           Result
+=============== ============================================================
+routing, drc    0 router violations, 0 DRC markers on 73 of 361 windows
+lvs, equiv      pass
+clocks          latency 286 ps, skew 38.9 ps, clock slew 25.8 ps, port skew 16.7 ps
+ir, power       0.44% drop (3.07 mV), 64.0 mW of which 56.3 mW banks
+slack           setup -24.2 ps (29 endpoints, column_e1 to a bank address);
+                hold -16.9, -23.5, -27.4 ps at SS, TT, FF (69, 260, 294
+                endpoints; worst at load_addr, whose register sits at the
+                tree's far corner)
+electrical      88 pins over the 320 ps slew limit (u_pbuf words, 576 ps)
+structure       12 unread inputs (bit 31 of each limb, bits 11:8 of an
+                instruction), now listed with their reasons
+rtl             1,008 of 5,901 registers' next states differ from the RTL
+                (u_pbuf.words[1]) while 756 RTL registers have no partner;
+                the bench passes on the final netlist (gatesim), and the
+                cause is not found yet
+=============== ============================================================
+
+The flow had loaded SS and FF only, so TT hold was never repaired, and
+repair on global-route parasitics did not leave room for the slew that the
+extracted wires show. The back end now loads SS, TT and FF and keeps a 20%
+slew margin (run 19). An ECO stage on the routed database (repair on the
+extracted parasitics, incremental global route, the touched nets' wires
+destroyed) was tried twice and dropped: its detailed route started from
+658,171 violations with fill placed first and from 1,054,982 with fill
+after, and was stopped.
+
+3.4 Port stages of the top in the margins (run 17)
+--------------------------------------------------
+
+The port stages are kept as modules through synthesis (SYNTH_KEEP_MODULES),
+so that every one of their cells carries the instance name, and are moved
+into the margin beside their pins after global placement. Placement regions
+could not be used: the global placer diverged on them (GPL-0304, counting
+14,256 um2 of fixed area in a 2,618 um2 margin that holds only taps), and the
+detailed placer found no site for 3,654 other cells left in the margins.
+
+================================================= ======== ======== ============
+Placement                                         WNS ps   TNS ps   CUGR overflow
+================================================= ======== ======== ============
+registers only moved (logic kept its own names)   -272.9   -972     72,294
+port stages kept whole                            -292.7   -7,128   27,189
+moved cells pulled to their pins' other ends      -233.0   -8,260   26,713
+================================================= ======== ======== ============
+
+The worst path was u_sout's one-hot beat mux, 250 um of wire and the send
+stage's output mux in one cycle, so every crossing between a port stage and
+the core was made register to register (commit "Port stages: every crossing
+to the core register to register"). The congestion map of the last placement
+(runs/pictures/zsc_top_congestion.png, scripts/congestion_map.py) showed the
+horizontal channel over capacity along its whole length and the vertical
+channels at the crossing: ``sin_`` and ``sout_`` both took the channel's west half.
+The west edge now puts ``sout_`` pins in its lower part, so that ``sout_`` leaves
+through the south margin.
+

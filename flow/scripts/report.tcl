@@ -90,6 +90,7 @@ set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) 0.25
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
 global_route {*}[env_list GLOBAL_ROUTE_ARGS] -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) -verbose \
   -congestion_report_file $out/reports/congestion.rpt
+write_guides $out/reports/global.guide
 set overflow_cells 0
 set marker_category [$block findMarkerCategory "Global route"]
 if {$marker_category ne "NULL"} {
