@@ -31,7 +31,7 @@ R2   high     n = 10, round 1: one outer weight per lane gave a      A lane retu
               with n = 3 the inner half held a lane bit.             half holds lane-local bits only (section 3.4).         workload checking every coefficient.
 R3   high     The sequencer closed the gate that clocked the CDC's   Enables, reset distribution, CDC core half and         Bench run idle (all gates closed, then load
               core half; the first AHB-Lite write never completed.   registers on the ungated root; gates forced on         and start; reset while idle); gate-level
-                                                                     during reset (section 4.3.2).                          simulation from random starts.
+                                                                     during reset (section 4.3.3).                          simulation from random starts.
 R4   high     Core reset during a four-phase write to START cleared  Core reset synchronized into the fabric domain;       Bench runs core_reset, fabric_reset and
               the acknowledge; START was performed twice.            accesses get ERROR while it is seen; either reset      resets (core reset at every fabric cycle of a
                                                                      clears both handshake halves (section 5.2).            write to START).
@@ -67,7 +67,7 @@ S1   high     Diagonal buses between the top region and u_lane0      The lane bu
                                                                      (specification section 7.2).
 S2   high     Closing the root gates froze sin_ready at 1 and        Ready outputs are registered low and sout_ and tr_out  Bench run idle: no port shows a transfer
               tr_out_valid at 1, so beats were lost or repeated.     drain before the gates close; ready rises only after   while idle.
-                                                                     the clocks run (section 4.3.2).
+                                                                     the clocks run (section 4.3.3).
 S3   high     Fabric reset alone cleared held address and data       Only request and acknowledge state is reset; held      Bench runs fabric_reset and resets.
               while the core was sampling them.                      address, write data and read data are not
                                                                      (section 5.2).

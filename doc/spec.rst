@@ -357,7 +357,31 @@ each pair's program, and starts the next fill once that program has issued. A
 streamed fold that sends its rows on ``sout_`` starts a pair only when the ``sout_``
 buffer (32 words) is empty.
 
-4.3.2 Clock gating
+4.3.2 Port stages
+
+Each stream and transcript port has a stage of its own, which the floorplan
+places in the margin beside its pins, up to 300 um from the core. Every
+signal between a stage and the core is registered at both ends, and no pin
+reaches logic outside its stage.
+
+============ ============= ================================================================
+Stage        Instance      Behaviour
+============ ============= ================================================================
+``sin_``     u_sin/u_port  Pins captured every cycle; ready from the stage's own count; two
+                           entries; the core sees a registered beat with a one-cycle valid,
+                           at most every second cycle
+tr_in        u_tr/u_in     As ``sin_``, no entries behind the capture, a beat every cycle
+``sout_``    u_sout/u_port Core pushes from its own register against a registered room;
+                           input register and a five-deep queue; ready reaches only the
+                           output register, the read pointer and the counts
+tr_out       u_tr/u_out    As ``sout_``, 128 bits
+============ ============= ================================================================
+
+A push follows the room signal by two cycles, so the room count covers the
+stage's contents and the last three grants. The stages add two cycles from
+the core to ``sout_`` and tr_out and none from ``sin_`` and tr_in to the core.
+
+4.3.3 Clock gating
 
 There are six root clock gates in the top region: one for each lane, one for
 the equality partition and one for the top's gated logic (sequencer, stream and
@@ -515,10 +539,13 @@ therefore bounds for the busiest cut, 571 vertical wires in a north half,
 lower because the two groups meet only between the bottom of zsc_eq's face
 and the top of u_lane0's lower pins. It is measured by global routing.
 
-The first top-level global route (run 11) overflowed, mostly over the
-partitions, because the top's cells were not held to these regions. Fences
-for the port registers in the margins and for the sequencer in the top region
-are the next step.
+The port stages (section 4.3.2) stand in the margins beside their pins. On
+the west edge ``sout_`` keeps to the lower 30% and ``sin_`` to the upper 38%,
+so that ``sout_`` crosses to the top region through the south margin and only
+``sin_`` uses the horizontal channel. Global routing above the partitions
+needs a router that assigns layers in three dimensions: FastRoute put long
+vertical runs over the partitions on M3, where they have no capacity, and
+left M7 unused (runs/runs.rst, section 3.2).
 
 8 Power grid
 ============
