@@ -90,8 +90,9 @@ if {$core_area <= 0} {
 # Utilization
 # ----------------------------------------------------------------------------
 
-# Every instance counts, taps and ties too, as in report_design_area.
-set physical {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}
+# Every instance counts, taps and ties too, as in report_design_area, but
+# not fill or decap cells, which sign-off leaves out as well.
+set physical {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
 set cell_area     0.0
 set physical_area 0.0
 set macro_area    0.0
@@ -101,6 +102,9 @@ set slvt_area     0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] / $dbu * [$master getHeight] / $dbu}]
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
+        continue
+    }
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } elseif {[$master getType] in $physical} {
