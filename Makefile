@@ -87,7 +87,7 @@ test:
 ci-function: $(addprefix ci-function-,zsc_top zsc_lane zsc_eq)
 
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants
+	signoff run -j 4 signoff/$*.toml --only lock,design,bench,coverage,mutants
 
 # The lane is the main partition: CI takes it through global placement and
 # holds every level's constraints to the limits with signoff's early checks.

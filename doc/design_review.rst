@@ -57,14 +57,12 @@ The second review's cases are listed in the following table.
 ==== ======== ===================================================== ====================================================== =============================================
 ID   Severity Failing case                                          Fix                                                    Covered by
 ==== ======== ===================================================== ====================================================== =============================================
-S1   high     Diagonal buses between the top region and u_lane0      The lane buses are narrow (ucode 33, load 141, unload  Top global route overflow per channel segment;
-              cannot leave M7 over zsc_eq sideways, so they run up   129 wires). Buses between zsc_eq and u_lane2/u_lane3   the first route (runs/runs.rst, run 12)
-              the vertical channel; Revision B leaves 8 um.          leave zsc_eq's south face and cross the top region.    overflowed by 97,379 and is open.
-              the vertical channel; Revision B leaves 8 um.          leave zsc_eq's south face and cross the top region.
-                                                                     Only u_lane0's and u_lane1's diagonal buses (313
-                                                                     wires with clock, reset and scan) climb a channel,
-                                                                     against 513 vertical tracks on M3, M5 and M7 in 8 um
-                                                                     (specification section 7.2).
+S1   high     Diagonal buses between the top region and u_lane0      The lane buses are narrow (ucode 33, load 141, unload  Top global route overflow per channel segment
+              cannot leave M7 over zsc_eq sideways, so they run up   129 wires). eqv comes from two registers of zsc_eq,    and the congestion map (runs/runs.rst, section
+              the vertical channel; Revision B leaves 8 um.          on the faces toward the lanes that it serves. Global   3.4): 26,713 overflow with the port stages in
+                                                                     routing uses CUGR, which keeps the runs above the      the margins, the horizontal channel and the
+                                                                     partitions on M7 (specification section 7.2).          vertical channels' crossings over capacity.
+                                                                                                                            Open.
 S2   high     Closing the root gates froze sin_ready at 1 and        Ready outputs are registered low and sout_ and tr_out  Bench run idle: no port shows a transfer
               tr_out_valid at 1, so beats were lost or repeated.     drain before the gates close; ready rises only after   while idle.
                                                                      the clocks run (section 4.3.3).

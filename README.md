@@ -7,45 +7,54 @@ Mersenne prime field 2^31 - 1, with the gate C held in microcode. It is
 implemented in ASAP7 for a 1.1 GHz core clock as three hardened levels: the
 lane (placed four times), the equality partition and the top, with 41 SRAMs.
 
-<img src="runs/pictures/zsc_lane_placed.png" width="320" alt="zsc_lane placed">
+<img src="runs/pictures/zsc_lane_routed.png" width="320" alt="zsc_lane routed">
+<img src="runs/pictures/zsc_eq_routed.png" width="320" alt="zsc_eq routed">
 
-The picture is the lane partition after global placement and timing repair
-(run 5 in runs/runs.rst): the eight banks in four columns of two along the
-west edge, the datapath next to the east port face.
+The pictures are the routed lane (run 16 in runs/runs.rst: the eight banks in
+four columns of two along the west edge, the datapath beside the east port
+face) and the routed equality partition (run 18: the banks in one row along
+the north edge).
 
 ## Status
 
-The design is **not signed off**. The RTL of every level is complete at full
-size and the self-checking testbench passes all eleven runs. Both partitions
-are placed within the 5% timing bar; the top is placed but misses timing by
-190 ps and does not route yet. Clock trees, routing, GDS, Revision B and the
-whole sign-off run are not done. Every open sign-off item stands in
-`signoff/pending` with its figure and reason. RTL freeze has not been declared.
+The design is **not signed off**. Both partitions are routed to GDS with no
+router or DRC violation, and each has had a whole `signoff run` (both modes,
+SS, TT and FF), which fails on timing and on a few other items listed below.
+The top is placed (worst slack -65.3 ps at SS) but has no usable clock tree
+yet, so it is not routed and has no whole sign-off run. RTL freeze has not
+been declared, and the base and Revision B outlines are not derived yet.
+Every open sign-off item stands in `signoff/pending` with its figure and
+reason.
+
+| Level | Layout | Sign-off run | Failing or open |
+|---|---|---|---|
+| zsc_lane | routed, GDS, 0 DRC (run 16) | whole, FAIL | setup -24.2 ps at SS; hold -16.9/-23.5/-27.4 ps at SS/TT/FF; 88 pins over the slew limit; rtl comparison open; record |
+| zsc_eq | routed, GDS, 0 DRC (run 18) | whole, FAIL | setup, hold and slew (figures in signoff/pending); IR 0.79% against its 0.5% share; unread inputs; record |
+| zsc_top | placed, -65.3 ps at SS (run 20) | function checks only | clock tree (latency 760 ps median at SS), routing, GDS and every layout check |
 
 The targets of the hand-off sheet are listed below against what has been
-measured. Timing figures are the flow's own after global placement and repair
-(SS, 5% OCV, ideal clocks), not sign-off figures. The function figures come
-from `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants`
-at each level on commit 7d02b17, whose RTL is that of commit 77c2541; the
-placement figures come from runs 9, 10 and 12 of runs/runs.rst on that RTL.
+measured. Unless marked, figures come from the whole sign-off runs of runs 16
+(zsc_lane) and 18 (zsc_eq) on commit 9d2de0d's flow with the RTL of commit
+0a3852e, and the function figures of the top from `signoff run
+signoff/zsc_top.toml --only lock,design,bench,coverage,mutants` on that RTL.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS | 909 ps, worst slack no worse than -45 ps after placement | lane -23.4 ps, zsc_eq -23.0 ps, top -190.0 ps | partitions met; top open |
-| Testbench | 11 runs pass | 11 of 11 BENCH PASS, 24 s | met |
-| Coverage | 90% lines and branches | 99.9% lines, 98.8% branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 30/30 and 20/20, lane 30/30 and 20/20, zsc_eq 30/30 and 19/20 | met; one zsc_eq survivor listed in runs/runs.rst |
-| Round cycles (n = 11, round 2) | 16,000 locked; 32,000 for LANE_MULTS = 1 by the specification's rule | 27,353 | open against the locked bound |
-| Cells (estimate) | lane 25,000, zsc_eq 19,000, top 10,000 | 40,034, 42,465, 17,807 at synthesis | over the estimates |
-| SLVT share | at most 25% | lane 15.6%, zsc_eq 14.7%, top 12.2% (placed) | met after placement |
-| Utilization | lane 54%, zsc_eq 52% | 54.4%, 52.8% | met |
-| Channels | at most 12 um | 11.02 um | met |
-| Top global route | no overflow | 97,379 overflow | open |
-| Port budgets | sin_/sout_ 410, tr_ 500, ahb_ 800 ps | in the SDC; top port paths miss (worst tr_out_ready) | open |
-| Setup and hold uncertainty | 27 ps, 8 ps | in the SDC; hold not measured | not measured |
-| Core skew, insertion | 100 ps, 595 ps | no clock tree yet | not measured |
-| Idle power | at most 15% of workload | not measured | not measured |
-| Static IR drop | 2% (0.5% per partition, 1.5% top) | not measured | not measured |
+| Core clock at SS | 909 ps, no negative slack | lane -24.2 ps, zsc_eq -38.6 ps (flow, extracted); top -65.3 ps after placement | open |
+| Hold at SS, TT, FF | no negative slack | lane -27.4 ps at FF (input ports at the tree's far corner) | open |
+| Testbench | 11 runs pass | 11 of 11, also on the final netlists of both partitions (gatesim) | met |
+| Coverage | 90% lines and branches | 99.87% lines, 98.93% branches | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 28/30 and 20/20; lane 30/30 and 20/20 | met |
+| Round cycles (n = 11, round 2) | 16,000 locked; 32,000 for LANE_MULTS = 1 by the specification's rule | 27,358 | open against the locked bound |
+| Cells (estimate) | lane 25,000, zsc_eq 19,000, top 10,000 | 40,026, 42,465, about 18,000 at synthesis | over the estimates |
+| Core skew, insertion (lane) | 40 ps inside a partition; 100 and 595 ps flat | lane skew 38.9 ps, latency 286 ps | partition met; flat not measured |
+| IR drop | 0.5% per partition, 1.5% top | lane 0.44%, zsc_eq 0.79% | lane met, zsc_eq open |
+| DRC, LVS | clean | 0 markers, LVS pass at both partitions | met at the partitions |
+| Utilization | lane 54%, zsc_eq 52% | lane 56.4% (sign-off), zsc_eq 54.3% (own check) | open |
+| SLVT share | at most 25% | lane 15.6%, zsc_eq 13.8% | met |
+| Channels | at most 12 um | 11.0 um | met |
+| Top global route | no overflow | 26,713 (CUGR, run 17) | open |
+| Idle power | at most 15% of workload | 3.6% (own check, placed databases, no clock tree) | met before the tree |
 | Revision B and pin comparison | both revisions signed off | not started | open |
 
 ## Documents
@@ -70,15 +79,17 @@ placement figures come from runs 9, 10 and 12 of runs/runs.rst on that RTL.
 | constraints/ | SDC of each level, by clock and interface, both modes |
 | flow/ | Synthesis settings and the Tcl stages after synthesis |
 | designs/, signoff/ | Sign-off configuration of each level, locked limits and open items |
-| scripts/ | Floorplan and scan check |
+| scripts/ | Stage hashing, floorplan check, congestion map and the project's own checks (scan shift, four-state reset, flat timing, layout figures, IR shares, idle power) |
 | runs/ | Run table, run records, layout pictures and report excerpts |
 
 ## Tools
 
 The project needs the installed OpenROAD-flow-scripts with the ASAP7
-platform, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
-Python 3 with pytest, and `signoff`, the sign-off command of this machine,
-which judges every level. Only its SIGNOFF PASS counts as signed off.
+platform, Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus
+Verilog, Python 3 with pytest, and `signoff`, the sign-off command of this
+machine, which judges every level. Only its SIGNOFF PASS counts as signed
+off; the project's own checks (`make own`) stand beside it and replace none
+of its checks.
 
 ## Commands
 
@@ -87,4 +98,7 @@ which judges every level. Only its SIGNOFF PASS counts as signed off.
 | `make ci` | The test command: model and unit tests, `signoff run --only lock,design,bench,coverage,mutants` at every level, the lane flow through global placement, `signoff run --early` at every level, and the floorplan check |
 | `make test` | Model and unit tests only |
 | `make place` | Every level through placement |
-| `make signoff` | Not complete yet: the flow stops after placement |
+| `make lane-gds`, `make eq-gds`, `make top-gds` | A level from synthesis to GDS; each stage restarts from the saved database of the one before and is redone only when its inputs' content changes |
+| `make signoff` | Every level to GDS, `signoff run` on each (partitions first), then `make own` |
+| `make own`, `make own-bad` | The project's own checks, and their bad cases, each of which must fail |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, parasitics and SDC of every level in build/handoff |
