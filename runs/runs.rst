@@ -216,6 +216,8 @@ Run Level    Change                                         Figures      Setup p
 15  zsc_top  global-route trials on the placement of run 13 global route n/a       n/a                n/a       n/a
 16  zsc_lane first route: memories off the tree, SS and FF  sign-off     -24.2     -16.9/-23.5/-27.4  0         FAIL
 17  zsc_top  port stages kept whole and moved to margins    place, flow  -233.0    n/a                n/a       n/a
+18  zsc_eq   first route: side pins below the banks         sign-off     -38.6     -38.8/-42.4/-43.0  0         FAIL
+20  zsc_top  register-to-register port crossings, pins      place, flow  -65.3     n/a                n/a       n/a
 === ======== ============================================== ============ ========= ================== ========= ===========
 
 3.1 Clock tree of a partition (run 14)
@@ -329,4 +331,55 @@ horizontal channel over capacity along its whole length and the vertical
 channels at the crossing: ``sin_`` and ``sout_`` both took the channel's west half.
 The west edge now puts ``sout_`` pins in its lower part, so that ``sout_`` leaves
 through the south margin.
+
+3.5 First routed equality partition (run 18)
+--------------------------------------------
+
+Placed with its side pins along the whole face, the partition's port
+registers beside the row of banks were legalized up to 100 um from their pins
+and input paths missed by 61 ps at global route. With the side pins kept
+below the banks the clock tree stage ended at -3.4 ps and global route at
+-2.0 ps. The partition routed with no violation. Its whole sign-off run found
+setup -38.6 ps at SS (13 endpoints), hold -38.8, -42.4 and -43.0 ps at SS, TT
+and FF (505, 640 and 644 endpoints, worst at the sum inputs), 68 pins over
+the slew limit, 0.79% IR drop against its 0.5% share at the north-east
+corner beside the banks, one register (u_seq.b_skip) whose next state differs
+from the RTL in the comparison, and 20 unread inputs (bit 31 of each limb,
+now listed). Clock latency 291 ps, skew 59 ps, port skew 27.7 ps; 0 DRC
+markers, LVS pass; power 62.8 mW of which 56.3 mW banks.
+
+The hold misses of both partitions sit at inputs whose registers are clocked
+late against the mean arrival that the port budget counts from. With 80% of
+the period outside, the window for the input path is about 155 ps at SS, and
+a register 40 ps late asks for about 70 ps of delay at FF, which needs about
+130 ps at SS. Hold repair stops there (RSZ-0064). The next step is to drive
+the port registers' leaves from earlier nodes of their branch, so that they
+sit at the mean.
+
+3.6 Clock tree of the top (run 20)
+----------------------------------
+
+With every crossing register to register and ``sout_`` kept to the lower west
+edge, the top placed at -65.3 ps (TNS -1,325 ps). Two clock trees were tried
+and neither was kept:
+
+============================================ ============ ============ ==============================
+Tree                                          Setup SS ps  Hold SS ps   Cause
+============================================ ============ ============ ==============================
+stock, partition views from placement         -9,298       -1,814       zsc_eq's placed view gave its
+                                                                        clock pin 1,088 fF, so the
+                                                                        root gate's slew was 16.9 ns
+stock, -no_insertion_delay                    -853         -314         top registers at 289 to 868 ps
+                                                                        (median 760 ps at SS)
+============================================ ============ ============ ==============================
+
+The second tree's worst setup path was a scan-shift hop from the west margin
+to the east margin, timed at the functional period because the flow leaves
+scan_en free. Its hold repair met 8,677 endpoints and was stopped after 5,540
+buffers. The top's sinks are spread over the whole die (port stages and
+their clock gates in three margins, the core in the top region), and the
+tree builder spans them with one H-tree of up to eight levels. The top needs
+a planned trunk: root gates beside core_clk, a branch of its own to each
+margin and to each partition pin, and the partitions' insertion (286 and
+291 ps) added on the top's own branches.
 

@@ -72,3 +72,17 @@ files    = ["tests/unit/zsc_eq_tb.sv"]
 plusargs = ["+script=tests/cases/eq/eq_n3.hex", "+script=tests/cases/eq/eq_n11.hex",
             "+script=tests/cases/eq/eq_small.hex", "+script=tests/cases/eq/eq_restart.hex",
             "+script=tests/cases/eq/eq_late.hex"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Bit 31 of each base-field limb is always zero on every 128-bit bus.
+[[allow]]
+what   = "unread_input"
+names  = ["chal_data[31]", "chal_data[63]", "chal_data[95]", "chal_data[127]",
+          "sum0_data[31]", "sum0_data[63]", "sum0_data[95]", "sum0_data[127]",
+          "sum1_data[31]", "sum1_data[63]", "sum1_data[95]", "sum1_data[127]",
+          "sum2_data[31]", "sum2_data[63]", "sum2_data[95]", "sum2_data[127]",
+          "sum3_data[31]", "sum3_data[63]", "sum3_data[95]", "sum3_data[127]"]
+reason = "bit 31 of each M31 limb is zero by the word format, so zsc_eq never reads it"
