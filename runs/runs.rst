@@ -217,7 +217,9 @@ Run Level    Change                                         Figures      Setup p
 16  zsc_lane first route: memories off the tree, SS and FF  sign-off     -24.2     -16.9/-23.5/-27.4  0         FAIL
 17  zsc_top  port stages kept whole and moved to margins    place, flow  -233.0    n/a                n/a       n/a
 18  zsc_eq   first route: side pins below the banks         sign-off     -38.6     -38.8/-42.4/-43.0  0         FAIL
+19  zsc_lane second route: TT loaded, 20% slew margin       sign-off     -34.9     -15.8/-26.0/-27.4  0         FAIL
 20  zsc_top  register-to-register port crossings, pins      place, flow  -65.3     n/a                n/a       n/a
+21  zsc_top  whole sign-off run on the unrouted top         sign-off     n/a       n/a                n/a       FAIL
 === ======== ============================================== ============ ========= ================== ========= ===========
 
 3.1 Clock tree of a partition (run 14)
@@ -346,7 +348,9 @@ the slew limit, 0.79% IR drop against its 0.5% share at the north-east
 corner beside the banks, one register (u_seq.b_skip) whose next state differs
 from the RTL in the comparison, and 20 unread inputs (bit 31 of each limb,
 now listed). Clock latency 291 ps, skew 59 ps, port skew 27.7 ps; 0 DRC
-markers, LVS pass; power 62.8 mW of which 56.3 mW banks.
+markers, LVS pass; power 62.8 mW of which 56.3 mW banks. The project's own
+checks on the routed partition: scan shift PASS (4 chains, 5,352 flops),
+four-state reset PASS, utilization 54.3% against 52 +- 2 (FAIL), SLVT 13.8%.
 
 The hold misses of both partitions sit at inputs whose registers are clocked
 late against the mean arrival that the port budget counts from. With 80% of
@@ -382,4 +386,36 @@ tree builder spans them with one H-tree of up to eight levels. The top needs
 a planned trunk: root gates beside core_clk, a branch of its own to each
 margin and to each partition pin, and the partitions' insertion (286 and
 291 ps) added on the top's own branches.
+
+3.7 Second routed lane and the unrouted top's run (runs 19, 21)
+----------------------------------------------------------------
+
+Run 19 repeated the lane's back end with SS, TT and FF loaded and a 20% slew
+margin in repair on global-route parasitics. Its whole sign-off run
+(recorded in runs/signoff.csv) passed 24 checks, among them routing, drc,
+lvs, equiv, structure, crossings, clocks (latency 285 ps, skew 39.8 ps, port
+skew 17.6 ps), ir (0.44%), power (64.0 mW), gatesim, bench, coverage and
+mutants (30 of 30, 20 of 20). Slack, electrical and rtl stay open:
+
+========== ================================= =================================
+Item       Run 16                            Run 19
+========== ================================= =================================
+setup SS   -24.2 ps, 29 endpoints            -34.9 ps, 14 endpoints
+hold SS    -16.9 ps, 69 endpoints            -15.8 ps, 29 endpoints
+hold TT    -23.5 ps, 260 endpoints           -26.0 ps, 293 endpoints
+hold FF    -27.4 ps, 294 endpoints           -27.4 ps, 294 endpoints
+slew       88 pins, worst 576 ps             64 pins, worst 588 ps
+========== ================================= =================================
+
+Loading TT in the flow did not move the TT hold misses, which are the input
+registers' late clock (section 3.5), and the slew margin left the pair
+buffer's data pins as they were. The project's own checks on the routed lane:
+scan shift PASS (4 chains, 5,827 flops), four-state reset PASS, utilization
+56.5% against 54 +- 2 (FAIL), SLVT 14.4%.
+
+Run 21 is a whole sign-off run of the top without a routed database. Lock,
+design, bench (11 runs), coverage and mutants (28 of 30, 20 of 20) pass, and
+gatesim passes on the synthesized netlist; every check that needs final.odb
+or final.gds is open in signoff/pending, and size failed only on a pending
+row that no longer applies (removed).
 

@@ -10,7 +10,7 @@ lane (placed four times), the equality partition and the top, with 41 SRAMs.
 <img src="runs/pictures/zsc_lane_routed.png" width="320" alt="zsc_lane routed">
 <img src="runs/pictures/zsc_eq_routed.png" width="320" alt="zsc_eq routed">
 
-The pictures are the routed lane (run 16 in runs/runs.rst: the eight banks in
+The pictures are the routed lane (run 19 in runs/runs.rst: the eight banks in
 four columns of two along the west edge, the datapath beside the east port
 face) and the routed equality partition (run 18: the banks in one row along
 the north edge).
@@ -28,30 +28,32 @@ reason.
 
 | Level | Layout | Sign-off run | Failing or open |
 |---|---|---|---|
-| zsc_lane | routed, GDS, 0 DRC (run 16) | whole, FAIL | setup -24.2 ps at SS; hold -16.9/-23.5/-27.4 ps at SS/TT/FF; 88 pins over the slew limit; rtl comparison open; record |
+| zsc_lane | routed, GDS, 0 DRC (run 19) | whole, FAIL: 24 checks pass | setup -34.9 ps at SS; hold -15.8/-26.0/-27.4 ps at SS/TT/FF; 64 pins over the slew limit; rtl comparison open |
 | zsc_eq | routed, GDS, 0 DRC (run 18) | whole, FAIL | setup, hold and slew (figures in signoff/pending); IR 0.79% against its 0.5% share; unread inputs; record |
-| zsc_top | placed, -65.3 ps at SS (run 20) | function checks only | clock tree (latency 760 ps median at SS), routing, GDS and every layout check |
+| zsc_top | placed, -65.3 ps at SS (run 20) | whole run without a layout (run 21): function checks pass | clock tree (latency 760 ps median at SS), routing, GDS and every layout check |
 
 The targets of the hand-off sheet are listed below against what has been
-measured. Unless marked, figures come from the whole sign-off runs of runs 16
-(zsc_lane) and 18 (zsc_eq) on commit 9d2de0d's flow with the RTL of commit
-0a3852e, and the function figures of the top from `signoff run
-signoff/zsc_top.toml --only lock,design,bench,coverage,mutants` on that RTL.
+measured. Unless marked, figures come from the whole sign-off runs of run 19
+(zsc_lane, flow of commit 9d2de0d, recorded in runs/signoff.csv) and run 18
+(zsc_eq, flow of commit 17faebe with its side pins below the banks), both on
+the RTL of commit 0a3852e, and from the whole run of the unrouted top (run
+21) on that RTL. The lane's RTL has not changed since commit 77c2541.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS | 909 ps, no negative slack | lane -24.2 ps, zsc_eq -38.6 ps (flow, extracted); top -65.3 ps after placement | open |
-| Hold at SS, TT, FF | no negative slack | lane -27.4 ps at FF (input ports at the tree's far corner) | open |
+| Core clock at SS | 909 ps, no negative slack | lane -34.9 ps, zsc_eq -38.6 ps; top -65.3 ps after placement (flow) | open |
+| Hold at SS, TT, FF | no negative slack | lane -27.4 ps, zsc_eq -43.0 ps at FF (input registers clocked late) | open |
 | Testbench | 11 runs pass | 11 of 11, also on the final netlists of both partitions (gatesim) | met |
 | Coverage | 90% lines and branches | 99.87% lines, 98.93% branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 28/30 and 20/20; lane 30/30 and 20/20 | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 28/30 and 20/20; lane 30/30 and 20/20 | met; top survivor listed in runs/runs.rst |
 | Round cycles (n = 11, round 2) | 16,000 locked; 32,000 for LANE_MULTS = 1 by the specification's rule | 27,358 | open against the locked bound |
 | Cells (estimate) | lane 25,000, zsc_eq 19,000, top 10,000 | 40,026, 42,465, about 18,000 at synthesis | over the estimates |
-| Core skew, insertion (lane) | 40 ps inside a partition; 100 and 595 ps flat | lane skew 38.9 ps, latency 286 ps | partition met; flat not measured |
+| Core skew, insertion | 40 ps inside a partition; 100 and 595 ps flat | lane 39.8 ps and 285 ps, zsc_eq 59 ps and 291 ps | lane met, zsc_eq over its 40 ps share; flat not measured |
 | IR drop | 0.5% per partition, 1.5% top | lane 0.44%, zsc_eq 0.79% | lane met, zsc_eq open |
+| Scan shift, four-state reset (own) | every chain shifts; no unknown control output | PASS on both routed partitions | met at the partitions |
 | DRC, LVS | clean | 0 markers, LVS pass at both partitions | met at the partitions |
-| Utilization | lane 54%, zsc_eq 52% | lane 56.4% (sign-off), zsc_eq 54.3% (own check) | open |
-| SLVT share | at most 25% | lane 15.6%, zsc_eq 13.8% | met |
+| Utilization | lane 54%, zsc_eq 52% | lane 56.5%, zsc_eq 54.3% after routing (own check) | open |
+| SLVT share | at most 25% | lane 14.4%, zsc_eq 13.8% after routing | met |
 | Channels | at most 12 um | 11.0 um | met |
 | Top global route | no overflow | 26,713 (CUGR, run 17) | open |
 | Idle power | at most 15% of workload | 3.6% (own check, placed databases, no clock tree) | met before the tree |
