@@ -44,7 +44,8 @@ R7   medium   Revision B removed 34.00 um of a 567 um die, 20 nm     Both outlin
               short of 6%; moved partitions left the top's tracks.   rounded up to the site; partitions on a 1.728 um x     floorplan check.
                                                                      grid.
 R8   medium   25% + 50% + 25% of the period left nothing for         20% in each partition, 40% for the top wire, 20%       Partition SDC budgets; flat timing across the
-              uncertainty, OCV and skew; a path missed by 74 ps.     held back (section 6).                                 levels at SS and FF.
+              uncertainty, OCV and skew; a path missed by 74 ps.     held back (section 6).                                 levels at SS and FF (make own-flat), not yet
+                                                                                                                            run on routed views: the top is not routed.
 R9   medium   Lane buses on two faces put 512 wires through a        Every lane port on its center-column face; diagonal    Top global route overflow per channel; CI
               crossing with about 560 tracks.                        buses over the partner; per-layer track budget.        floorplan check of pin sides.
 ==== ======== ===================================================== ====================================================== =============================================
