@@ -351,6 +351,9 @@ now listed). Clock latency 291 ps, skew 59 ps, port skew 27.7 ps; 0 DRC
 markers, LVS pass; power 62.8 mW of which 56.3 mW banks. The project's own
 checks on the routed partition: scan shift PASS (4 chains, 5,352 flops),
 four-state reset PASS, utilization 54.3% against 52 +- 2 (FAIL), SLVT 13.8%.
+A second whole run on the same layout, with the unread inputs listed and
+recorded in runs/signoff.csv, passed 23 checks (clocks among them, and
+mutants); slack, electrical, ir and rtl stay open.
 
 The hold misses of both partitions sit at inputs whose registers are clocked
 late against the mean arrival that the port budget counts from. With 80% of

@@ -1,4 +1,21 @@
 name,figure,value
+zsc_eq,bench_idle_from_ns,111
+zsc_eq,bench_idle_to_ns,2838
+zsc_eq,bench_round_cycles,27358
+zsc_eq,bench_workload_from_ns,2725
+zsc_eq,bench_workload_to_ns,141227
+zsc_eq,cell_area_um2,6570.55
+zsc_eq,core_area_um2,32920.5
+zsc_eq,die_area_um2,34506.8
+zsc_eq,excepted_endpoints,0
+zsc_eq,exceptions,2
+zsc_eq,hold_slack_ns,-0.042974
+zsc_eq,period_ns,0.909
+zsc_eq,power_mw,62.7717
+zsc_eq,setup_slack_ns,-0.038633
+zsc_eq,synth_cells,42700
+zsc_eq,timed_endpoints,24438
+zsc_eq,wire_length_um,516120
 zsc_lane,bench_idle_from_ns,111
 zsc_lane,bench_idle_to_ns,2838
 zsc_lane,bench_round_cycles,27358
