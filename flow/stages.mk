@@ -24,7 +24,7 @@ STAGE_VARS = DESIGN_NAME OUT SDC_FILE NUM_CORES DONT_USE_LIST ADDITIONAL_LEFS AD
              PARTITION_LEFS PARTITION_LIBS
 
 KIT_LEFS     = $(FLOW_HOME)/platforms/asap7/lef
-PICTURE_LEFS = $(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+LAYOUT_LEFS  = $(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(ADDITIONAL_LEFS) $(PARTITION_LEFS)
 
 .PHONY: synth floorplan scan pdn place report cts global_route route finish gds abstract
@@ -84,7 +84,7 @@ report: place
 	  python3 scripts/congestion_map.py $(OUT)/reports/global.guide $(OUT)/placed.def \
 	    $(OUT)/$(DESIGN_NAME)_congestion.png > $(OUT)/reports/congestion_map.txt && \
 	  klayout -b -r flow/scripts/picture.py -rd def_file=$(OUT)/placed.def \
-	    -rd png=$(OUT)/$(DESIGN_NAME)_placed.png -rd lefs="$(PICTURE_LEFS)"'
+	    -rd png=$(OUT)/$(DESIGN_NAME)_placed.png -rd lefs="$(LAYOUT_LEFS)"'
 
 # -----------------------------------------------------------------------------
 # Clock tree, routing and final views
@@ -93,8 +93,6 @@ report: place
 # From the clock tree on, every stage loads SS, TT and FF together. With SS
 # and FF alone, sign-off found 260 hold misses at TT on the routed lane.
 BACK_END = STAGE_CORNERS="SS TT FF"
-ROUTE_LEFS = $(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-             $(ADDITIONAL_LEFS) $(PARTITION_LEFS)
 KIT_GDS    = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 cts: place
@@ -126,12 +124,12 @@ gds: finish
 	  --outputs $(OUT)/final.gds $(OUT)/$(DESIGN_NAME)_routed.png -- bash -c '\
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(OUT)/klayout.lyt \
-	    --lef-files $(ROUTE_LEFS) --reference-dir $(OUT) && \
+	    --lef-files $(LAYOUT_LEFS) --reference-dir $(OUT) && \
 	  GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(OUT)/final.def \
 	    -rd in_files="$(KIT_GDS) $(PARTITION_GDS)" -rd seal_file="" -rd out_file=$(OUT)/final.gds \
 	    -rd tech_file=$(OUT)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py && \
 	  klayout -b -r flow/scripts/picture.py -rd def_file=$(OUT)/final.def \
-	    -rd png=$(OUT)/$(DESIGN_NAME)_routed.png -rd lefs="$(PICTURE_LEFS)"'
+	    -rd png=$(OUT)/$(DESIGN_NAME)_routed.png -rd lefs="$(LAYOUT_LEFS)"'
 
 # -----------------------------------------------------------------------------
 # Partition views for the top

@@ -393,6 +393,28 @@ def parse_netlist(path):
     return modules
 
 
+def load_netlist(design, level):
+    """Netlist of a level from an .odb or .v, parsed, with its module present."""
+    netlist = netlist_from(design, level)
+    modules = parse_netlist(netlist)
+    if level not in modules:
+        raise GlsError(f"{netlist}: no module {level}")
+    return netlist, modules
+
+
+def check_partition_pins(top, partition, source):
+    """Fails where an instance and its partition's netlist disagree on pins."""
+    ports = partition.ports
+    inputs = {pin for pin, port in ports.items() if port.direction == "input"}
+    for inst in top.instances:
+        if inst.cell != partition.name:
+            continue
+        differ = (set(inst.pins) - set(ports)) | (inputs - set(inst.pins))
+        if differ:
+            raise GlsError(f"{plain(inst.name)} and {partition.name} in {source} differ in pins: "
+                           f"{' '.join(sorted(differ))}")
+
+
 def parse_ports(path, name):
     """Ports of one module, from the declarations alone."""
     text = Path(path).read_text()

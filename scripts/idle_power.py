@@ -15,8 +15,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gls_netlist
-from gls_netlist import (PARTITIONS, ROOT, GlsError, Timer, model_files, netlist_from,
-                         parse_netlist, plain, run)
+from gls_netlist import (PARTITIONS, ROOT, GlsError, Timer, check_partition_pins, load_netlist,
+                         model_files, plain, run)
 
 # Netlists and cell models are kept apart from the other gate-level runs.
 WORK = ROOT / "build" / "power"
@@ -50,24 +50,11 @@ def default_database(level):
     return final if final.is_file() else folder / "placed.odb"
 
 
-def check_partition_pins(top, partition, source):
-    ports = partition.ports
-    inputs = {pin for pin, port in ports.items() if port.direction == "input"}
-    for inst in top.instances:
-        if inst.cell != partition.name:
-            continue
-        differ = (set(inst.pins) - set(ports)) | (inputs - set(inst.pins))
-        if differ:
-            raise GlsError(f"{plain(inst.name)} and {partition.name} in {source} differ in pins: "
-                           f"{' '.join(sorted(differ))}")
-
-
 def chip_netlists(databases, folder):
-    netlists = {level: netlist_from(databases[level], level) for level in LEVELS}
-    modules = {level: parse_netlist(netlists[level]) for level in LEVELS}
+    netlists = {}
+    modules = {}
     for level in LEVELS:
-        if level not in modules[level]:
-            raise GlsError(f"{netlists[level]}: no module {level}")
+        netlists[level], modules[level] = load_netlist(databases[level], level)
     top = modules["zsc_top"]["zsc_top"]
     for name in PARTITIONS:
         check_partition_pins(top, modules[name][name], databases[name])

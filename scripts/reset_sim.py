@@ -9,8 +9,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from gls_netlist import (PARTITIONS, WORK, GlsError, Timer, fail, model_files, netlist_from,
-                         parse_netlist, partition_source, run)
+from gls_netlist import (PARTITIONS, WORK, GlsError, Timer, check_partition_pins, fail, load_netlist,
+                         model_files, partition_source, run)
 
 # -----------------------------------------------------------------------------
 # Rules
@@ -162,10 +162,7 @@ def main():
     overrides = dict(item.split("=", 1) for item in options.partition)
 
     try:
-        netlist = netlist_from(options.design, level)
-        modules = parse_netlist(netlist)
-        if level not in modules:
-            raise GlsError(f"{netlist}: no module {level}")
+        netlist, modules = load_netlist(options.design, level)
         module = modules[level]
         work = WORK / level / f"reset_{Path(options.design).stem}"
         work.mkdir(parents=True, exist_ok=True)
@@ -176,19 +173,9 @@ def main():
         defined = set(modules)
         for name in sorted(cells & set(PARTITIONS) - defined):
             source = partition_source(name, options.design, overrides)
-            partition_netlist = netlist_from(source, name)
-            partition_modules = parse_netlist(partition_netlist)
-            if name not in partition_modules:
-                raise GlsError(f"{partition_netlist}: no module {name}")
+            partition_netlist, partition_modules = load_netlist(source, name)
             # Unknown pins or floating inputs mean databases of two interfaces
-            ports = partition_modules[name].ports
-            inputs = {pin for pin, port in ports.items() if port.direction == "input"}
-            for inst in module.instances:
-                if inst.cell == name:
-                    differ = (set(inst.pins) - set(ports)) | (inputs - set(inst.pins))
-                    if differ:
-                        raise GlsError(f"{inst.name} and {name} in {source} differ in pins: "
-                                       f"{' '.join(sorted(differ))}")
+            check_partition_pins(module, partition_modules[name], source)
             netlists.append(partition_netlist)
             defined |= set(partition_modules)
             for other in partition_modules.values():

@@ -10,8 +10,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from gls_netlist import (BUFFER_CELL, INVERTER_CELL, SCAN_FLOP_CELL, WORK, GlsError, Timer,
-                         block_ports, cell_library, fail, model_files, netlist_from,
-                         parse_netlist, parse_ports, partition_source, pin_directions, plain,
+                         block_ports, cell_library, fail, load_netlist, model_files, netlist_from,
+                         parse_ports, partition_source, pin_directions, plain,
                          run, PARTITIONS)
 
 SHIFT_PERIOD_NS = 10
@@ -223,10 +223,7 @@ def main():
     overrides = dict(item.split("=", 1) for item in options.partition)
 
     try:
-        netlist = netlist_from(options.design, level)
-        modules = parse_netlist(netlist)
-        if level not in modules:
-            raise GlsError(f"{netlist}: no module {level}")
+        netlist, modules = load_netlist(options.design, level)
         module = modules[level]
         for name in ("scan_in", "scan_out"):
             if name not in module.ports:

@@ -61,30 +61,31 @@ set boxes [dict create \
   north      [list $eq_x0 [expr {$eq_y1 + 1}] $eq_x1 $core_y1]]
 
 # Moves
+proc place_in_box {inst x y box} {
+  lassign $box x0 y0 x1 y1
+  set master [$inst getMaster]
+  $inst setLocation [expr {min(max($x, $x0), $x1 - [$master getWidth])}] \
+    [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+}
+
 set report [open $out/reports/fences.txt w]
 set moved  {}
 foreach fence $::env(FENCES) {
   lassign [split $fence :] name box_name pattern
   lassign [dict get $boxes $box_name] x0 y0 x1 y1
-  set members 0
-  set box_x0 [expr {round($x0 * $dbu)}]
-  set box_y0 [expr {round($y0 * $dbu)}]
-  set box_x1 [expr {round($x1 * $dbu)}]
-  set box_y1 [expr {round($y1 * $dbu)}]
+  set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+  set members {}
   foreach inst [$block getInsts] {
-    if {![regexp -- $pattern [$inst getName]]} continue
-    incr members
-    lassign [$inst getLocation] x y
-    set master [$inst getMaster]
-    set x [expr {min(max($x, $box_x0), $box_x1 - [$master getWidth])}]
-    set y [expr {min(max($y, $box_y0), $box_y1 - [$master getHeight])}]
-    $inst setLocation $x $y
+    if {[regexp -- $pattern [$inst getName]]} {
+      lappend members $inst
+      place_in_box $inst {*}[$inst getLocation] $box
+    }
   }
-  if {$members == 0} {
+  if {$members eq ""} {
     error "fences: $name matches no instance"
   }
-  lappend moved [list $pattern $box_x0 $box_y0 $box_x1 $box_y1]
-  puts $report [format "%-10s %-10s %6d cells  %7.1f %7.1f %7.1f %7.1f" $name $box_name $members $x0 $y0 $x1 $y1]
+  lappend moved [list $box $members]
+  puts $report [format "%-10s %-10s %6d cells  %7.1f %7.1f %7.1f %7.1f" $name $box_name [llength $members] $x0 $y0 $x1 $y1]
 }
 close $report
 
@@ -115,9 +116,8 @@ proc net_ends {inst} {
 
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach entry $moved {
-    lassign $entry pattern box_x0 box_y0 box_x1 box_y1
-    foreach inst [$block getInsts] {
-      if {![regexp -- $pattern [$inst getName]]} continue
+    lassign $entry box members
+    foreach inst $members {
       set ends [net_ends $inst]
       if {$ends eq ""} continue
       set sum_x 0.0
@@ -127,11 +127,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
       }
-      set master [$inst getMaster]
-      set x [expr {round($sum_x / [llength $ends])}]
-      set y [expr {round($sum_y / [llength $ends])}]
-      $inst setLocation [expr {min(max($x, $box_x0), $box_x1 - [$master getWidth])}] \
-        [expr {min(max($y, $box_y0), $box_y1 - [$master getHeight])}]
+      place_in_box $inst [expr {round($sum_x / [llength $ends])}] [expr {round($sum_y / [llength $ends])}] $box
     }
   }
 }

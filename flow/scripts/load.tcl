@@ -17,8 +17,8 @@ file mkdir $out/reports
 # Timing views
 # -----------------------------------------------------------------------------
 
-# Placement times at SS alone. The clock tree and routing stages load SS and
-# FF together (STAGE_CORNERS), so that hold is repaired at both. A partition
+# Placement times at SS alone. The clock tree and routing stages load SS, TT
+# and FF together (STAGE_CORNERS), so that hold is repaired at each. A partition
 # view is written in a session of one corner (LIB_CORNER), because with both
 # loaded the fast view takes the slow clock-to-output.
 set corners {SS}
