@@ -6,23 +6,26 @@ module zsc_port_rx #(
   parameter int WIDTH       = 128,
   parameter int DEPTH       = 2,
   parameter int COUNT_WIDTH = 5,
-  parameter int INTERVAL    = 1
+  parameter int INTERVAL    = 1,
+  parameter bit HALVES      = 1'b0
 ) (
-  input  logic                   clk,
-  input  logic                   reset_n,
+  input  logic                        clk,
+  input  logic                        reset_n,
 
-  input  logic                   port_valid,
-  output logic                   port_ready,
-  input  logic [WIDTH-1:0]       port_data,
+  input  logic                        port_valid,
+  output logic                        port_ready,
+  input  logic [WIDTH-1:0]            port_data,
 
-  input  logic                   allow_load,
-  input  logic [COUNT_WIDTH-1:0] allow_count,
-  input  logic                   flush,
-  output logic                   quiet,
+  input  logic                        allow_load,
+  input  logic [COUNT_WIDTH-1:0]      allow_count,
+  input  logic                        flush,
+  output logic                        quiet,
 
-  output logic                   out_valid,
-  output logic [WIDTH-1:0]       out_data
+  output logic                        out_valid,
+  output logic [WIDTH/(HALVES+1)-1:0] out_data
 );
+
+  localparam int OUT_WIDTH = WIDTH / (HALVES + 1);
 
   // --------------------------------------------------------------------------
   // Core side inputs
@@ -183,10 +186,12 @@ module zsc_port_rx #(
   // Output register
   // --------------------------------------------------------------------------
 
-  // out_data holds between beats, so the core side can read a beat from its
-  // own capture flops for INTERVAL cycles
-  logic             out_valid_q;
-  logic [WIDTH-1:0] out_data_q;
+  // out_data holds until the next send
+  logic                 out_valid_q;
+  logic [OUT_WIDTH-1:0] out_data_q;
+  logic [WIDTH-1:0]     out_beat;
+
+  assign out_beat = head_valid ? head_data : capture_data_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -196,10 +201,29 @@ module zsc_port_rx #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      out_data_q <= head_valid ? head_data : capture_data_q;
+  if (HALVES) begin : g_halves
+
+    // The low half goes out with valid and the high half in the next cycle,
+    // which INTERVAL 2 leaves free
+    logic [OUT_WIDTH-1:0] high_q;
+
+    always_ff @(posedge clk) begin
+      if (send) begin
+        out_data_q <= out_beat[OUT_WIDTH-1:0];
+        high_q     <= out_beat[WIDTH-1:OUT_WIDTH];
+      end else if (out_valid_q) begin
+        out_data_q <= high_q;
+      end
     end
+
+  end else begin : g_whole
+
+    always_ff @(posedge clk) begin
+      if (send) begin
+        out_data_q <= out_beat;
+      end
+    end
+
   end
 
   assign out_valid = out_valid_q;

@@ -3,30 +3,32 @@
 // ============================================================================
 
 module zsc_port_tx #(
-  parameter int WIDTH = 128,
-  parameter int DEPTH = 5
+  parameter int WIDTH  = 128,
+  parameter int DEPTH  = 5,
+  parameter bit HALVES = 1'b0
 ) (
-  input  logic             clk,
-  input  logic             reset_n,
+  input  logic                        clk,
+  input  logic                        reset_n,
 
-  input  logic             in_valid,
-  output logic             in_room,
-  input  logic [WIDTH-1:0] in_data,
-  output logic             quiet,
+  input  logic                        in_valid,
+  output logic                        in_room,
+  input  logic [WIDTH/(HALVES+1)-1:0] in_data,
+  output logic                        quiet,
 
-  output logic             port_valid,
-  input  logic             port_ready,
-  output logic [WIDTH-1:0] port_data
+  output logic                        port_valid,
+  input  logic                        port_ready,
+  output logic [WIDTH-1:0]            port_data
 );
 
-  localparam int BUFFER = DEPTH - 1;
+  localparam int IN_WIDTH = WIDTH / (HALVES + 1);
+  localparam int BUFFER   = DEPTH - 1;
 
   // --------------------------------------------------------------------------
   // Input register
   // --------------------------------------------------------------------------
 
-  logic             in_valid_q;
-  logic [WIDTH-1:0] in_data_q;
+  logic                in_valid_q;
+  logic [IN_WIDTH-1:0] in_data_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -38,6 +40,47 @@ module zsc_port_tx #(
 
   always_ff @(posedge clk) begin
     in_data_q <= in_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Beat assembly
+  // --------------------------------------------------------------------------
+
+  logic             beat_valid;
+  logic [WIDTH-1:0] beat_data;
+  int               staged;
+
+  if (HALVES) begin : g_halves
+
+    // The core sends the low half with valid and the high half in the next
+    // cycle, so a beat is whole one cycle after its valid
+    logic                high_due_q;
+    logic [IN_WIDTH-1:0] low_q;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        high_due_q <= 1'b0;
+      end else begin
+        high_due_q <= in_valid_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (in_valid_q) begin
+        low_q <= in_data_q;
+      end
+    end
+
+    assign beat_valid = high_due_q;
+    assign beat_data  = {in_data_q, low_q};
+    assign staged     = int'(in_valid_q) + int'(high_due_q);
+
+  end else begin : g_whole
+
+    assign beat_valid = in_valid_q;
+    assign beat_data  = in_data_q;
+    assign staged     = int'(in_valid_q);
+
   end
 
   // --------------------------------------------------------------------------
@@ -62,7 +105,7 @@ module zsc_port_tx #(
   assign buffer_empty = buffer_count_q == 4'd0;
   assign advance      = ~out_valid_q | port_ready;
   assign buffer_pop   = advance & ~buffer_empty;
-  assign buffer_push  = in_valid_q & ~(advance & buffer_empty);
+  assign buffer_push  = beat_valid & ~(advance & buffer_empty);
   assign drain        = out_valid_q & port_ready;
 
   always_comb begin
@@ -77,7 +120,7 @@ module zsc_port_tx #(
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < BUFFER; entry++) begin
       if (buffer_push && write_q[entry]) begin
-        buffer_word[entry] <= in_data_q;
+        buffer_word[entry] <= beat_data;
       end
     end
   end
@@ -97,14 +140,14 @@ module zsc_port_tx #(
       end
       buffer_count_q <= buffer_count_q + {3'd0, buffer_push} - {3'd0, buffer_pop};
       if (advance) begin
-        out_valid_q <= ~buffer_empty | in_valid_q;
+        out_valid_q <= ~buffer_empty | beat_valid;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && (!buffer_empty || in_valid_q)) begin
-      out_data_q <= buffer_empty ? in_data_q : buffer_head;
+    if (advance && (!buffer_empty || beat_valid)) begin
+      out_data_q <= buffer_empty ? beat_data : buffer_head;
     end
   end
 
@@ -113,16 +156,17 @@ module zsc_port_tx #(
   // --------------------------------------------------------------------------
 
   // The caller registers in_room and then its own push, so a beat granted in
-  // cycle t reaches the input register in cycle t + 3. Room is therefore
-  // raised only if the queue also holds every beat that the last three
-  // grants can still bring, as if the port never took one.
+  // cycle t reaches the input register in cycle t + 3, and is whole in t + 4
+  // with HALVES. Room is therefore raised only if the queue also holds every
+  // beat still being assembled and every beat that the last three grants can
+  // still bring, as if the port never took one.
   logic       room_q;
   logic [1:0] room_history_q;
   logic       quiet_q;
   int         held;
 
   always_comb begin
-    held = int'(out_valid_q) + int'(buffer_count_q) + int'(in_valid_q) - int'(drain);
+    held = int'(out_valid_q) + int'(buffer_count_q) + staged - int'(drain);
     held = held + int'(room_q) + int'(room_history_q[0]) + int'(room_history_q[1]);
   end
 
@@ -134,7 +178,7 @@ module zsc_port_tx #(
     end else begin
       room_q         <= held < DEPTH;
       room_history_q <= {room_history_q[0], room_q};
-      quiet_q        <= ~out_valid_q & buffer_empty & ~in_valid_q;
+      quiet_q        <= ~out_valid_q & buffer_empty & (staged == 0);
     end
   end
 

@@ -42,17 +42,19 @@ module zsc_top_sin (
   logic [1:0]   grant_history_q;
   logic [12:0]  grant_count_q;
   logic         port_valid;
-  logic [255:0] port_data;
+  logic [127:0] port_data;
   logic         port_quiet;
   logic         port_quiet_q;
 
   // The stage sends at most one beat in two cycles, because a beat takes two
-  // cycles on a lane's load bus
+  // cycles on a lane's load bus. Only a 128-bit word crosses to the core,
+  // the low half with valid and the high half in the next cycle.
   zsc_port_rx #(
     .WIDTH       (256),
     .DEPTH       (2),
     .COUNT_WIDTH (13),
-    .INTERVAL    (2)
+    .INTERVAL    (2),
+    .HALVES      (1'b1)
   ) u_port (
     .clk         (clk),
     .reset_n     (reset_n),
@@ -68,15 +70,14 @@ module zsc_top_sin (
   );
 
   // --------------------------------------------------------------------------
-  // Beat registers
+  // Word registers
   // --------------------------------------------------------------------------
 
-  // beat_q copies the stage's output register every cycle. That register
-  // holds a beat for at least two cycles, so beat_q still holds it when the
-  // second word is sent.
+  // word_q copies the stage's output register every cycle, so it holds the
+  // low word with first_q and the high word with second_q
   logic         first_q;
   logic         second_q;
-  logic [255:0] beat_q;
+  logic [127:0] word_q;
 
   logic         job_active_q;
   logic         job_fill_q;
@@ -102,7 +103,7 @@ module zsc_top_sin (
   end
 
   always_ff @(posedge clk) begin
-    beat_q <= port_data;
+    word_q <= port_data;
   end
 
   // --------------------------------------------------------------------------
@@ -175,7 +176,7 @@ module zsc_top_sin (
       load_pbuf <= job_fill_q;
       load_col  <= {count_q[1:0], second_q};
       load_addr <= place_addr;
-      load_data <= (second_q ? beat_q[255:128] : beat_q[127:0]) & WORD_MASK;
+      load_data <= word_q & WORD_MASK;
     end else if (gather_valid) begin
       load_pbuf <= 1'b0;
       load_col  <= gather_col;

@@ -154,6 +154,7 @@ module zsc_top_sout (
   logic [255:0] beat;
   logic         room_seen_q;
   logic         out_push;
+  logic         send_q;
 
   // One-hot select keeps the fanout of each select bit to one beat
   logic [15:0] beat_select_q;
@@ -167,7 +168,9 @@ module zsc_top_sout (
     end
   end
 
-  assign out_push = draining_q & room_seen_q & ~abort;
+  // A beat crosses to the port stage as two words in consecutive cycles, so
+  // a push is never followed by another in the next cycle
+  assign out_push = draining_q & room_seen_q & ~send_q & ~abort;
 
   always_ff @(posedge clk) begin
     if (!reset_n || abort) begin
@@ -189,7 +192,7 @@ module zsc_top_sout (
         group_count_q <= group_count_q + 4'd1;
       end
 
-      if (out_push) begin
+      if (send_q) begin
         beat_q        <= beat_q + 4'd1;
         beat_select_q <= beat_select_q << 1;
         if (beat_q == 4'd15) begin
@@ -225,8 +228,7 @@ module zsc_top_sout (
   logic         out_room;
   logic         port_quiet;
   logic         port_quiet_q;
-  logic         send_q;
-  logic [255:0] send_data_q;
+  logic [127:0] send_data_q;
   logic [1:0]   send_history_q;
 
   always_ff @(posedge clk) begin
@@ -243,15 +245,21 @@ module zsc_top_sout (
     end
   end
 
+  // The high word is read in the cycle after the push, before an abort seen
+  // in that cycle clears the beat select. The row buffer is not written while
+  // it drains, because a streamed fold starts a pair only when it is empty.
   always_ff @(posedge clk) begin
     if (out_push) begin
-      send_data_q <= beat;
+      send_data_q <= beat[127:0];
+    end else if (send_q) begin
+      send_data_q <= beat[255:128];
     end
   end
 
   zsc_port_tx #(
-    .WIDTH (256),
-    .DEPTH (5)
+    .WIDTH  (256),
+    .DEPTH  (5),
+    .HALVES (1'b1)
   ) u_port (
     .clk        (clk),
     .reset_n    (reset_n),

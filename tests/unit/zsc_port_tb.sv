@@ -32,8 +32,11 @@ module zsc_port_tb;
   // Receiving stages, stream and transcript settings
   // --------------------------------------------------------------------------
 
-  localparam int COUNT_WIDTH = 13;
+  // Unit 0 of each kind passes a beat as two halves, as the stream stages do
+  localparam int COUNT_WIDTH  = 13;
+  localparam int HALF_WIDTH   = WIDTH / 2;
   localparam int INTERVAL [2] = '{2, 1};
+  localparam bit HALVES   [2] = '{1'b1, 1'b0};
 
   logic                   rx_port_valid [2];
   logic                   rx_port_ready [2];
@@ -45,7 +48,9 @@ module zsc_port_tb;
   logic                   rx_out_valid  [2];
   logic [WIDTH-1:0]       rx_out_data   [2];
 
-  zsc_port_rx #(.WIDTH(WIDTH), .DEPTH(2), .COUNT_WIDTH(COUNT_WIDTH), .INTERVAL(2)) u_rx_stream (
+  assign rx_out_data[0][WIDTH-1:HALF_WIDTH] = '0;
+
+  zsc_port_rx #(.WIDTH(WIDTH), .DEPTH(2), .COUNT_WIDTH(COUNT_WIDTH), .INTERVAL(2), .HALVES(1'b1)) u_rx_stream (
     .clk         (clk),
     .reset_n     (reset_n),
     .port_valid  (rx_port_valid[0]),
@@ -56,7 +61,7 @@ module zsc_port_tb;
     .flush       (rx_flush[0]),
     .quiet       (rx_quiet[0]),
     .out_valid   (rx_out_valid[0]),
-    .out_data    (rx_out_data[0])
+    .out_data    (rx_out_data[0][HALF_WIDTH-1:0])
   );
 
   zsc_port_rx #(.WIDTH(WIDTH), .DEPTH(0), .COUNT_WIDTH(COUNT_WIDTH), .INTERVAL(1)) u_rx_word (
@@ -74,27 +79,39 @@ module zsc_port_tb;
   );
 
   // --------------------------------------------------------------------------
-  // Sending stage
+  // Sending stages, stream and transcript settings
   // --------------------------------------------------------------------------
 
-  logic             tx_in_valid;
-  logic             tx_in_room;
-  logic [WIDTH-1:0] tx_in_data;
-  logic             tx_quiet;
-  logic             tx_port_valid;
-  logic             tx_port_ready;
-  logic [WIDTH-1:0] tx_port_data;
+  logic             tx_in_valid   [2];
+  logic             tx_in_room    [2];
+  logic [WIDTH-1:0] tx_in_data    [2];
+  logic             tx_quiet      [2];
+  logic             tx_port_valid [2];
+  logic             tx_port_ready [2];
+  logic [WIDTH-1:0] tx_port_data  [2];
 
-  zsc_port_tx #(.WIDTH(WIDTH)) u_tx (
+  zsc_port_tx #(.WIDTH(WIDTH), .HALVES(1'b1)) u_tx_stream (
     .clk        (clk),
     .reset_n    (reset_n),
-    .in_valid   (tx_in_valid),
-    .in_room    (tx_in_room),
-    .in_data    (tx_in_data),
-    .quiet      (tx_quiet),
-    .port_valid (tx_port_valid),
-    .port_ready (tx_port_ready),
-    .port_data  (tx_port_data)
+    .in_valid   (tx_in_valid[0]),
+    .in_room    (tx_in_room[0]),
+    .in_data    (tx_in_data[0][HALF_WIDTH-1:0]),
+    .quiet      (tx_quiet[0]),
+    .port_valid (tx_port_valid[0]),
+    .port_ready (tx_port_ready[0]),
+    .port_data  (tx_port_data[0])
+  );
+
+  zsc_port_tx #(.WIDTH(WIDTH)) u_tx_word (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .in_valid   (tx_in_valid[1]),
+    .in_room    (tx_in_room[1]),
+    .in_data    (tx_in_data[1]),
+    .quiet      (tx_quiet[1]),
+    .port_valid (tx_port_valid[1]),
+    .port_ready (tx_port_ready[1]),
+    .port_data  (tx_port_data[1])
   );
 
   // --------------------------------------------------------------------------
@@ -119,6 +136,16 @@ module zsc_port_tb;
     return ($urandom_range(99) < percent);
   endfunction
 
+  // Beat n carries n in its low half and the complement of n in its high
+  // half, so a lost, repeated or swapped half shows
+  function automatic logic [WIDTH-1:0] pattern(input int unsigned number);
+    return {~HALF_WIDTH'(number), HALF_WIDTH'(number)};
+  endfunction
+
+  function automatic logic [WIDTH-1:0] first_word(input int unit, input logic [WIDTH-1:0] beat);
+    return HALVES[unit] ? WIDTH'(beat[HALF_WIDTH-1:0]) : beat;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Receiving scoreboards
   // --------------------------------------------------------------------------
@@ -130,8 +157,10 @@ module zsc_port_tb;
   int               rx_delivered [2];
   bit               rx_flushed   [2];
   bit               rx_grace     [2];
+  bit               rx_high_due  [2];
   int               rx_gap       [2];
   logic [WIDTH-1:0] rx_last_data [2];
+  logic [WIDTH-1:0] rx_high_data [2];
 
   function automatic bit rx_pending(input int unit);
     return (rx_taken[unit] < rx_allowed[unit]) || (rx_delivered[unit] < rx_taken[unit]);
@@ -146,8 +175,9 @@ module zsc_port_tb;
           check(!rx_port_ready[unit] && !rx_out_valid[unit],
                 $sformatf("rx%0d: ready or valid high in reset", unit));
         end
-        rx_gap[unit]   = INTERVAL[unit];
-        rx_grace[unit] = 1'b0;
+        rx_gap[unit]      = INTERVAL[unit];
+        rx_grace[unit]    = 1'b0;
+        rx_high_due[unit] = 1'b0;
       end else begin
         // port side
         if (rx_port_valid[unit] && rx_port_ready[unit]) begin
@@ -162,17 +192,24 @@ module zsc_port_tb;
           check(!rx_flushed[unit] || rx_grace[unit], $sformatf("rx%0d: beat delivered after a flush", unit));
           check(rx_gap[unit] >= INTERVAL[unit],
                 $sformatf("rx%0d: beats %0d cycles apart", unit, rx_gap[unit]));
-          check(rx_out_data[unit] == WIDTH'(rx_next_take[unit]),
-                $sformatf("rx%0d: got %0d expected %0d", unit, rx_out_data[unit], rx_next_take[unit]));
-          rx_next_take[unit] = rx_out_data[unit] + 1;
+          check(rx_out_data[unit] == first_word(unit, pattern(rx_next_take[unit])),
+                $sformatf("rx%0d: got %0h expected beat %0d", unit, rx_out_data[unit], rx_next_take[unit]));
+          rx_high_data[unit] = WIDTH'(pattern(rx_next_take[unit]) >> HALF_WIDTH);
+          rx_high_due[unit]  = HALVES[unit];
           rx_last_data[unit] = rx_out_data[unit];
+          rx_next_take[unit]++;
           rx_delivered[unit]++;
           rx_gap[unit] = 1;
         end else begin
-          if (rx_gap[unit] < INTERVAL[unit]) begin
+          if (rx_high_due[unit]) begin
+            check(rx_out_data[unit] == rx_high_data[unit],
+                  $sformatf("rx%0d: high half %0h expected %0h", unit, rx_out_data[unit], rx_high_data[unit]));
+            rx_last_data[unit] = rx_out_data[unit];
+          end else if (rx_gap[unit] < INTERVAL[unit]) begin
             check(rx_out_data[unit] == rx_last_data[unit],
                   $sformatf("rx%0d: data changed in the cycle after a beat", unit));
           end
+          rx_high_due[unit] = 1'b0;
           rx_gap[unit]++;
         end
         rx_grace[unit] = 1'b0;
@@ -213,7 +250,7 @@ module zsc_port_tb;
         end
         if (draining) begin
           rx_port_valid[unit] = rx_taken[unit] < rx_allowed[unit];
-          rx_port_data[unit]  = WIDTH'(rx_next_send[unit]);
+          rx_port_data[unit]  = pattern(rx_next_send[unit]);
           continue;
         end
 
@@ -237,81 +274,97 @@ module zsc_port_tb;
         if (!rx_port_valid[unit] || rx_port_ready[unit]) begin
           rx_port_valid[unit] = chance(valid_pct);
         end
-        rx_port_data[unit] = WIDTH'(rx_next_send[unit]);
+        rx_port_data[unit] = pattern(rx_next_send[unit]);
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Sending scoreboard
+  // Sending scoreboards
   // --------------------------------------------------------------------------
 
-  int unsigned tx_next_push;
-  int unsigned tx_next_out;
-  int          tx_pushed;
-  int          tx_sent;
-  bit          tx_held;
-  logic [WIDTH-1:0] tx_held_data;
+  int unsigned      tx_next_push [2];
+  int unsigned      tx_next_out  [2];
+  int               tx_pushed    [2];
+  int               tx_sent      [2];
+  bit               tx_held      [2];
+  logic [WIDTH-1:0] tx_held_data [2];
 
   always @(posedge clk) begin
-    if (!reset_n) begin
-      if (reset_age > 0) begin
-        check(!tx_port_valid && !tx_in_room, "tx: valid or room high in reset");
-      end
-      tx_held = 1'b0;
-    end else begin
-      if (tx_in_valid) begin
-        tx_pushed++;
-      end
-      if (tx_held) begin
-        check(tx_port_valid, "tx: valid dropped without a transfer");
-        check(tx_port_data == tx_held_data, "tx: data changed before the transfer");
-      end
-      if (tx_port_valid) begin
-        check(tx_port_data == WIDTH'(tx_next_out),
-              $sformatf("tx: sent %0d expected %0d", tx_port_data, tx_next_out));
-        if (tx_port_ready) begin
-          tx_next_out = tx_port_data + 1;
-          tx_sent++;
-          tx_held = 1'b0;
-        end else begin
-          tx_held      = 1'b1;
-          tx_held_data = tx_port_data;
+    for (int unit = 0; unit < 2; unit++) begin
+      if (!reset_n) begin
+        if (reset_age > 0) begin
+          check(!tx_port_valid[unit] && !tx_in_room[unit], $sformatf("tx%0d: valid or room high in reset", unit));
         end
+        tx_held[unit] = 1'b0;
       end else begin
-        tx_held = 1'b0;
+        if (tx_in_valid[unit]) begin
+          tx_pushed[unit]++;
+        end
+        if (tx_held[unit]) begin
+          check(tx_port_valid[unit], $sformatf("tx%0d: valid dropped without a transfer", unit));
+          check(tx_port_data[unit] == tx_held_data[unit], $sformatf("tx%0d: data changed before the transfer", unit));
+        end
+        if (tx_port_valid[unit]) begin
+          check(tx_port_data[unit] == pattern(tx_next_out[unit]),
+                $sformatf("tx%0d: sent %0h expected beat %0d", unit, tx_port_data[unit], tx_next_out[unit]));
+          if (tx_port_ready[unit]) begin
+            tx_next_out[unit]++;
+            tx_sent[unit]++;
+            tx_held[unit] = 1'b0;
+          end else begin
+            tx_held[unit]      = 1'b1;
+            tx_held_data[unit] = tx_port_data[unit];
+          end
+        end else begin
+          tx_held[unit] = 1'b0;
+        end
       end
     end
   end
 
   // The driver acts as the core side does: in_room goes through one register
-  // and the push through another, so a push follows room by two cycles
-  bit [1:0] tx_room_history;
+  // and the push through another, so a push follows room by two cycles. A
+  // stream push sends the low half with valid and the high half in the next
+  // cycle, and the input carries noise whenever it carries no word.
+  bit [1:0] tx_room_history [2];
+  bit       tx_high_now     [2];
 
   initial begin : tx_driver
-    tx_in_valid     = 1'b0;
-    tx_in_data      = '0;
-    tx_port_ready   = 1'b0;
-    tx_next_push    = 0;
-    tx_next_out     = 0;
-    tx_pushed       = 0;
-    tx_sent         = 0;
-    tx_room_history = 2'b00;
+    for (int unit = 0; unit < 2; unit++) begin
+      tx_in_valid[unit]     = 1'b0;
+      tx_in_data[unit]      = '0;
+      tx_port_ready[unit]   = 1'b0;
+      tx_next_push[unit]    = 0;
+      tx_next_out[unit]     = 0;
+      tx_pushed[unit]       = 0;
+      tx_sent[unit]         = 0;
+      tx_room_history[unit] = 2'b00;
+    end
     forever begin
       @(posedge clk);
       #1;
-      if (tx_in_valid) begin
-        tx_next_push++;
+      for (int unit = 0; unit < 2; unit++) begin
+        tx_high_now[unit] = HALVES[unit] && tx_in_valid[unit];
+        if (tx_in_valid[unit]) begin
+          tx_next_push[unit]++;
+        end
+        if (draining || !reset_n) begin
+          tx_in_valid[unit]   = 1'b0;
+          tx_port_ready[unit] = 1'b1;
+        end else begin
+          tx_in_valid[unit]   = tx_room_history[unit][1] && !tx_high_now[unit] && chance(valid_pct);
+          tx_port_ready[unit] = chance(ready_pct);
+        end
+        if (tx_high_now[unit]) begin
+          tx_in_data[unit] = WIDTH'(pattern(tx_next_push[unit] - 1) >> HALF_WIDTH);
+        end else if (tx_in_valid[unit]) begin
+          tx_in_data[unit] = first_word(unit, pattern(tx_next_push[unit]));
+        end else begin
+          tx_in_data[unit] = WIDTH'($urandom);
+        end
+        tx_room_history[unit] = {tx_room_history[unit][0], tx_in_room[unit]};
       end
-      if (draining || !reset_n) begin
-        tx_in_valid   = 1'b0;
-        tx_port_ready = 1'b1;
-      end else begin
-        tx_in_valid   = tx_room_history[1] && chance(valid_pct);
-        tx_port_ready = chance(ready_pct);
-      end
-      tx_in_data      = WIDTH'(tx_next_push);
-      tx_room_history = {tx_room_history[0], tx_in_room};
     end
   end
 
@@ -343,10 +396,12 @@ module zsc_port_tb;
         check(rx_delivered[unit] == rx_taken[unit],
               $sformatf("rx%0d: %0d taken, %0d delivered after %s", unit, rx_taken[unit], rx_delivered[unit], name));
       end
+      check(tx_quiet[unit] && !tx_port_valid[unit], $sformatf("tx%0d: not quiet after %s", unit, name));
+      check(tx_sent[unit] == tx_pushed[unit],
+            $sformatf("tx%0d: %0d pushed, %0d sent after %s", unit, tx_pushed[unit], tx_sent[unit], name));
     end
-    check(tx_quiet && !tx_port_valid, $sformatf("tx: not quiet after %s", name));
-    check(tx_sent == tx_pushed, $sformatf("tx: %0d pushed, %0d sent after %s", tx_pushed, tx_sent, name));
-    $display("%s: rx stream %0d beats, rx word %0d beats, tx %0d beats", name, rx_delivered[0], rx_delivered[1], tx_sent);
+    $display("%s: rx stream %0d beats, rx word %0d beats, tx stream %0d beats, tx word %0d beats",
+             name, rx_delivered[0], rx_delivered[1], tx_sent[0], tx_sent[1]);
   endtask
 
   // Streams restart from the scoreboard's position after a reset
@@ -361,24 +416,28 @@ module zsc_port_tb;
       rx_allowed[unit]   = rx_taken[unit];
       rx_delivered[unit] = rx_taken[unit];
       rx_flushed[unit]   = 1'b0;
+      tx_next_out[unit]  = tx_next_push[unit];
+      tx_pushed[unit]    = tx_sent[unit];
     end
-    tx_next_out = tx_next_push;
-    tx_pushed   = tx_sent;
     reset_n = 1'b1;
   endtask
 
   // Throughput with valid and ready always high
   task automatic measure(input string name);
     int rx_before [2];
-    int tx_before;
-    for (int unit = 0; unit < 2; unit++) rx_before[unit] = rx_delivered[unit];
-    tx_before = tx_sent;
+    int tx_before [2];
+    for (int unit = 0; unit < 2; unit++) begin
+      rx_before[unit] = rx_delivered[unit];
+      tx_before[unit] = tx_sent[unit];
+    end
     run_phase(1000, 100, 100, 0);
-    $display("%s: per 1000 cycles rx stream %0d, rx word %0d, tx %0d", name,
-             rx_delivered[0] - rx_before[0], rx_delivered[1] - rx_before[1], tx_sent - tx_before);
+    $display("%s: per 1000 cycles rx stream %0d, rx word %0d, tx stream %0d, tx word %0d", name,
+             rx_delivered[0] - rx_before[0], rx_delivered[1] - rx_before[1],
+             tx_sent[0] - tx_before[0], tx_sent[1] - tx_before[1]);
     check(rx_delivered[0] - rx_before[0] >= 495, "rx stream: below one beat in two cycles");
     check(rx_delivered[1] - rx_before[1] >= 990, "rx word: below one beat a cycle");
-    check(tx_sent - tx_before >= 990, "tx: below one beat a cycle");
+    check(tx_sent[0] - tx_before[0] >= 495, "tx stream: below one beat in two cycles");
+    check(tx_sent[1] - tx_before[1] >= 990, "tx word: below one beat a cycle");
   endtask
 
   initial begin
