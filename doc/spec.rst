@@ -130,7 +130,7 @@ modes.
 =========== ================ =========================================================
 Mode        Condition        Rows
 =========== ================ =========================================================
-streamed    m > 10           each lane's 2^(m-2) rows arrive on sin_, twice
+streamed    m > 10           each lane's 2^(m-2) rows arrive on ``sin_``, twice
 on-chip     3 <= m <= 10     each lane holds 2^(m-2) rows in its banks
 gathered    m <= 2           lane 0 holds all 2^m rows; lanes 1 to 3 are ignored
 =========== ================ =========================================================
@@ -483,21 +483,52 @@ static IR drop                         0.5% in each partition, 1.5% in the top
 ------------
 
 The partitions are square and route to M6 with their supply pins on M6. The
-top is a 1.5:1 rectangle routing to M7, with M8 and M9 for power. The outlines
-below come from the placed cell areas of the flow runs named in runs/runs.rst
-(runs 9, 10 and 11) and are fixed again at RTL freeze, together with the
-Revision B outline.
+top is a 1.5:1 rectangle routing to M7, with M8 and M9 for power. Both
+outlines were derived together at RTL freeze from the routed partitions
+(runs 18 and 19 in runs/runs.rst). Partitions stand on a 1.728 um grid in x
+and y, the common multiple of the 0.054 um site and the M3, M5 and M7 pitches,
+so a partition that moves keeps its pins on the top's tracks. The die height
+is a multiple of the 0.27 um row and the width is 1.5 times the height.
 
-========================== ================ =================================================
-Item                       Size             Derivation
-========================== ================ =================================================
-zsc_lane core              178.2 um square  (5,978 um2 cells + 11,236 um2 banks) / 54%
-zsc_eq core                180.4 um square  (5,644 um2 cells + 11,236 um2 banks) / 52%
-partition die              core + 2.16 um   halo for the M5 and M6 rings of each side
-channels                   11.0 um          at most 12 um, on the 1.728 um grid in x
-margins                    west 12.1, south 17.3, north 16.3, east 34.2 um
-top die                    617.7 x 411.8 um three columns and two rows of partitions, 1.5:1
-========================== ================ =================================================
+The sizes of both revisions are given in the following table.
+
+========================== ===================== ===================== ====================================
+Item                       Base                  Revision B            Derivation
+========================== ===================== ===================== ====================================
+zsc_lane                   182.52 um square      unchanged             core 180.36 um, 56.5% after routing
+zsc_eq                     185.76 um square      unchanged             core 183.60 um, 54.3% after routing
+partition ring             1.08 um each side     unchanged             M5 and M6 rings around the core
+west channel               11.016 um             9.288 um              at most 12 um, at least 8 um in B
+east channel               11.232 um             9.504 um              as the west channel
+horizontal channel         11.016 um             11.016 um             rows unchanged
+margins (W, S, N, E)       12.1, 17.3, 20.3,     12.1, 17.3, 20.3,     east margin takes the rest
+                           40.2 um               6.1 um
+strip                      none                  37.530 um             0.06 x 625.320 um, up to 695 sites
+die                        625.320 x 416.880 um  587.790 x 416.880 um  base 1.5:1 from the east margin
+die area                   0.2607 mm2            0.2450 mm2
+========================== ===================== ===================== ====================================
+
+The partitions' lower-left corners are given in the following table, in um
+and in steps of the 1.728 um grid.
+
+========== ============ ============================ ============================
+Instance   Orientation  Base x, y                    Revision B x, y
+========== ============ ============================ ============================
+u_lane0    R0           12.096 (7), 210.816 (122)    12.096 (7), 210.816
+u_eq       R0           205.632 (119), 210.816       203.904 (118), 210.816
+u_lane1    MY           402.624 (233), 210.816       399.168 (231), 210.816
+u_lane2    R0           12.096 (7), 17.280 (10)      12.096 (7), 17.280
+u_lane3    MY           402.624 (233), 17.280        399.168 (231), 17.280
+========== ============ ============================ ============================
+
+The base east margin is set so that Revision B keeps 6.1 um east of u_lane1
+and u_lane3 with channels of at least 8 um. With the 32 um of the first
+floorplans the strip would have left 0.4 um. In Revision B the ``tr_`` stages no
+longer fit in the east margin, so they are placed again in the east end of
+the horizontal channel and the east vertical channel, within the 500 ps pin
+budget. West, north and south pins keep their positions. The south pins stand
+in the west 94% of the base width and the north pins above u_eq, so all of
+them lie west of the strip.
 
 The partitions stand in a 3 x 2 grid: u_lane0, u_eq and u_lane1 (mirrored
 MY) in the north row, u_lane2, the top region and u_lane3 (mirrored MY) in
@@ -510,8 +541,7 @@ trial stood along the north edge. The lane's clock pin is at the middle of its
 east face, because one layout serves both rows. zsc_eq drives eqv from two
 equal registers. The west copy and the sum buses of u_lane0 and u_lane2 stand
 on its west face, the east copy and the sums of u_lane1 and u_lane3 on its
-east face, and every other port on its south face. Partitions stand on the
-1.728 um grid in x and y.
+east face, and every other port on its south face.
 
 7.2 Track budget
 ----------------
@@ -533,10 +563,10 @@ vertical channel, north half  crossings u_lane0 to u_eq: eqv, sum          258  
 vertical channel, south half  u_lane2 (u_lane3) to zsc_eq: eqv, sum        258      707 (M3, M5, M7)
 vertical channel, south half  crossings u_lane2 to top region: ucode,      303      401 (M4, M6)
                               load, unload
-horizontal channel, west      sin_ from the west margin                    146      401 (M4, M6)
-horizontal channel, east      tr_ from the east margin                     260      401 (M4, M6)
-south margin                  sout_ to the west margin                     132      630 (M4, M6)
-north margin                  ahb_, fabric_clk, fabric_rst_n               84       594 (M4, M6)
+horizontal channel, west      ``sin_`` from the west margin                146      401 (M4, M6)
+horizontal channel, east      ``tr_`` from the east margin                 260      401 (M4, M6)
+south margin                  ``sout_`` to the west margin                 132      630 (M4, M6)
+north margin                  ``ahb_``, fabric_clk, fabric_rst_n           84       594 (M4, M6)
 ============================= ============================================ ======== ===============
 
 A lane's buses to the top region stand at the south end of its port face and

@@ -35,8 +35,13 @@ foreach inst [$block getInsts] {
 }
 
 repair_clock_inverters
+set clock_nets {}
+if {[env_list CLOCK_ROUTES] ne ""} {
+  source flow/scripts/clock_plan.tcl
+  set clock_nets [list -clk_nets $plan_clock_nets]
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}[env_list CTS_ARGS]
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$clock_nets {*}[env_list CTS_ARGS]
 set leaves [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]
 foreach entry $macro_clocks {
   lassign $entry iterm net_name
@@ -76,6 +81,9 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+if {[env_list CLOCK_ROUTES] ne ""} {
+  plan_balance $branches 3
+}
 estimate_parasitics -placement
 detailed_placement -max_displacement {2000 600}
 report_corner_slacks tree

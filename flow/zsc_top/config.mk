@@ -51,11 +51,13 @@ include $(PROJECT_ROOT)/flow/common.mk
 # -----------------------------------------------------------------------------
 
 # Margins are west, south, north and east. The east margin holds the tr_
-# boundary registers and takes whatever width the 1.5:1 outline leaves.
+# boundary registers. It is 40 um so that Revision B, 37.53 um narrower,
+# still leaves 6.1 um east of u_lane1 with its channels at 9.3 and 9.5 um
+# (specification section 7.1).
 export FLOORPLAN_SCRIPT = flow/scripts/floorplan_top.tcl
 export PDN_SCRIPT       = flow/scripts/pdn_top.tcl
 export CHANNEL_WIDTH    = 12
-export DIE_MARGINS      = 12 16 16 32
+export DIE_MARGINS      = 12 16 16 40
 export PIN_RULES        = sout_*:west sin_*:west tr_*:east ahb_h[a-q]*:north ahb_hreadyout:north \
                           fabric_rst_n:north ahb_hresp:north ahb_*:north fabric_*:north *:south
 
@@ -85,6 +87,31 @@ export GLOBAL_ROUTE_ARGS = -use_cugr
 # chain (setup -9.3 ns after the tree), so the top's tree is built without
 # insertion-delay balancing.
 export CTS_ARGS         = -no_insertion_delay
+
+# Planned trunk (clock_plan.tcl). The root gates stand at the hub, chains run
+# along the channels to each partition's clock pin and to the margins, and
+# the tree builder grows trees below the zone taps only. The trunk and the
+# top's trees are SLVT, because the 406 um from core_clk to the north lanes'
+# pins leaves the lanes' registers near the 595 ps insertion limit. A
+# partition's insertion is the mean arrival at its registers behind its pin
+# at SS (runs 18 and 19).
+export CLOCK_HUB          = 298,60
+export CLOCK_ROUTES       = lane0_clk:298,205:200,205:200,302 lane1_clk:298,205:397,205:397,302 \
+                            lane2_clk:298,108:200,108 lane3_clk:298,108:397,108 eq_clk:298,205 \
+                            west:298,205:6,205 east:298,205:605,205 centre ungated
+export CLOCK_ZONE_WEST    = 0,100
+export CLOCK_ZONE_CENTRE  = 100,500
+export CLOCK_ZONE_EAST    = 500,700
+export CLOCK_SPLIT_Y      = 205
+export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRUNK_STEP   = 90
+export CLOCK_ROOT_GATE    = ICGx2_ASAP7_75t_SL
+export CLOCK_DELAY_CELL   = BUFx2_ASAP7_75t_R
+export CLOCK_DELAY_PS     = 30
+export CLOCK_INSERTION_ZSC_LANE = 310
+export CLOCK_INSERTION_ZSC_EQ   = 315
+export CTS_ROOT_BUFFER    = BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS        = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 
 # The first detailed route of the top starts from global-route overflow, so
 # it stops after 12 iterations and keeps what violations remain.

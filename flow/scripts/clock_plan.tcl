@@ -1,0 +1,357 @@
+# =============================================================================
+# clock_plan.tcl : core-clock trunk, zone taps and branch balancing
+# =============================================================================
+
+# The tree builder spans one tree over the whole die, which put the top's
+# registers at 760 ps. The trunk is therefore laid by hand: a root buffer at
+# core_clk, the root gates at a hub, buffer chains along the channels to each
+# partition's clock pin and to taps in the margins and the top region. The
+# tree builder then grows a tree below each tap only, and every branch is
+# padded at its end to the latest one, counting a partition's own insertion.
+
+set plan_db     [ord::get_db]
+set plan_block  [ord::get_db_block]
+set plan_dbu    [$plan_block getDbUnitsPerMicron]
+set plan_buffer [$plan_db findMaster $::env(CLOCK_TRUNK_BUFFER)]
+set plan_delay  [$plan_db findMaster $::env(CLOCK_DELAY_CELL)]
+set plan_step   $::env(CLOCK_TRUNK_STEP)
+
+proc plan_inst {master name x y} {
+  set inst [odb::dbInst_create $::plan_block $master $name]
+  $inst setLocation [expr {round($x * $::plan_dbu)}] [expr {round($y * $::plan_dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc plan_net {name} {
+  set net [odb::dbNet_create $::plan_block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc plan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Buffers along a Manhattan path (x first on each leg), the first at its
+# start and then one every CLOCK_TRUNK_STEP um, and with closed set also one
+# at its end. Returns the last buffer's net.
+proc plan_chain {name net points {closed 0}} {
+  set positions [list [lindex $points 0]]
+  set since 0.0
+  set previous [lindex $points 0]
+  foreach point [lrange $points 1 end] {
+    lassign $previous x0 y0
+    lassign $point x1 y1
+    foreach leg [list [list $x0 $y0 $x1 $y0] [list $x1 $y0 $x1 $y1]] {
+      lassign $leg ax ay bx by
+      set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+      if {$length == 0} continue
+      set along [expr {$::plan_step - $since}]
+      while {$along < $length} {
+        set fraction [expr {$along / $length}]
+        lappend positions [list [expr {$ax + ($bx - $ax) * $fraction}] [expr {$ay + ($by - $ay) * $fraction}]]
+        set along [expr {$along + $::plan_step}]
+      }
+      set since [expr {$length - ($along - $::plan_step)}]
+    }
+    set previous $point
+  }
+  if {$closed && $since > 10.0} {
+    lappend positions [lindex $points end]
+  }
+  set index 0
+  foreach position $positions {
+    lassign $position x y
+    set inst [plan_inst $::plan_buffer clkplan_${name}_$index $x $y]
+    set out  [plan_net clkplan_${name}_$index]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    set net $out
+    incr index
+  }
+  return $net
+}
+
+# Delay cells in series in front of one clock input pin, all at one spot.
+proc plan_pad {name iterm count x y} {
+  if {$count <= 0} return
+  set net [$iterm getNet]
+  $iterm disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [plan_inst $::plan_delay clkpad_${name}_$index $x $y]
+    set out  [plan_net clkpad_${name}_$index]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    set net $out
+  }
+  $iterm connect $net
+}
+
+proc plan_point {text} {
+  return [split $text ,]
+}
+
+proc plan_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list [expr {double($x) / $::plan_dbu}] [expr {double($y) / $::plan_dbu}]]
+}
+
+# Register clock pins below a net, through buffers, inverters and clock gates.
+proc plan_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} continue
+    if {[regexp {^(BUF|INV|HB|ICG)} [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set pins [concat $pins [plan_registers [$output getNet]]]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins [[$iterm getInst] getName]/CLK
+    }
+  }
+  return $pins
+}
+
+proc plan_mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach name $pins {
+    set pin  [get_pins $name]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} continue
+    set total [expr {$total + [sta::time_sta_ui [$path arrival]]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock_plan: no timed register among [llength $pins] pins"
+  }
+  return [expr {$total / $count}]
+}
+
+# -----------------------------------------------------------------------------
+# Root buffer, hub and root gates
+# -----------------------------------------------------------------------------
+
+set root_net  [$plan_block findNet core_clk]
+set hub       [plan_point $::env(CLOCK_HUB)]
+set root_pin  [lindex [[[$plan_block findBTerm core_clk] getBBox] xMin] 0]
+set root_xy   [list [expr {double($root_pin) / $plan_dbu}] 2.0]
+
+# Every sink of core_clk other than the root gates moves to a net of its own,
+# and the root buffer drives the gates and that net's chain from the hub.
+set root_gates {}
+set ungated    {}
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[regexp {^u_gate_[a-z0-9]+\.u_icg$} [$inst getName]]} {
+    lappend root_gates $inst
+  } else {
+    lappend ungated $iterm
+  }
+}
+foreach iterm $ungated {
+  $iterm disconnect
+}
+set hub_net [plan_chain root [$plan_block findNet core_clk] [list $root_xy $hub]]
+foreach inst $root_gates {
+  $inst swapMaster [$plan_db findMaster $::env(CLOCK_ROOT_GATE)]
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $hub_net
+  lassign $hub x y
+  $inst setLocation [expr {round($x * $plan_dbu)}] [expr {round($y * $plan_dbu)}]
+}
+
+# -----------------------------------------------------------------------------
+# Branches
+# -----------------------------------------------------------------------------
+
+# Each route names a root-gate net or a zone and the waypoints from the hub.
+# A partition's chain ends at its clock pin. A zone's chain ends at a
+# junction that drives one tap for each half of the zone, at the centroid of
+# that half's clock pins.
+set branches {}
+set tap_nets {}
+set ungated_tap ""
+foreach route $::env(CLOCK_ROUTES) {
+  set fields [split $route :]
+  set name   [lindex $fields 0]
+  set points [list $hub]
+  foreach text [lrange $fields 1 end] {
+    lappend points [plan_point $text]
+  }
+
+  if {[string match *_clk $name]} {
+    set net [$plan_block findNet $name]
+    set partition ""
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set partition $iterm
+      }
+    }
+    if {$partition eq ""} {
+      error "clock_plan: $name drives no partition"
+    }
+    $partition disconnect
+    lappend points [plan_location $partition]
+    set end [plan_chain [regsub {_clk$} $name {}] $net $points]
+    $partition connect $end
+    set master [[[$partition getInst] getMaster] getName]
+    lappend branches [list $name partition $partition $::env(CLOCK_INSERTION_[string toupper $master])]
+    continue
+  }
+
+  # Zone sinks: top_clk's by their x range, or core_clk's ungated sinks.
+  if {$name eq "ungated"} {
+    set sinks $ungated
+    set source $hub_net
+  } else {
+    set source [$plan_block findNet top_clk]
+    set sinks {}
+    lassign [split $::env(CLOCK_ZONE_[string toupper $name]) ,] low high
+    foreach iterm [$source getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match clkplan_* [[$iterm getInst] getName]]} continue
+      lassign [plan_location $iterm] x y
+      if {$x >= $low && $x < $high} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  if {[llength $sinks] == 0} {
+    error "clock_plan: zone $name has no sinks"
+  }
+  set junction [plan_chain $name $source $points 1]
+
+  # Halves split at the horizontal channel, unless the zone is short.
+  set split_y [lindex [plan_point $::env(CLOCK_SPLIT_Y)] 0]
+  set halves [dict create]
+  foreach iterm $sinks {
+    lassign [plan_location $iterm] x y
+    set half [expr {($name eq "ungated" || $name eq "centre") ? "all" : ($y >= $split_y ? "north" : "south")}]
+    dict lappend halves $half $iterm
+  }
+  dict for {half members} $halves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members {
+      lassign [plan_location $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members]
+    set tap   [plan_inst $plan_buffer clkplan_${name}_${half}_tap [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    set net   [plan_net clkplan_${name}_${half}_tap]
+    [$tap findITerm A] connect $junction
+    [$tap findITerm Y] connect $net
+    foreach iterm $members {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+    lappend tap_nets [$net getName]
+    lappend branches [list ${name}_$half zone [$tap findITerm A] $net]
+    if {$name eq "ungated"} {
+      set ungated_tap [$net getName]
+    }
+    puts [format "clock_plan: %s %s tap with %d sinks at (%.1f, %.1f)" $name $half $count \
+      [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+}
+
+# The memories that cts.tcl took off core_clk hang on the ungated tap's tree.
+if {[info exists macro_clocks] && $ungated_tap ne ""} {
+  set moved {}
+  foreach entry $macro_clocks {
+    lassign $entry iterm net_name
+    if {$net_name eq "core_clk"} {
+      set net_name $ungated_tap
+    }
+    lappend moved [list $iterm $net_name]
+  }
+  set macro_clocks $moved
+}
+
+# Trees grow below the taps, below every clock gate under them and on
+# fabric_clk. Chains and root gates are left as laid.
+set plan_clock_nets $tap_nets
+foreach net [$plan_block getNets] {
+  set driver [plan_driver $net]
+  if {$driver eq "NULL"} continue
+  if {![string match ICG* [[$driver getMaster] getName]]} continue
+  if {[regexp {^u_gate_[a-z0-9]+\.u_icg$} [$driver getName]]} continue
+  lappend plan_clock_nets [$net getName]
+}
+lappend plan_clock_nets fabric_clk
+puts "clock_plan: trees on [llength $plan_clock_nets] nets"
+
+# -----------------------------------------------------------------------------
+# Balancing, after the trees are built
+# -----------------------------------------------------------------------------
+
+# The latest branch sets the target. A partition counts its pin arrival and
+# the mean arrival at its registers behind the pin (CLOCK_INSERTION_*), a zone
+# the mean arrival at its registers. The others get delay cells in front of
+# their end, sized from the delay that the previous pass measured.
+proc plan_balance {branches passes} {
+  set estimate $::env(CLOCK_DELAY_PS)
+  set added [dict create]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    estimate_parasitics -placement
+    sta::find_timing_cmd 1
+    set arrivals [dict create]
+    foreach branch $branches {
+      lassign $branch name kind iterm extra
+      if {$kind eq "partition"} {
+        set pin  [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL"} {
+          error "clock_plan: no arrival at [get_full_name $pin]"
+        }
+        dict set arrivals $name [expr {[sta::time_sta_ui [$path arrival]] + $extra}]
+      } else {
+        dict set arrivals $name [plan_mean_arrival [plan_registers $extra]]
+      }
+    }
+    if {$pass == 0} {
+      set target 0.0
+      dict for {name arrival} $arrivals {
+        set target [expr {max($target, $arrival)}]
+      }
+    }
+    foreach branch $branches {
+      lassign $branch name kind iterm extra
+      set arrival [dict get $arrivals $name]
+      puts [format "clock_plan: pass %d %-16s %6.1f ps, %5.1f before %.1f" $pass $name \
+        $arrival [expr {$target - $arrival}] $target]
+      if {$pass == $passes - 1} continue
+      set step $estimate
+      if {[dict exists $added $name]} {
+        lassign [dict get $added $name] before count
+        set measured [expr {($arrival - $before) / $count}]
+        if {$measured > 2.0} {
+          set step $measured
+        }
+      }
+      set count [expr {int(floor(($target - $arrival) / $step))}]
+      if {$count <= 0} continue
+      lassign [plan_location $iterm] x y
+      plan_pad ${name}_$pass $iterm $count $x $y
+      dict set added $name [list $arrival $count]
+    }
+  }
+}
