@@ -138,6 +138,21 @@ if {$mode eq "flow"} {
     # case analysis instead.
     set_multicycle_path 10 -setup -from $test_controls
     set_multicycle_path 9  -hold  -from $test_controls
+
+    # The bound of the clock crossing below would take precedence over the
+    # multicycle at the fabric domain's scan and gate enables, so those
+    # paths get the same ten periods as a bound of their own.
+    set_max_delay [expr {10 * $clk_period}] -from $test_controls -to [get_clocks fabric_clk]
+
+    # Scan data moves only in shift mode, at the 10 ns period, and the
+    # chains hop between the margins and the top region. Their setup gets
+    # ten core periods here, and hold stays at the same edge.
+    # Before scan insertion there are no scan flops.
+    set scan_data [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SI"]
+    if {[llength $scan_data] > 0} {
+        set_multicycle_path 10 -setup -to $scan_data
+        set_multicycle_path 9  -hold  -to $scan_data
+    }
 }
 
 # ----------------------------------------------------------------------------

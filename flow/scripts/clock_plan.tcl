@@ -300,6 +300,51 @@ lappend plan_clock_nets fabric_clk
 puts "clock_plan: trees on [llength $plan_clock_nets] nets"
 
 # -----------------------------------------------------------------------------
+# Cloned gates, after the trees are built
+# -----------------------------------------------------------------------------
+
+# The tree builder clones a clock gate whose registers lie far apart, but
+# with a list of nets it grows no tree below the clone, which then drove 109
+# registers itself (532 ps), and a second call in the same session stops
+# (CTS-0065). Each such net gets one level of buffers instead, one for every
+# twelve registers taken in order of x.
+proc plan_split_clones {} {
+  set master [$::plan_db findMaster [lindex $::env(CTS_BUFFERS) end]]
+  foreach net [$::plan_block getNets] {
+    if {![string match clonenet_* [$net getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [list $iterm {*}[plan_location $iterm]]
+      }
+    }
+    if {[llength $sinks] <= 12} continue
+    set sinks [lsort -real -index 1 $sinks]
+    set name  [regsub -all {[/.]} [$net getName] _]
+    for {set first 0} {$first < [llength $sinks]} {incr first 12} {
+      set group [lrange $sinks $first [expr {$first + 11}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $group {
+        set sum_x [expr {$sum_x + [lindex $entry 1]}]
+        set sum_y [expr {$sum_y + [lindex $entry 2]}]
+      }
+      set count  [llength $group]
+      set buffer [plan_inst $master clkplan_${name}_$first [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      set leaf   [plan_net clkplan_${name}_$first]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+    }
+    puts "clock_plan: [$net getName] split into [expr {([llength $sinks] + 11) / 12}] leaves"
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Balancing, after the trees are built
 # -----------------------------------------------------------------------------
 

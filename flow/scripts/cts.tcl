@@ -42,6 +42,10 @@ if {[env_list CLOCK_ROUTES] ne ""} {
 }
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$clock_nets {*}[env_list CTS_ARGS]
+
+if {[env_list CLOCK_ROUTES] ne ""} {
+  plan_split_clones
+}
 set leaves [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]
 foreach entry $macro_clocks {
   lassign $entry iterm net_name

@@ -108,7 +108,9 @@ foreach box $channels {
 # edge sout_ keeps to the lower part and sin_ to the upper part, so that
 # sout_ reaches the top region through the south margin and only sin_ takes
 # the horizontal channel, which the first global route found over capacity
-# along its west half when both used it. Each clock
+# along its west half when both used it. The east edge is split alike, tr_in
+# below and tr_out above, because tr_ took 228 of the channel's 401
+# horizontal tracks along its east half (run 22). Each clock
 # pin stands on the center column, core_clk below the top region's root gates
 # and fabric_clk above the slave.
 set corner_keepout 4.0
@@ -126,7 +128,13 @@ dict for {edge pins} [pins_by_edge $block $::env(PIN_RULES)] {
     continue
   }
   if {$edge eq "east"} {
-    place_edge_pins $block $edge $pins {M4 M6} $corner_keepout [expr {$die_height - $corner_keepout}]
+    if {[llength [lsearch -all -regexp $pins {^tr_(in|out)_}]] != [llength $pins]} {
+      error "floorplan: east pins other than tr_in_ and tr_out_"
+    }
+    place_edge_pins $block $edge [lsearch -all -inline -glob $pins tr_in_*] {M4 M6} \
+      $corner_keepout [expr {0.3 * $die_height}]
+    place_edge_pins $block $edge [lsearch -all -inline -glob $pins tr_out_*] {M4 M6} \
+      [expr {0.62 * $die_height}] [expr {$die_height - $corner_keepout}]
     continue
   }
   lassign [dict get $spans $edge] span_start span_end

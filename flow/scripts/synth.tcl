@@ -10,6 +10,12 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Coarse synthesis
 # -----------------------------------------------------------------------------
 
+# Register arrays are mapped to flops here, word by word, so that every flop
+# keeps its element's name for the RTL comparison. The memory passes of synth
+# would merge ports into wide rows and fold a register into a ROM read port.
+yosys proc
+memory -nowiden -nordff
+
 synth -run :fine
 convert_liberty_areas
 

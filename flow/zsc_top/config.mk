@@ -63,10 +63,14 @@ export PIN_RULES        = sout_*:west sin_*:west tr_*:east ahb_h[a-q]*:north ahb
 
 # Port stages and the AHB-Lite slave stand in the margins beside their pins,
 # so their modules stay whole through synthesis and every cell keeps the
-# instance name that FENCES matches.
+# instance name that FENCES matches. The sout_ row buffer stands in the south
+# half of the top region, so that its wires to the stage take the south
+# margin: placed freely, it put 29,260 um of wire into the west half of the
+# horizontal channel (run 22).
 export SYNTH_KEEP_MODULES = zsc_port_rx zsc_port_tx zsc_top_ahb
 export FENCES           = sin:west_north:^u_sin[/.]u_port[/.] sout:west_south:^u_sout[/.]u_port[/.] \
-                          tr_in:east_south:^u_tr[/.]u_in[/.] tr_out:east_north:^u_tr[/.]u_out[/.] ahb:north:^u_ahb[/.]
+                          tr_in:east_south:^u_tr[/.]u_in[/.] tr_out:east_north:^u_tr[/.]u_out[/.] ahb:north:^u_ahb[/.] \
+                          sout_core:centre_south:^u_sout[/.](?!u_port[/.])
 
 # -----------------------------------------------------------------------------
 # Scan and placement
