@@ -52,6 +52,7 @@ export HOLD_MARGIN_PS          = 10
 # Setup repair on global-route parasitics works on the worst fifth of the
 # failing endpoints. With every endpoint it ground for half an hour on paths
 # that the detailed route moves anyway.
+export GRT_LAYER_ADJUSTMENTS   = M2-M6:0.25
 export REPAIR_TNS_PCT          = 20
 export SLEW_MARGIN_PCT         = 20
 export DRT_END_ITER           ?= 64

@@ -105,9 +105,13 @@ proc setting {name} {
     return ""
 }
 
+# UTILIZATION plans the core below the target, by what taps, repair, the
+# tree and hold buffers add later, and never by more than four points.
 if {[dict exists $target utilization]} {
-    set given [setting UTILIZATION]
-    judge setting/utilization [expr {$given eq [dict get $target utilization]}] "UTILIZATION is '$given', target [dict get $target utilization]"
+    set given  [setting UTILIZATION]
+    set wanted [dict get $target utilization]
+    judge setting/utilization [expr {[string is double -strict $given] && $given <= $wanted && $given >= $wanted - 4}] \
+        "UTILIZATION is '$given', target $wanted"
 }
 set given [setting TOP_ROUTING_LAYER]
 judge setting/top_layer [expr {$given eq [dict get $target top_layer]}] "TOP_ROUTING_LAYER is '$given', target [dict get $target top_layer]"

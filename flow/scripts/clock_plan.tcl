@@ -210,7 +210,11 @@ foreach route $::env(CLOCK_ROUTES) {
     set end [plan_chain [regsub {_clk$} $name {}] $net $points]
     $partition connect $end
     set master [[[$partition getInst] getMaster] getName]
-    lappend branches [list $name partition $partition $::env(CLOCK_INSERTION_[string toupper $master])]
+
+    # Delay goes in ahead of the chain's last buffer, which keeps driving the
+    # pin: a delay cell at the pin itself took 47 ps where 25 were planned.
+    set last [[plan_driver $end] findITerm A]
+    lappend branches [list $name partition $partition $::env(CLOCK_INSERTION_[string toupper $master]) $last]
     continue
   }
 
@@ -236,13 +240,18 @@ foreach route $::env(CLOCK_ROUTES) {
   }
   set junction [plan_chain $name $source $points 1]
 
-  # Halves split at the horizontal channel, unless the zone is short.
+  # Halves split at the horizontal channel, unless the zone is short. The
+  # tree builder does not balance a clock gate's subtree against registers on
+  # the same net when it is given a list of nets (270 ps apart in the top
+  # region), so each half has one tap for its gates and one for its
+  # registers, and the balancing below delays the earlier of the two.
   set split_y [lindex [plan_point $::env(CLOCK_SPLIT_Y)] 0]
   set halves [dict create]
   foreach iterm $sinks {
     lassign [plan_location $iterm] x y
     set half [expr {($name eq "ungated" || $name eq "centre") ? "all" : ($y >= $split_y ? "north" : "south")}]
-    dict lappend halves $half $iterm
+    set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "registers"}]
+    dict lappend halves ${half}_$kind $iterm
   }
   dict for {half members} $halves {
     set sum_x 0.0
@@ -265,7 +274,7 @@ foreach route $::env(CLOCK_ROUTES) {
     }
     lappend tap_nets [$net getName]
     lappend branches [list ${name}_$half zone [$tap findITerm A] $net]
-    if {$name eq "ungated"} {
+    if {$name eq "ungated" && [string match *_registers $half]} {
       set ungated_tap [$net getName]
     }
     puts [format "clock_plan: %s %s tap with %d sinks at (%.1f, %.1f)" $name $half $count \
@@ -379,7 +388,10 @@ proc plan_balance {branches passes} {
       }
     }
     foreach branch $branches {
-      lassign $branch name kind iterm extra
+      lassign $branch name kind iterm extra pad_at
+      if {$pad_at eq ""} {
+        set pad_at $iterm
+      }
       set arrival [dict get $arrivals $name]
       puts [format "clock_plan: pass %d %-16s %6.1f ps, %5.1f before %.1f" $pass $name \
         $arrival [expr {$target - $arrival}] $target]
@@ -394,8 +406,8 @@ proc plan_balance {branches passes} {
       }
       set count [expr {int(floor(($target - $arrival) / $step))}]
       if {$count <= 0} continue
-      lassign [plan_location $iterm] x y
-      plan_pad ${name}_$pass $iterm $count $x $y
+      lassign [plan_location $pad_at] x y
+      plan_pad ${name}_$pass $pad_at $count $x $y
       dict set added $name [list $arrival $count]
     }
   }

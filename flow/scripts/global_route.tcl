@@ -17,7 +17,9 @@ unset_dont_use [get_lib_cells */SDFH*]
 # -----------------------------------------------------------------------------
 
 set top_layer $::env(TOP_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+foreach adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment {*}[split $adjustment :]
+}
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 pin_access
 global_route {*}[env_list GLOBAL_ROUTE_ARGS] -congestion_iterations 30 -verbose \

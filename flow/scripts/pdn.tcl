@@ -19,11 +19,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard-cell grid
 # -----------------------------------------------------------------------------
 
+# A level can narrow the M5 pitch with PDN_M5_PITCH. zsc_eq sets 1.8 um
+# because its bank clock buffers and enables crowd the short rows east of the
+# bank row, where the 18 nm rails dropped 0.79% between straps 5.4 um apart.
+set m5_pitch 5.4
+if {[info exists ::env(PDN_M5_PITCH)]} {
+  set m5_pitch $::env(PDN_M5_PITCH)
+}
+
 # Supply pins are the M6 straps, where the top's M7 straps land.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

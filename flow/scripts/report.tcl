@@ -86,7 +86,9 @@ foreach entry [env_list PATH_CHECKS] {
 
 # Each extra iteration on an overflowing top takes most of a minute, so the
 # number is set by level.
-set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) 0.25
+foreach adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment {*}[split $adjustment :]
+}
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
 global_route {*}[env_list GLOBAL_ROUTE_ARGS] -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) -verbose \
   -congestion_report_file $out/reports/congestion.rpt

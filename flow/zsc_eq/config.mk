@@ -32,14 +32,26 @@ include $(PROJECT_ROOT)/flow/common.mk
 # -----------------------------------------------------------------------------
 
 # The banks form one row along the north edge, which faces the die's north
-# margin. The west face holds the sums of the west lanes and the eqv copy
-# that serves them, the east face the same for the east lanes, lower lane
-# first, and the rest faces the top region below.
+# margin. The west face holds the sum of u_lane0 and the eqv copy for the
+# west lanes, the east face the same for the east lanes, and the rest faces
+# the top region below. The sums of the lower lanes stand at the ends of the
+# south face, u_lane2's at the west end and u_lane3's at the east end: on
+# the side faces they crossed the junctions of the vertical and horizontal
+# channels, where 571 vertical wires met about 514 usable tracks (run 25).
 export FLOORPLAN_SCRIPT = flow/scripts/floorplan.tcl
 export PDN_SCRIPT       = flow/scripts/pdn.tcl
-export UTILIZATION      = 52
 export BANK_ARRANGEMENT = row
-export PIN_RULES        = sum2_*:west eqv_west_*:west sum0_*:west sum3_*:east eqv_east_*:east sum1_*:east *:south
+export PIN_RULES        = sum2_*:south eqv_west_*:west sum0_*:west eqv_east_*:east sum1_*:east \
+                          [a-r]*:south scan_*:south sum_room:south tau_zero:south sum3_*:south
+
+# Taps, repair, the tree and hold buffers add 2.9 points to the planned
+# utilization (run 18: 51.4% planned, 54.3% routed), so the plan is 49.5%
+# for 52% after routing.
+export UTILIZATION      = 49.5
+
+# The bank clock buffers and enables crowd the short rows east of the bank
+# row, where the rails dropped 0.79% between M5 straps 5.4 um apart.
+export PDN_M5_PITCH     = 1.8
 
 # -----------------------------------------------------------------------------
 # Scan and placement

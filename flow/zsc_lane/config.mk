@@ -40,7 +40,11 @@ include $(PROJECT_ROOT)/flow/common.mk
 # file distance (27.5 um against 55.4 um).
 export FLOORPLAN_SCRIPT = flow/scripts/floorplan.tcl
 export PDN_SCRIPT       = flow/scripts/pdn.tcl
-export UTILIZATION      = 54
+
+# The core is sized from the scan netlist's area, and taps, repair, the tree
+# and hold buffers then add 2.8 points (run 19: 53.6% planned, 56.5% routed),
+# so the plan is 51.5% for 54% after routing.
+export UTILIZATION      = 51.5
 export BANK_ARRANGEMENT ?= columns
 export PIN_RULES        = scan_*:east load_*:east unload_*:east ucode_*:east core_*:east sum_*:east eqv_*:east
 

@@ -63,14 +63,10 @@ export PIN_RULES        = sout_*:west sin_*:west tr_*:east ahb_h[a-q]*:north ahb
 
 # Port stages and the AHB-Lite slave stand in the margins beside their pins,
 # so their modules stay whole through synthesis and every cell keeps the
-# instance name that FENCES matches. The sout_ row buffer stands in the south
-# half of the top region, so that its wires to the stage take the south
-# margin: placed freely, it put 29,260 um of wire into the west half of the
-# horizontal channel (run 22).
+# instance name that FENCES matches.
 export SYNTH_KEEP_MODULES = zsc_port_rx zsc_port_tx zsc_top_ahb
 export FENCES           = sin:west_north:^u_sin[/.]u_port[/.] sout:west_south:^u_sout[/.]u_port[/.] \
-                          tr_in:east_south:^u_tr[/.]u_in[/.] tr_out:east_north:^u_tr[/.]u_out[/.] ahb:north:^u_ahb[/.] \
-                          sout_core:centre_south:^u_sout[/.](?!u_port[/.])
+                          tr_in:east_south:^u_tr[/.]u_in[/.] tr_out:east_north:^u_tr[/.]u_out[/.] ahb:north:^u_ahb[/.]
 
 # -----------------------------------------------------------------------------
 # Scan and placement
@@ -85,6 +81,11 @@ export TOP_ROUTING_LAYER = M7
 # put long vertical runs over the partitions on M3 at zero capacity (97,379
 # overflow, run 12), where CUGR's three-dimensional routing keeps them on M7.
 export GLOBAL_ROUTE_ARGS = -use_cugr
+
+# The channels hold only repeaters, so M4 to M7 keep nine tenths of their
+# tracks, while M2 and M3 keep room for pin access in the top region. With
+# 0.25 on every layer CUGR left 21,904 overflow, with these 2,549 (run 24).
+export GRT_LAYER_ADJUSTMENTS = M2:0.7 M3:0.5 M4-M7:0.1
 
 # The tree builder balanced the root gates against the partitions' own
 # insertion from their Liberty views with more than 40 delay buffers in a
@@ -108,7 +109,7 @@ export CLOCK_ZONE_CENTRE  = 100,500
 export CLOCK_ZONE_EAST    = 500,700
 export CLOCK_SPLIT_Y      = 205
 export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
-export CLOCK_TRUNK_STEP   = 90
+export CLOCK_TRUNK_STEP   = 110
 export CLOCK_ROOT_GATE    = ICGx2_ASAP7_75t_SL
 export CLOCK_DELAY_CELL   = BUFx2_ASAP7_75t_R
 export CLOCK_DELAY_PS     = 30
