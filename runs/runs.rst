@@ -422,3 +422,63 @@ gatesim passes on the synthesized netlist; every check that needs final.odb
 or final.gds is open in signoff/pending, and size failed only on a pending
 row that no longer applies (removed).
 
+3.8 Planned clock trunk and congestion of the top (runs 22 to 25)
+----------------------------------------------------------------
+
+The ``sin_`` and ``sout_`` stages now hand the core 128-bit words, so 146 and
+132 wires cross between each stage and the core instead of 274 and 260. The
+top was synthesized again with register arrays mapped word by word, placed on
+the base outline of specification section 7.1, and given the planned clock
+trunk of flow/scripts/clock_plan.tcl: a root buffer at core_clk, the six root
+gates at a hub 60 um north of it, chains of SLVT buffers every 110 um along
+the channels to each partition's clock pin and to the margins, and one tap
+for the clock gates and one for the registers in each zone. The tree builder
+grows trees below the taps only, and each branch is then padded with delay
+cells to the latest one, a partition counting its mean register arrival
+behind the pin (310 ps for the lane, 315 ps for zsc_eq). Figures are the
+flow's own at SS, with placement parasitics.
+
+===== ====================================================== ========= ========== =========== ==========================
+Run   Change                                                 Placed ps CUGR       Branches ps After the tree (SS)
+===== ====================================================== ========= ========== =========== ==========================
+22    128-bit stage crossings, one tree per zone              -53.1     16,346     not kept    setup -619, hold -513
+23    ``sout_`` row buffer fenced to the south of the region   n/a       170,504    not built   not built
+24    tr_in pins below, tr_out above on the east edge         +3.5      21,904     569 to 617  setup -185, hold -197
+25    separate taps for gates and registers, 110 um chains    +3.5      2,549      532 to 570  setup -186, hold -156
+===== ====================================================== ========= ========== =========== ==========================
+
+Run 22's tree left two faults. The tree builder cloned a clock gate whose
+registers lay far apart but, given a list of nets, grew no tree below the
+clone, which drove 109 registers at 532 ps; such nets now get a level of
+leaf buffers. The flow's bound on the clock crossing also took precedence over
+the multicycle of scan_en at the fabric domain's enables (-679 ps), and scan
+hops across the die were timed at the functional period; both get ten
+periods in the flow's own mode, which sign-off does not use. Fencing the row
+buffer into the south half of the top region (run 23) crowded the region and
+was dropped. With one tap for a zone, a gate's subtree arrived up to 270 ps
+after the registers of the same tap (run 24), because the tree builder does
+not balance them when given a list of nets. Separate taps brought every
+branch to within 38 ps at SS (run 25), with the north lanes' registers at
+559 ps, the latest branch.
+
+After the tree, run 25's repair reached -97.4 ps of setup at SS and +8.6,
++11.9 and -0.6 ps of hold at SS, TT and FF, with 9,610 hold buffers, mostly
+at the stream, transcript and AHB-Lite inputs (a minimum input delay of 0
+from the mean arrival) and at the lanes' unload outputs into the ``sout_`` row
+buffer. Global routing did not close. The global-route layer adjustment of
+0.25 on every layer left 21,904 overflow on run 24's placement. The channels
+hold only repeaters, so M4 to M7 now keep nine tenths of their tracks and M2
+and M3 keep room for pin access (0.7 and 0.5), which left 2,549. The global
+route stage on run 25's tree, with 30 iterations, ended at 3,173 overflow and
+then stopped in repair (RSZ-0074, a net routed to 7 of its 8 pins). Trials of
+0.6/0.3/0.1 and 0.5/0.2/0.05 on that tree left 2,469 and 2,116.
+
+The overflow stands at the junctions of the vertical channels with the
+horizontal channel (CUGR's bottleneck near x = 186 um, y = 200 um, on the
+vertical layers). Each junction carries the north lane's buses to the top
+region (313 wires) and the lower lane's eqv and sum to zsc_eq (256 wires),
+571 vertical wires against about 514 usable tracks (M3 at half, M5 and M7 at
+nine tenths). The lower lanes' sums therefore move to the ends of zsc_eq's
+south face, which leaves 441 wires in each junction. The top was not routed,
+since detailed routing starts only from a global route without overflow.
+

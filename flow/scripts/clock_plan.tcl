@@ -93,8 +93,19 @@ proc plan_pad {name iterm count x y} {
   $iterm connect $net
 }
 
+# A waypoint is x,y in um or by the name of a floorplan line: centre (the
+# core_clk pin), west and east (the vertical channels), channel (the
+# horizontal channel), west_margin and east_margin, lower and upper (the
+# middle of each partition row).
 proc plan_point {text} {
-  return [split $text ,]
+  return [lmap value [split $text ,] {
+    expr {[dict exists $::plan_lines $value] ? [dict get $::plan_lines $value] : $value}
+  }]
+}
+
+proc plan_box {inst} {
+  set box [$inst getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($::plan_dbu)}}
 }
 
 proc plan_location {iterm} {
@@ -145,10 +156,42 @@ proc plan_mean_arrival {pins} {
 # Root buffer, hub and root gates
 # -----------------------------------------------------------------------------
 
+# Floorplan lines
+set die        [$plan_block getDieArea]
+set lane_boxes {}
+foreach inst [$plan_block getInsts] {
+  switch [[$inst getMaster] getName] {
+    zsc_lane { lappend lane_boxes [plan_box $inst] }
+    zsc_eq   { set eq_box [plan_box $inst] }
+  }
+}
+lassign $eq_box eq_x0 eq_y0 eq_x1 eq_y1
+set west_edge inf
+set east_edge -inf
+set lower_top -inf
+set lower_bottom inf
+set upper_top -inf
+foreach box $lane_boxes {
+  lassign $box x0 y0 x1 y1
+  if {$x1 <= $eq_x0} { set west_x1 $x1; set west_edge [expr {min($west_edge, $x0)}] }
+  if {$x0 >= $eq_x1} { set east_x0 $x0; set east_edge [expr {max($east_edge, $x1)}] }
+  if {$y1 <= $eq_y0} { set lower_top $y1; set lower_bottom [expr {min($lower_bottom, $y0)}] }
+  set upper_top [expr {max($upper_top, $y1)}]
+}
+set root_pin  [[[$plan_block findBTerm core_clk] getBBox] xMin]
+set plan_lines [dict create \
+  centre      [expr {double($root_pin) / $plan_dbu}] \
+  west        [expr {($west_x1 + $eq_x0) / 2}] \
+  east        [expr {($eq_x1 + $east_x0) / 2}] \
+  channel     [expr {($lower_top + $eq_y0) / 2}] \
+  west_margin [expr {$west_edge / 2}] \
+  east_margin [expr {($east_edge + [$die xMax] / double($plan_dbu)) / 2}] \
+  lower       [expr {($lower_bottom + $lower_top) / 2}] \
+  upper       [expr {($eq_y0 + $upper_top) / 2}]]
+
 set root_net  [$plan_block findNet core_clk]
 set hub       [plan_point $::env(CLOCK_HUB)]
-set root_pin  [lindex [[[$plan_block findBTerm core_clk] getBBox] xMin] 0]
-set root_xy   [list [expr {double($root_pin) / $plan_dbu}] 2.0]
+set root_xy   [list [dict get $plan_lines centre] 2.0]
 
 # Every sink of core_clk other than the root gates moves to a net of its own,
 # and the root buffer drives the gates and that net's chain from the hub.

@@ -100,14 +100,16 @@ export CTS_ARGS         = -no_insertion_delay
 # pins leaves the lanes' registers near the 595 ps insertion limit. A
 # partition's insertion is the mean arrival at its registers behind its pin
 # at SS (runs 18 and 19).
-export CLOCK_HUB          = 298,60
-export CLOCK_ROUTES       = lane0_clk:298,205:200,205:200,302 lane1_clk:298,205:397,205:397,302 \
-                            lane2_clk:298,108:200,108 lane3_clk:298,108:397,108 eq_clk:298,205 \
-                            west:298,205:6,205 east:298,205:605,205 centre ungated
+export CLOCK_HUB          = centre,60
+export CLOCK_ROUTES       = lane0_clk:centre,channel:west,channel:west,upper \
+                            lane1_clk:centre,channel:east,channel:east,upper \
+                            lane2_clk:centre,lower:west,lower lane3_clk:centre,lower:east,lower \
+                            eq_clk:centre,channel west:centre,channel:west_margin,channel \
+                            east:centre,channel:east_margin,channel centre ungated
 export CLOCK_ZONE_WEST    = 0,100
 export CLOCK_ZONE_CENTRE  = 100,500
 export CLOCK_ZONE_EAST    = 500,700
-export CLOCK_SPLIT_Y      = 205
+export CLOCK_SPLIT_Y      = channel
 export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
 export CLOCK_TRUNK_STEP   = 110
 export CLOCK_ROOT_GATE    = ICGx2_ASAP7_75t_SL
