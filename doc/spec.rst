@@ -558,9 +558,10 @@ Region                        Wires                                        Count
 ============================= ============================================ ======== ===============
 vertical channel, north half  u_lane0 (u_lane1) diagonal buses: ucode,     313      707 (M3, M5, M7)
                               load, unload, clock, reset, scan
-vertical channel, north half  u_lane2 (u_lane3) to zsc_eq: eqv, sum        258      707 (M3, M5, M7)
+vertical channel, north half  u_lane2 (u_lane3) to zsc_eq: eqv            129      707 (M3, M5, M7)
 vertical channel, north half  crossings u_lane0 to u_eq: eqv, sum          258      401 (M4, M6)
-vertical channel, south half  u_lane2 (u_lane3) to zsc_eq: eqv, sum        258      707 (M3, M5, M7)
+vertical channel, south half  u_lane2 (u_lane3) to zsc_eq: eqv            129      707 (M3, M5, M7)
+horizontal channel, ends      u_lane2 (u_lane3) sum to zsc_eq south face   129      1,400 (M3, M5, M7)
 vertical channel, south half  crossings u_lane2 to top region: ucode,      303      401 (M4, M6)
                               load, unload
 horizontal channel, west      ``sin_`` from the west margin                146      401 (M4, M6)
@@ -571,17 +572,22 @@ north margin                  ``ahb_``, fabric_clk, fabric_rst_n           84   
 
 A lane's buses to the top region stand at the south end of its port face and
 those to zsc_eq at the north end, so u_lane0's diagonal buses climb only from
-the horizontal channel to the lower part of its face, and the buses of
-u_lane2 climb to the lower part of zsc_eq's west face. The counts above are
-therefore bounds for the busiest cut, 571 vertical wires in a north half,
-81% of 707 tracks and above the 513 that Revision B leaves. The real cut is
-lower because the two groups meet only between the bottom of zsc_eq's face
-and the top of u_lane0's lower pins. It is measured by global routing.
+the horizontal channel to the lower part of its face, and the eqv bus of
+u_lane2 climbs to the lower part of zsc_eq's west face. Both groups cross the
+junction of the vertical and the horizontal channel. With u_lane2's sum also
+on zsc_eq's west face the junction carried 571 vertical wires, and global
+routing overflowed there, because the flow keeps half of M3 and a tenth of M5
+and M7 for pin access and detailed routing, which leaves about 514 tracks
+(runs/runs.rst, section 3.8). The sums of u_lane2 and u_lane3 therefore enter
+zsc_eq's south face at its west and east ends, east of the junctions, which
+leaves 442 vertical wires in each junction, 86% of the usable tracks.
 
 The port stages (section 4.3.2) stand in the margins beside their pins. On
 the west edge ``sout_`` keeps to the lower 30% and ``sin_`` to the upper 38%,
-so that ``sout_`` crosses to the top region through the south margin and only
-``sin_`` uses the horizontal channel. Global routing above the partitions
+and on the east edge tr_in keeps to the lower 30% and tr_out to the upper
+38%. The ``sout_`` row buffer and the transcript logic are placed next to the
+horizontal channel, so their stages' wires still take the channel rather
+than the south margin. Global routing above the partitions
 needs a router that assigns layers in three dimensions: FastRoute put long
 vertical runs over the partitions on M3, where they have no capacity, and
 left M7 unused (runs/runs.rst, section 3.2).
