@@ -558,9 +558,9 @@ Region                        Wires                                        Count
 ============================= ============================================ ======== ===============
 vertical channel, north half  u_lane0 (u_lane1) diagonal buses: ucode,     313      707 (M3, M5, M7)
                               load, unload, clock, reset, scan
-vertical channel, north half  u_lane2 (u_lane3) to zsc_eq: eqv            129      707 (M3, M5, M7)
+vertical channel, north half  u_lane2 (u_lane3) to zsc_eq: eqv             129      707 (M3, M5, M7)
 vertical channel, north half  crossings u_lane0 to u_eq: eqv, sum          258      401 (M4, M6)
-vertical channel, south half  u_lane2 (u_lane3) to zsc_eq: eqv            129      707 (M3, M5, M7)
+vertical channel, south half  u_lane2 (u_lane3) to zsc_eq: eqv             129      707 (M3, M5, M7)
 horizontal channel, ends      u_lane2 (u_lane3) sum to zsc_eq south face   129      1,400 (M3, M5, M7)
 vertical channel, south half  crossings u_lane2 to top region: ucode,      303      401 (M4, M6)
                               load, unload
