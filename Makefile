@@ -2,7 +2,7 @@
 # Makefile : Knot-ZSC implementation flow
 # =============================================================================
 
-STAGES = synth floorplan scan pdn place report cts global_route route finish gds
+STAGES = synth floorplan scan pdn place report cts global_route route eco finish gds
 FLOW   = $(MAKE) --no-print-directory -f flow/stages.mk
 
 .PHONY: place report lane-compare $(foreach level,lane eq top,$(addprefix $(level)-,$(STAGES) abstract))

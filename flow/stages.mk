@@ -27,7 +27,7 @@ KIT_LEFS     = $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS  = $(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(ADDITIONAL_LEFS) $(PARTITION_LEFS)
 
-.PHONY: synth floorplan scan pdn place report cts global_route route finish gds abstract
+.PHONY: synth floorplan scan pdn place report cts global_route route eco finish gds abstract
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -64,7 +64,7 @@ scan: floorplan
 	  --outputs $(OUT)/3_scan.odb -- $(OPENROAD) flow/scripts/scan_replace.tcl
 
 pdn: scan
-	$(STAGE) --stage pdn --vars $(STAGE_VARS) \
+	$(STAGE) --stage pdn --vars $(STAGE_VARS) PDN_M5_PITCH \
 	  --inputs $(OUT)/3_scan.odb $(COMMON) $(PDN_SCRIPT) \
 	  --outputs $(OUT)/4_pdn.odb -- $(OPENROAD) $(PDN_SCRIPT)
 
@@ -75,7 +75,7 @@ place: pdn
 	  --outputs $(OUT)/placed.odb -- $(OPENROAD) flow/scripts/place.tcl
 
 report: place
-	$(STAGE) --stage report --vars $(STAGE_VARS) PATH_CHECKS TOP_ROUTING_LAYER GRT_ITERATIONS GLOBAL_ROUTE_ARGS \
+	$(STAGE) --stage report --vars $(STAGE_VARS) PATH_CHECKS TOP_ROUTING_LAYER GRT_ITERATIONS GLOBAL_ROUTE_ARGS GRT_LAYER_ADJUSTMENTS \
 	  --inputs $(OUT)/placed.odb $(COMMON) flow/scripts/report.tcl flow/scripts/picture.py \
 	  scripts/congestion_map.py \
 	  --outputs $(OUT)/reports/summary.txt $(OUT)/$(DESIGN_NAME)_placed.png $(OUT)/$(DESIGN_NAME)_congestion.png \
@@ -93,15 +93,18 @@ report: place
 # From the clock tree on, every stage loads SS, TT and FF together. With SS
 # and FF alone, sign-off found 260 hold misses at TT on the routed lane.
 BACK_END = STAGE_CORNERS="SS TT FF"
+CLOCK_PLAN_VARS = $(if $(CLOCK_ROUTES),CLOCK_ROUTES CLOCK_HUB CLOCK_TRUNK_BUFFER CLOCK_TRUNK_STEP CLOCK_ROOT_GATE \
+                  CLOCK_DELAY_CELL CLOCK_DELAY_PS CLOCK_SPLIT_Y $(filter CLOCK_ZONE_% CLOCK_INSERTION_%,$(.VARIABLES)))
 KIT_GDS    = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 cts: place
 	$(STAGE) --stage cts --vars $(STAGE_VARS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_ARGS HOLD_MARGIN_PS \
-	  --inputs $(OUT)/placed.odb $(COMMON) flow/scripts/cts.tcl \
+	  $(CLOCK_PLAN_VARS) \
+	  --inputs $(OUT)/placed.odb $(COMMON) flow/scripts/cts.tcl $(if $(CLOCK_ROUTES),flow/scripts/clock_plan.tcl) \
 	  --outputs $(OUT)/6_cts.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/cts.tcl
 
 global_route: cts
-	$(STAGE) --stage global_route --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS GLOBAL_ROUTE_ARGS REPAIR_TNS_PCT SLEW_MARGIN_PCT \
+	$(STAGE) --stage global_route --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS GLOBAL_ROUTE_ARGS GRT_LAYER_ADJUSTMENTS REPAIR_TNS_PCT SLEW_MARGIN_PCT \
 	  --inputs $(OUT)/6_cts.odb $(COMMON) flow/scripts/global_route.tcl \
 	  --outputs $(OUT)/7_1_global.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/global_route.tcl
 
@@ -110,9 +113,14 @@ route: global_route
 	  --inputs $(OUT)/7_1_global.odb $(COMMON) flow/scripts/route.tcl \
 	  --outputs $(OUT)/7_route.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/route.tcl
 
-finish: route
+eco: route
+	$(STAGE) --stage eco --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS REPAIR_TNS_PCT FILL_CELL_LIST DRT_END_ITER \
+	  --inputs $(OUT)/7_route.odb $(COMMON) flow/scripts/eco.tcl \
+	  --outputs $(OUT)/8_eco.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/eco.tcl
+
+finish: eco
 	$(STAGE) --stage finish --vars $(STAGE_VARS) \
-	  --inputs $(OUT)/7_route.odb $(COMMON) flow/scripts/finish.tcl \
+	  --inputs $(OUT)/8_eco.odb $(COMMON) flow/scripts/finish.tcl \
 	  --outputs $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef \
 	  -- env $(BACK_END) $(OPENROAD) flow/scripts/finish.tcl
 

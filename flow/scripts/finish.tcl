@@ -3,7 +3,7 @@
 # =============================================================================
 
 set ::clock_tree_built 1
-set input_db $::env(OUT)/7_route.odb
+set input_db $::env(OUT)/8_eco.odb
 source flow/scripts/load.tcl
 set_propagated_clock [all_clocks]
 

@@ -1,0 +1,147 @@
+# =============================================================================
+# eco.tcl : slew, hold and setup repair on the routed database
+# =============================================================================
+
+set ::clock_tree_built 1
+set input_db $::env(OUT)/7_route.odb
+source flow/scripts/load.tcl
+set_propagated_clock [all_clocks]
+unset_dont_use [get_lib_cells */SDFH*]
+
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# -----------------------------------------------------------------------------
+# Extracted parasitics
+# -----------------------------------------------------------------------------
+
+# Extraction rewrites the wires without the router's patches, so it runs in a
+# session of its own and this one keeps the routed wires as they are. Each
+# corner reads the SPEF for itself, since a single read left FF hold 6 ps off.
+set spef $out/7_route.spef
+set extract_script $out/reports/eco_extract.tcl
+set channel [open $extract_script w]
+puts $channel "read_db $input_db"
+puts $channel "define_process_corner -ext_model_index 0 X"
+puts $channel "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+puts $channel "write_spef $spef"
+close $channel
+exec openroad -no_init -no_splash -exit $extract_script >@ stdout 2>@ stderr
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+report_corner_slacks routed
+
+# -----------------------------------------------------------------------------
+# Layout before the change
+# -----------------------------------------------------------------------------
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+}
+
+set block [ord::get_db_block]
+array set old_master {}
+array set old_location {}
+foreach inst [$block getInsts] {
+  set old_master([$inst getName])   [[$inst getMaster] getName]
+  set old_location([$inst getName]) [$inst getLocation]
+}
+array set old_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set old_pins([$net getName]) [net_pins $net]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Slew, setup and hold repair
+# -----------------------------------------------------------------------------
+
+# Setup comes before hold, because setup repair does not guard hold slack and
+# hold repair does guard setup slack. One tie cell drove 64 data pins at
+# 588 ps, so every tie load gets a cell of its own first.
+foreach tie_pin {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+  repair_tie_fanout -separation 0 [lindex [get_lib_pins */$tie_pin] 0]
+}
+repair_design
+repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -repair_tns $::env(REPAIR_TNS_PCT) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+report_corner_slacks repaired
+
+# -----------------------------------------------------------------------------
+# Legalization of the changed cells
+# -----------------------------------------------------------------------------
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists old_master($name)] || $old_master($name) ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+detailed_placement -max_displacement {50 10}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Wires of touched nets
+# -----------------------------------------------------------------------------
+
+array set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists old_location($name)] && $old_location($name) eq [$inst getLocation]
+      && $old_master($name) eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      set touched([$net getName]) $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![info exists old_pins($name)] || $old_pins($name) ne [net_pins $net]} {
+    set touched($name) $net
+  }
+}
+foreach {name net} [array get touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [array size touched] nets rerouted"
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+global_route -end_incremental
+
+# Fill goes back ahead of the detailed route, so that the router sees it.
+filler_placement $::env(FILL_CELL_LIST)
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+
+# -----------------------------------------------------------------------------
+# Result
+# -----------------------------------------------------------------------------
+
+report_corner_slacks eco
+report_design_area
+write_db $out/8_eco.odb
