@@ -54,7 +54,8 @@ top's core domain and 21 to its fabric domain.
 A transfer happens on a clock edge at which valid and ready are both high.
 Valid never waits for ready. Ports show no transfer while the logic behind them
 is in reset or its clock is stopped. ``sin_`` accepts and ``sout_`` sends at most
-one beat every second cycle, and the transcript ports one word every cycle.
+one beat every second cycle, and each transcript port moves at most one word
+every second cycle.
 
 2 Stream order
 ==============

@@ -371,24 +371,24 @@ Stage        Instance      Behaviour
                            entries; the core sees a registered 128-bit word with a one-cycle
                            valid (column c) and the beat's high half (column c+1) in the
                            next cycle without valid, at most one beat every second cycle
-tr_in        u_tr/u_in     As ``sin_``, 128 bits whole, no entries behind the capture, a
-                           beat every cycle
+tr_in        u_tr/u_in     As ``sin_``, 128-bit words passed to the core as 64-bit halves, two
+                           entries, at most one word every second cycle
 ``sout_``    u_sout/u_port Core pushes the low half with valid and the high half in the next
                            cycle without valid, never in two cycles running, against a
                            registered room; the stage assembles the beat into a five-deep
                            queue; ready reaches only the output register, the read pointer
                            and the counts
-tr_out       u_tr/u_out    Core pushes whole 128-bit words, a word every cycle; otherwise as
-                           ``sout_``
+tr_out       u_tr/u_out    As ``sout_``, with 64-bit halves of 128-bit words
 ============ ============= ================================================================
 
-Only 128 data wires cross between the ``sin_`` or ``sout_`` stage and the core, so
-the west half of the horizontal channel and the south margin carry half of a
-beat's width (section 7.2). A push follows the room signal by two cycles, so
+Only 128 data wires cross between the ``sin_`` or ``sout_`` stage and the core,
+and 64 between a transcript stage and the core, so the horizontal channel
+and the south margin carry half of a beat's or a word's width (section 7.2). A push follows the room signal by two cycles, so
 the room count covers the stage's contents, the beat that is being assembled
 and the last three grants. The stages add three cycles from the core to
-``sout_``, two to tr_out, and none from ``sin_`` and tr_in to the core. ``sout_``
-sends at most one beat every second cycle.
+``sout_`` and tr_out and none from ``sin_`` and tr_in to the core, where the high
+half of a word follows one cycle after the low half. Each stream and
+transcript port moves at most one beat or word every second cycle.
 
 4.3.3 Clock gating
 
@@ -565,7 +565,7 @@ horizontal channel, ends      u_lane2 (u_lane3) sum to zsc_eq south face   129  
 vertical channel, south half  crossings u_lane2 to top region: ucode,      303      401 (M4, M6)
                               load, unload
 horizontal channel, west      ``sin_`` from the west margin                146      401 (M4, M6)
-horizontal channel, east      ``tr_`` from the east margin                 260      401 (M4, M6)
+horizontal channel, east      ``tr_`` from the east margin                 140      401 (M4, M6)
 south margin                  ``sout_`` to the west margin                 132      630 (M4, M6)
 north margin                  ``ahb_``, fabric_clk, fabric_rst_n           84       594 (M4, M6)
 ============================= ============================================ ======== ===============

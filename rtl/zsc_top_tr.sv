@@ -51,17 +51,21 @@ module zsc_top_tr (
   logic [1:0]   expect_history_q;
   logic [4:0]   expected_q;
   logic         in_valid;
-  logic [127:0] in_data;
+  logic [63:0]  in_half;
   logic         in_quiet;
   logic         in_quiet_q;
+  logic         first_q;
   logic         chal_valid_q;
   logic [127:0] chal_data_q;
 
+  // Only 64 data wires cross from the stage to the core, the low half with
+  // valid and the high half in the next cycle
   zsc_port_rx #(
     .WIDTH       (128),
-    .DEPTH       (0),
+    .DEPTH       (2),
     .COUNT_WIDTH (5),
-    .INTERVAL    (1)
+    .INTERVAL    (2),
+    .HALVES      (1'b1)
   ) u_in (
     .clk         (clk),
     .reset_n     (reset_n),
@@ -73,7 +77,7 @@ module zsc_top_tr (
     .flush       (abort),
     .quiet       (in_quiet),
     .out_valid   (in_valid),
-    .out_data    (in_data)
+    .out_data    (in_half)
   );
 
   // Words still arriving after an abort are dropped here, because abort is
@@ -84,12 +88,14 @@ module zsc_top_tr (
       expect_history_q <= 2'd0;
       expected_q       <= 5'd0;
       in_quiet_q       <= 1'b1;
+      first_q          <= 1'b0;
       chal_valid_q     <= 1'b0;
     end else begin
       expect_load_q    <= expect_start & ~abort;
       expect_history_q <= {expect_history_q[0], expect_load_q};
       in_quiet_q       <= in_quiet;
-      chal_valid_q     <= in_valid & ~abort;
+      first_q          <= in_valid & ~abort;
+      chal_valid_q     <= first_q & ~abort;
 
       if (abort) begin
         expected_q <= 5'd0;
@@ -101,11 +107,18 @@ module zsc_top_tr (
     end
   end
 
+  // The low half is taken with valid and the high half one cycle later, so
+  // the word is whole while chal_valid is high
   always_ff @(posedge clk) begin
     if (expect_start) begin
       expect_count_q <= expect_count;
     end
-    chal_data_q <= in_data & WORD_MASK;
+    if (in_valid) begin
+      chal_data_q[63:0] <= in_half & WORD_MASK[63:0];
+    end
+    if (first_q) begin
+      chal_data_q[127:64] <= in_half & WORD_MASK[127:64];
+    end
   end
 
   assign chal_valid = chal_valid_q;
@@ -139,6 +152,7 @@ module zsc_top_tr (
   logic [3:0]   count_q;
   logic         push;
   logic         pop;
+  logic         send_q;
   logic [127:0] push_word;
   logic [3:0]   count_up;
   logic [3:0]   count_down;
@@ -181,7 +195,7 @@ module zsc_top_tr (
       if (push) begin
         write_q <= {write_q[6:0], write_q[7]};
       end
-      if (pop) begin
+      if (send_q) begin
         read_q <= {read_q[6:0], read_q[7]};
       end
       if (push && !pop) begin
@@ -197,13 +211,14 @@ module zsc_top_tr (
   // --------------------------------------------------------------------------
 
   // A word is moved toward the port stage only on a registered copy of its
-  // room. Every word pushed before an abort is still sent.
+  // room, as two halves in consecutive cycles, so a pop is never followed by
+  // another in the next cycle. Every word pushed before an abort is still
+  // sent.
   logic         room_seen_q;
-  logic         send_q;
-  logic [127:0] send_data_q;
+  logic [63:0]  send_data_q;
   logic [1:0]   send_history_q;
 
-  assign pop = head_valid & room_seen_q;
+  assign pop = head_valid & room_seen_q & ~send_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -219,15 +234,22 @@ module zsc_top_tr (
     end
   end
 
+  // The read pointer moves in the cycle after the pop, so the high half is
+  // read from the same entry before an abort seen in that cycle resets it.
+  // The entry is not overwritten meanwhile, because the sequencer never lets
+  // the buffer hold more than eight words.
   always_ff @(posedge clk) begin
     if (pop) begin
-      send_data_q <= head_word;
+      send_data_q <= head_word[63:0];
+    end else if (send_q) begin
+      send_data_q <= head_word[127:64];
     end
   end
 
   zsc_port_tx #(
-    .WIDTH (128),
-    .DEPTH (5)
+    .WIDTH  (128),
+    .DEPTH  (5),
+    .HALVES (1'b1)
   ) u_out (
     .clk        (clk),
     .reset_n    (reset_n),
@@ -245,6 +267,6 @@ module zsc_top_tr (
   assign room       = count_q <= 4'd3;
   assign fifo_empty = count_q == 4'd0;
   assign idle       = fifo_empty & out_quiet_q & ~send_q & (send_history_q == 2'd0);
-  assign quiet      = in_quiet_q & ~expect_load_q & (expect_history_q == 2'd0) & ~chal_valid_q & idle;
+  assign quiet      = in_quiet_q & ~expect_load_q & (expect_history_q == 2'd0) & ~first_q & ~chal_valid_q & idle;
 
 endmodule

@@ -32,11 +32,14 @@ module zsc_port_tb;
   // Receiving stages, stream and transcript settings
   // --------------------------------------------------------------------------
 
-  // Unit 0 of each kind passes a beat as two halves, as the stream stages do
-  localparam int COUNT_WIDTH  = 13;
-  localparam int HALF_WIDTH   = WIDTH / 2;
-  localparam int INTERVAL [2] = '{2, 1};
-  localparam bit HALVES   [2] = '{1'b1, 1'b0};
+  // Unit 0 has the stream settings and unit 1 the transcript settings. Both
+  // pass a beat as two halves, and the transcript allowance is five bits.
+  localparam int COUNT_WIDTH     = 13;
+  localparam int TR_COUNT_WIDTH  = 5;
+  localparam int HALF_WIDTH      = WIDTH / 2;
+  localparam int INTERVAL    [2] = '{2, 2};
+  localparam bit HALVES      [2] = '{1'b1, 1'b1};
+  localparam int ALLOW_LIMIT [2] = '{4000, 31};
 
   logic                   rx_port_valid [2];
   logic                   rx_port_ready [2];
@@ -49,6 +52,7 @@ module zsc_port_tb;
   logic [WIDTH-1:0]       rx_out_data   [2];
 
   assign rx_out_data[0][WIDTH-1:HALF_WIDTH] = '0;
+  assign rx_out_data[1][WIDTH-1:HALF_WIDTH] = '0;
 
   zsc_port_rx #(.WIDTH(WIDTH), .DEPTH(2), .COUNT_WIDTH(COUNT_WIDTH), .INTERVAL(2), .HALVES(1'b1)) u_rx_stream (
     .clk         (clk),
@@ -64,18 +68,18 @@ module zsc_port_tb;
     .out_data    (rx_out_data[0][HALF_WIDTH-1:0])
   );
 
-  zsc_port_rx #(.WIDTH(WIDTH), .DEPTH(0), .COUNT_WIDTH(COUNT_WIDTH), .INTERVAL(1)) u_rx_word (
+  zsc_port_rx #(.WIDTH(WIDTH), .DEPTH(2), .COUNT_WIDTH(TR_COUNT_WIDTH), .INTERVAL(2), .HALVES(1'b1)) u_rx_transcript (
     .clk         (clk),
     .reset_n     (reset_n),
     .port_valid  (rx_port_valid[1]),
     .port_ready  (rx_port_ready[1]),
     .port_data   (rx_port_data[1]),
     .allow_load  (rx_allow_load[1]),
-    .allow_count (rx_allow_count[1]),
+    .allow_count (rx_allow_count[1][TR_COUNT_WIDTH-1:0]),
     .flush       (rx_flush[1]),
     .quiet       (rx_quiet[1]),
     .out_valid   (rx_out_valid[1]),
-    .out_data    (rx_out_data[1])
+    .out_data    (rx_out_data[1][HALF_WIDTH-1:0])
   );
 
   // --------------------------------------------------------------------------
@@ -102,12 +106,12 @@ module zsc_port_tb;
     .port_data  (tx_port_data[0])
   );
 
-  zsc_port_tx #(.WIDTH(WIDTH)) u_tx_word (
+  zsc_port_tx #(.WIDTH(WIDTH), .HALVES(1'b1)) u_tx_transcript (
     .clk        (clk),
     .reset_n    (reset_n),
     .in_valid   (tx_in_valid[1]),
     .in_room    (tx_in_room[1]),
-    .in_data    (tx_in_data[1]),
+    .in_data    (tx_in_data[1][HALF_WIDTH-1:0]),
     .quiet      (tx_quiet[1]),
     .port_valid (tx_port_valid[1]),
     .port_ready (tx_port_ready[1]),
@@ -264,7 +268,7 @@ module zsc_port_tb;
           end
         end else if (!rx_pending(unit) && !rx_port_ready[unit] && chance(load_pct)) begin
           rx_allow_load[unit]  = 1'b1;
-          rx_allow_count[unit] = (load_pct == 100) ? COUNT_WIDTH'(4000) : COUNT_WIDTH'($urandom_range(31, 1));
+          rx_allow_count[unit] = (load_pct == 100) ? COUNT_WIDTH'(ALLOW_LIMIT[unit]) : COUNT_WIDTH'($urandom_range(31, 1));
           rx_allowed[unit]     = rx_taken[unit] + int'(rx_allow_count[unit]);
         end else if (rx_pending(unit) && chance(flush_pct)) begin
           rx_flush[unit] = 1'b1;
@@ -400,7 +404,7 @@ module zsc_port_tb;
       check(tx_sent[unit] == tx_pushed[unit],
             $sformatf("tx%0d: %0d pushed, %0d sent after %s", unit, tx_pushed[unit], tx_sent[unit], name));
     end
-    $display("%s: rx stream %0d beats, rx word %0d beats, tx stream %0d beats, tx word %0d beats",
+    $display("%s: rx stream %0d beats, rx transcript %0d beats, tx stream %0d beats, tx transcript %0d beats",
              name, rx_delivered[0], rx_delivered[1], tx_sent[0], tx_sent[1]);
   endtask
 
@@ -431,13 +435,13 @@ module zsc_port_tb;
       tx_before[unit] = tx_sent[unit];
     end
     run_phase(1000, 100, 100, 0);
-    $display("%s: per 1000 cycles rx stream %0d, rx word %0d, tx stream %0d, tx word %0d", name,
+    $display("%s: per 1000 cycles rx stream %0d, rx transcript %0d, tx stream %0d, tx transcript %0d", name,
              rx_delivered[0] - rx_before[0], rx_delivered[1] - rx_before[1],
              tx_sent[0] - tx_before[0], tx_sent[1] - tx_before[1]);
     check(rx_delivered[0] - rx_before[0] >= 495, "rx stream: below one beat in two cycles");
-    check(rx_delivered[1] - rx_before[1] >= 990, "rx word: below one beat a cycle");
+    check(rx_delivered[1] - rx_before[1] >= 460, "rx transcript: below 460 beats with allowances of 31");
     check(tx_sent[0] - tx_before[0] >= 495, "tx stream: below one beat in two cycles");
-    check(tx_sent[1] - tx_before[1] >= 990, "tx word: below one beat a cycle");
+    check(tx_sent[1] - tx_before[1] >= 495, "tx transcript: below one beat in two cycles");
   endtask
 
   initial begin
