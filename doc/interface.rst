@@ -115,7 +115,7 @@ or resource, with the stated outcome.
 * START with NUM_VARS of 0 or above 20: STATUS.BAD_N is set, no instance starts.
 * START: clears DONE, TAU_ZERO and BAD_N and sets BUSY in the same core cycle.
 * ABORT: the engine returns to idle after the ports drain; DONE stays 0.
-  sout_ and tr_out still send every beat that the core had handed to their
+  ``sout_`` and tr_out still send every beat that the core had handed to their
   port stages, at most five each. sin_ready and tr_in_ready fall two cycles
   after the abort, and beats transferred in those two cycles are dropped.
 * UCODE, NUM_VARS or ENTRY_* written while BUSY: ERROR, no effect. UCODE read
