@@ -40,9 +40,10 @@ R5   medium   LANE_MULTS = 1 would miss a goal locked for two        Goal bench_
 R6   medium   The size ceiling is twice each estimate, so a lane of  No change: the ceiling bounds the size check only;     Cell counts of each synthesis in runs/.
               50,000 cells would pass.                               LANE_MULTS is chosen against 25,000, and the README
                                                                      reports each count against its estimate.
-R7   medium   Revision B removed 34.00 um of a 567 um die, 20 nm     Both outlines derived together at RTL freeze; strip    Revision B pin comparison and the CI
-              short of 6%; moved partitions left the top's tracks.   rounded up to the site; partitions on a 1.728 um x     floorplan check.
-                                                                     grid.
+R7   medium   Revision B removed 34.00 um of a 567 um die, 20 nm    Both outlines derived together at RTL freeze; strip    Outlines of both revisions in specification
+              short of 6%; moved partitions left the top's tracks.  rounded up to the site; partitions on a 1.728 um x     section 7.1, derived at RTL freeze; the
+                                                                    grid.                                                  Revision B pin comparison and the CI
+                                                                                                                           floorplan check.
 R8   medium   25% + 50% + 25% of the period left nothing for         20% in each partition, 40% for the top wire, 20%       Partition SDC budgets; flat timing across the
               uncertainty, OCV and skew; a path missed by 74 ps.     held back (section 6).                                 levels at SS and FF (make own-flat), not yet
                                                                                                                             run on routed views: the top is not routed.
@@ -58,15 +59,17 @@ The second review's cases are listed in the following table.
 ==== ======== ===================================================== ====================================================== =============================================
 ID   Severity Failing case                                          Fix                                                    Covered by
 ==== ======== ===================================================== ====================================================== =============================================
-S1   high     Diagonal buses between the top region and u_lane0      The lane buses are narrow (ucode 33, load 141, unload  Top global route overflow per channel segment
-              cannot leave M7 over zsc_eq sideways, so they run up   129 wires). eqv comes from two registers of zsc_eq,    and the congestion map (runs/runs.rst, section
-              the vertical channel; Revision B leaves 8 um.          on the faces toward the lanes that it serves. Global   3.4): 26,713 overflow with the port stages in
-                                                                     routing uses CUGR, which keeps the runs above the      the margins, the horizontal channel and the
-                                                                     partitions on M7 (specification section 7.2).          vertical channels' crossings over capacity.
-                                                                                                                            Open.
-S2   high     Closing the root gates froze sin_ready at 1 and        Ready outputs are registered low and sout_ and tr_out  Bench run idle: no port shows a transfer
-              tr_out_valid at 1, so beats were lost or repeated.     drain before the gates close; ready rises only after   while idle.
-                                                                     the clocks run (section 4.3.3).
+S1   high     Diagonal buses between the top region and u_lane0     The lane buses are narrow (ucode 33, load 141, unload  Top global route overflow per channel segment
+              cannot leave M7 over zsc_eq sideways, so they run up  129 wires). eqv comes from two registers of zsc_eq,    and the congestion map (runs/runs.rst,
+              the vertical channel; Revision B leaves 8 um.         on the faces toward the lanes that it serves. Global   section 3.8): with the 128-bit stage
+                                                                    routing uses CUGR, which keeps the runs above the      crossings and M4 to M7 at nine tenths, 2,549
+                                                                    partitions on M7 (specification section 7.2).          overflow (CUGR), at the junctions of the
+                                                                                                                           vertical and horizontal channels. The lower
+                                                                                                                           lanes' sums now enter zsc_eq's south face.
+                                                                                                                           Open.
+S2   high     Closing the root gates froze sin_ready at 1 and       Ready outputs are registered low, ``sout_`` and tr_out Bench run idle: no port shows a transfer
+              tr_out_valid at 1, so beats were lost or repeated.    drain before the gates close; ready rises only after   while idle.
+                                                                    the clocks run (section 4.3.3).
 S3   high     Fabric reset alone cleared held address and data       Only request and acknowledge state is reset; held      Bench runs fabric_reset and resets.
               while the core was sampling them.                      address, write data and read data are not
                                                                      (section 5.2).

@@ -423,7 +423,7 @@ or final.gds is open in signoff/pending, and size failed only on a pending
 row that no longer applies (removed).
 
 3.8 Planned clock trunk and congestion of the top (runs 22 to 25)
-----------------------------------------------------------------
+-----------------------------------------------------------------
 
 The ``sin_`` and ``sout_`` stages now hand the core 128-bit words, so 146 and
 132 wires cross between each stage and the core instead of 274 and 260. The
