@@ -165,8 +165,9 @@ if {[dict exists $target aspect]} {
         [format "die %.3f x %.3f um, ratio %.3f, target %.1f" $die_width $die_height $ratio [dict get $target aspect]]
 }
 
-# The core is sized from the placed cell area, so the placed utilization
-# must stay within two points of the target. Fill is not counted.
+# The core is sized from the scan netlist's area at UTILIZATION, so the
+# placed utilization must stay within two points of that plan. The target
+# itself is judged after routing (make own). Fill is not counted.
 set used 0.0
 set unplaced {}
 foreach inst [$block getInsts] {
@@ -180,9 +181,9 @@ foreach inst [$block getInsts] {
 judge placement/placed [expr {[llength $unplaced] == 0}] "[llength $unplaced] instances unplaced[some $unplaced]"
 if {[dict exists $target utilization]} {
     set percent [expr {100.0 * $used / $core_area}]
-    set wanted  [dict get $target utilization]
-    judge placement/utilization [expr {abs($percent - $wanted) <= $utilization_slack}] \
-        [format "%.1f%% of %.0f um2, target %s%% within %.0f points" $percent $core_area $wanted $utilization_slack]
+    set planned [setting UTILIZATION]
+    judge placement/utilization [expr {abs($percent - $planned) <= $utilization_slack}] \
+        [format "%.1f%% of %.0f um2, plan %s%% within %.0f points" $percent $core_area $planned $utilization_slack]
 }
 
 # ----------------------------------------------------------------------------
