@@ -4,28 +4,26 @@
 
 module zsc_port_rx #(
   parameter int WIDTH       = 128,
-  parameter int DEPTH       = 2,
-  parameter int COUNT_WIDTH = 5,
-  parameter int INTERVAL    = 1,
-  parameter bit HALVES      = 1'b0
+  parameter int COUNT_WIDTH = 5
 ) (
-  input  logic                        clk,
-  input  logic                        reset_n,
+  input  logic                   clk,
+  input  logic                   reset_n,
 
-  input  logic                        port_valid,
-  output logic                        port_ready,
-  input  logic [WIDTH-1:0]            port_data,
+  input  logic                   port_valid,
+  output logic                   port_ready,
+  input  logic [WIDTH-1:0]       port_data,
 
-  input  logic                        allow_load,
-  input  logic [COUNT_WIDTH-1:0]      allow_count,
-  input  logic                        flush,
-  output logic                        quiet,
+  input  logic                   allow_load,
+  input  logic [COUNT_WIDTH-1:0] allow_count,
+  input  logic                   flush,
+  output logic                   quiet,
 
-  output logic                        out_valid,
-  output logic [WIDTH/(HALVES+1)-1:0] out_data
+  output logic                   out_valid,
+  output logic [WIDTH/2-1:0]     out_data
 );
 
-  localparam int OUT_WIDTH = WIDTH / (HALVES + 1);
+  localparam int DEPTH     = 2;
+  localparam int OUT_WIDTH = WIDTH / 2;
 
   // --------------------------------------------------------------------------
   // Core side inputs
@@ -78,120 +76,69 @@ module zsc_port_rx #(
   assign arrival = capture_valid_q & capture_ready_q & ~flush_q;
 
   // --------------------------------------------------------------------------
-  // Send pacing
-  // --------------------------------------------------------------------------
-
-  // The core side takes every beat without a handshake, at most one in
-  // INTERVAL cycles
-  logic       send_allowed;
-  logic       send_next_allowed;
-  logic       send;
-
-  if (INTERVAL == 1) begin : g_every_cycle
-
-    assign send_allowed      = ~flush_q;
-    assign send_next_allowed = 1'b1;
-
-  end else begin : g_paced
-
-    logic [3:0] wait_q;
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        wait_q <= 4'd0;
-      end else if (send) begin
-        wait_q <= 4'(INTERVAL - 1);
-      end else if (wait_q != 4'd0) begin
-        wait_q <= wait_q - 4'd1;
-      end
-    end
-
-    assign send_allowed      = (wait_q == 4'd0) & ~flush_q;
-    assign send_next_allowed = ~send & (wait_q <= 4'd1);
-
-  end
-
-  // --------------------------------------------------------------------------
   // FIFO, head in entry 0
   // --------------------------------------------------------------------------
 
-  // An arrival goes straight to the output register when the FIFO is empty.
-  // With INTERVAL 1 every arrival leaves at once, so DEPTH 0 builds no
-  // entries.
-  logic             head_valid;
-  logic [WIDTH-1:0] head_data;
-  logic             next_head_valid;
+  // The core side takes every beat without a handshake. An arrival goes
+  // straight to the output register when the FIFO is empty. No send follows
+  // a send, because the next cycle carries that beat's high half.
+  logic             out_valid_q;
+  logic             send;
+  logic [DEPTH-1:0] valid_q;
+  logic [WIDTH-1:0] entry_q [DEPTH];
+  logic             bypass;
+  logic             shift;
+  logic [DEPTH-1:0] kept;
+  logic [DEPTH-1:0] fill;
+  logic [DEPTH-1:0] next_valid;
   int               stored;
 
-  assign send = send_allowed & (head_valid | arrival);
+  assign send       = ~out_valid_q & ~flush_q & (valid_q[0] | arrival);
+  assign shift      = send & valid_q[0];
+  assign bypass     = send & ~valid_q[0];
+  assign kept       = shift ? (valid_q >> 1) : valid_q;
+  assign fill       = (arrival & ~bypass) ? (~kept & {kept[DEPTH-2:0], 1'b1}) : '0;
+  assign next_valid = kept | fill;
 
-  if (DEPTH == 0) begin : g_direct
+  always_ff @(posedge clk) begin
+    if (!reset_n || flush_q) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= next_valid;
+    end
+  end
 
-    assign head_valid      = 1'b0;
-    assign head_data       = '0;
-    assign next_head_valid = 1'b0;
-    assign stored          = 0;
-
-  end else begin : g_fifo
-
-    logic [DEPTH-1:0] valid_q;
-    logic [WIDTH-1:0] entry_q [DEPTH];
-    logic             bypass;
-    logic             shift;
-    logic [DEPTH-1:0] kept;
-    logic [DEPTH-1:0] fill;
-    logic [DEPTH-1:0] next_valid;
-
-    assign shift      = send & valid_q[0];
-    assign bypass     = send & ~valid_q[0];
-    assign kept       = shift ? (valid_q >> 1) : valid_q;
-    assign fill       = (arrival & ~bypass) ? (~kept & {kept[DEPTH-2:0], 1'b1}) : '0;
-    assign next_valid = kept | fill;
-
-    always_ff @(posedge clk) begin
-      if (!reset_n || flush_q) begin
-        valid_q <= '0;
-      end else begin
-        valid_q <= next_valid;
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH - 1; entry++) begin
+      if (fill[entry]) begin
+        entry_q[entry] <= capture_data_q;
+      end else if (shift) begin
+        entry_q[entry] <= entry_q[entry + 1];
       end
     end
-
-    always_ff @(posedge clk) begin
-      for (int entry = 0; entry < DEPTH - 1; entry++) begin
-        if (fill[entry]) begin
-          entry_q[entry] <= capture_data_q;
-        end else if (shift) begin
-          entry_q[entry] <= entry_q[entry + 1];
-        end
-      end
-      if (fill[DEPTH - 1]) begin
-        entry_q[DEPTH - 1] <= capture_data_q;
-      end
+    if (fill[DEPTH - 1]) begin
+      entry_q[DEPTH - 1] <= capture_data_q;
     end
+  end
 
-    always_comb begin
-      stored = 0;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        stored = stored + int'(next_valid[entry]);
-      end
+  always_comb begin
+    stored = 0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      stored = stored + int'(next_valid[entry]);
     end
-
-    assign head_valid      = valid_q[0];
-    assign head_data       = entry_q[0];
-    assign next_head_valid = next_valid[0];
-
   end
 
   // --------------------------------------------------------------------------
   // Output register
   // --------------------------------------------------------------------------
 
-  // out_data holds until the next send
-  logic                 out_valid_q;
+  // The low half goes out with valid and the high half in the next cycle.
+  // out_data then holds until the next send.
   logic [OUT_WIDTH-1:0] out_data_q;
+  logic [OUT_WIDTH-1:0] high_q;
   logic [WIDTH-1:0]     out_beat;
 
-  assign out_beat = head_valid ? head_data : capture_data_q;
+  assign out_beat = valid_q[0] ? entry_q[0] : capture_data_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -201,29 +148,13 @@ module zsc_port_rx #(
     end
   end
 
-  if (HALVES) begin : g_halves
-
-    // The low half goes out with valid and the high half in the next cycle,
-    // which INTERVAL 2 leaves free
-    logic [OUT_WIDTH-1:0] high_q;
-
-    always_ff @(posedge clk) begin
-      if (send) begin
-        out_data_q <= out_beat[OUT_WIDTH-1:0];
-        high_q     <= out_beat[WIDTH-1:OUT_WIDTH];
-      end else if (out_valid_q) begin
-        out_data_q <= high_q;
-      end
+  always_ff @(posedge clk) begin
+    if (send) begin
+      out_data_q <= out_beat[OUT_WIDTH-1:0];
+      high_q     <= out_beat[WIDTH-1:OUT_WIDTH];
+    end else if (out_valid_q) begin
+      out_data_q <= high_q;
     end
-
-  end else begin : g_whole
-
-    always_ff @(posedge clk) begin
-      if (send) begin
-        out_data_q <= out_beat;
-      end
-    end
-
   end
 
   assign out_valid = out_valid_q;
@@ -235,8 +166,8 @@ module zsc_port_rx #(
 
   // Ready is set from registered state alone. The beat that ready can bring
   // now and the one granted next both count against the FIFO. Only a send
-  // that is certain at the next edge (entry waiting and pacing open) frees a
-  // slot in advance.
+  // that is certain at the next edge (an entry waiting and no send now) frees
+  // a slot in advance.
   logic [COUNT_WIDTH-1:0] remaining_q;
   logic [1:0]             in_flight;
   logic                   quiet_q;
@@ -244,7 +175,7 @@ module zsc_port_rx #(
   int                     occupancy;
 
   assign in_flight  = {1'b0, arrival} + {1'b0, ready_q};
-  assign next_send  = next_head_valid & send_next_allowed;
+  assign next_send  = next_valid[0] & ~send;
   assign occupancy  = stored + int'(ready_q) + 1 - int'(next_send);
 
   always_ff @(posedge clk) begin
@@ -261,7 +192,7 @@ module zsc_port_rx #(
     if (!reset_n || flush_q) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= ((DEPTH == 0) | (occupancy <= DEPTH)) & (remaining_q > COUNT_WIDTH'(in_flight));
+      ready_q <= (occupancy <= DEPTH) & (remaining_q > COUNT_WIDTH'(in_flight));
     end
   end
 
@@ -271,7 +202,7 @@ module zsc_port_rx #(
     if (!reset_n) begin
       quiet_q <= 1'b1;
     end else begin
-      quiet_q <= ~allow_load_q & (remaining_q == '0) & ~ready_q & ~capture_ready_q & ~head_valid & ~out_valid_q;
+      quiet_q <= ~allow_load_q & (remaining_q == '0) & ~ready_q & ~capture_ready_q & ~valid_q[0] & ~out_valid_q;
     end
   end
 

@@ -3,24 +3,23 @@
 // ============================================================================
 
 module zsc_port_tx #(
-  parameter int WIDTH  = 128,
-  parameter int DEPTH  = 5,
-  parameter bit HALVES = 1'b0
+  parameter int WIDTH = 128
 ) (
-  input  logic                        clk,
-  input  logic                        reset_n,
+  input  logic               clk,
+  input  logic               reset_n,
 
-  input  logic                        in_valid,
-  output logic                        in_room,
-  input  logic [WIDTH/(HALVES+1)-1:0] in_data,
-  output logic                        quiet,
+  input  logic               in_valid,
+  output logic               in_room,
+  input  logic [WIDTH/2-1:0] in_data,
+  output logic               quiet,
 
-  output logic                        port_valid,
-  input  logic                        port_ready,
-  output logic [WIDTH-1:0]            port_data
+  output logic               port_valid,
+  input  logic               port_ready,
+  output logic [WIDTH-1:0]   port_data
 );
 
-  localparam int IN_WIDTH = WIDTH / (HALVES + 1);
+  localparam int IN_WIDTH = WIDTH / 2;
+  localparam int DEPTH    = 5;
   localparam int BUFFER   = DEPTH - 1;
 
   // --------------------------------------------------------------------------
@@ -46,42 +45,31 @@ module zsc_port_tx #(
   // Beat assembly
   // --------------------------------------------------------------------------
 
-  logic             beat_valid;
-  logic [WIDTH-1:0] beat_data;
-  int               staged;
+  // The core sends the low half with valid and the high half in the next
+  // cycle, so a beat is whole one cycle after its valid
+  logic                high_due_q;
+  logic [IN_WIDTH-1:0] low_q;
+  logic                beat_valid;
+  logic [WIDTH-1:0]    beat_data;
+  int                  staged;
 
-  if (HALVES) begin : g_halves
-
-    // The core sends the low half with valid and the high half in the next
-    // cycle, so a beat is whole one cycle after its valid
-    logic                high_due_q;
-    logic [IN_WIDTH-1:0] low_q;
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        high_due_q <= 1'b0;
-      end else begin
-        high_due_q <= in_valid_q;
-      end
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      high_due_q <= 1'b0;
+    end else begin
+      high_due_q <= in_valid_q;
     end
-
-    always_ff @(posedge clk) begin
-      if (in_valid_q) begin
-        low_q <= in_data_q;
-      end
-    end
-
-    assign beat_valid = high_due_q;
-    assign beat_data  = {in_data_q, low_q};
-    assign staged     = int'(in_valid_q) + int'(high_due_q);
-
-  end else begin : g_whole
-
-    assign beat_valid = in_valid_q;
-    assign beat_data  = in_data_q;
-    assign staged     = int'(in_valid_q);
-
   end
+
+  always_ff @(posedge clk) begin
+    if (in_valid_q) begin
+      low_q <= in_data_q;
+    end
+  end
+
+  assign beat_valid = high_due_q;
+  assign beat_data  = {in_data_q, low_q};
+  assign staged     = int'(in_valid_q) + int'(high_due_q);
 
   // --------------------------------------------------------------------------
   // Buffer and output register
@@ -156,10 +144,10 @@ module zsc_port_tx #(
   // --------------------------------------------------------------------------
 
   // The caller registers in_room and then its own push, so a beat granted in
-  // cycle t reaches the input register in cycle t + 3, and is whole in t + 4
-  // with HALVES. Room is therefore raised only if the queue also holds every
-  // beat still being assembled and every beat that the last three grants can
-  // still bring, as if the port never took one.
+  // cycle t reaches the input register in cycle t + 3 and is whole in t + 4.
+  // Room is therefore raised only if the queue also holds every beat still
+  // being assembled and every beat that the last three grants can still
+  // bring, as if the port never took one.
   logic       room_q;
   logic [1:0] room_history_q;
   logic       quiet_q;

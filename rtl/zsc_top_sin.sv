@@ -51,10 +51,7 @@ module zsc_top_sin (
   // the low half with valid and the high half in the next cycle.
   zsc_port_rx #(
     .WIDTH       (256),
-    .DEPTH       (2),
-    .COUNT_WIDTH (13),
-    .INTERVAL    (2),
-    .HALVES      (1'b1)
+    .COUNT_WIDTH (13)
   ) u_port (
     .clk         (clk),
     .reset_n     (reset_n),

@@ -257,9 +257,7 @@ module zsc_top_sout (
   end
 
   zsc_port_tx #(
-    .WIDTH  (256),
-    .DEPTH  (5),
-    .HALVES (1'b1)
+    .WIDTH (256)
   ) u_port (
     .clk        (clk),
     .reset_n    (reset_n),

@@ -62,10 +62,7 @@ module zsc_top_tr (
   // valid and the high half in the next cycle
   zsc_port_rx #(
     .WIDTH       (128),
-    .DEPTH       (2),
-    .COUNT_WIDTH (5),
-    .INTERVAL    (2),
-    .HALVES      (1'b1)
+    .COUNT_WIDTH (5)
   ) u_in (
     .clk         (clk),
     .reset_n     (reset_n),
@@ -247,9 +244,7 @@ module zsc_top_tr (
   end
 
   zsc_port_tx #(
-    .WIDTH  (128),
-    .DEPTH  (5),
-    .HALVES (1'b1)
+    .WIDTH (128)
   ) u_out (
     .clk        (clk),
     .reset_n    (reset_n),

@@ -32,13 +32,12 @@ module zsc_port_tb;
   // Receiving stages, stream and transcript settings
   // --------------------------------------------------------------------------
 
-  // Unit 0 has the stream settings and unit 1 the transcript settings. Both
-  // pass a beat as two halves, and the transcript allowance is five bits.
+  // Unit 0 has the stream allowance and unit 1 the five-bit transcript
+  // allowance. Both deliver a beat as two halves, at most one in two cycles.
   localparam int COUNT_WIDTH     = 13;
   localparam int TR_COUNT_WIDTH  = 5;
   localparam int HALF_WIDTH      = WIDTH / 2;
-  localparam int INTERVAL    [2] = '{2, 2};
-  localparam bit HALVES      [2] = '{1'b1, 1'b1};
+  localparam int INTERVAL        = 2;
   localparam int ALLOW_LIMIT [2] = '{4000, 31};
 
   logic                   rx_port_valid [2];
@@ -54,7 +53,7 @@ module zsc_port_tb;
   assign rx_out_data[0][WIDTH-1:HALF_WIDTH] = '0;
   assign rx_out_data[1][WIDTH-1:HALF_WIDTH] = '0;
 
-  zsc_port_rx #(.WIDTH(WIDTH), .DEPTH(2), .COUNT_WIDTH(COUNT_WIDTH), .INTERVAL(2), .HALVES(1'b1)) u_rx_stream (
+  zsc_port_rx #(.WIDTH(WIDTH), .COUNT_WIDTH(COUNT_WIDTH)) u_rx_stream (
     .clk         (clk),
     .reset_n     (reset_n),
     .port_valid  (rx_port_valid[0]),
@@ -68,7 +67,7 @@ module zsc_port_tb;
     .out_data    (rx_out_data[0][HALF_WIDTH-1:0])
   );
 
-  zsc_port_rx #(.WIDTH(WIDTH), .DEPTH(2), .COUNT_WIDTH(TR_COUNT_WIDTH), .INTERVAL(2), .HALVES(1'b1)) u_rx_transcript (
+  zsc_port_rx #(.WIDTH(WIDTH), .COUNT_WIDTH(TR_COUNT_WIDTH)) u_rx_transcript (
     .clk         (clk),
     .reset_n     (reset_n),
     .port_valid  (rx_port_valid[1]),
@@ -94,7 +93,7 @@ module zsc_port_tb;
   logic             tx_port_ready [2];
   logic [WIDTH-1:0] tx_port_data  [2];
 
-  zsc_port_tx #(.WIDTH(WIDTH), .HALVES(1'b1)) u_tx_stream (
+  zsc_port_tx #(.WIDTH(WIDTH)) u_tx_stream (
     .clk        (clk),
     .reset_n    (reset_n),
     .in_valid   (tx_in_valid[0]),
@@ -106,7 +105,7 @@ module zsc_port_tb;
     .port_data  (tx_port_data[0])
   );
 
-  zsc_port_tx #(.WIDTH(WIDTH), .HALVES(1'b1)) u_tx_transcript (
+  zsc_port_tx #(.WIDTH(WIDTH)) u_tx_transcript (
     .clk        (clk),
     .reset_n    (reset_n),
     .in_valid   (tx_in_valid[1]),
@@ -146,8 +145,8 @@ module zsc_port_tb;
     return {~HALF_WIDTH'(number), HALF_WIDTH'(number)};
   endfunction
 
-  function automatic logic [WIDTH-1:0] first_word(input int unit, input logic [WIDTH-1:0] beat);
-    return HALVES[unit] ? WIDTH'(beat[HALF_WIDTH-1:0]) : beat;
+  function automatic logic [WIDTH-1:0] low_half(input logic [WIDTH-1:0] beat);
+    return WIDTH'(beat[HALF_WIDTH-1:0]);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -162,6 +161,7 @@ module zsc_port_tb;
   bit               rx_flushed   [2];
   bit               rx_grace     [2];
   bit               rx_high_due  [2];
+  bit               rx_holding   [2];
   int               rx_gap       [2];
   logic [WIDTH-1:0] rx_last_data [2];
   logic [WIDTH-1:0] rx_high_data [2];
@@ -179,9 +179,10 @@ module zsc_port_tb;
           check(!rx_port_ready[unit] && !rx_out_valid[unit],
                 $sformatf("rx%0d: ready or valid high in reset", unit));
         end
-        rx_gap[unit]      = INTERVAL[unit];
+        rx_gap[unit]      = INTERVAL;
         rx_grace[unit]    = 1'b0;
         rx_high_due[unit] = 1'b0;
+        rx_holding[unit]  = 1'b0;
       end else begin
         // port side
         if (rx_port_valid[unit] && rx_port_ready[unit]) begin
@@ -194,12 +195,13 @@ module zsc_port_tb;
         // core side
         if (rx_out_valid[unit]) begin
           check(!rx_flushed[unit] || rx_grace[unit], $sformatf("rx%0d: beat delivered after a flush", unit));
-          check(rx_gap[unit] >= INTERVAL[unit],
+          check(rx_gap[unit] >= INTERVAL,
                 $sformatf("rx%0d: beats %0d cycles apart", unit, rx_gap[unit]));
-          check(rx_out_data[unit] == first_word(unit, pattern(rx_next_take[unit])),
+          check(rx_out_data[unit] == low_half(pattern(rx_next_take[unit])),
                 $sformatf("rx%0d: got %0h expected beat %0d", unit, rx_out_data[unit], rx_next_take[unit]));
           rx_high_data[unit] = WIDTH'(pattern(rx_next_take[unit]) >> HALF_WIDTH);
-          rx_high_due[unit]  = HALVES[unit];
+          rx_high_due[unit]  = 1'b1;
+          rx_holding[unit]   = 1'b1;
           rx_last_data[unit] = rx_out_data[unit];
           rx_next_take[unit]++;
           rx_delivered[unit]++;
@@ -209,9 +211,9 @@ module zsc_port_tb;
             check(rx_out_data[unit] == rx_high_data[unit],
                   $sformatf("rx%0d: high half %0h expected %0h", unit, rx_out_data[unit], rx_high_data[unit]));
             rx_last_data[unit] = rx_out_data[unit];
-          end else if (rx_gap[unit] < INTERVAL[unit]) begin
+          end else if (rx_holding[unit]) begin
             check(rx_out_data[unit] == rx_last_data[unit],
-                  $sformatf("rx%0d: data changed in the cycle after a beat", unit));
+                  $sformatf("rx%0d: data changed between beats", unit));
           end
           rx_high_due[unit] = 1'b0;
           rx_gap[unit]++;
@@ -329,7 +331,7 @@ module zsc_port_tb;
 
   // The driver acts as the core side does: in_room goes through one register
   // and the push through another, so a push follows room by two cycles. A
-  // stream push sends the low half with valid and the high half in the next
+  // push sends the low half with valid and the high half in the next
   // cycle, and the input carries noise whenever it carries no word.
   bit [1:0] tx_room_history [2];
   bit       tx_high_now     [2];
@@ -349,7 +351,7 @@ module zsc_port_tb;
       @(posedge clk);
       #1;
       for (int unit = 0; unit < 2; unit++) begin
-        tx_high_now[unit] = HALVES[unit] && tx_in_valid[unit];
+        tx_high_now[unit] = tx_in_valid[unit];
         if (tx_in_valid[unit]) begin
           tx_next_push[unit]++;
         end
@@ -363,7 +365,7 @@ module zsc_port_tb;
         if (tx_high_now[unit]) begin
           tx_in_data[unit] = WIDTH'(pattern(tx_next_push[unit] - 1) >> HALF_WIDTH);
         end else if (tx_in_valid[unit]) begin
-          tx_in_data[unit] = first_word(unit, pattern(tx_next_push[unit]));
+          tx_in_data[unit] = low_half(pattern(tx_next_push[unit]));
         end else begin
           tx_in_data[unit] = WIDTH'($urandom);
         end
