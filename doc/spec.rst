@@ -484,28 +484,31 @@ static IR drop                         0.5% in each partition, 1.5% in the top
 
 The partitions are square and route to M6 with their supply pins on M6. The
 top is a 1.5:1 rectangle routing to M7, with M8 and M9 for power. Both
-outlines were derived together at RTL freeze from the routed partitions
-(runs 18 and 19 in runs/runs.rst). Partitions stand on a 1.728 um grid in x
-and y, the common multiple of the 0.054 um site and the M3, M5 and M7 pitches,
-so a partition that moves keeps its pins on the top's tracks. The die height
-is a multiple of the 0.27 um row and the width is 1.5 times the height.
+outlines were derived together at RTL freeze. Each partition's core is sized
+from its scan netlist's area at a planned utilization that leaves room for
+what taps, repair, the clock tree and hold buffers add (2.8 and 2.9 points
+in runs 18 and 19), so that the routed utilization meets the target.
+Partitions stand on a 1.728 um grid in x and y, the common multiple of the
+0.054 um site and the M3, M5 and M7 pitches, so a partition that moves keeps
+its pins on the top's tracks. The die height is a multiple of the 0.27 um
+row and the width is 1.5 times the height.
 
 The sizes of both revisions are given in the following table.
 
 ========================== ===================== ===================== ====================================
 Item                       Base                  Revision B            Derivation
 ========================== ===================== ===================== ====================================
-zsc_lane                   182.52 um square      unchanged             core 180.36 um, 56.5% after routing
-zsc_eq                     185.76 um square      unchanged             core 183.60 um, 54.3% after routing
-partition ring             1.08 um each side     unchanged             M5 and M6 rings around the core
-west channel               11.016 um             9.288 um              at most 12 um, at least 8 um in B
-east channel               11.232 um             9.504 um              as the west channel
-horizontal channel         11.016 um             11.016 um             rows unchanged
-margins (W, S, N, E)       12.1, 17.3, 20.3,     12.1, 17.3, 20.3,     east margin takes the rest
-                           40.2 um               6.1 um
-strip                      none                  37.530 um             0.06 x 625.320 um, up to 695 sites
-die                        625.320 x 416.880 um  587.790 x 416.880 um  base 1.5:1 from the east margin
-die area                   0.2607 mm2            0.2450 mm2
+zsc_lane                   185.76 um square      unchanged             core 181.44 um, planned at 51.5%
+zsc_eq                     190.08 um square      unchanged             core 185.76 um, planned at 49.5%
+partition ring             2.16 um each side     unchanged             M5 and M6 rings around the core
+west channel               11.232 um             9.504 um              at most 12 um, at least 8 um in B
+east channel               10.368 um             8.640 um              as the west channel
+horizontal channel         11.232 um             11.232 um             rows unchanged
+margins (W, S, N, E)       12.1, 17.3, 20.1,     12.1, 17.3, 20.1,     east margin takes the rest
+                           41.4 um               6.6 um
+strip                      none                  38.232 um             0.06 x 636.660 um, up to 708 sites
+die                        636.660 x 424.440 um  598.428 x 424.440 um  base 1.5:1 from the east margin
+die area                   0.2702 mm2            0.2540 mm2
 ========================== ===================== ===================== ====================================
 
 The partitions' lower-left corners are given in the following table, in um
@@ -514,21 +517,21 @@ and in steps of the 1.728 um grid.
 ========== ============ ============================ ============================
 Instance   Orientation  Base x, y                    Revision B x, y
 ========== ============ ============================ ============================
-u_lane0    R0           12.096 (7), 210.816 (122)    12.096 (7), 210.816
-u_eq       R0           205.632 (119), 210.816       203.904 (118), 210.816
-u_lane1    MY           402.624 (233), 210.816       399.168 (231), 210.816
+u_lane0    R0           12.096 (7), 214.272 (124)    12.096 (7), 214.272
+u_eq       R0           209.088 (121), 214.272       207.360 (120), 214.272
+u_lane1    MY           409.536 (237), 214.272       406.080 (235), 214.272
 u_lane2    R0           12.096 (7), 17.280 (10)      12.096 (7), 17.280
-u_lane3    MY           402.624 (233), 17.280        399.168 (231), 17.280
+u_lane3    MY           409.536 (237), 17.280        406.080 (235), 17.280
 ========== ============ ============================ ============================
 
-The base east margin is set so that Revision B keeps 6.1 um east of u_lane1
+The base east margin is set so that Revision B keeps 6.6 um east of u_lane1
 and u_lane3 with channels of at least 8 um. With the 32 um of the first
-floorplans the strip would have left 0.4 um. In Revision B the ``tr_`` stages no
-longer fit in the east margin, so they are placed again in the east end of
-the horizontal channel and the east vertical channel, within the 500 ps pin
-budget. West, north and south pins keep their positions. The south pins stand
-in the west 94% of the base width and the north pins above u_eq, so all of
-them lie west of the strip.
+floorplans the strip would have left nothing. In Revision B the ``tr_`` stages
+no longer fit in the east margin, so they are placed again in the east end
+of the horizontal channel and the east vertical channel, within the 500 ps
+pin budget. West, north and south pins keep their positions. The south pins
+stand in the west 94% of the base width and the north pins above u_eq, so
+all of them lie west of the strip.
 
 The partitions stand in a 3 x 2 grid: u_lane0, u_eq and u_lane1 (mirrored
 MY) in the north row, u_lane2, the top region and u_lane3 (mirrored MY) in

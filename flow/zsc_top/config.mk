@@ -51,13 +51,13 @@ include $(PROJECT_ROOT)/flow/common.mk
 # -----------------------------------------------------------------------------
 
 # Margins are west, south, north and east. The east margin holds the tr_
-# boundary registers. It is 40 um so that Revision B, 37.53 um narrower,
-# still leaves 6.1 um east of u_lane1 with its channels at 9.3 and 9.5 um
+# boundary registers. It is 41 um so that Revision B, 38.23 um narrower,
+# still leaves 6.6 um east of u_lane1 with its channels at 9.5 and 8.6 um
 # (specification section 7.1).
 export FLOORPLAN_SCRIPT = flow/scripts/floorplan_top.tcl
 export PDN_SCRIPT       = flow/scripts/pdn_top.tcl
 export CHANNEL_WIDTH    = 12
-export DIE_MARGINS      = 12 16 16 40
+export DIE_MARGINS      = 12 16 16 41
 export PIN_RULES        = sout_*:west sin_*:west tr_*:east ahb_h[a-q]*:north ahb_hreadyout:north \
                           fabric_rst_n:north ahb_hresp:north ahb_*:north fabric_*:north *:south
 
