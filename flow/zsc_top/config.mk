@@ -84,8 +84,10 @@ export GLOBAL_ROUTE_ARGS = -use_cugr
 
 # The channels hold only repeaters, so M4 to M7 keep nine tenths of their
 # tracks, while M2 and M3 keep room for pin access in the top region. With
-# 0.25 on every layer CUGR left 21,904 overflow, with these 2,549 (run 24).
-export GRT_LAYER_ADJUSTMENTS = M2:0.7 M3:0.5 M4-M7:0.1
+# 0.25 on every layer CUGR left 21,904 overflow, with 0.7 and 0.5 on M2 and
+# M3 2,549 (run 24). On the resized partitions (run 26) 0.7 and 0.5 left 765
+# and 0.6 and 0.3 left 461, all at the channel junctions.
+export GRT_LAYER_ADJUSTMENTS = M2:0.6 M3:0.3 M4-M7:0.1
 
 # The tree builder balanced the root gates against the partitions' own
 # insertion from their Liberty views with more than 40 delay buffers in a
