@@ -484,7 +484,8 @@ static IR drop                         0.5% in each partition, 1.5% in the top
 
 The partitions are square and route to M6 with their supply pins on M6. The
 top is a 1.5:1 rectangle routing to M7, with M8 and M9 for power. Both
-outlines were derived together at RTL freeze. Each partition's core is sized
+outlines were derived together from the partitions of runs 27 and 28 and are
+derived again at RTL freeze if a partition changes size. Each partition's core is sized
 from its scan netlist's area at a planned utilization that leaves room for
 what taps, repair, the clock tree and hold buffers add (2.8 and 2.9 points
 in runs 18 and 19), so that the routed utilization meets the target.
