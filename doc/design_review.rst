@@ -41,8 +41,9 @@ R6   medium   The size ceiling is twice each estimate, so a lane of  No change: 
               50,000 cells would pass.                               LANE_MULTS is chosen against 25,000, and the README
                                                                      reports each count against its estimate.
 R7   medium   Revision B removed 34.00 um of a 567 um die, 20 nm    Both outlines derived together at RTL freeze; strip    Outlines of both revisions in specification
-              short of 6%; moved partitions left the top's tracks.  rounded up to the site; partitions on a 1.728 um x     section 7.1, derived at RTL freeze; the
-                                                                    grid.                                                  Revision B pin comparison and the CI
+              short of 6%; moved partitions left the top's tracks.  rounded up to the site; partitions on a 1.728 um x     section 7.1, derived together from the
+                                                                    grid.                                                  resized partitions (runs 27 and 28); the
+                                                                                                                           Revision B pin comparison and the CI
                                                                                                                            floorplan check.
 R8   medium   25% + 50% + 25% of the period left nothing for         20% in each partition, 40% for the top wire, 20%       Partition SDC budgets; flat timing across the
               uncertainty, OCV and skew; a path missed by 74 ps.     held back (section 6).                                 levels at SS and FF (make own-flat), not yet
