@@ -482,3 +482,52 @@ nine tenths). The lower lanes' sums therefore move to the ends of zsc_eq's
 south face, which leaves 441 wires in each junction. The top was not routed,
 since detailed routing starts only from a global route without overflow.
 
+3.9 Partitions resized, top on their abstracts (runs 26 to 28)
+--------------------------------------------------------------
+
+Both partitions were built again from synthesis (runs 27 and 28) with
+register arrays mapped word by word, so that every flop keeps its RTL name
+(sign-off's rtl comparison had failed on the pair buffer and the register
+file, whose words synthesis had merged into wide rows, and on a register that
+it had folded into a ROM's read port), with their cores planned at 51.5% and
+49.5% for 54% and 52% after routing, leaf clusters of at most 20 um, and the
+ECO stage after routing. zsc_eq also has M5 straps every 1.8 um (its IR drop
+was 0.79% beside the bank row; the grid rebuilt on run 18's layout read
+0.29%) and the lower lanes' sums at the ends of its south face. The flow's
+figures at SS, TT and FF are given in the following table.
+
+======================== ============================== ==============================
+Stage                    zsc_lane (run 27)              zsc_eq (run 28)
+======================== ============================== ==============================
+die                      185.76 um square               190.08 um square
+placed utilization       51.9% (plan 51.5%)             not recorded
+clock tree and repair    setup -47.9 ps, hold -35.8 ps  setup -23.6 ps, hold -55.7 ps
+                         (3,496 hold buffers)           (2,577 hold buffers)
+global route             0 overflow; setup -7.6 ps,     0 overflow; setup -31.0 ps,
+                         hold -27.8/-32.7/-34.8 ps      hold -94.8/-88.4/-85.2 ps
+detailed route           0 violations (34 min)          see below
+======================== ============================== ==============================
+
+The hold misses that repair leaves are at the input registers (eqv_data_q in
+the lane, sum_word in zsc_eq). In the lane the eqv registers stand in a
+column at the north-east corner, at the end of the tree's longest branch, and
+their leaf stage took 69 ps at SS and 61 ps at FF, mostly wire from the level
+above, so they are clocked up to 65 ps after the mean arrival at FF, from
+which the input's minimum delay of 0 counts; smaller leaf clusters did not
+change that. In zsc_eq the sums now enter at the south face's corners, and
+their hold misses grew from 43 to 95 ps. The first ECO on run 27 stopped in
+detailed routing with DRT-1231 (a pin beside an inserted cell without an
+access point), so the stage now also routes again the nets of every cell
+within 1.5 um of a changed one.
+
+Run 26 is the top, placed in a scratch folder on LEFs written from the two
+placed partitions and on the previous timing views, after the transcript
+stages were also narrowed to 64-bit halves. Its global route (CUGR) left 765
+overflow with 0.7 and 0.5 on M2 and M3, and 461 with 0.6 and 0.3 (393 with
+0.2 on M3), against 2,549 on run 24's placement, all at the junctions of the
+vertical and horizontal channels. Each junction still carries the north
+lane's buses to the top region (313 wires) and the eqv copy that serves both
+lanes of its side (129 wires), 442 vertical wires in an 11.2 or 10.4 um
+channel. A copy of eqv for each lane, the lower lanes' copies on zsc_eq's
+south face, would leave 313.
+

@@ -99,15 +99,51 @@ check_placement -verbose
 # Wires of touched nets
 # -----------------------------------------------------------------------------
 
+proc touch_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      set ::touched([$net getName]) $net
+    }
+  }
+}
+
 array set touched {}
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists old_location($name)] && $old_location($name) eq [$inst getLocation]
       && $old_master($name) eq [[$inst getMaster] getName]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      set touched([$net getName]) $net
+  lappend moved $inst
+  touch_nets $inst
+}
+
+# A pin beside a new or moved cell can lose its access points, and the router
+# then stops (DRT-1231 on the lane, in its second pass). The nets of every
+# cell within 1.5 um of a changed one are therefore routed again as well.
+set dbu  [$block getDbUnitsPerMicron]
+set halo [expr {round(1.5 * $dbu)}]
+set bin  [expr {5 * $dbu}]
+array set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  lappend bins([expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]) $inst
+}
+foreach inst $moved {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  for {set i [expr {$x0 / $bin - 1}]} {$i <= $x1 / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin - 1}]} {$j <= $y1 / $bin} {incr j} {
+      if {![info exists bins($i,$j)]} continue
+      foreach other $bins($i,$j) {
+        set near [$other getBBox]
+        if {[$near xMax] >= $x0 && [$near xMin] <= $x1 && [$near yMax] >= $y0 && [$near yMin] <= $y1} {
+          touch_nets $other
+        }
+      }
     }
   }
 }

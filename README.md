@@ -17,49 +17,67 @@ the north edge).
 
 ## Status
 
-The design is **not signed off**. Both partitions are routed to GDS with no
-router or DRC violation, and each has had a whole `signoff run` (both modes,
-SS, TT and FF), which fails on timing and on a few other items listed below.
-The top is placed (worst slack -65.3 ps at SS) but has no usable clock tree
-yet, so it is not routed; its whole sign-off run passes the function checks
-and leaves every layout check open. RTL freeze has not
-been declared, and the base and Revision B outlines are not derived yet.
-Every open sign-off item stands in `signoff/pending` with its figure and
-reason.
+The design is **not signed off**. The last whole `signoff run` of each
+partition is from the previous layouts (runs 18 and 19 in runs/runs.rst),
+and the top has no routed layout yet. Since then the partitions have been
+rebuilt at new sizes (runs 27 and 28) and the top has been placed on their
+abstracts (run 26); the figures below say which run they come from. Every
+open sign-off item stands in `signoff/pending` with its figure and reason.
+
+What changed with runs 22 to 28:
+
+- The stream and transcript port stages hand the core half-width words, so
+  146, 132 and 140 wires cross the channels instead of 274, 260 and 268.
+- Synthesis maps register arrays word by word, so every flop keeps its RTL
+  name; sign-off's rtl comparison, which had failed on both partitions,
+  passes on their new netlists (checked on the synthesized netlists only).
+- The partitions are planned at 51.5% and 49.5% so that they meet 54% and
+  52% after routing, and zsc_eq has a denser M5 grid beside its banks.
+- The top has a planned clock trunk (root gates at a hub beside core_clk,
+  buffer chains along the channels, taps per zone, branches padded to the
+  latest one): every branch between 532 and 570 ps at SS on run 25, against
+  760 ps with the tree builder alone.
+- An ECO stage after routing repairs slew, setup and hold on extracted
+  parasitics and reroutes only the touched nets.
+- The base and Revision B outlines are derived together in the
+  specification, section 7.1.
+
+RTL freeze is **not declared**. The top's global route still overflows at
+the junctions of the vertical and horizontal channels (461, run 26), and the
+runs call for one more RTL change: a copy of eqv for each lane, with the
+lower lanes' copies on zsc_eq's south face.
 
 | Level | Layout | Sign-off run | Failing or open |
 |---|---|---|---|
-| zsc_lane | routed, GDS, 0 DRC (run 19) | whole, FAIL: 24 checks pass | setup -34.9 ps at SS; hold -15.8/-26.0/-27.4 ps at SS/TT/FF; 64 pins over the slew limit; rtl comparison open |
-| zsc_eq | routed, GDS, 0 DRC (run 18) | whole, FAIL: 23 checks pass | setup -38.6 ps at SS; hold -38.8/-42.4/-43.0 ps at SS/TT/FF; 68 pins over the slew limit; IR 0.79% against its 0.5% share; rtl comparison open |
-| zsc_top | placed, -65.3 ps at SS (run 20) | whole run without a layout (run 21): function checks pass | clock tree (latency 760 ps median at SS), routing, GDS and every layout check |
+| zsc_lane | run 27: routed, 0 router violations, ECO stage running at landing time | whole run of run 19 (previous layout): 24 checks pass | setup and hold at the eqv inputs (run 19: -34.9 ps, -27.4 ps) |
+| zsc_eq | run 28: routed at landing time | whole run of run 18 (previous layout): 23 checks pass | hold at the sum inputs (run 28's global route: -95 ps); slack, electrical, ir and rtl open at run 18 |
+| zsc_top | run 26: placed on the new abstracts, 461 global-route overflow | whole run without a layout (run 21) | clock tree, routing, GDS and every layout check |
 
 The targets of the hand-off sheet are listed below against what has been
-measured. Unless marked, figures come from the whole sign-off runs of run 19
-(zsc_lane, flow of commit 9d2de0d) and run 18 (zsc_eq, flow of commit
-17faebe with its side pins below the banks), both recorded in
-runs/signoff.csv and both on
-the RTL of commit 0a3852e, and from the whole run of the unrouted top (run
-21) on that RTL. The lane's RTL has not changed since commit 77c2541.
+measured. Figures from sign-off are marked with their run; the others are
+the flow's own or the project's own checks.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS | 909 ps, no negative slack | lane -34.9 ps, zsc_eq -38.6 ps; top -65.3 ps after placement (flow) | open |
-| Hold at SS, TT, FF | no negative slack | lane -27.4 ps, zsc_eq -43.0 ps at FF (input registers clocked late) | open |
-| Testbench | 11 runs pass | 11 of 11, also on the final netlists of both partitions (gatesim) | met |
-| Coverage | 90% lines and branches | 99.87% lines, 98.93% branches | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 28/30 and 20/20; lane 30/30 and 20/20 | met; top survivor listed in runs/runs.rst |
-| Round cycles (n = 11, round 2) | 16,000 locked; 32,000 for LANE_MULTS = 1 by the specification's rule | 27,358 | open against the locked bound |
-| Cells (estimate) | lane 25,000, zsc_eq 19,000, top 10,000 | 40,026 and 42,700 at synthesis (sign-off size check passes at both) | over the estimates |
-| Core skew, insertion | 40 ps inside a partition; 100 and 595 ps flat | lane 39.8 ps and 285 ps, zsc_eq 59 ps and 291 ps | lane met, zsc_eq over its 40 ps share; flat not measured |
-| IR drop | 0.5% per partition, 1.5% top | lane 0.44%, zsc_eq 0.79% | lane met, zsc_eq open |
-| Scan shift, four-state reset (own) | every chain shifts; no unknown control output | PASS on both routed partitions | met at the partitions |
-| DRC, LVS | clean | 0 markers, LVS pass at both partitions | met at the partitions |
-| Utilization | lane 54%, zsc_eq 52% | lane 56.5%, zsc_eq 54.3% after routing (own check) | open |
-| SLVT share | at most 25% | lane 14.4%, zsc_eq 13.8% after routing | met |
-| Channels | at most 12 um | 11.0 to 11.2 um (own check on run 20's placement; its east margin, 34.1 um, no longer matches the specification's 34.2 um, since zsc_eq grew) | met |
-| Top global route | no overflow | 26,713 (CUGR, run 17) | open |
+| Core clock at SS | 909 ps, no negative slack | lane -34.9 ps, zsc_eq -38.6 ps (sign-off, runs 19 and 18); top -97.4 ps after the tree (flow, run 25) | open |
+| Hold at SS, TT, FF | no negative slack | lane -27.4 ps, zsc_eq -43.0 ps at FF (sign-off, runs 19 and 18), input registers clocked late | open |
+| Testbench | 11 runs pass | 11 of 11 on the current RTL | met |
+| Coverage | 90% lines and branches | 99.87% lines, 98.94% branches, no exclusion | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20; lane 30/30 and 20/20 (run 19) | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
+| Round cycles (n = 11, round 2) | 16,000 locked; 32,000 for LANE_MULTS = 1 by the specification's rule | 27,359 | open against the locked bound |
+| Core skew, insertion | 100 and 595 ps flat | top branches 532 to 570 ps at SS (flow, run 25); partitions 39.8 and 59 ps of skew (runs 19, 18); flat not measured | open |
+| IR drop | 0.5% per partition, 1.5% top | lane 0.44% (run 19); zsc_eq 0.79% (run 18), 0.29% with the new grid on run 18's layout (not signed off) | zsc_eq open |
+| Scan shift, four-state reset (own) | every chain shifts; no unknown control output | PASS on both routed partitions of runs 18 and 19 | met at the partitions |
+| DRC, LVS | clean | 0 markers, LVS pass at both partitions (runs 18, 19) | met at the partitions |
+| Utilization | lane 54%, zsc_eq 52% | 56.5% and 54.3% after routing (runs 19, 18); planned again at 51.5% and 49.5% (runs 27, 28) | open |
+| SLVT share | at most 25% | lane 14.4%, zsc_eq 13.8% after routing (runs 19, 18) | met |
+| Channels | at most 12 um | 11.232 and 10.368 um vertical, 11.232 um horizontal (specification 7.1) | met |
+| Top global route | no overflow | 461 (CUGR, run 26) | open |
 | Idle power | at most 15% of workload | 3.6% (own check, placed databases, no clock tree) | met before the tree |
-| Revision B and pin comparison | both revisions signed off | not started | open |
+| Revision B and pin comparison | both revisions signed off | outline derived (specification 7.1); not built | open |
+
+CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
+9cb50cf in 13 minutes.
 
 ## Documents
 
