@@ -176,10 +176,10 @@ coef_data         out   128   coefficient (may hold p as zero)
 busy              out   1     building, binding or reducing
 sum_room          out   1     room for one more set of sums
 tau_zero          out   1     a zero tau coordinate was found
-eqv_west_valid    out   1     V value valid, west face, to u_lane0 and u_lane2
-eqv_west_data     out   128   word, west face
-eqv_east_valid    out   1     copy of eqv_west_valid, east face, to u_lane1 and u_lane3
-eqv_east_data     out   128   copy of eqv_west_data, east face
+eqv0_valid ..     out   1     V value valid, one copy for each of u_lane0 to u_lane3
+eqv3_valid
+eqv0_data ..      out   128   word, four equal copies
+eqv3_data
 sum0_valid ..     in    1     lane sum valid
 sum3_valid
 sum0_data ..      in    128   lane sum word

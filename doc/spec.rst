@@ -542,10 +542,11 @@ edge, with their pins toward the datapath, which stands next to the port face
 (the row arrangement was also placed; runs/runs.rst, section 2.2). A single
 row of eight banks does not fit along one 178 um edge (8 x 84 um), so the row
 trial stood along the north edge. The lane's clock pin is at the middle of its
-east face, because one layout serves both rows. zsc_eq drives eqv from two
-equal registers. The west copy and the sum buses of u_lane0 and u_lane2 stand
-on its west face, the east copy and the sums of u_lane1 and u_lane3 on its
-east face, and every other port on its south face.
+east face, because one layout serves both rows. zsc_eq drives eqv from four
+equal registers, one for each lane. The copy and the sum of u_lane0 stand on
+its west face and those of u_lane1 on its east face. Those of u_lane2 and
+u_lane3 stand at the west and east ends of its south face, and every other
+port lies between them.
 
 7.2 Track budget
 ----------------
@@ -562,10 +563,8 @@ Region                        Wires                                        Count
 ============================= ============================================ ======== ===============
 vertical channel, north half  u_lane0 (u_lane1) diagonal buses: ucode,     313      707 (M3, M5, M7)
                               load, unload, clock, reset, scan
-vertical channel, north half  u_lane2 (u_lane3) to zsc_eq: eqv             129      707 (M3, M5, M7)
 vertical channel, north half  crossings u_lane0 to u_eq: eqv, sum          258      401 (M4, M6)
-vertical channel, south half  u_lane2 (u_lane3) to zsc_eq: eqv             129      707 (M3, M5, M7)
-horizontal channel, ends      u_lane2 (u_lane3) sum to zsc_eq south face   129      1,400 (M3, M5, M7)
+horizontal channel, ends      u_lane2 (u_lane3) eqv, sum at zsc_eq's south 258      1,400 (M3, M5, M7)
 vertical channel, south half  crossings u_lane2 to top region: ucode,      303      401 (M4, M6)
                               load, unload
 horizontal channel, west      ``sin_`` from the west margin                146      401 (M4, M6)
@@ -576,15 +575,16 @@ north margin                  ``ahb_``, fabric_clk, fabric_rst_n           84   
 
 A lane's buses to the top region stand at the south end of its port face and
 those to zsc_eq at the north end, so u_lane0's diagonal buses climb only from
-the horizontal channel to the lower part of its face, and the eqv bus of
-u_lane2 climbs to the lower part of zsc_eq's west face. Both groups cross the
-junction of the vertical and the horizontal channel. With u_lane2's sum also
-on zsc_eq's west face the junction carried 571 vertical wires, and global
+the horizontal channel to the lower part of its face, through the junction
+of the vertical and the horizontal channel. With u_lane2's eqv and sum on
+zsc_eq's west face the junction carried 571 vertical wires, and global
 routing overflowed there, because the flow keeps half of M3 and a tenth of M5
 and M7 for pin access and detailed routing, which leaves about 514 tracks
-(runs/runs.rst, section 3.8). The sums of u_lane2 and u_lane3 therefore enter
-zsc_eq's south face at its west and east ends, east of the junctions, which
-leaves 442 vertical wires in each junction, 86% of the usable tracks.
+(runs/runs.rst, section 3.8). With the sums alone moved, 442 wires still left
+461 overflow (runs/runs.rst, section 3.9). The eqv copies and sums of u_lane2 and u_lane3
+therefore meet zsc_eq at the west and east ends of its south face, east of
+the junctions, which leaves the upper lane's 313 wires in each junction,
+about 61% of the usable tracks.
 
 The port stages (section 4.3.2) stand in the margins beside their pins. On
 the west edge ``sout_`` keeps to the lower 30% and ``sin_`` to the upper 38%,

@@ -20,10 +20,14 @@ module zsc_eq (
   output logic         sum_room,
   output logic         tau_zero,
 
-  output logic         eqv_west_valid,
-  output logic [127:0] eqv_west_data,
-  output logic         eqv_east_valid,
-  output logic [127:0] eqv_east_data,
+  output logic         eqv0_valid,
+  output logic [127:0] eqv0_data,
+  output logic         eqv1_valid,
+  output logic [127:0] eqv1_data,
+  output logic         eqv2_valid,
+  output logic [127:0] eqv2_data,
+  output logic         eqv3_valid,
+  output logic [127:0] eqv3_data,
 
   input  logic         sum0_valid,
   input  logic [127:0] sum0_data,
@@ -411,16 +415,20 @@ module zsc_eq (
   end
 
   // --------------------------------------------------------------------------
-  // eqv copies, west and east faces
+  // eqv copies, one per lane
   // --------------------------------------------------------------------------
 
-  // Each face has its own register, so each copy leaves from its own pin
-  // edge. keep on the registers and on their blocks stops synthesis from
-  // merging the two equal copies.
-  (* keep *) logic         eqv_west_valid_q;
-  (* keep *) logic [127:0] eqv_west_data_q;
-  (* keep *) logic         eqv_east_valid_q;
-  (* keep *) logic [127:0] eqv_east_data_q;
+  // Each lane has its own register, so each copy leaves from the face next to
+  // its lane. keep on the registers and on their blocks stops synthesis from
+  // merging the four equal copies.
+  (* keep *) logic         eqv0_valid_q;
+  (* keep *) logic [127:0] eqv0_data_q;
+  (* keep *) logic         eqv1_valid_q;
+  (* keep *) logic [127:0] eqv1_data_q;
+  (* keep *) logic         eqv2_valid_q;
+  (* keep *) logic [127:0] eqv2_data_q;
+  (* keep *) logic         eqv3_valid_q;
+  (* keep *) logic [127:0] eqv3_data_q;
 
   assign eqv_load = eqv_stage[EQV_DELAY + 1] || eqv_select;
   assign eqv_next = eqv_stage[EQV_DELAY + 1] ? eqv_word : port_a;
@@ -428,30 +436,58 @@ module zsc_eq (
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      eqv_west_valid_q <= 1'b0;
+      eqv0_valid_q <= 1'b0;
     end else begin
-      eqv_west_valid_q <= eqv_stage[EQV_DELAY + 1] || eqv_send;
+      eqv0_valid_q <= eqv_stage[EQV_DELAY + 1] || eqv_send;
     end
     if (eqv_load) begin
-      eqv_west_data_q <= eqv_next;
+      eqv0_data_q <= eqv_next;
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      eqv_east_valid_q <= 1'b0;
+      eqv1_valid_q <= 1'b0;
     end else begin
-      eqv_east_valid_q <= eqv_stage[EQV_DELAY + 1] || eqv_send;
+      eqv1_valid_q <= eqv_stage[EQV_DELAY + 1] || eqv_send;
     end
     if (eqv_load) begin
-      eqv_east_data_q <= eqv_next;
+      eqv1_data_q <= eqv_next;
     end
   end
 
-  assign eqv_west_valid = eqv_west_valid_q;
-  assign eqv_west_data  = eqv_west_data_q;
-  assign eqv_east_valid = eqv_east_valid_q;
-  assign eqv_east_data  = eqv_east_data_q;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eqv2_valid_q <= 1'b0;
+    end else begin
+      eqv2_valid_q <= eqv_stage[EQV_DELAY + 1] || eqv_send;
+    end
+    if (eqv_load) begin
+      eqv2_data_q <= eqv_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eqv3_valid_q <= 1'b0;
+    end else begin
+      eqv3_valid_q <= eqv_stage[EQV_DELAY + 1] || eqv_send;
+    end
+    if (eqv_load) begin
+      eqv3_data_q <= eqv_next;
+    end
+  end
+
+  assign eqv0_valid = eqv0_valid_q;
+  assign eqv0_data  = eqv0_data_q;
+  assign eqv1_valid = eqv1_valid_q;
+  assign eqv1_data  = eqv1_data_q;
+  assign eqv2_valid = eqv2_valid_q;
+  assign eqv2_data  = eqv2_data_q;
+  assign eqv3_valid = eqv3_valid_q;
+  assign eqv3_data  = eqv3_data_q;
 
 endmodule

@@ -374,10 +374,11 @@ module zsc_top (
   // Partitions
   // --------------------------------------------------------------------------
 
-  logic         eqv_west_valid;
-  logic [127:0] eqv_west_data;
-  logic         eqv_east_valid;
-  logic [127:0] eqv_east_data;
+  logic [3:0]   eqv_valid;
+  logic [127:0] eqv_data0;
+  logic [127:0] eqv_data1;
+  logic [127:0] eqv_data2;
+  logic [127:0] eqv_data3;
   logic [3:0]   sum_valid;
   logic [127:0] sum_data0;
   logic [127:0] sum_data1;
@@ -389,8 +390,8 @@ module zsc_top (
     .core_rst_n   (lane_reset_n[0]),
     .ucode_valid  (ucode_valid),
     .ucode_instr  (ucode_instr),
-    .eqv_valid    (eqv_west_valid),
-    .eqv_data     (eqv_west_data),
+    .eqv_valid    (eqv_valid[0]),
+    .eqv_data     (eqv_data0),
     .load_valid   (load_valid[0]),
     .load_pbuf    (load_pbuf),
     .load_col     (load_col),
@@ -410,8 +411,8 @@ module zsc_top (
     .core_rst_n   (lane_reset_n[1]),
     .ucode_valid  (ucode_valid),
     .ucode_instr  (ucode_instr),
-    .eqv_valid    (eqv_east_valid),
-    .eqv_data     (eqv_east_data),
+    .eqv_valid    (eqv_valid[1]),
+    .eqv_data     (eqv_data1),
     .load_valid   (load_valid[1]),
     .load_pbuf    (load_pbuf),
     .load_col     (load_col),
@@ -431,8 +432,8 @@ module zsc_top (
     .core_rst_n   (lane_reset_n[2]),
     .ucode_valid  (ucode_valid),
     .ucode_instr  (ucode_instr),
-    .eqv_valid    (eqv_west_valid),
-    .eqv_data     (eqv_west_data),
+    .eqv_valid    (eqv_valid[2]),
+    .eqv_data     (eqv_data2),
     .load_valid   (load_valid[2]),
     .load_pbuf    (load_pbuf),
     .load_col     (load_col),
@@ -452,8 +453,8 @@ module zsc_top (
     .core_rst_n   (lane_reset_n[3]),
     .ucode_valid  (ucode_valid),
     .ucode_instr  (ucode_instr),
-    .eqv_valid    (eqv_east_valid),
-    .eqv_data     (eqv_east_data),
+    .eqv_valid    (eqv_valid[3]),
+    .eqv_data     (eqv_data3),
     .load_valid   (load_valid[3]),
     .load_pbuf    (load_pbuf),
     .load_col     (load_col),
@@ -481,10 +482,14 @@ module zsc_top (
     .busy           (eq_busy),
     .sum_room       (eq_sum_room),
     .tau_zero       (eq_tau_zero),
-    .eqv_west_valid (eqv_west_valid),
-    .eqv_west_data  (eqv_west_data),
-    .eqv_east_valid (eqv_east_valid),
-    .eqv_east_data  (eqv_east_data),
+    .eqv0_valid     (eqv_valid[0]),
+    .eqv0_data      (eqv_data0),
+    .eqv1_valid     (eqv_valid[1]),
+    .eqv1_data      (eqv_data1),
+    .eqv2_valid     (eqv_valid[2]),
+    .eqv2_data      (eqv_data2),
+    .eqv3_valid     (eqv_valid[3]),
+    .eqv3_data      (eqv_data3),
     .sum0_valid     (sum_valid[0]),
     .sum0_data      (sum_data0),
     .sum1_valid     (sum_valid[1]),

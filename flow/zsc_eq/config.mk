@@ -32,17 +32,17 @@ include $(PROJECT_ROOT)/flow/common.mk
 # -----------------------------------------------------------------------------
 
 # The banks form one row along the north edge, which faces the die's north
-# margin. The west face holds the sum of u_lane0 and the eqv copy for the
-# west lanes, the east face the same for the east lanes, and the rest faces
-# the top region below. The sums of the lower lanes stand at the ends of the
-# south face, u_lane2's at the west end and u_lane3's at the east end: on
-# the side faces they crossed the junctions of the vertical and horizontal
-# channels, where 571 vertical wires met about 514 usable tracks (run 25).
+# margin. The west face holds u_lane0's eqv copy and sum, the east face those
+# of u_lane1, and the rest faces the top region below. The copies and sums of
+# the lower lanes stand at the ends of the south face, u_lane2's at the west
+# end and u_lane3's at the east end: on the side faces they crossed the
+# junctions of the vertical and horizontal channels, where 571 vertical wires
+# met about 514 usable tracks (run 25).
 export FLOORPLAN_SCRIPT = flow/scripts/floorplan.tcl
 export PDN_SCRIPT       = flow/scripts/pdn.tcl
 export BANK_ARRANGEMENT = row
-export PIN_RULES        = sum2_*:south eqv_west_*:west sum0_*:west eqv_east_*:east sum1_*:east \
-                          [a-r]*:south scan_*:south sum_room:south tau_zero:south sum3_*:south
+export PIN_RULES        = sum2_*:south eqv2_*:south eqv0_*:west sum0_*:west eqv1_*:east sum1_*:east \
+                          [a-d]*:south scan_*:south sum_room:south tau_zero:south eqv3_*:south sum3_*:south
 
 # Taps, repair, the tree and hold buffers add 2.9 points to the planned
 # utilization (run 18: 51.4% planned, 54.3% routed), so the plan is 49.5%

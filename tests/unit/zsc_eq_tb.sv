@@ -41,10 +41,8 @@ module zsc_eq_tb;
   logic         busy;
   logic         sum_room;
   logic         tau_zero;
-  logic         eqv_valid;
-  logic [127:0] eqv_data;
-  logic         eqv_east_valid;
-  logic [127:0] eqv_east_data;
+  logic [3:0]        eqv_valid;
+  logic [3:0][127:0] eqv_data;
   logic [3:0]   sum_valid = 4'b0;
   logic [127:0] sum_data [4];
   logic [3:0]   scan_out;
@@ -62,10 +60,14 @@ module zsc_eq_tb;
     .busy       (busy),
     .sum_room   (sum_room),
     .tau_zero   (tau_zero),
-    .eqv_west_valid (eqv_valid),
-    .eqv_west_data  (eqv_data),
-    .eqv_east_valid (eqv_east_valid),
-    .eqv_east_data  (eqv_east_data),
+    .eqv0_valid (eqv_valid[0]),
+    .eqv0_data  (eqv_data[0]),
+    .eqv1_valid (eqv_valid[1]),
+    .eqv1_data  (eqv_data[1]),
+    .eqv2_valid (eqv_valid[2]),
+    .eqv2_data  (eqv_data[2]),
+    .eqv3_valid (eqv_valid[3]),
+    .eqv3_data  (eqv_data[3]),
     .sum0_valid (sum_valid[0]),
     .sum0_data  (sum_data[0]),
     .sum1_valid (sum_valid[1]),
@@ -137,22 +139,24 @@ module zsc_eq_tb;
     cycle++;
   end
 
-  // The east copy must equal the west one in every cycle once the reset has
-  // reached the registers, and its data from the first word on. Before that
-  // a netlist run may start the two copies from different values.
+  // Copies 1 to 3 must equal copy 0 in every cycle once the reset has
+  // reached the registers, and their data from the first word on. Before that
+  // a netlist run may start the copies from different values.
   int eqv_reset_edges = 0;
   bit eqv_word_seen   = 1'b0;
 
   always @(posedge clk) begin
     eqv_reset_edges = rst_n ? eqv_reset_edges : eqv_reset_edges + 1;
-    if (eqv_valid) begin
+    if (eqv_valid[0]) begin
       eqv_word_seen = 1'b1;
     end
-    if (eqv_reset_edges > 2 && eqv_east_valid !== eqv_valid) begin
-      fail($sformatf("eqv copies differ: valid west %b, east %b", eqv_valid, eqv_east_valid));
-    end
-    if (eqv_word_seen && eqv_east_data !== eqv_data) begin
-      fail($sformatf("eqv copies differ: data west %h, east %h", eqv_data, eqv_east_data));
+    for (int copy = 1; copy < 4; copy++) begin
+      if (eqv_reset_edges > 2 && eqv_valid[copy] !== eqv_valid[0]) begin
+        fail($sformatf("eqv copies differ: valid %0d is %b, valid 0 is %b", copy, eqv_valid[copy], eqv_valid[0]));
+      end
+      if (eqv_word_seen && eqv_data[copy] !== eqv_data[0]) begin
+        fail($sformatf("eqv copies differ: data %0d is %h, data 0 is %h", copy, eqv_data[copy], eqv_data[0]));
+      end
     end
   end
 
@@ -163,15 +167,17 @@ module zsc_eq_tb;
         eqv_due_word.push_back(eqv_expect);
       end
       if (eqv_due_cycle.size() > 0 && eqv_due_cycle[0] == cycle) begin
-        if (!eqv_valid) begin
-          fail("EQV answer missing");
-        end else if (!same(eqv_data, eqv_due_word[0])) begin
-          fail($sformatf("EQV answer %h, expected %h", eqv_data, eqv_due_word[0]));
+        for (int copy = 0; copy < 4; copy++) begin
+          if (!eqv_valid[copy]) begin
+            fail($sformatf("EQV answer missing on copy %0d", copy));
+          end else if (!same(eqv_data[copy], eqv_due_word[0])) begin
+            fail($sformatf("EQV answer %h on copy %0d, expected %h", eqv_data[copy], copy, eqv_due_word[0]));
+          end
         end
         void'(eqv_due_cycle.pop_front());
         void'(eqv_due_word.pop_front());
-      end else if (eqv_valid) begin
-        challenge_seen.push_back(eqv_data);
+      end else if (eqv_valid[0]) begin
+        challenge_seen.push_back(eqv_data[0]);
       end
       if (coef_valid) begin
         coef_seen.push_back(coef_data);
@@ -415,7 +421,7 @@ module zsc_eq_tb;
           coef_seen.delete();
           challenge_seen.delete();
           repeat (2) tick();
-          if (busy || tau_zero || coef_valid || eqv_valid) begin
+          if (busy || tau_zero || coef_valid || |eqv_valid) begin
             fail("outputs not at reset values");
           end
         end
