@@ -2,11 +2,17 @@
 # layout_figures.tcl : utilization, SLVT share, channels and margins
 # ============================================================================
 
+# The routed layout is judged where it exists, since the utilization target
+# holds after routing.
 set level $::env(LEVEL)
-set layout build/$level/placed.odb
+set layout build/$level/final.odb
+if {![file exists $layout]} {
+    set layout build/$level/placed.odb
+}
 if {[info exists ::env(LAYOUT)]} {
     set layout $::env(LAYOUT)
 }
+puts "LAYOUT INFO  layout                   $layout"
 
 # ----------------------------------------------------------------------------
 # Targets
