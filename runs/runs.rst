@@ -505,7 +505,9 @@ clock tree and repair    setup -47.9 ps, hold -35.8 ps  setup -23.6 ps, hold -55
                          (3,496 hold buffers)           (2,577 hold buffers)
 global route             0 overflow; setup -7.6 ps,     0 overflow; setup -31.0 ps,
                          hold -27.8/-32.7/-34.8 ps      hold -94.8/-88.4/-85.2 ps
-detailed route           0 violations (34 min)          see below
+detailed route           0 violations (34 min)          0 violations (45 min)
+ECO                      503 cells, 15,263 nets; 0      stopped on DRT-1231, skipped
+                         violations                     (ECO_REPAIR = 0)
 ======================== ============================== ==============================
 
 The hold misses that repair leaves are at the input registers (eqv_data_q in
@@ -518,7 +520,34 @@ change that. In zsc_eq the sums now enter at the south face's corners, and
 their hold misses grew from 43 to 95 ps. The first ECO on run 27 stopped in
 detailed routing with DRT-1231 (a pin beside an inserted cell without an
 access point), so the stage now also routes again the nets of every cell
-within 1.5 um of a changed one.
+within 1.5 um of a changed one, and run 27's ECO then routed clean. On run 28
+the same error came back at a scan-enable pin in the first pass, so zsc_eq
+passes its routed database on unchanged (ECO_REPAIR = 0) until the stage
+handles it.
+
+The whole sign-off run of run 27 (recorded in runs/signoff.csv) passed 22
+checks. Against run 19 it is given in the following table.
+
+============== ================================== ==================================
+Check          Run 19                             Run 27
+============== ================================== ==================================
+setup SS       -34.9 ps, 14 endpoints             -10.1 ps, 3 endpoints
+hold SS/TT/FF  -15.8/-26.0/-27.4 ps               -14.3/-21.4/-24.7 ps
+electrical     64 pins over the slew limit        PASS (only the pending row failed)
+rtl            1,008 registers differ             PASS (only the pending row failed)
+ir             0.44%                              0.60% at the bank clock buffers
+clocks         latency 285 ps, skew 39.8 ps       latency 280 ps, skew 56.2 ps
+power          64.0 mW                            63.5 mW
+============== ================================== ==================================
+
+The rtl comparison and the slew limit are met, and the pending rows that
+covered them are removed. The drop now peaks at the bank clock buffers
+beside the banks' pins, the cause found in zsc_eq, and the lane's grid needs
+the same denser M5 straps. The smaller leaf clusters raised the skew from
+39.8 to 56.2 ps (sign-off's clocks check passes; the partition's own share is
+40 ps) and did not remove the input hold misses. The project's own checks on
+run 27: utilization 53.7% against 54 +- 2 (PASS), SLVT 17.0%, scan shift PASS
+(4 chains, 5,827 flops), four-state reset PASS.
 
 Run 26 is the top, placed in a scratch folder on LEFs written from the two
 placed partitions and on the previous timing views, after the transcript

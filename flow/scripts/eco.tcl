@@ -5,6 +5,14 @@
 set ::clock_tree_built 1
 set input_db $::env(OUT)/7_route.odb
 source flow/scripts/load.tcl
+
+# A level with ECO_REPAIR set to 0 passes its routed database on unchanged.
+if {[env_list ECO_REPAIR] eq "0"} {
+  puts "eco: skipped (ECO_REPAIR = 0)"
+  report_design_area
+  write_db $out/8_eco.odb
+  exit
+}
 set_propagated_clock [all_clocks]
 unset_dont_use [get_lib_cells */SDFH*]
 

@@ -62,3 +62,10 @@ export SCAN_TAIL_EXCLUDE = *u_sync*
 export PLACE_DENSITY     = 0.60
 export TOP_ROUTING_LAYER = M6
 export GRT_ITERATIONS    = 20
+
+# The ECO's detailed route on run 28 stopped with DRT-1231 (a scan-enable pin
+# next to the changed cells left without an access point), also with the
+# nets within 1.5 um routed again, so zsc_eq takes its routed database as it
+# is until the stage handles that.
+export ECO_REPAIR       = 0
+
