@@ -549,6 +549,18 @@ the same denser M5 straps. The smaller leaf clusters raised the skew from
 run 27: utilization 53.7% against 54 +- 2 (PASS), SLVT 17.0%, scan shift PASS
 (4 chains, 5,827 flops), four-state reset PASS.
 
+The whole run of run 28 (zsc_eq, on the RTL before the per-lane eqv copies,
+without the ECO) passed 21 checks. Its IR drop fell from 0.79% to 0.24% with
+the denser M5 grid, and the rtl comparison passes; both failed only on their
+pending rows, which are removed. Setup reads -36.9 ps at SS, and hold at the
+sum inputs grew to -59.4 ps, since the sums now enter at the south face's
+corners. The 64 slew misses stay, because the ECO that repairs them was
+skipped, and two clock pins beside the bank clock buffers read 92.9 ps of
+slew at TT (limit 60 ps). Clock latency is 325 ps and skew 97 ps (run 18: 291
+and 59 ps), so the 20 um leaf clusters are to be undone. The project's own
+checks on run 28: utilization 52.3% against 52 +- 2 (PASS), SLVT 12.0%, scan
+shift PASS (4 chains, 5,351 flops), four-state reset PASS.
+
 Run 26 is the top, placed in a scratch folder on LEFs written from the two
 placed partitions and on the previous timing views, after the transcript
 stages were also narrowed to 64-bit halves. Its global route (CUGR) left 765
