@@ -2,12 +2,8 @@
 # clock_plan.tcl : core-clock trunk, zone taps and branch balancing
 # =============================================================================
 
-# The tree builder spans one tree over the whole die, which put the top's
-# registers at 760 ps. The trunk is therefore laid by hand: a root buffer at
-# core_clk, the root gates at a hub, buffer chains along the channels to each
-# partition's clock pin and to taps in the margins and the top region. The
-# tree builder then grows a tree below each tap only, and every branch is
-# padded at its end to the latest one, counting a partition's own insertion.
+# The tree builder alone spans one tree over the whole die, which put the
+# top's registers at 760 ps, so the trunk down to the zone taps is laid here.
 
 set plan_db     [ord::get_db]
 set plan_block  [ord::get_db_block]
