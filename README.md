@@ -80,7 +80,9 @@ flow's own or the project's own checks, as marked.
 | Revision B and pin comparison | both revisions signed off | outline derived (specification 7.1); not built | open |
 
 The sign-off runs of runs 27 and 28 were made from a checkout of commit
-2ac2ed8, whose RTL is the one those layouts were built from.
+2ac2ed8, whose RTL is the one those layouts were built from. CI (`.ci/run`
+from a clean clone with an empty HOME) passed on commit 7076fee in 13
+minutes.
 
 ## Documents
 
