@@ -21,7 +21,6 @@ proc box_um {inst} {
 # Partition edges
 set lane_x1 inf
 set lane_x2 -inf
-set lane_boxes {}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     zsc_lane {
@@ -29,7 +28,6 @@ foreach inst [$block getInsts] {
       set lane_x1 [expr {min($lane_x1, $x0)}]
       set lane_x2 [expr {max($lane_x2, $x1)}]
       lappend lane_tops $y1
-      lappend lane_boxes [list $x0 $x1]
     }
     zsc_eq {
       lassign [box_um $inst] eq_x0 eq_y0 eq_x1 eq_y1
@@ -55,26 +53,12 @@ foreach row [$block getRows] {
 }
 set die_middle [expr {([[$block getDieArea] yMax] / double($dbu)) / 2}]
 
-# The top region lies between the lane columns, below the horizontal channel.
-set centre_x0 -inf
-set centre_x1 inf
-foreach lane $lane_boxes {
-  lassign $lane x0 x1
-  if {$x1 <= $eq_x0} {
-    set centre_x0 [expr {max($centre_x0, $x1)}]
-  } else {
-    set centre_x1 [expr {min($centre_x1, $x0)}]
-  }
-}
-set row_bottom [expr {($core_y0 + [tcl::mathfunc::min {*}$lane_tops]) / 2}]
-
 set boxes [dict create \
   west_north [list $core_x0 $row_middle [expr {$lane_x1 - 1}] $core_y1] \
   west_south [list $core_x0 $core_y0 [expr {$lane_x1 - 1}] $row_middle] \
   east_south [list [expr {$lane_x2 + 1}] $core_y0 $core_x1 $die_middle] \
   east_north [list [expr {$lane_x2 + 1}] $die_middle $core_x1 $core_y1] \
-  north      [list $eq_x0 [expr {$eq_y1 + 1}] $eq_x1 $core_y1] \
-  centre_south [list [expr {$centre_x0 + 1}] $core_y0 [expr {$centre_x1 - 1}] $row_bottom]]
+  north      [list $eq_x0 [expr {$eq_y1 + 1}] $eq_x1 $core_y1]]
 
 # Moves
 proc place_in_box {inst x y box} {
