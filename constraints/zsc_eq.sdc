@@ -72,16 +72,23 @@ set_load 10 [all_outputs]
 # period inside each partition (182 ps), 40% on the top-level wire (364 ps),
 # and 20% held back for uncertainty, OCV and skew between levels. Every port
 # therefore sees 80% of the period outside (727 ps, and 8 ns in shift).
+#
+# For hold, an output changes no sooner than 36 ps after the mean arrival,
+# and an input counts on that. The hold delay then stands on the sending
+# side, whose path to the pin has no setup time to meet. At the receiving
+# register the 182 ps left SDFHx1's setup (73 ps at SS), both uncertainties
+# and OCV on the clock, and a hold buffer that covered FF broke setup at SS.
 source /opt/signoff/sdc.tcl
 set outside    [at_mean_arrival core_clk]
 set port_delay [expr {0.8 * $clk_period}]
+set port_hold  36
 
 set data_in  [get_ports -filter "direction == input && name != core_clk && name != scan_en" *]
 set data_out [all_outputs]
 set_input_delay  {*}$outside -max $port_delay $data_in
-set_input_delay  {*}$outside -min 0           $data_in
+set_input_delay  {*}$outside -min $port_hold  $data_in
 set_output_delay {*}$outside -max $port_delay $data_out
-set_output_delay {*}$outside -min 0           $data_out
+set_output_delay {*}$outside -min -$port_hold $data_out
 
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

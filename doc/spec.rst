@@ -465,6 +465,9 @@ Item                                   Budget
 path between partitions                20% of the period in each partition (182 ps),
                                        40% for the top-level wire (364 ps), 20% for
                                        uncertainty, OCV and skew between levels
+hold at a partition port               an output changes no sooner than 36 ps after
+                                       the partition's mean clock arrival, and an
+                                       input counts on that
 top-level path between partitions      register to register, no logic
 ``sin_``, ``sout_``                       410 ps outside, about 470 ps inside
 ``tr_`` ports                           500 ps outside
@@ -475,6 +478,12 @@ SLVT                                   at most 25% of cells at every level
 idle standard-cell power               at most 15% of workload standard-cell power
 static IR drop                         0.5% in each partition, 1.5% in the top
 ====================================== ============================================
+
+The port hold budget places the delay that a path between partitions needs
+for hold on the sending side, whose path to the pin has no setup time to
+meet. With a minimum input delay of 0, the receiving register's setup time
+(73 ps for SDFHx1 at SS), both uncertainties and OCV on the clock left no
+room for a hold buffer that covered FF (runs 27 and 28).
 
 7 Floorplan
 ===========

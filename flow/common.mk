@@ -47,12 +47,6 @@ export SLVT_RECOVERY_PS        = 150
 export CTS_ROOT_BUFFER         = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_MACRO_BUFFER        = BUFx12f_ASAP7_75t_L
-
-# The registers behind the input pins stand along the partition's edge, and a
-# leaf buffer at the middle of a 50 um cluster clocked them 43 ps after the
-# mean arrival at FF (63 ps in the last stage), which the input's hold window
-# cannot absorb. Leaf clusters are kept to 20 um across.
-export CTS_ARGS               ?= -sink_clustering_max_diameter 20
 export HOLD_MARGIN_PS          = 10
 
 # Setup repair on global-route parasitics works on the worst fifth of the

@@ -114,7 +114,7 @@ route: global_route
 	  --outputs $(OUT)/7_route.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/route.tcl
 
 eco: route
-	$(STAGE) --stage eco --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS REPAIR_TNS_PCT FILL_CELL_LIST DRT_END_ITER ECO_REPAIR \
+	$(STAGE) --stage eco --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS REPAIR_TNS_PCT FILL_CELL_LIST DRT_END_ITER ECO_REPAIR ECO_REROUTE \
 	  --inputs $(OUT)/7_route.odb $(COMMON) flow/scripts/eco.tcl \
 	  --outputs $(OUT)/8_eco.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/eco.tcl
 

@@ -28,10 +28,12 @@ sdc  = ["constraints/zsc_lane.sdc"]
 # ----------------------------------------------------------------------------
 
 # Every port keeps 80% of the period outside, so that 20% is left inside the
-# partition on each path between partitions.
+# partition on each path between partitions. For hold, an input may count on
+# the sending partition's 36 ps (4% of the period), which that partition's
+# outputs meet.
 [[timing.port]]
 name       = ["*"]
-input_pct  = [0, 80]
+input_pct  = [4, 80]
 output_pct = [0, 80]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 10

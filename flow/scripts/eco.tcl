@@ -180,7 +180,32 @@ filler_placement $::env(FILL_CELL_LIST)
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+# A pin of an untouched net can still be left without an access point by the
+# old wires around it (DRT-1231 on zsc_eq, run 28). Every signal wire is then
+# removed and the whole block is routed again along the guides that the
+# routed database keeps. ECO_REROUTE = all does that from the start.
+proc remove_signal_wires {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  puts "eco: wires of $count nets removed"
+}
+
+set route_args [list -output_drc $out/reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1]
+if {[env_list ECO_REROUTE] eq "all"} {
+  remove_signal_wires $block
+  detailed_route {*}$route_args
+} elseif {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  puts "eco: detailed route stopped ($message), routing every net again"
+  remove_signal_wires $block
+  detailed_route {*}$route_args
+}
 
 # -----------------------------------------------------------------------------
 # Result

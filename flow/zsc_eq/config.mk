@@ -63,9 +63,8 @@ export PLACE_DENSITY     = 0.60
 export TOP_ROUTING_LAYER = M6
 export GRT_ITERATIONS    = 20
 
-# The ECO's detailed route on run 28 stopped with DRT-1231 (a scan-enable pin
-# next to the changed cells left without an access point), also with the
-# nets within 1.5 um routed again, so zsc_eq takes its routed database as it
-# is until the stage handles that.
-export ECO_REPAIR       = 0
+# The ECO's detailed route on run 28 stopped twice with DRT-1231 (a scan
+# enable pin beside the changed cells left without an access point), also
+# with the nets within 1.5 um routed again, so zsc_eq routes every net again.
+export ECO_REROUTE      = all
 

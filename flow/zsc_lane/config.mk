@@ -48,6 +48,10 @@ export UTILIZATION      = 51.5
 export BANK_ARRANGEMENT ?= columns
 export PIN_RULES        = scan_*:east load_*:east unload_*:east ucode_*:east core_*:east sum_*:east eqv_*:east
 
+# The bank clock buffers crowd the rows beside the bank columns, where the
+# rails dropped 0.60% between M5 straps 5.4 um apart (run 27).
+export PDN_M5_PITCH     = 1.8
+
 # -----------------------------------------------------------------------------
 # Scan and placement
 # -----------------------------------------------------------------------------
