@@ -56,5 +56,6 @@ export GRT_LAYER_ADJUSTMENTS   = M2-M6:0.25
 export REPAIR_TNS_PCT          = 20
 export SLEW_MARGIN_PCT         = 20
 export DRT_END_ITER           ?= 64
+export ECO_REROUTE            ?= all
 FILL_MASTERS                   = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 export FILL_CELL_LIST          = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))

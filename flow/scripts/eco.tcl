@@ -181,10 +181,14 @@ global_connect
 check_placement -verbose
 
 # A pin of an untouched net can still be left without an access point by the
-# old wires around it (DRT-1231 on zsc_eq, run 28). Every signal wire is then
-# removed and the whole block is routed again along the guides that the
-# routed database keeps. ECO_REROUTE = all does that from the start.
-proc remove_signal_wires {block} {
+# old wires around it (DRT-1231 on the lane, run 27, and on zsc_eq, run 28,
+# with the nets within 1.5 um routed again too). A second detailed route in
+# the same session after that error left 2,546 violations through 64
+# iterations (lane, run 29). ECO_REROUTE = all therefore removes every
+# signal wire and routes the block again along the guides that the routed
+# database keeps, and nearby routes only the touched nets and their
+# neighbours.
+if {[env_list ECO_REROUTE] eq "all"} {
   set count 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -193,19 +197,7 @@ proc remove_signal_wires {block} {
   }
   puts "eco: wires of $count nets removed"
 }
-
-set route_args [list -output_drc $out/reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1]
-if {[env_list ECO_REROUTE] eq "all"} {
-  remove_signal_wires $block
-  detailed_route {*}$route_args
-} elseif {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  puts "eco: detailed route stopped ($message), routing every net again"
-  remove_signal_wires $block
-  detailed_route {*}$route_args
-}
+detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
 
 # -----------------------------------------------------------------------------
 # Result

@@ -63,8 +63,3 @@ export PLACE_DENSITY     = 0.60
 export TOP_ROUTING_LAYER = M6
 export GRT_ITERATIONS    = 20
 
-# The ECO's detailed route on run 28 stopped twice with DRT-1231 (a scan
-# enable pin beside the changed cells left without an access point), also
-# with the nets within 1.5 um routed again, so zsc_eq routes every net again.
-export ECO_REROUTE      = all
-

@@ -46,6 +46,21 @@ export PARTITION_GDS    = $(PROJECT_ROOT)/build/zsc_lane/final.gds \
 
 include $(PROJECT_ROOT)/flow/common.mk
 
+# The stream, transcript and AHB-Lite inputs have a minimum delay of 0 from
+# the mean arrival, and the tree's OCV at about 500 ps of insertion asks for
+# some 60 ps of hold delay on each at SS. With buffers alone the first tree
+# took 10,048 of them and stopped with RSZ-0060, so the HB delay cells are
+# freed here (every other xp cell stays barred).
+export DONT_USE_LIST    = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+                          X*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# tr_out_ready reaches the enables of the output register's clock gates,
+# which stand at the east margin's gate tap, some 160 ps ahead of the mean
+# arrival. ICGx1 took 66 ps of setup and up to 100 ps from CLK to GCLK at
+# SS there (110 ps short after the first tree), so the top's gates are SLVT
+# and twice as strong, as its root gates are.
+export CLOCK_GATE_CELL  = ICGx2_ASAP7_75t_SL
+
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
@@ -82,12 +97,14 @@ export TOP_ROUTING_LAYER = M7
 # overflow, run 12), where CUGR's three-dimensional routing keeps them on M7.
 export GLOBAL_ROUTE_ARGS = -use_cugr
 
-# The channels hold only repeaters, so M4 to M7 keep nine tenths of their
-# tracks, while M2 and M3 keep room for pin access in the top region. With
-# 0.25 on every layer CUGR left 21,904 overflow, with 0.7 and 0.5 on M2 and
-# M3 2,549 (run 24). On the resized partitions (run 26) 0.7 and 0.5 left 765
-# and 0.6 and 0.3 left 461, all at the channel junctions.
-export GRT_LAYER_ADJUSTMENTS = M2:0.6 M3:0.3 M4-M7:0.1
+# The channels hold only repeaters, so M4 to M7 keep all their tracks, while
+# M2 and M3 keep room for pin access in the top region. With 0.25 on every
+# layer CUGR left 21,904 overflow, with 0.7 and 0.5 on M2 and M3 2,549 (run
+# 24). On the resized partitions with one eqv copy for each lane (run 29's
+# placement), 0.6 and 0.3 with 0.1 above left 283, with nothing above 86,
+# and 0.65 and 0.35 with nothing above 51, all at the west junction of the
+# vertical and horizontal channels.
+export GRT_LAYER_ADJUSTMENTS = M2:0.65 M3:0.35 M4-M7:0
 
 # The tree builder balanced the root gates against the partitions' own
 # insertion from their Liberty views with more than 40 delay buffers in a
