@@ -95,16 +95,17 @@ report: place
 BACK_END = STAGE_CORNERS="SS TT FF"
 CLOCK_PLAN_VARS = $(if $(CLOCK_ROUTES),CLOCK_ROUTES CLOCK_HUB CLOCK_TRUNK_BUFFER CLOCK_TRUNK_STEP CLOCK_ROOT_GATE \
                   CLOCK_DELAY_CELL CLOCK_DELAY_PS CLOCK_SPLIT_Y $(filter CLOCK_ZONE_% CLOCK_INSERTION_%,$(.VARIABLES)))
+HOLD_VARS  = $(if $(HOLD_CELLS),HOLD_CELLS)
 KIT_GDS    = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 cts: place
-	$(STAGE) --stage cts --vars $(STAGE_VARS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_ARGS HOLD_MARGIN_PS \
+	$(STAGE) --stage cts --vars $(STAGE_VARS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_ARGS HOLD_MARGIN_PS $(HOLD_VARS) \
 	  $(CLOCK_PLAN_VARS) \
 	  --inputs $(OUT)/placed.odb $(COMMON) flow/scripts/cts.tcl $(if $(CLOCK_ROUTES),flow/scripts/clock_plan.tcl) \
 	  --outputs $(OUT)/6_cts.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/cts.tcl
 
 global_route: cts
-	$(STAGE) --stage global_route --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS GLOBAL_ROUTE_ARGS GRT_LAYER_ADJUSTMENTS REPAIR_TNS_PCT SLEW_MARGIN_PCT \
+	$(STAGE) --stage global_route --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS $(HOLD_VARS) GLOBAL_ROUTE_ARGS GRT_LAYER_ADJUSTMENTS REPAIR_TNS_PCT SLEW_MARGIN_PCT \
 	  --inputs $(OUT)/6_cts.odb $(COMMON) flow/scripts/global_route.tcl \
 	  --outputs $(OUT)/7_1_global.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/global_route.tcl
 
@@ -114,7 +115,7 @@ route: global_route
 	  --outputs $(OUT)/7_route.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/route.tcl
 
 eco: route
-	$(STAGE) --stage eco --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS REPAIR_TNS_PCT FILL_CELL_LIST DRT_END_ITER ECO_REPAIR ECO_REROUTE \
+	$(STAGE) --stage eco --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS $(HOLD_VARS) REPAIR_TNS_PCT FILL_CELL_LIST DRT_END_ITER ECO_REPAIR ECO_REROUTE \
 	  --inputs $(OUT)/7_route.odb $(COMMON) flow/scripts/eco.tcl \
 	  --outputs $(OUT)/8_eco.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/eco.tcl
 

@@ -101,7 +101,7 @@ write_db $out/6_1_tree.odb
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+repair_hold
 detailed_placement -max_displacement {2000 600}
 check_placement -verbose
 

@@ -78,7 +78,7 @@ foreach tie_pin {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
 }
 repair_design
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -repair_tns $::env(REPAIR_TNS_PCT) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+repair_hold
 report_corner_slacks repaired
 
 # -----------------------------------------------------------------------------

@@ -39,7 +39,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -repair_tns $::env(REPAIR_TNS_PCT) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+repair_hold
 global_route -start_incremental
 detailed_placement -max_displacement {2000 600}
 global_route -end_incremental

@@ -77,6 +77,23 @@ source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_LIST)
 
 # -----------------------------------------------------------------------------
+# Hold repair
+# -----------------------------------------------------------------------------
+
+# HOLD_CELLS names delay cells that only hold repair may use, since the top's
+# input buffers became HB cells of 82 ps when they were free for every step.
+proc repair_hold {} {
+  set cells [env_list HOLD_CELLS]
+  if {$cells ne ""} {
+    unset_dont_use [get_lib_cells $cells]
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+  if {$cells ne ""} {
+    set_dont_use [get_lib_cells $cells]
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Slack of each loaded corner
 # -----------------------------------------------------------------------------
 

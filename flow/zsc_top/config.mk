@@ -46,13 +46,15 @@ export PARTITION_GDS    = $(PROJECT_ROOT)/build/zsc_lane/final.gds \
 
 include $(PROJECT_ROOT)/flow/common.mk
 
+# The top waits for both partitions and routes last, so it takes 8 threads.
+export NUM_CORES        = 8
+
 # The stream, transcript and AHB-Lite inputs have a minimum delay of 0 from
 # the mean arrival, and the tree's OCV at about 500 ps of insertion asks for
 # some 60 ps of hold delay on each at SS. With buffers alone the first tree
-# took 10,048 of them and stopped with RSZ-0060, so the HB delay cells are
-# freed here (every other xp cell stays barred).
-export DONT_USE_LIST    = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
-                          X*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4*
+# took 10,048 of them and stopped with RSZ-0060, so hold repair may also use
+# the HB delay cells, which every other step leaves alone.
+export HOLD_CELLS       = */HB*xp67_ASAP7*
 
 # tr_out_ready reaches the enables of the output register's clock gates,
 # which stand at the east margin's gate tap, some 160 ps ahead of the mean
