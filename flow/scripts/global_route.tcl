@@ -31,19 +31,30 @@ global_route {*}[env_list GLOBAL_ROUTE_ARGS] -congestion_iterations 30 -verbose 
 
 # Extracted wires read slower than the global route's estimate: the first
 # routed lane had 88 pins over the slew limit, so repair keeps a margin.
-estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
+# Where CUGR overflows it can leave a net short of a pin, and repair then
+# stops with RSZ-0074 (top, runs 25 and 31). Repair then works on placement
+# parasitics instead.
+set parasitics -global_routing
+if {[catch {
+  estimate_parasitics $parasitics
+  repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
+} message]} {
+  puts "global_route: $message, repair on placement parasitics"
+  set parasitics -placement
+  estimate_parasitics $parasitics
+  repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
+}
 global_route -start_incremental
 detailed_placement -max_displacement {2000 600}
 global_route -end_incremental
 
-estimate_parasitics -global_routing
+estimate_parasitics $parasitics
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -repair_tns $::env(REPAIR_TNS_PCT) -verbose
 repair_hold
 global_route -start_incremental
 detailed_placement -max_displacement {2000 600}
 global_route -end_incremental
 
-estimate_parasitics -global_routing
+estimate_parasitics $parasitics
 report_corner_slacks global
 write_db $out/7_1_global.odb
