@@ -31,30 +31,37 @@ global_route {*}[env_list GLOBAL_ROUTE_ARGS] -congestion_iterations 30 -verbose 
 
 # Extracted wires read slower than the global route's estimate: the first
 # routed lane had 88 pins over the slew limit, so repair keeps a margin.
-# Where CUGR overflows it can leave a net short of a pin, and repair then
-# stops with RSZ-0074 (top, runs 25 and 31). Repair then works on placement
-# parasitics instead.
-set parasitics -global_routing
-if {[catch {
-  estimate_parasitics $parasitics
-  repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
-} message]} {
-  puts "global_route: $message, repair on placement parasitics"
-  set parasitics -placement
-  estimate_parasitics $parasitics
-  repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
+# CUGR's routes cannot be updated incrementally (detailed placement crashed
+# in the router's callbacks, top run 31), and repair on them stopped with
+# RSZ-0074 where a net was left short of a pin (top runs 25 and 31). With
+# CUGR, repair therefore works on placement parasitics, and the whole global
+# route runs again afterwards.
+set cugr [expr {"-use_cugr" in [env_list GLOBAL_ROUTE_ARGS]}]
+set parasitics [expr {$cugr ? "-placement" : "-global_routing"}]
+
+proc legalize_and_reroute {} {
+  if {$::cugr} {
+    detailed_placement -max_displacement {2000 600}
+    return
+  }
+  global_route -start_incremental
+  detailed_placement -max_displacement {2000 600}
+  global_route -end_incremental
 }
-global_route -start_incremental
-detailed_placement -max_displacement {2000 600}
-global_route -end_incremental
+
+estimate_parasitics $parasitics
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
+legalize_and_reroute
 
 estimate_parasitics $parasitics
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -repair_tns $::env(REPAIR_TNS_PCT) -verbose
 repair_hold
-global_route -start_incremental
-detailed_placement -max_displacement {2000 600}
-global_route -end_incremental
+legalize_and_reroute
 
+if {$cugr} {
+  global_route {*}[env_list GLOBAL_ROUTE_ARGS] -congestion_iterations 30 -verbose \
+    -congestion_report_file $out/reports/route_congestion.rpt
+}
 estimate_parasitics $parasitics
 report_corner_slacks global
 write_db $out/7_1_global.odb

@@ -142,6 +142,8 @@ export CTS_ROOT_BUFFER    = BUFx12f_ASAP7_75t_SL
 export CTS_BUFFERS        = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 
 # The first detailed route of the top starts from global-route overflow, so
-# it stops after 12 iterations and keeps what violations remain.
+# it stops after 12 iterations and keeps what violations remain, and the ECO
+# stage passes that route on as it is.
 export DRT_END_ITER     = 12
+export ECO_REPAIR       = 0
 export GRT_ITERATIONS    = 2
