@@ -111,6 +111,7 @@ global_route: cts
 
 route: global_route
 	$(STAGE) --stage route --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER \
+	  $(if $(filter -use_cugr,$(GLOBAL_ROUTE_ARGS)),GLOBAL_ROUTE_ARGS GRT_LAYER_ADJUSTMENTS) \
 	  --inputs $(OUT)/7_1_global.odb $(COMMON) flow/scripts/route.tcl \
 	  --outputs $(OUT)/7_route.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/route.tcl
 

@@ -34,10 +34,16 @@ global_route {*}[env_list GLOBAL_ROUTE_ARGS] -congestion_iterations 30 -verbose 
 # CUGR's routes cannot be updated incrementally (detailed placement crashed
 # in the router's callbacks, top run 31), and repair on them stopped with
 # RSZ-0074 where a net was left short of a pin (top runs 25 and 31). With
-# CUGR, repair therefore works on placement parasitics, and the whole global
-# route runs again afterwards.
+# CUGR, repair therefore works on placement parasitics with the clock tree
+# stage's wire layers, and the route stage runs the whole global route again
+# in a session of its own (a second one in this session counted every net
+# twice: 94,807 overflow).
 set cugr [expr {"-use_cugr" in [env_list GLOBAL_ROUTE_ARGS]}]
 set parasitics [expr {$cugr ? "-placement" : "-global_routing"}]
+if {$cugr} {
+  set_wire_rc -clock -layer M5
+  set_wire_rc -signal -layer M3
+}
 
 proc legalize_and_reroute {} {
   if {$::cugr} {
@@ -58,10 +64,6 @@ repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -repair_tns $::env(RE
 repair_hold
 legalize_and_reroute
 
-if {$cugr} {
-  global_route {*}[env_list GLOBAL_ROUTE_ARGS] -congestion_iterations 30 -verbose \
-    -congestion_report_file $out/reports/route_congestion.rpt
-}
 estimate_parasitics $parasitics
 report_corner_slacks global
 write_db $out/7_1_global.odb

@@ -21,6 +21,20 @@ global_connect
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
+# Global route again with CUGR
+# -----------------------------------------------------------------------------
+
+# Repair after CUGR's global route left its guides out of date, so the guides
+# are made again here.
+if {"-use_cugr" in [env_list GLOBAL_ROUTE_ARGS]} {
+  foreach adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment {*}[split $adjustment :]
+  }
+  pin_access
+  global_route {*}[env_list GLOBAL_ROUTE_ARGS] -congestion_iterations 30 -allow_congestion -verbose
+}
+
+# -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
 
