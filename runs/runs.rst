@@ -220,6 +220,11 @@ Run Level    Change                                         Figures      Setup p
 19  zsc_lane second route: TT loaded, 20% slew margin       sign-off     -34.9     -15.8/-26.0/-27.4  0         FAIL
 20  zsc_top  register-to-register port crossings, pins      place, flow  -65.3     n/a                n/a       n/a
 21  zsc_top  whole sign-off run on the unrouted top         sign-off     n/a       n/a                n/a       FAIL
+27  zsc_lane resized core, ECO stage after routing          sign-off     -10.1     -14.3/-21.4/-24.7  0         FAIL
+28  zsc_eq   resized core, sums on the south face, no ECO   sign-off     -36.9     -59.4/-59.3/-58.7  0         FAIL
+29  zsc_lane port hold budget, M5 every 1.8 um, ECO full    sign-off     -6.8      +19.8/+10.8/+0.8   0         FAIL
+30  zsc_eq   per-lane eqv copies, port hold budget, ECO     sign-off     -66.3     see section 3.10   0         FAIL
+31  zsc_top  on the views of runs 29 and 30                 route, flow  -17.6     +10.5/-14.9/-37.5  see 3.10  n/a
 === ======== ============================================== ============ ========= ================== ========= ===========
 
 3.1 Clock tree of a partition (run 14)
@@ -571,4 +576,112 @@ lane's buses to the top region (313 wires) and the eqv copy that serves both
 lanes of its side (129 wires), 442 vertical wires in an 11.2 or 10.4 um
 channel. A copy of eqv for each lane, the lower lanes' copies on zsc_eq's
 south face, would leave 313.
+
+3.10 Port hold budget, rebuilt partitions and the top's first route (runs 29 to 31)
+-------------------------------------------------------------------------------------
+
+The input hold misses of run 27 could not be repaired inside the partition.
+At load_addr_q[5] sign-off read +19 ps of setup and -14 ps of hold at SS, and
+-24.7 ps of hold at FF. SDFHx1 takes 73 ps of setup at SS, and 5% OCV on
+both 280 ps clock paths takes 28 ps more, so the 182 ps that the budget
+leaves inside held a data delay of at most 75 ps at SS, while the hold buffer
+that covered FF (51 ps there) grew to about 97 ps at SS. The partitions'
+outputs now change no sooner than 36 ps after the mean arrival, and their
+inputs count on that (specification section 6): every input gets -min 36 ps
+and every output -min -36 ps. The hold delay then stands on the sending
+side, whose path to the pin has no setup time to meet.
+
+Both partitions were built again with that budget, the tree builder's
+default leaf clusters (the 20 um limit of runs 27 and 28 had raised skew),
+M5 straps every 1.8 um in the lane, and zsc_eq's per-lane eqv copies. The
+ECO's detailed route stopped again with DRT-1231 on the lane, and a second
+detailed route in the same session then left 2,546 violations through 64
+iterations, so the ECO now removes every signal wire and routes the block
+again along the guides that the routed database keeps (ECO_REROUTE = all).
+The flow's figures are given in the following table (SS, TT and FF).
+
+======================== ============================== ==============================
+Stage                    zsc_lane (run 29)              zsc_eq (run 30)
+======================== ============================== ==============================
+placed utilization       52% (plan 51.5%)               51% (plan 49.5%)
+clock tree and repair    setup -27.5 ps, hold           setup -12.5 ps, hold
+                         +17.6/+4.5/-3.5 ps (3,426      +6.0/+6.7/-2.5 ps (2,465
+                         hold buffers)                  hold buffers)
+global route             0 overflow; setup -4.7 ps,     0 overflow; setup -20.7 ps,
+                         hold +9.0/-6.4/-13.1 ps        hold +5.2/+0.2/+0.2 ps
+detailed route           0 violations (38 min)          0 violations (44 min)
+ECO repair (estimate)    267 cells; setup +0.4 ps,      566 cells; setup 0.0 ps,
+                         hold +13.5/+5.1/-0.9 ps        hold +4.7/+3.5/+2.6 ps
+ECO route, every net     0 violations (44 min)          0 violations (55 min)
+final (extracted)        setup -3.4 ps, hold            setup -66.3 ps, hold
+                         +14.3/+4.1/+0.4 ps             +6.0/+2.9/+1.0 ps
+======================== ============================== ==============================
+
+The whole sign-off runs of runs 29 and 30 are recorded in runs/signoff.csv.
+Against runs 27 and 28 they read as follows.
+
+================ ============================ ============================ ============================ ============================
+Check            Run 27 (lane)                Run 29 (lane)                Run 28 (zsc_eq)              Run 30 (zsc_eq)
+================ ============================ ============================ ============================ ============================
+setup SS         -10.1 ps, 3 endpoints        -6.8 ps, 110 endpoints       -36.9 ps, 423 endpoints      -66.3 ps, 267 endpoints
+hold SS/TT/FF    -14.3/-21.4/-24.7 ps         met (+19.8/+10.8/+0.8 ps)    -59.4/-59.3/-58.7 ps         inputs met; outputs -3.1 ps
+                                                                                                        at FF (32 endpoints)
+electrical       PASS                         PASS                         64 slew pins                 13 slew pins
+clocks           PASS                         2 pins at 83.5 ps of slew    2 pins at 92.9 ps of slew    PASS
+                                              at TT                        at TT
+ir               0.60%                        0.24%                        0.24%                        PASS
+latency, skew    280 ps, 56.2 ps              291 ps, 75.7 ps              325 ps, 97 ps                see runs/signoff.csv
+================ ============================ ============================ ============================ ============================
+
+The port hold budget removed every input hold miss. The lane's remaining
+setup misses are scan_in[2] into the first flop of its chain (-6.8 ps, the
+input buffer drives 13.6 fF to a flop that the stitch put far from the pin)
+and 98 eqv_data_q inputs by at most 5 ps. In zsc_eq the full route of the
+ECO cost what the ECO had gained: its own estimate before that route read
+0.0 ps at SS, and the extracted layout reads -66.3 ps at the bank write-data
+registers' paths to wd_in, with 13 slew pins. A second ECO round on the
+routed database, routing only the touched nets, is the next step there.
+The project's own checks on both: utilization 53.8% and 53.1% (PASS), SLVT
+15.5% and 12.0%, scan shift PASS (5,827 and 5,609 flops in 4 chains each),
+four-state reset PASS.
+
+Run 31 is the top on the final views of runs 29 and 30. Trials on scratch
+copies of the partitions' placed and globally routed views came first. The
+global-route adjustments were judged at placement (CUGR overflow 283 with
+0.6, 0.3 and 0.1 on M2, M3 and M4 to M7, 86 with nothing above M3, 51 with
+0.65 and 0.35), all at the junction of the west vertical channel with the
+horizontal channel, which carries the north lane's buses to the top region,
+the ``sin_`` stage's 146 wires to the core and the lower lane's eqv and
+sum. The first tree's hold repair stopped with RSZ-0060 after 10,048
+buffers: the tree's OCV at about 550 ps of insertion asks for some 55 ps of
+hold delay on every path between branches that only the root buffer shares,
+and the stream, transcript and AHB-Lite inputs count from the mean arrival.
+Hold repair now may use the HB delay cells (HOLD_CELLS, the top only), which
+met hold with 6,755 buffers. Freed for every step, they had become the
+input buffers of port paths. tr_out_ready reaches the enables of the output
+register's clock gates, which are clocked about 160 ps ahead of the mean
+arrival; SLVT ICGx2 gates took that path from -110 to -70 ps.
+
+CUGR's routes cannot be updated incrementally (detailed placement crashed in
+the router's callbacks), and repair on them stopped with RSZ-0074, so with
+CUGR the global-route stage repairs on placement parasitics and the route
+stage makes the guides again in a session of its own. Run 31's figures are
+given in the following table.
+
+=================== ====================================================
+Stage               zsc_top (run 31)
+=================== ====================================================
+placed              31,524 cells, 68% of the core with the partitions
+clock tree, repair  branches 538 to 563 ps at SS (plan estimate); setup
+                    -85.5 ps, hold +10.5/+11.4/+9.2 ps; 6,755 hold buffers
+global route        CUGR 1,661 overflow after the tree (51 at placement);
+                    setup -17.6 ps, hold +10.5/-14.9/-37.5 ps
+route               CUGR 1,702 overflow, detailed route limited to 12
+                    iterations
+=================== ====================================================
+
+The hold buffers that the tree brought took the junction from 51 to 1,661
+overflow (bottleneck on M6 at x = 208 um, y = 208 um). The top's detailed
+route started from that overflow, since the first full pass is to show every
+class of violation, and its result is given in section 3.11.
 

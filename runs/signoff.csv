@@ -21,15 +21,15 @@ zsc_lane,bench_idle_to_ns,2838
 zsc_lane,bench_round_cycles,27359
 zsc_lane,bench_workload_from_ns,2725
 zsc_lane,bench_workload_to_ns,141255
-zsc_lane,cell_area_um2,6362.22
+zsc_lane,cell_area_um2,6406.42
 zsc_lane,core_area_um2,32920.5
 zsc_lane,die_area_um2,34506.8
 zsc_lane,excepted_endpoints,0
 zsc_lane,exceptions,2
-zsc_lane,hold_slack_ns,-0.02466
+zsc_lane,hold_slack_ns,0.000779
 zsc_lane,period_ns,0.909
-zsc_lane,power_mw,63.5491
-zsc_lane,setup_slack_ns,-0.010077
+zsc_lane,power_mw,63.9303
+zsc_lane,setup_slack_ns,-0.006843
 zsc_lane,synth_cells,37852
 zsc_lane,timed_endpoints,25978
-zsc_lane,wire_length_um,396768
+zsc_lane,wire_length_um,401902
