@@ -52,8 +52,9 @@ Scan chains 4l to 4l + 3 belong to u_lane<l>, 16 to 19 to u_eq, 20 to the
 top's core domain and 21 to its fabric domain.
 
 A transfer happens on a clock edge at which valid and ready are both high.
-Valid never waits for ready. Ports show no transfer while the logic behind them
-is in reset or its clock is stopped. ``sin_`` accepts and ``sout_`` sends at most
+Valid never waits for ready. Data is defined only while valid is high. Ports
+show no transfer while the logic behind them is in reset or its clock is
+stopped. ``sin_`` accepts and ``sout_`` sends at most
 one beat every second cycle, and each transcript port moves at most one word
 every second cycle.
 

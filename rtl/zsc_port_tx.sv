@@ -21,6 +21,7 @@ module zsc_port_tx #(
   localparam int IN_WIDTH = WIDTH / 2;
   localparam int DEPTH    = 5;
   localparam int BUFFER   = DEPTH - 1;
+  localparam int POINTER  = $clog2(BUFFER);
 
   // --------------------------------------------------------------------------
   // Input register
@@ -72,70 +73,120 @@ module zsc_port_tx #(
   assign staged     = int'(in_valid_q) + int'(high_due_q);
 
   // --------------------------------------------------------------------------
-  // Buffer and output register
+  // Buffer
   // --------------------------------------------------------------------------
 
-  // One-hot pointers keep port_ready away from the buffer words. It reaches
-  // only the output register, the read pointer and the counts.
-  logic [WIDTH-1:0]  buffer_word [BUFFER];
-  logic [BUFFER-1:0] write_q;
-  logic [BUFFER-1:0] read_q;
-  logic [3:0]        buffer_count_q;
-  logic              out_valid_q;
-  logic [WIDTH-1:0]  out_data_q;
-  logic [WIDTH-1:0]  buffer_head;
-  logic              buffer_empty;
-  logic              advance;
-  logic              buffer_pop;
-  logic              buffer_push;
-  logic              drain;
+  // port_ready comes late from its pin, so it is registered on its own and
+  // the pointers, the count and room are registered for both of its values.
+  // port_ready_q then selects the current ones after the flops. A select
+  // placed ahead of these flops is moved back into the adders by synthesis,
+  // which puts port_ready through the arithmetic again.
+  logic [WIDTH-1:0]   buffer_word [BUFFER];
+  logic               port_ready_q;
+  logic [POINTER-1:0] write_pointer_stall_q;
+  logic [POINTER-1:0] write_pointer_ready_q;
+  logic [POINTER-1:0] read_pointer_stall_q;
+  logic [POINTER-1:0] read_pointer_ready_q;
+  logic [3:0]         buffer_count_stall_q;
+  logic [3:0]         buffer_count_ready_q;
+  logic [POINTER-1:0] write_pointer;
+  logic [POINTER-1:0] read_pointer;
+  logic [3:0]         buffer_count;
+  logic               out_valid_q;
+  logic               select_q;
+  logic [WIDTH-1:0]   buffer_head;
+  logic               buffer_empty;
+  logic               next_valid;
+  logic [WIDTH-1:0]   next_data;
 
-  assign buffer_empty = buffer_count_q == 4'd0;
-  assign advance      = ~out_valid_q | port_ready;
-  assign buffer_pop   = advance & ~buffer_empty;
-  assign buffer_push  = beat_valid & ~(advance & buffer_empty);
-  assign drain        = out_valid_q & port_ready;
+  assign write_pointer = port_ready_q ? write_pointer_ready_q : write_pointer_stall_q;
+  assign read_pointer  = port_ready_q ? read_pointer_ready_q : read_pointer_stall_q;
+  assign buffer_count  = port_ready_q ? buffer_count_ready_q : buffer_count_stall_q;
+  assign buffer_empty  = buffer_count == 4'd0;
+  assign next_valid    = ~buffer_empty | beat_valid;
+  assign next_data     = buffer_empty ? beat_data : buffer_head;
 
   always_comb begin
     buffer_head = '0;
     for (int entry = 0; entry < BUFFER; entry++) begin
-      if (read_q[entry]) begin
+      if (read_pointer == POINTER'(entry)) begin
         buffer_head = buffer_head | buffer_word[entry];
       end
     end
   end
 
+  // Push and pop for either ready
+  logic stall_push;
+  logic stall_pop;
+  logic ready_push;
+  logic ready_pop;
+
+  assign stall_push = beat_valid & (out_valid_q | ~buffer_empty);
+  assign stall_pop  = ~out_valid_q & ~buffer_empty;
+  assign ready_push = beat_valid & ~buffer_empty;
+  assign ready_pop  = ~buffer_empty;
+
+  // A beat is written at the write pointer even when it goes straight to the
+  // output, which keeps port_ready off the word enables. The pointer does not
+  // move then, so the word stays unused until the next push writes it again.
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < BUFFER; entry++) begin
-      if (buffer_push && write_q[entry]) begin
-        buffer_word[entry] <= beat_data;
-      end
+    if (beat_valid) begin
+      buffer_word[write_pointer] <= beat_data;
     end
+  end
+
+  // No reset is needed here because both flops of every pair are reset
+  // together
+  always_ff @(posedge clk) begin
+    port_ready_q <= port_ready;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_q        <= BUFFER'(1);
-      read_q         <= BUFFER'(1);
-      buffer_count_q <= 4'd0;
-      out_valid_q    <= 1'b0;
+      write_pointer_stall_q <= '0;
+      write_pointer_ready_q <= '0;
+      read_pointer_stall_q  <= '0;
+      read_pointer_ready_q  <= '0;
+      buffer_count_stall_q  <= 4'd0;
+      buffer_count_ready_q  <= 4'd0;
     end else begin
-      if (buffer_push) begin
-        write_q <= {write_q[BUFFER-2:0], write_q[BUFFER-1]};
-      end
-      if (buffer_pop) begin
-        read_q <= {read_q[BUFFER-2:0], read_q[BUFFER-1]};
-      end
-      buffer_count_q <= buffer_count_q + {3'd0, buffer_push} - {3'd0, buffer_pop};
-      if (advance) begin
-        out_valid_q <= ~buffer_empty | beat_valid;
-      end
+      write_pointer_stall_q <= write_pointer + POINTER'(stall_push);
+      write_pointer_ready_q <= write_pointer + POINTER'(ready_push);
+      read_pointer_stall_q  <= read_pointer + POINTER'(stall_pop);
+      read_pointer_ready_q  <= read_pointer + POINTER'(ready_pop);
+      buffer_count_stall_q  <= buffer_count + {3'd0, stall_push} - {3'd0, stall_pop};
+      buffer_count_ready_q  <= buffer_count + {3'd0, ready_push} - {3'd0, ready_pop};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output registers
+  // --------------------------------------------------------------------------
+
+  // Two data registers are loaded from the queue side only. The one that
+  // select_q does not show holds the next beat, so a transfer just flips
+  // select_q. The shown one is loaded only while port_valid is low. A reset
+  // returns select_q to the first register, so port_data can change then
+  // while port_valid is low.
+  logic [WIDTH-1:0] out_data_q [2];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_valid_q <= 1'b0;
+      select_q    <= 1'b0;
+    end else if (port_ready) begin
+      out_valid_q <= next_valid;
+      select_q    <= select_q ^ (out_valid_q & next_valid);
+    end else begin
+      out_valid_q <= out_valid_q | next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && (!buffer_empty || beat_valid)) begin
-      out_data_q <= buffer_empty ? beat_data : buffer_head;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (next_valid && (select_q != slot[0] || !out_valid_q)) begin
+        out_data_q[slot] <= next_data;
+      end
     end
   end
 
@@ -148,31 +199,37 @@ module zsc_port_tx #(
   // Room is therefore raised only if the queue also holds every beat still
   // being assembled and every beat that the last three grants can still
   // bring, as if the port never took one.
-  logic       room_q;
+  logic       room_stall_q;
+  logic       room_ready_q;
+  logic       room;
   logic [1:0] room_history_q;
   logic       quiet_q;
-  int         held;
+  int         queued;
+
+  assign room = port_ready_q ? room_ready_q : room_stall_q;
 
   always_comb begin
-    held = int'(out_valid_q) + int'(buffer_count_q) + staged - int'(drain);
-    held = held + int'(room_q) + int'(room_history_q[0]) + int'(room_history_q[1]);
+    queued = int'(buffer_count) + staged;
+    queued = queued + int'(room) + int'(room_history_q[0]) + int'(room_history_q[1]);
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      room_q         <= 1'b0;
+      room_stall_q   <= 1'b0;
+      room_ready_q   <= 1'b0;
       room_history_q <= 2'd0;
       quiet_q        <= 1'b1;
     end else begin
-      room_q         <= held < DEPTH;
-      room_history_q <= {room_history_q[0], room_q};
+      room_stall_q   <= queued + int'(out_valid_q) < DEPTH;
+      room_ready_q   <= queued < DEPTH;
+      room_history_q <= {room_history_q[0], room};
       quiet_q        <= ~out_valid_q & buffer_empty & (staged == 0);
     end
   end
 
-  assign in_room    = room_q;
+  assign in_room    = room;
   assign quiet      = quiet_q;
   assign port_valid = out_valid_q;
-  assign port_data  = out_data_q;
+  assign port_data  = out_data_q[select_q];
 
 endmodule

@@ -685,3 +685,23 @@ overflow (bottleneck on M6 at x = 208 um, y = 208 um). The top's detailed
 route started from that overflow, since the first full pass is to show every
 class of violation, and its result is given in section 3.11.
 
+The tr_out paths call for an RTL change. In zsc_port_tx, port_ready ran
+through the room count's adder and compare (six levels to room_q) and into
+the enables of the output register's clock gates. The stage now registers
+port_ready on its own and keeps the pointers, the count and room in two
+registers each, one for either value of the registered ready, which then
+selects the current one after the flops. Two output data registers are
+loaded from the queue side, and a select register flips on a transfer, so
+port_ready reaches only out_valid_q and the select flop before their D pins
+and no clock-gate enable. A Yosys miter of the old and new stage with
+`sat -tempinduct` proved every output equal at both widths (128 and 256)
+from reset, and port_valid, in_room and quiet equal with reset free; a copy
+with in_room inverted failed the same proof. The proof was a one-off run and
+is not kept in the repository. The stage grew from 1,756 to 2,119 cells at
+128 bits. The port unit test (233,283 checks), the top's smoke test, and
+sign-off's design, bench, coverage (99.87% and 98.95%) and mutants (29 of
+30, the same survivor) pass on the new RTL. The interface now says that
+data is defined only while valid is high, since after a reset in mid-traffic
+the new stage shows its first output register while valid is low. Run 31
+was built from the RTL before this change.
+

@@ -56,11 +56,11 @@ export NUM_CORES        = 8
 # the HB delay cells, which every other step leaves alone.
 export HOLD_CELLS       = */HB*xp67_ASAP7*
 
-# tr_out_ready reaches the enables of the output register's clock gates,
-# which stand at the east margin's gate tap, some 160 ps ahead of the mean
-# arrival. ICGx1 took 66 ps of setup and up to 100 ps from CLK to GCLK at
-# SS there (110 ps short after the first tree), so the top's gates are SLVT
-# and twice as strong, as its root gates are.
+# The port stages' clock gates stand at the margins' gate taps, some 160 ps
+# ahead of the mean arrival, where ICGx1 took 66 ps of setup and up to 100 ps
+# from CLK to GCLK at SS (tr_out_ready to its gates' enables was 110 ps short
+# on the first tree). The top's gates are therefore SLVT and twice as strong,
+# as its root gates are.
 export CLOCK_GATE_CELL  = ICGx2_ASAP7_75t_SL
 
 # -----------------------------------------------------------------------------
