@@ -10,79 +10,77 @@ lane (placed four times), the equality partition and the top, with 41 SRAMs.
 <img src="runs/pictures/zsc_lane_routed.png" width="320" alt="zsc_lane routed">
 <img src="runs/pictures/zsc_eq_routed.png" width="320" alt="zsc_eq routed">
 
-The pictures are the routed lane (run 27 in runs/runs.rst: the eight banks in
+The pictures are the routed lane (run 29 in runs/runs.rst: the eight banks in
 four columns of two along the west edge, the datapath beside the east port
-face) and the routed equality partition (run 28: the banks in one row along
+face) and the routed equality partition (run 30: the banks in one row along
 the north edge).
 
 ## Status
 
-The design is **not signed off**. Both partitions were rebuilt at new sizes
-and each has had a whole `signoff run` on its new layout (run 27 for the
-lane, run 28 for zsc_eq, both recorded in runs/signoff.csv). The top has been
-placed on their abstracts (run 26) but is not routed, because its global
-route still overflows. Every open sign-off item stands in `signoff/pending`
-with its figure and reason.
+The design is **not signed off**. Both partitions were rebuilt with a port
+hold budget and each has had a whole `signoff run` on its new layout (run 29
+for the lane, run 30 for zsc_eq, both recorded in runs/signoff.csv). The top
+(run 31) has been placed, given its clock tree and globally routed on their
+views, and its first detailed route starts from 1,702 global-route overflow
+at the west channel junction. Every open sign-off item stands in
+`signoff/pending` with its figure and reason.
 
-What changed with runs 22 to 28:
+What changed with runs 29 to 31:
 
-- The stream and transcript port stages hand the core half-width words, so
-  146, 132 and 140 wires cross the channels instead of 274, 260 and 268.
-- Synthesis maps register arrays word by word, so every flop keeps its RTL
-  name: sign-off's rtl comparison now passes on both partitions.
-- The partitions are planned at 51.5% and 49.5% so that they meet 54% and
-  52% after routing (they read 53.7% and 52.3%), and zsc_eq has a denser M5 grid
-  beside its banks (IR 0.79% to 0.24%).
-- The top has a planned clock trunk (root gates at a hub beside core_clk,
-  buffer chains along the channels, taps per zone, branches padded to the
-  latest one): every branch between 532 and 570 ps at SS on run 25, against
-  760 ps with the tree builder alone.
-- An ECO stage after routing repairs slew, setup and hold on extracted
-  parasitics and reroutes only the touched nets (the lane's 64 slew misses
-  are gone; zsc_eq skips it, see below).
-- The base and Revision B outlines are derived together in the
-  specification, section 7.1.
-- zsc_eq now drives one eqv copy for each lane (commit afbcc49), so that the
-  lower lanes' copies leave its south face; this RTL is not built yet.
+- A partition's outputs change no sooner than 36 ps after its mean clock
+  arrival, and its inputs count on that (specification section 6). Every
+  input hold miss of both partitions is gone.
+- zsc_eq drives one eqv copy for each lane, the lower lanes' copies from its
+  south face.
+- The ECO after routing routes every net again along the kept guides, since
+  routing only the touched nets stopped with DRT-1231 and a retry in the
+  same session left 2,546 violations.
+- The top's hold repair may use the HB delay cells (6,755 buffers, where
+  plain buffers stopped at 10,048 with RSZ-0060), its clock gates are SLVT
+  ICGx2, and with CUGR its global-route stage repairs on placement
+  parasitics and the route stage makes the guides again.
+- zsc_port_tx registers port_ready and keeps its state for either value, so
+  the top's late ready inputs reach no adder and no clock-gate enable
+  (commit fead92d, proved equal at the ports). Run 31 predates it.
 
-RTL freeze is **not declared**. The top's global route overflowed at the
-junctions of the vertical and horizontal channels (461, run 26), and the
-per-lane eqv copies, the last RTL change that the runs call for, still have
-to be built and routed at the top.
+RTL freeze is **not declared**. The top has not yet been built on the RTL
+of commit fead92d, and its congestion at the west junction may still call
+for a change.
 
 | Level | Layout | Sign-off run | Failing or open |
 |---|---|---|---|
-| zsc_lane | run 27: routed, ECO, GDS, 0 DRC | whole, FAIL: 22 checks pass | setup -10.1 ps at SS, hold -24.7 ps at FF (input registers); IR 0.60% at the bank clock buffers; rtl and electrical failed only on pending rows that are now removed |
-| zsc_eq | run 28 (RTL before the eqv copies): routed, GDS, 0 DRC, no ECO | whole, FAIL: 21 checks pass | setup -36.9 ps, hold -59.4 ps (sum inputs); 64 slew pins; 2 clock pins at 92.9 ps of slew at TT; rtl and ir failed only on pending rows that are now removed |
-| zsc_top | run 26: placed on the new abstracts, 461 global-route overflow | whole run without a layout (run 21) | clock tree, routing, GDS and every layout check |
+| zsc_lane | run 29: routed, ECO, GDS, 0 DRC | whole, FAIL: 24 checks pass | setup -6.8 ps at SS (scan_in to its chain's first flop, eqv inputs by 5 ps); 2 clock pins at 83.5 ps of slew at TT; ir failed only on a pending row that is now removed |
+| zsc_eq | run 30: routed, ECO, GDS, 0 DRC | whole, see runs/runs.rst 3.10 | setup -66.3 ps (bank write data after the ECO's full route); output hold -3.1 ps at FF; 13 slew pins |
+| zsc_top | run 31: placed, tree, global route (1,702 overflow), detailed route running | whole run without a layout (run 21) | routing, GDS and every layout check |
 
 The targets of the hand-off sheet are listed below against what has been
-measured. Sign-off figures come from runs 27 and 28; the others are the
+measured. Sign-off figures come from runs 29 and 30; the others are the
 flow's own or the project's own checks, as marked.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS | 909 ps, no negative slack | lane -10.1 ps, zsc_eq -36.9 ps; top -97.4 ps after the tree (flow, run 25) | open |
-| Hold at SS, TT, FF | no negative slack | lane -24.7 ps, zsc_eq -59.4 ps, both at input registers clocked late | open |
+| Core clock at SS | 909 ps, no negative slack | lane -6.8 ps, zsc_eq -66.3 ps; top -17.6 ps at global route (flow, run 31) | open |
+| Hold at SS, TT, FF | no negative slack | lane met; zsc_eq inputs met, outputs -3.1 ps at FF; top -37.5 ps at FF (flow) | open |
 | Testbench | 11 runs pass | 11 of 11 on the current RTL | met |
-| Coverage | 90% lines and branches | 99.87% lines, 98.95% branches, no exclusion | met |
+| Coverage | 90% lines and branches | 99.87% lines, 98.95% branches, no exclusion (commit fead92d) | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20; both partitions pass | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
 | Round cycles (n = 11, round 2) | 16,000 locked; 32,000 for LANE_MULTS = 1 by the specification's rule | 27,359 | open against the locked bound |
-| Core skew, insertion | 100 and 595 ps flat | lane 56.2 ps and 280 ps, zsc_eq 97 ps and 325 ps inside; top branches 532 to 570 ps at SS (flow, run 25); flat not measured | open |
-| IR drop | 0.5% per partition, 1.5% top | lane 0.60%, zsc_eq 0.24% | lane open |
-| Scan shift, four-state reset (own) | every chain shifts; no unknown control output | PASS on both routed partitions (runs 27 and 28) | met at the partitions |
+| Core skew, insertion | 100 and 595 ps flat | lane 75.7 ps and 291 ps inside; top branches 538 to 563 ps at SS (flow estimate, run 31); flat not measured | open |
+| IR drop | 0.5% per partition, 1.5% top | lane 0.24%, zsc_eq 0.24% | met at the partitions |
+| Scan shift, four-state reset (own) | every chain shifts; no unknown control output | PASS on both routed partitions (runs 29 and 30) | met at the partitions |
 | DRC, LVS | clean | 0 markers, LVS pass at both partitions | met at the partitions |
-| Utilization | lane 54%, zsc_eq 52% | 53.7% and 52.3% after routing (runs 27, 28) | met |
-| SLVT share | at most 25% | lane 17.0%, zsc_eq 12.0% (runs 27, 28) | met |
+| Utilization | lane 54%, zsc_eq 52% | 53.8% and 53.1% after routing (runs 29, 30) | met |
+| SLVT share | at most 25% | lane 15.5%, zsc_eq 12.0% (runs 29, 30) | met |
 | Channels | at most 12 um | 11.232 and 10.368 um vertical, 11.232 um horizontal (specification 7.1) | met |
-| Top global route | no overflow | 461 (CUGR, run 26) | open |
+| Top global route | no overflow | 51 at placement, 1,702 after the tree (CUGR, run 31) | open |
 | Idle power | at most 15% of workload | 3.6% (own check, placed databases, no clock tree) | met before the tree |
 | Revision B and pin comparison | both revisions signed off | outline derived (specification 7.1); not built | open |
 
-The sign-off runs of runs 27 and 28 were made from a checkout of commit
-2ac2ed8, whose RTL is the one those layouts were built from. CI (`.ci/run`
-from a clean clone with an empty HOME) passed on commit 7076fee in 13
-minutes.
+Runs 29 and 30 were built with the flow of commits 0f20136 to eb7c8c8.
+Later changes to shared scripts add paths and options that the partitions
+leave unused, and their sign-off runs read partition RTL unchanged since
+commit afbcc49. CI (`.ci/run` from a clean clone with an
+empty HOME) passed on commit 7076fee in 13 minutes.
 
 ## Documents
 
