@@ -629,11 +629,14 @@ hold SS/TT/FF    -14.3/-21.4/-24.7 ps         met (+19.8/+10.8/+0.8 ps)    -59.4
 electrical       PASS                         PASS                         64 slew pins                 13 slew pins
 clocks           PASS                         2 pins at 83.5 ps of slew    2 pins at 92.9 ps of slew    PASS
                                               at TT                        at TT
-ir               0.60%                        0.24%                        0.24%                        PASS
-latency, skew    280 ps, 56.2 ps              291 ps, 75.7 ps              325 ps, 97 ps                see runs/signoff.csv
+ir               0.60%                        0.24%                        0.24%                        0.28%
+latency, skew    280 ps, 56.2 ps              291 ps, 75.7 ps              325 ps, 97 ps                324 ps, 47.8 ps
+checks passing   22                           24                           21                           24
 ================ ============================ ============================ ============================ ============================
 
-The port hold budget removed every input hold miss. The lane's remaining
+The port hold budget removed every input hold miss. The ir row of the lane
+and the clocks row of zsc_eq failed only on their pending rows, which are
+removed. The lane's remaining
 setup misses are scan_in[2] into the first flop of its chain (-6.8 ps, the
 input buffer drives 13.6 fF to a flop that the stitch put far from the pin)
 and 98 eqv_data_q inputs by at most 5 ps. In zsc_eq the full route of the

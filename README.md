@@ -50,7 +50,7 @@ for a change.
 | Level | Layout | Sign-off run | Failing or open |
 |---|---|---|---|
 | zsc_lane | run 29: routed, ECO, GDS, 0 DRC | whole, FAIL: 24 checks pass | setup -6.8 ps at SS (scan_in to its chain's first flop, eqv inputs by 5 ps); 2 clock pins at 83.5 ps of slew at TT; ir failed only on a pending row that is now removed |
-| zsc_eq | run 30: routed, ECO, GDS, 0 DRC | whole, see runs/runs.rst 3.10 | setup -66.3 ps (bank write data after the ECO's full route); output hold -3.1 ps at FF; 13 slew pins |
+| zsc_eq | run 30: routed, ECO, GDS, 0 DRC | whole, FAIL: 24 checks pass | setup -66.3 ps (bank write data after the ECO's full route); output hold -3.1 ps at FF; 13 slew pins; clocks failed only on a pending row that is now removed |
 | zsc_top | run 31: placed, tree, global route (1,702 overflow), detailed route running | whole run without a layout (run 21) | routing, GDS and every layout check |
 
 The targets of the hand-off sheet are listed below against what has been
@@ -65,8 +65,8 @@ flow's own or the project's own checks, as marked.
 | Coverage | 90% lines and branches | 99.87% lines, 98.95% branches, no exclusion (commit fead92d) | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20; both partitions pass | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
 | Round cycles (n = 11, round 2) | 16,000 locked; 32,000 for LANE_MULTS = 1 by the specification's rule | 27,359 | open against the locked bound |
-| Core skew, insertion | 100 and 595 ps flat | lane 75.7 ps and 291 ps inside; top branches 538 to 563 ps at SS (flow estimate, run 31); flat not measured | open |
-| IR drop | 0.5% per partition, 1.5% top | lane 0.24%, zsc_eq 0.24% | met at the partitions |
+| Core skew, insertion | 100 and 595 ps flat | lane 75.7 ps and 291 ps, zsc_eq 47.8 ps and 324 ps inside; top branches 538 to 563 ps at SS (flow estimate, run 31); flat not measured | open |
+| IR drop | 0.5% per partition, 1.5% top | lane 0.24%, zsc_eq 0.28% | met at the partitions |
 | Scan shift, four-state reset (own) | every chain shifts; no unknown control output | PASS on both routed partitions (runs 29 and 30) | met at the partitions |
 | DRC, LVS | clean | 0 markers, LVS pass at both partitions | met at the partitions |
 | Utilization | lane 54%, zsc_eq 52% | 53.8% and 53.1% after routing (runs 29, 30) | met |
