@@ -46,8 +46,10 @@ R7   medium   Revision B removed 34.00 um of a 567 um die, 20 nm    Both outline
                                                                                                                            Revision B pin comparison and the CI
                                                                                                                            floorplan check.
 R8   medium   25% + 50% + 25% of the period left nothing for         20% in each partition, 40% for the top wire, 20%       Partition SDC budgets; flat timing across the
-              uncertainty, OCV and skew; a path missed by 74 ps.     held back (section 6).                                 levels at SS and FF (make own-flat), not yet
-                                                                                                                            run on routed views: the top is not routed.
+              uncertainty, OCV and skew; a path missed by 74 ps.     held back (section 6). Outputs change no sooner than   levels at SS and FF (make own-flat), not yet
+                                                                     36 ps after the mean arrival and inputs count on it,   run on routed views: the top is not routed.
+                                                                     since with a minimum input delay of 0 a hold buffer    Sign-off of runs 29 and 30: every input hold
+                                                                     that covered FF broke setup at SS (run 27).            check met.
 R9   medium   Lane buses on two faces put 512 wires through a        Every lane port on its center-column face; diagonal    Top global route overflow per channel; CI
               crossing with about 560 tracks.                        buses over the partner; per-layer track budget.        floorplan check of pin sides.
 ==== ======== ===================================================== ====================================================== =============================================
@@ -65,9 +67,12 @@ S1   high     Diagonal buses between the top region and u_lane0     The lane bus
               the vertical channel; Revision B leaves 8 um.         on the faces toward the lanes that it serves. Global   section 3.8): with the 128-bit stage
                                                                     routing uses CUGR, which keeps the runs above the      crossings and M4 to M7 at nine tenths, 2,549
                                                                     partitions on M7 (specification section 7.2).          overflow (CUGR), at the junctions of the
-                                                                                                                           vertical and horizontal channels. The lower
-                                                                                                                           lanes' sums now enter zsc_eq's south face.
-                                                                                                                           Open.
+                                                                                                                           vertical and horizontal channels. With one
+                                                                                                                           eqv copy for each lane and the lower lanes'
+                                                                                                                           copies and sums on zsc_eq's south face,
+                                                                                                                           51 at placement and 1,702 after the tree's
+                                                                                                                           hold buffers, at the west junction (run 31,
+                                                                                                                           section 3.10). Open.
 S2   high     Closing the root gates froze sin_ready at 1 and       Ready outputs are registered low, ``sout_`` and tr_out Bench run idle: no port shows a transfer
               tr_out_valid at 1, so beats were lost or repeated.    drain before the gates close; ready rises only after   while idle.
                                                                     the clocks run (section 4.3.3).
