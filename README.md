@@ -79,8 +79,8 @@ flow's own or the project's own checks, as marked.
 Runs 29 and 30 were built with the flow of commits 0f20136 to eb7c8c8.
 Later changes to shared scripts add paths and options that the partitions
 leave unused, and their sign-off runs read partition RTL unchanged since
-commit afbcc49. CI (`.ci/run` from a clean clone with an
-empty HOME) passed on commit 7076fee in 13 minutes.
+commit afbcc49. CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
+61fb2fe in 16 minutes.
 
 ## Documents
 
