@@ -19,8 +19,11 @@ proc plan_inst {master name x y} {
   return $inst
 }
 
+# A net must not share its driver's name: the SPEF reader then takes the
+# net's nodes for pins of that instance and drops the net's parasitics (the
+# trunk to u_lane0 read 97 ps instead of about 250 ps on run 31).
 proc plan_net {name} {
-  set net [odb::dbNet_create $::plan_block $name]
+  set net [odb::dbNet_create $::plan_block ${name}_net]
   $net setSigType CLOCK
   return $net
 }
