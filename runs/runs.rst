@@ -708,3 +708,37 @@ data is defined only while valid is high, since after a reset in mid-traffic
 the new stage shows its first output register while valid is low. Run 31
 was built from the RTL before this change.
 
+3.11 The top's first detailed route (run 31)
+---------------------------------------------
+
+The route stage made CUGR's guides again (1,702 overflow, bottleneck on M6
+at the west junction) and the detailed route, limited to 12 iterations, ran
+39 minutes and ended with 137 violations, most of them shorts on M6 (67) and
+on M4 and M5 (15 each). The ECO stage passed the route on unchanged, and
+the GDS was written with both partitions merged. The flow's final timing
+read as follows.
+
+====== ============ ============ =========
+Corner Setup WNS    Setup TNS    Hold WNS
+====== ============ ============ =========
+SS     -3,348.0 ps  -515.0 ns    -364.6 ps
+TT     -2,862.4 ps  -330.3 ns    -366.7 ps
+FF     -2,591.5 ps  -266.4 ns    -370.6 ps
+====== ============ ============ =========
+
+Two faults of the flow stand behind these figures. The worst setup paths run
+inside the ``sout_`` stage, from in_data_q to port_data, through repair
+buffers that the placer left outside the stage's fence: wire14989 stands at
+x = 200 um, in the channel beside u_lane2, while the stage's cells stand
+within 11 um of the west edge, so the path crosses u_lane2's width twice,
+where the top has only M7 in the vertical direction, and one gate read
+3,306 ps. Repair buffers join no fence, and the stages' own fences have to
+take them in. The hold figures come from the trunk: the clock plan named
+each net after the buffer that drives it, the SPEF reader took such a net's
+nodes for pins of that instance (STA-1652) and left the trunk nets without
+parasitics, so u_lane0's clock pin read 97 ps instead of about 250 ps and
+every path from u_lane0 to the top missed hold by up to 85 ps. The plan's
+nets now carry their own names (commit after run 31). The whole sign-off run
+of run 31 was started from a checkout of commit 6e75728, whose RTL is the one
+that run 31 was built from.
+

@@ -9,20 +9,22 @@ lane (placed four times), the equality partition and the top, with 41 SRAMs.
 
 <img src="runs/pictures/zsc_lane_routed.png" width="320" alt="zsc_lane routed">
 <img src="runs/pictures/zsc_eq_routed.png" width="320" alt="zsc_eq routed">
+<img src="runs/pictures/zsc_top_routed.png" width="320" alt="zsc_top routed">
 
 The pictures are the routed lane (run 29 in runs/runs.rst: the eight banks in
 four columns of two along the west edge, the datapath beside the east port
-face) and the routed equality partition (run 30: the banks in one row along
-the north edge).
+face), the routed equality partition (run 30: the banks in one row along
+the north edge) and the routed top (run 31: four lanes and zsc_eq as hard
+blocks, the top region between the lower lanes, port stages in the margins).
 
 ## Status
 
 The design is **not signed off**. Both partitions were rebuilt with a port
 hold budget and each has had a whole `signoff run` on its new layout (run 29
 for the lane, run 30 for zsc_eq, both recorded in runs/signoff.csv). The top
-(run 31) has been placed, given its clock tree and globally routed on their
-views, and its first detailed route starts from 1,702 global-route overflow
-at the west channel junction. Every open sign-off item stands in
+(run 31) has been placed, clocked, routed and streamed to GDS on their
+views, from 1,702 global-route overflow at the west channel junction, with
+137 routing violations left; its first whole `signoff run` is under way. Every open sign-off item stands in
 `signoff/pending` with its figure and reason.
 
 What changed with runs 29 to 31:
@@ -51,7 +53,7 @@ for a change.
 |---|---|---|---|
 | zsc_lane | run 29: routed, ECO, GDS, 0 DRC | whole, FAIL: 24 checks pass | setup -6.8 ps at SS (scan_in to its chain's first flop, eqv inputs by 5 ps); 2 clock pins at 83.5 ps of slew at TT; ir failed only on a pending row that is now removed |
 | zsc_eq | run 30: routed, ECO, GDS, 0 DRC | whole, FAIL: 24 checks pass | setup -66.3 ps (bank write data after the ECO's full route); output hold -3.1 ps at FF; 13 slew pins; clocks failed only on a pending row that is now removed |
-| zsc_top | run 31: placed, tree, global route (1,702 overflow), detailed route running | whole run without a layout (run 21) | routing, GDS and every layout check |
+| zsc_top | run 31: routed with 137 violations, GDS | first whole run started from commit 6e75728 | flow timing -3,348 ps (sout_ stage repair buffers outside its fence) and -364.6 ps hold (trunk nets without parasitics, fixed after run 31); 137 routing violations |
 
 The targets of the hand-off sheet are listed below against what has been
 measured. Sign-off figures come from runs 29 and 30; the others are the
