@@ -13,7 +13,15 @@ source flow/scripts/load.tcl
 # clock-gate enables get buffer trees rather than one chain per net.
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# Timing-driven placement keeps the buffers that its own repair inserts. With
+# fences those stayed where the port stages had been before the move, and a
+# path inside the sout_ stage crossed u_lane2 twice (run 31), so the buffers
+# are dropped and repair runs after the move.
+set keep_repair {}
+if {[env_list FENCES] ne ""} {
+  set keep_repair {-keep_resize_below_overflow 0}
+}
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) {*}$keep_repair
 if {[env_list FENCES] ne ""} {
   source flow/scripts/fences.tcl
 }
