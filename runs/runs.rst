@@ -224,7 +224,8 @@ Run Level    Change                                         Figures      Setup p
 28  zsc_eq   resized core, sums on the south face, no ECO   sign-off     -36.9     -59.4/-59.3/-58.7  0         FAIL
 29  zsc_lane port hold budget, M5 every 1.8 um, ECO full    sign-off     -6.8      +19.8/+10.8/+0.8   0         FAIL
 30  zsc_eq   per-lane eqv copies, port hold budget, ECO     sign-off     -66.3     see section 3.10   0         FAIL
-31  zsc_top  on the views of runs 29 and 30                 route, flow  -17.6     +10.5/-14.9/-37.5  see 3.10  n/a
+31  zsc_top  on the views of runs 29 and 30                 sign-off     -3,348    -366.7 (SS)        137 route FAIL
+32  zsc_top  new port stage, trunk net names, fence buffers final, flow  -1,221.9  +8.1/-45.9/-80.7   105 route n/a
 === ======== ============================================== ============ ========= ================== ========= ===========
 
 3.1 Clock tree of a partition (run 14)
@@ -741,4 +742,42 @@ every path from u_lane0 to the top missed hold by up to 85 ps. The plan's
 nets now carry their own names (commit after run 31). The whole sign-off run
 of run 31 was started from a checkout of commit 6e75728, whose RTL is the one
 that run 31 was built from.
+
+The whole sign-off run of run 31 (figures in runs/signoff.csv) ended FAIL
+with 6 checks passing (lock, size, design, bench, coverage, mutants). The
+clock plan's name clash also stopped yosys on final.v, so rtl, structure,
+crossings, equiv, power and ir reached no verdict and gatesim built no final
+netlist, and 104 trunk nets had no parasitics. The layout checks found the
+router's 137 violations, 766 M4.AUX.3 markers (M4 may not bend) near
+zsc_eq's south-west corner, where the top's routes bend in the junction, and
+zsc_lane and zsc_eq cells in the GDS that differ from their library views,
+so LVS traced no connection. Port registers stood 125 ps from the mean
+arrival (801 of 801 over 45 ps), with the trunk unannotated. Nine checks
+failed only on pending rows written before the layout existed; those rows
+are removed. The rest stand in signoff/pending.
+
+Run 32 is the top built again on the same partition views with the port
+stage of commit fead92d, the clock plan's own net names, and placement that
+drops global placement's repair buffers when fences are set. It reached GDS
+in a scratch folder (build/zsc_top32, not signed off). The flow's figures are
+given in the following table.
+
+=================== ====================================================
+Stage               zsc_top (run 32)
+=================== ====================================================
+clock tree, repair  setup -215.6 ps at SS (top-level scan_in to
+                    u_lane1, 83.5 fF on one input buffer), tr_out and
+                    ``sout_`` paths -32 ps; 6,308 hold buffers
+global route        setup -132.7 ps, hold +10.4/+12.1/-7.6 ps
+route               CUGR 1,361 overflow; 105 violations after 12
+                    iterations (65 minutes)
+final (extracted)   setup -1,221.9 ps at SS, hold +8.1/-45.9/-80.7 ps
+=================== ====================================================
+
+The detour inside the ``sout_`` stage is gone. The worst paths now end at
+the ``sout_data`` pins: the output buffer that buffer_ports placed drives
+the pin's wire for 1,187 ps at SS, behind the new select flop (634 ps of
+clock latency against a mean of 452 ps). The output buffers of the port
+stages need to stand at their pins, and the margin registers' branch of the
+trunk arrives late; both are open.
 

@@ -33,3 +33,20 @@ zsc_lane,setup_slack_ns,-0.006843
 zsc_lane,synth_cells,37852
 zsc_lane,timed_endpoints,25978
 zsc_lane,wire_length_um,401902
+zsc_top,bench_idle_from_ns,111
+zsc_top,bench_idle_to_ns,2838
+zsc_top,bench_round_cycles,27359
+zsc_top,bench_workload_from_ns,2725
+zsc_top,bench_workload_to_ns,141255
+zsc_top,cell_area_um2,7564.47
+zsc_top,core_area_um2,267937
+zsc_top,die_area_um2,270224
+zsc_top,excepted_endpoints,1700
+zsc_top,exceptions,10
+zsc_top,hold_slack_ns,-0.373202
+zsc_top,max_delays_ns,0.909
+zsc_top,period_ns,0.909
+zsc_top,setup_slack_ns,-3.34795
+zsc_top,synth_cells,26973
+zsc_top,timed_endpoints,48050
+zsc_top,wire_length_um,1.04019e+06

@@ -24,8 +24,10 @@ hold budget and each has had a whole `signoff run` on its new layout (run 29
 for the lane, run 30 for zsc_eq, both recorded in runs/signoff.csv). The top
 (run 31) has been placed, clocked, routed and streamed to GDS on their
 views, from 1,702 global-route overflow at the west channel junction, with
-137 routing violations left; its first whole `signoff run` is under way. Every open sign-off item stands in
-`signoff/pending` with its figure and reason.
+137 routing violations left, and signed off whole for the first time (FAIL,
+6 checks pass). Run 32 rebuilt the top to GDS with the flow's fixes (not
+signed off). Every open sign-off item stands in `signoff/pending` with its
+figure and reason.
 
 What changed with runs 29 to 31:
 
@@ -53,7 +55,7 @@ for a change.
 |---|---|---|---|
 | zsc_lane | run 29: routed, ECO, GDS, 0 DRC | whole, FAIL: 24 checks pass | setup -6.8 ps at SS (scan_in to its chain's first flop, eqv inputs by 5 ps); 2 clock pins at 83.5 ps of slew at TT; ir failed only on a pending row that is now removed |
 | zsc_eq | run 30: routed, ECO, GDS, 0 DRC | whole, FAIL: 24 checks pass | setup -66.3 ps (bank write data after the ECO's full route); output hold -3.1 ps at FF; 13 slew pins; clocks failed only on a pending row that is now removed |
-| zsc_top | run 31: routed with 137 violations, GDS | first whole run started from commit 6e75728 | flow timing -3,348 ps (sout_ stage repair buffers outside its fence) and -364.6 ps hold (trunk nets without parasitics, fixed after run 31); 137 routing violations |
+| zsc_top | run 31: routed with 137 violations, GDS; run 32: 105 violations, GDS, not signed off | run 31 whole, from commit 6e75728: FAIL, 6 checks pass | run 31: setup -3,348 ps, hold -366.7 ps, name clash in final.v stops six checks, 766 M4.AUX.3 markers, partition cells differ in the GDS (LVS not traced); run 32 flow: setup -1,221.9 ps at the sout_data output buffers |
 
 The targets of the hand-off sheet are listed below against what has been
 measured. Sign-off figures come from runs 29 and 30; the others are the
@@ -61,7 +63,7 @@ flow's own or the project's own checks, as marked.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS | 909 ps, no negative slack | lane -6.8 ps, zsc_eq -66.3 ps; top -17.6 ps at global route (flow, run 31) | open |
+| Core clock at SS | 909 ps, no negative slack | lane -6.8 ps, zsc_eq -66.3 ps, top -3,348 ps (run 31); top -1,221.9 ps (flow, run 32) | open |
 | Hold at SS, TT, FF | no negative slack | lane met; zsc_eq inputs met, outputs -3.1 ps at FF; top -37.5 ps at FF (flow) | open |
 | Testbench | 11 runs pass | 11 of 11 on the current RTL | met |
 | Coverage | 90% lines and branches | 99.87% lines, 98.95% branches, no exclusion (commit fead92d) | met |
@@ -70,11 +72,11 @@ flow's own or the project's own checks, as marked.
 | Core skew, insertion | 100 and 595 ps flat | lane 75.7 ps and 291 ps, zsc_eq 47.8 ps and 324 ps inside; top branches 538 to 563 ps at SS (flow estimate, run 31); flat not measured | open |
 | IR drop | 0.5% per partition, 1.5% top | lane 0.24%, zsc_eq 0.28% | met at the partitions |
 | Scan shift, four-state reset (own) | every chain shifts; no unknown control output | PASS on both routed partitions (runs 29 and 30) | met at the partitions |
-| DRC, LVS | clean | 0 markers, LVS pass at both partitions | met at the partitions |
+| DRC, LVS | clean | 0 markers, LVS pass at both partitions; top run 31: 766 M4.AUX.3 markers, LVS not traced | met at the partitions |
 | Utilization | lane 54%, zsc_eq 52% | 53.8% and 53.1% after routing (runs 29, 30) | met |
 | SLVT share | at most 25% | lane 15.5%, zsc_eq 12.0% (runs 29, 30) | met |
 | Channels | at most 12 um | 11.232 and 10.368 um vertical, 11.232 um horizontal (specification 7.1) | met |
-| Top global route | no overflow | 51 at placement, 1,702 after the tree (CUGR, run 31) | open |
+| Top global route | no overflow | 51 at placement, 1,702 after the tree (CUGR, run 31), 1,361 (run 32) | open |
 | Idle power | at most 15% of workload | 3.6% (own check, placed databases, no clock tree) | met before the tree |
 | Revision B and pin comparison | both revisions signed off | outline derived (specification 7.1); not built | open |
 
