@@ -83,7 +83,9 @@ flow's own or the project's own checks, as marked.
 Runs 29 and 30 were built with the flow of commits 0f20136 to eb7c8c8.
 Later changes to shared scripts add paths and options that the partitions
 leave unused, and their sign-off runs read partition RTL unchanged since
-commit afbcc49. CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
+commit afbcc49. Run 31 was built with the flow of commit df686fa from RTL
+identical to that of afbcc49, and run 32 with the flow of commit b49f7d0
+from the RTL of commit fead92d. CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
 61fb2fe in 16 minutes.
 
 ## Documents
