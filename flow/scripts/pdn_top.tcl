@@ -23,7 +23,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and the rows join M7 through via stacks. There are no M5 or M6 straps,
 # since those layers belong to the partitions. M6 to M7 vias are spread to
 # 78 nm and M8 to M9 vias to 114 nm, because the default arrays break the
-# kit's V6 spacing and the GDS via check.
+# kit's V6 spacing and the GDS via check. The stacks from the rows to M7
+# take the same 78 nm and two cuts a layer: under the 0.544 um M7 strap the
+# default stack put eight V6 cuts 34 nm apart (69,101 V6.S.1-2-3 markers in
+# run 31's sign-off), M5 pads 488 nm wide (10,098 M5.W.2, at most 480 nm)
+# and M4 pads 508 nm wide; two cuts keep the pads at the size of the
+# partitions' stacks under their 0.12 um M5 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -31,7 +36,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2 -max_rows 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
