@@ -27,7 +27,7 @@ KIT_LEFS     = $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS  = $(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(ADDITIONAL_LEFS) $(PARTITION_LEFS)
 
-.PHONY: synth floorplan scan pdn place report cts global_route route eco finish gds abstract
+.PHONY: synth floorplan scan pdn place report cts global_route route eco eco2 trim finish gds abstract
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -69,7 +69,7 @@ pdn: scan
 	  --outputs $(OUT)/4_pdn.odb -- $(OPENROAD) $(PDN_SCRIPT)
 
 place: pdn
-	$(STAGE) --stage place --vars $(STAGE_VARS) FENCES SCAN_CHAINS SCAN_TAIL_EXCLUDE PLACE_DENSITY MAX_FANOUT SLVT_RECOVERY_PS \
+	$(STAGE) --stage place --vars $(STAGE_VARS) FENCES SCAN_CHAINS SCAN_ORDER SCAN_TAIL_EXCLUDE PLACE_DENSITY MAX_FANOUT SLVT_RECOVERY_PS \
 	  --inputs $(OUT)/4_pdn.odb $(COMMON) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
 	  flow/scripts/port_registers.tcl $(if $(FENCES),flow/scripts/fences.tcl) \
 	  --outputs $(OUT)/placed.odb -- $(OPENROAD) flow/scripts/place.tcl
@@ -116,21 +116,42 @@ route: global_route
 	  --outputs $(OUT)/7_route.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/route.tcl
 
 eco: route
-	$(STAGE) --stage eco --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS $(HOLD_VARS) REPAIR_TNS_PCT FILL_CELL_LIST DRT_END_ITER ECO_REPAIR ECO_REROUTE \
+	$(STAGE) --stage eco --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS $(HOLD_VARS) REPAIR_TNS_PCT FILL_CELL_LIST DRT_END_ITER ECO_REPAIR ECO_REROUTE CLOCK_SLEW_LIMIT_PS \
 	  --inputs $(OUT)/7_route.odb $(COMMON) flow/scripts/eco.tcl \
 	  --outputs $(OUT)/8_eco.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/eco.tcl
 
-finish: eco
-	$(STAGE) --stage finish --vars $(STAGE_VARS) \
-	  --inputs $(OUT)/8_eco.odb $(COMMON) flow/scripts/finish.tcl \
+# A second ECO round (ECO_ROUNDS = 2) repairs the first round's fully routed
+# database to a setup margin and routes it again.
+eco2: eco
+	$(STAGE) --stage eco2 --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS $(HOLD_VARS) REPAIR_TNS_PCT FILL_CELL_LIST DRT_END_ITER ECO_REPAIR ECO_REROUTE \
+	  SLEW_MARGIN_PCT ECO_SETUP_MARGIN_PS CLOCK_SLEW_LIMIT_PS \
+	  --inputs $(OUT)/8_eco.odb $(COMMON) flow/scripts/eco.tcl \
+	  --outputs $(OUT)/8_eco2.odb -- env $(BACK_END) ECO_ROUND=2 $(OPENROAD) flow/scripts/eco.tcl
+
+ECO_LAST = $(if $(filter 2,$(ECO_ROUNDS)),eco2,eco)
+
+# With TRIM = 1, cells on paths that still miss setup take a faster flavor
+# of the same footprint, on the routed wires.
+trim: $(ECO_LAST)
+	$(STAGE) --stage trim --vars $(STAGE_VARS) TRIM_SETUP_TARGET_PS TRIM_HOLD_GUARD_PS \
+	  --inputs $(OUT)/8_$(ECO_LAST).odb $(COMMON) flow/scripts/trim.tcl \
+	  --outputs $(OUT)/8_trim.odb -- env $(BACK_END) TRIM_INPUT=$(OUT)/8_$(ECO_LAST).odb $(OPENROAD) flow/scripts/trim.tcl
+
+FINISH_FROM = $(if $(filter 1,$(TRIM)),trim,$(ECO_LAST))
+
+finish: $(FINISH_FROM)
+	$(STAGE) --stage finish --vars $(STAGE_VARS) ECO_ROUNDS TRIM \
+	  --inputs $(OUT)/8_$(FINISH_FROM).odb $(COMMON) flow/scripts/finish.tcl \
 	  --outputs $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef \
-	  -- env $(BACK_END) $(OPENROAD) flow/scripts/finish.tcl
+	  -- env $(BACK_END) FINISH_INPUT=$(OUT)/8_$(FINISH_FROM).odb $(OPENROAD) flow/scripts/finish.tcl
 
 # KLayout finds the LEFs of its technology file relative to the DEF, so the
-# technology file is written next to it.
+# technology file is written next to it. The level's own cells, its vias,
+# then take its name (gds_names.py), so that they cannot merge with a block's
+# vias of the same name at the level above.
 gds: finish
 	$(STAGE) --stage gds --vars DESIGN_NAME OUT PARTITION_GDS \
-	  --inputs $(OUT)/final.def $(PARTITION_GDS) \
+	  --inputs $(OUT)/final.def $(PARTITION_GDS) flow/scripts/gds_names.py \
 	  --outputs $(OUT)/final.gds $(OUT)/$(DESIGN_NAME)_routed.png -- bash -c '\
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(OUT)/klayout.lyt \
@@ -138,6 +159,8 @@ gds: finish
 	  GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(OUT)/final.def \
 	    -rd in_files="$(KIT_GDS) $(PARTITION_GDS)" -rd seal_file="" -rd out_file=$(OUT)/final.gds \
 	    -rd tech_file=$(OUT)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py && \
+	  klayout -b -r flow/scripts/gds_names.py -rd gds=$(OUT)/final.gds -rd design=$(DESIGN_NAME) \
+	    -rd libraries="$(KIT_GDS) $(PARTITION_GDS)" && \
 	  klayout -b -r flow/scripts/picture.py -rd def_file=$(OUT)/final.def \
 	    -rd png=$(OUT)/$(DESIGN_NAME)_routed.png -rd lefs="$(LAYOUT_LEFS)"'
 

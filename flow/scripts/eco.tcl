@@ -2,15 +2,18 @@
 # eco.tcl : slew, hold and setup repair on the routed database
 # =============================================================================
 
+# A second round (ECO_ROUND = 2) starts from the first round's database.
 set ::clock_tree_built 1
-set input_db $::env(OUT)/7_route.odb
+set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) eq "2" ? 2 : 1}]
+set input_db   [expr {$round == 2 ? "$::env(OUT)/8_eco.odb" : "$::env(OUT)/7_route.odb"}]
+set output_db  [expr {$round == 2 ? "$::env(OUT)/8_eco2.odb" : "$::env(OUT)/8_eco.odb"}]
 source flow/scripts/load.tcl
 
 # A level with ECO_REPAIR set to 0 passes its routed database on unchanged.
 if {[env_list ECO_REPAIR] eq "0"} {
   puts "eco: skipped (ECO_REPAIR = 0)"
   report_design_area
-  write_db $out/8_eco.odb
+  write_db $output_db
   exit
 }
 set_propagated_clock [all_clocks]
@@ -26,7 +29,7 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # Extraction rewrites the wires without the router's patches, so it runs in a
 # session of its own and this one keeps the routed wires as they are. Each
 # corner reads the SPEF for itself, since a single read left FF hold 6 ps off.
-set spef $out/7_route.spef
+set spef $out/eco_round$round.spef
 set extract_script $out/reports/eco_extract.tcl
 set channel [open $extract_script w]
 puts $channel "read_db $input_db"
@@ -67,6 +70,97 @@ remove_fillers
 global_route -start_incremental
 
 # -----------------------------------------------------------------------------
+# Registers on upper clock nets
+# -----------------------------------------------------------------------------
+
+# The tree builder can leave a register on a net that mostly drives leaf
+# buffers, at the far end of a long wire (lane run 29: load_addr_q[0] at
+# 83.5 ps of clock slew at TT against 60). Such a register over 85% of the
+# limit moves to the nearest leaf net of the tree builder below the same
+# clock gate or port, whose delay it then shares with its neighbours.
+proc clock_origin {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+proc clock_leaf_nets {} {
+  set leaves {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
+    set driver NULL
+    set registers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+        incr registers
+      } else {
+        incr others
+      }
+    }
+    if {$driver eq "NULL" || $registers == 0 || $others > 0} continue
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    lappend leaves [list $net {*}[$driver getLocation] [clock_origin $net]]
+  }
+  return $leaves
+}
+
+set clock_slew_limit [expr {0.85 * $::env(CLOCK_SLEW_LIMIT_PS)}]
+set leaves [clock_leaf_nets]
+set moved_clock_pins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      lappend registers $iterm
+    } else {
+      incr buffers
+    }
+  }
+  if {$buffers < 2} continue
+  set origin [clock_origin $net]
+  foreach iterm $registers {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {$slew <= $clock_slew_limit} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest {}
+    set best inf
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_x leaf_y leaf_origin
+      if {$origin eq "" || $leaf_origin ne $origin} continue
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $leaf_net
+      }
+    }
+    if {$nearest eq ""} continue
+    $iterm disconnect
+    $iterm connect $nearest
+    incr moved_clock_pins
+    puts [format "eco: %s (%.1f ps) moved from %s to %s, %.1f um away" [get_full_name $pin] $slew \
+      [$net getName] [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+puts "eco: $moved_clock_pins register clock pins moved to leaf nets"
+
+# -----------------------------------------------------------------------------
 # Slew, setup and hold repair
 # -----------------------------------------------------------------------------
 
@@ -76,8 +170,14 @@ global_route -start_incremental
 foreach tie_pin {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
   repair_tie_fanout -separation 0 [lindex [get_lib_pins */$tie_pin] 0]
 }
-repair_design
-repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -repair_tns $::env(REPAIR_TNS_PCT) -verbose
+# A second round repairs to a setup margin and with the slew margin of the
+# global route, because routing every net again moved zsc_eq's worst path
+# by 66 ps after a first round that had left it at 0.0.
+set setup_margin [expr {$round == 2 ? [env_list ECO_SETUP_MARGIN_PS] : 0}]
+set slew_margin  [expr {$round == 2 ? $::env(SLEW_MARGIN_PCT) : 0}]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -repair_tns $::env(REPAIR_TNS_PCT) \
+  -setup_margin $setup_margin -verbose
 repair_hold
 report_corner_slacks repaired
 
@@ -205,4 +305,4 @@ detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $::env(DRT_
 
 report_corner_slacks eco
 report_design_area
-write_db $out/8_eco.odb
+write_db $output_db

@@ -4,6 +4,9 @@
 
 set ::clock_tree_built 1
 set input_db $::env(OUT)/8_eco.odb
+if {[info exists ::env(FINISH_INPUT)]} {
+  set input_db $::env(FINISH_INPUT)
+}
 source flow/scripts/load.tcl
 set_propagated_clock [all_clocks]
 
@@ -21,7 +24,9 @@ write_verilog -include_pwr_gnd $out/final_pg.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
-read_spef $out/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/final.spef
+}
 
 # -----------------------------------------------------------------------------
 # Timing

@@ -63,3 +63,11 @@ export PLACE_DENSITY     = 0.60
 export TOP_ROUTING_LAYER = M6
 export GRT_ITERATIONS    = 20
 
+# The first ECO round routes every net again and moved the worst paths by up
+# to 66 ps (zsc_eq, run 30), so a second round repairs the routed result to a
+# setup margin and routes it once more.
+export ECO_ROUNDS = 2
+
+# As in the lane, paths that still miss setup after the second round's full
+# route take faster flavors on the routed wires.
+export TRIM = 1

@@ -62,3 +62,12 @@ export PLACE_DENSITY     = 0.60
 export TOP_ROUTING_LAYER = M6
 export GRT_ITERATIONS    = 20
 export PATH_CHECKS       = mul_to_regfile:u_mulunit*:u_regfile/*
+
+# The first ECO round routes every net again and moved the worst paths by up
+# to 66 ps (zsc_eq, run 30), so a second round repairs the routed result to a
+# setup margin and routes it once more.
+export ECO_ROUNDS = 2
+
+# The second round's full route still moved the lane's input paths by up to
+# 17 ps, so the routed result takes faster flavors on the paths that miss.
+export TRIM = 1
