@@ -6,6 +6,11 @@
 # output to the register behind it, at most six cells deep, and returns
 # those cells, or nothing when an input port fans out or no register is
 # reached. An output may also feed logic inside, which then waits longer.
+# An output that a gate with several inputs drives, such as the port stage's
+# select between its two output registers, takes that gate and each register
+# that drives only that gate (the shared select stays inside): in run 32 the
+# gate stood 75 um from its pin in the crowded margin, and the route to the
+# output buffer at the pin took 1.2 ns.
 proc port_register_path {bterm} {
   set net  [$bterm getNet]
   set path {}
@@ -44,9 +49,54 @@ proc port_register_path {bterm} {
     if {[$bterm getIoType] eq "INPUT"} {
       if {[llength $next_outputs] != 1} { return {} }
       set net [[lindex $next_outputs 0] getNet]
-    } else {
-      if {[llength $next_inputs] != 1} { return {} }
+    } elseif {[llength $next_inputs] == 1} {
       set net [[lindex $next_inputs 0] getNet]
+    } else {
+      return [port_gate_registers $path $inst $next_inputs]
+    }
+  }
+  return {}
+}
+
+# The path to an output gate with several inputs, with its fan-in that
+# serves only that gate: registers, and gates up to two levels deep (the
+# stage's AND in front of the select's AOI). Nets that fan out, such as the
+# shared select, stay inside. Returns nothing when no such register exists.
+proc port_gate_cone {gate depth} {
+  set cone {}
+  foreach input [$gate getITerms] {
+    if {![$input isInputSignal]} continue
+    set net [$input getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 0} continue
+    set drivers {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {[llength $drivers] != 1 || $sinks != 1} continue
+    set driver [lindex $drivers 0]
+    if {[$driver isFixed] || [[$driver getMaster] isBlock]} continue
+    if {[[$driver getMaster] isSequential]} {
+      lappend cone $driver
+    } elseif {$depth < 2} {
+      set below [port_gate_cone $driver [expr {$depth + 1}]]
+      if {$below ne ""} {
+        lappend cone $driver {*}$below
+      }
+    }
+  }
+  return $cone
+}
+
+proc port_gate_registers {path gate inputs} {
+  set cone [port_gate_cone $gate 1]
+  foreach inst $cone {
+    if {[[$inst getMaster] isSequential]} {
+      return [concat $path $cone]
     }
   }
   return {}

@@ -81,6 +81,50 @@ foreach inst [$block getInsts] {
 
 # Flops are ordered in a serpentine over bands 10 um high and cut into
 # chains of equal length, so each chain covers one stretch of the core.
+proc serpentine {flops band} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}
+}
+
+# With SCAN_ORDER = clock_net the core is cut into bands 100 um high, and
+# in each band the flops of one clock net (a clock gate's output or the
+# ungated clock) follow each other, nets taken by their mean x in a
+# serpentine. Across the top's branches a shift path needs about 55 ps of
+# hold (5% OCV on some 550 ps of insertion): in run 32, 4,530 of 6,547 hold
+# buffers sat on scan inputs. On run 33's placement this order has 120
+# links between two clock nets instead of 7,048, for 70 mm of links
+# instead of 54. One order of the nets over the whole die (run 34) took
+# the scan nets' length from 98 to 157 mm and the route overflowed.
+proc serpentine_by_clock_net {flops band} {
+  set net_band [expr {10 * $band}]
+  set groups {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    dict lappend groups [list [expr {$y / $net_band}] [[[$inst findITerm CLK] getNet] getName]] $inst
+  }
+  set keyed {}
+  dict for {key members} $groups {
+    set sum_x 0.0
+    foreach inst $members {
+      set sum_x [expr {$sum_x + [lindex [$inst getLocation] 0]}]
+    }
+    set row [lindex $key 0]
+    set x   [expr {$sum_x / [llength $members]}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $members]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered {*}[serpentine [lindex $item 2] $band]
+  }
+  return $ordered
+}
+
 set band [expr {10 * $dbu}]
 set report [open $out/reports/scan_chains.txt w]
 foreach entry $::env(SCAN_CHAINS) {
@@ -89,16 +133,10 @@ foreach entry $::env(SCAN_CHAINS) {
   if {![dict exists $domains $clock]} {
     error "scan: no scan flop on $clock"
   }
-  set keyed {}
-  foreach inst [dict get $domains $clock] {
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key $inst]
-  }
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  if {[env_list SCAN_ORDER] eq "clock_net"} {
+    set ordered [serpentine_by_clock_net [dict get $domains $clock] $band]
+  } else {
+    set ordered [serpentine [dict get $domains $clock] $band]
   }
   dict unset domains $clock
 

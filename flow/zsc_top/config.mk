@@ -90,6 +90,7 @@ export FENCES           = sin:west_north:^u_sin[/.]u_port[/.] sout:west_south:^u
 # -----------------------------------------------------------------------------
 
 export SCAN_CHAINS       = core_clk:20 fabric_clk:21
+export SCAN_ORDER        = clock_net
 export SCAN_TAIL_EXCLUDE = *u_sync*
 export PLACE_DENSITY     = 0.60
 export TOP_ROUTING_LAYER = M7
