@@ -89,6 +89,11 @@ lef  = "build/zsc_eq/zsc_eq.lef"
 gds  = "build/zsc_eq/final.gds"
 lib  = { slow = "build/zsc_eq/zsc_eq_ss.lib", typical = "build/zsc_eq/zsc_eq_tt.lib", fast = "build/zsc_eq/zsc_eq_ff.lib" }
 
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "AHB-Lite: the slave answers NONSEQ and SEQ transfers alike, so it reads htrans[1] alone"
+
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
@@ -100,9 +105,13 @@ scheme = "synchroniser"
 from   = ["u_ahb*request", "u_regs*acknowledge"]
 reason = "four-phase request and acknowledge, each sampled by a two-flop synchronizer"
 
+# request_addr and request_write are the registers phase_addr and
+# phase_write (the netlist names the latter request_write), which load only
+# while hready is high. hreadyout stays low from the address phase until the
+# acknowledge is seen, so they hold through the handshake.
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ahb*request_addr", "u_ahb*request_write", "u_ahb*request_wdata", "u_regs*response_rdata", "u_regs*response_error"]
+from   = ["u_ahb*phase_addr", "u_ahb*request_write", "u_ahb*request_wdata", "u_regs*response_rdata", "u_regs*response_error"]
 reason = "held by the sender from before the request or acknowledge rises until it falls, and read only once it is seen"
 
 # Resets
