@@ -23,9 +23,10 @@ set utilization_slack   2.0
 set slvt_limit          25.0
 set channel_limit       12.0
 
-# Margins of the base outline (west, south, north, east), as the floorplan
-# gives them to 0.1 um. Revision B passes its own in MARGINS.
-set margin_targets {12.1 17.3 16.3 34.2}
+# Margins of the base outline (west, south, north, east), as the
+# specification's outline table (section 7.1) gives them to 0.1 um.
+# Revision B passes its own in MARGINS.
+set margin_targets {12.1 17.3 20.1 41.4}
 if {[info exists ::env(MARGINS)]} {
     set margin_targets $::env(MARGINS)
 }
