@@ -4,35 +4,35 @@ zsc_eq,bench_idle_to_ns,2838
 zsc_eq,bench_round_cycles,27359
 zsc_eq,bench_workload_from_ns,2725
 zsc_eq,bench_workload_to_ns,141255
-zsc_eq,cell_area_um2,6996.37
+zsc_eq,cell_area_um2,7040.17
 zsc_eq,core_area_um2,34506.8
 zsc_eq,die_area_um2,36130.4
 zsc_eq,excepted_endpoints,0
 zsc_eq,exceptions,2
-zsc_eq,hold_slack_ns,-0.003132
+zsc_eq,hold_slack_ns,-0.003428
 zsc_eq,period_ns,0.909
-zsc_eq,power_mw,62.8839
-zsc_eq,setup_slack_ns,-0.06628
+zsc_eq,power_mw,62.9618
+zsc_eq,setup_slack_ns,-0.022903
 zsc_eq,synth_cells,43482
 zsc_eq,timed_endpoints,25980
-zsc_eq,wire_length_um,544708
+zsc_eq,wire_length_um,545875
 zsc_lane,bench_idle_from_ns,111
 zsc_lane,bench_idle_to_ns,2838
 zsc_lane,bench_round_cycles,27359
 zsc_lane,bench_workload_from_ns,2725
 zsc_lane,bench_workload_to_ns,141255
-zsc_lane,cell_area_um2,6406.42
+zsc_lane,cell_area_um2,6417.69
 zsc_lane,core_area_um2,32920.5
 zsc_lane,die_area_um2,34506.8
 zsc_lane,excepted_endpoints,0
 zsc_lane,exceptions,2
-zsc_lane,hold_slack_ns,0.000779
+zsc_lane,hold_slack_ns,0.000846
 zsc_lane,period_ns,0.909
-zsc_lane,power_mw,63.9303
-zsc_lane,setup_slack_ns,-0.006843
+zsc_lane,power_mw,63.9553
+zsc_lane,setup_slack_ns,0.005071
 zsc_lane,synth_cells,37852
 zsc_lane,timed_endpoints,25978
-zsc_lane,wire_length_um,401902
+zsc_lane,wire_length_um,402224
 zsc_top,bench_idle_from_ns,111
 zsc_top,bench_idle_to_ns,2838
 zsc_top,bench_round_cycles,27359
