@@ -11,81 +11,80 @@ lane (placed four times), the equality partition and the top, with 41 SRAMs.
 <img src="runs/pictures/zsc_eq_routed.png" width="320" alt="zsc_eq routed">
 <img src="runs/pictures/zsc_top_routed.png" width="320" alt="zsc_top routed">
 
-The pictures are the routed lane (run 29 in runs/runs.rst: the eight banks in
+The pictures are the routed lane (run 35 in runs/runs.rst: the eight banks in
 four columns of two along the west edge, the datapath beside the east port
-face), the routed equality partition (run 30: the banks in one row along
-the north edge) and the routed top (run 31: four lanes and zsc_eq as hard
+face), the routed equality partition (run 34: the banks in one row along
+the north edge) and the routed top (run 37: four lanes and zsc_eq as hard
 blocks, the top region between the lower lanes, port stages in the margins).
 
 ## Status
 
-The design is **not signed off**. Both partitions were rebuilt with a port
-hold budget and each has had a whole `signoff run` on its new layout (run 29
-for the lane, run 30 for zsc_eq, both recorded in runs/signoff.csv). The top
-(run 31) has been placed, clocked, routed and streamed to GDS on their
-views, from 1,702 global-route overflow at the west channel junction, with
-137 routing violations left, and signed off whole for the first time (FAIL,
-6 checks pass). Run 32 rebuilt the top to GDS with the flow's fixes (not
-signed off). Every open sign-off item stands in `signoff/pending` with its
-figure and reason.
+The design is **not signed off** as a whole. zsc_lane is signed off: its
+run 35 passed a whole `signoff run` (SIGNOFF PASS, 27 checks, figures in
+runs/signoff.csv). zsc_eq's run 34 fails on setup (-22.9 ps), output hold at
+FF (-3.4 ps) and 13 slew pins. The top's run 37, built on these views,
+routed with 119 violations and signed off whole (FAIL, see the table), with
+no DRC marker on the sampled windows and LVS traced for the first time. Every
+open sign-off item stands in `signoff/pending` with its figure and reason.
 
-What changed with runs 29 to 31:
+What changed with runs 33 to 38 (runs/runs.rst, section 3.12):
 
-- A partition's outputs change no sooner than 36 ps after its mean clock
-  arrival, and its inputs count on that (specification section 6). Every
-  input hold miss of both partitions is gone.
-- zsc_eq drives one eqv copy for each lane, the lower lanes' copies from its
-  south face.
-- The ECO after routing routes every net again along the kept guides, since
-  routing only the touched nets stopped with DRT-1231 and a retry in the
-  same session left 2,546 violations.
-- The top's hold repair may use the HB delay cells (6,755 buffers, where
-  plain buffers stopped at 10,048 with RSZ-0060), its clock gates are SLVT
-  ICGx2, and with CUGR its global-route stage repairs on placement
-  parasitics and the route stage makes the guides again.
-- zsc_port_tx registers port_ready and keeps its state for either value, so
-  the top's late ready inputs reach no adder and no clock-gate enable
-  (commit fead92d, proved equal at the ports). Run 31 predates it.
+- The top's grid stacks from the rows to M7 take 78 nm cuts and at most two
+  a layer, and each level's GDS names its own via cells after the level, so
+  a block's vias no longer merge with the top's. The partitions in the top's
+  GDS now match their own GDS, and LVS traces the top.
+- A second ECO round repairs the partitions' routed result to a 40 ps setup
+  margin and routes it again, and moves registers left on upper clock nets
+  to a leaf. A trim stage then swaps cells and registers on failing paths to
+  a faster flavor of the same footprint, on the routed wires.
+- At the top, an output's select gate and the registers that only it reads
+  stand at the pin, and the scan chains follow one clock net at a time in
+  100 um bands, which took the tree's hold buffers from 6,330 to 1,818.
+- The top's sign-off configuration names the AHB-Lite request registers that
+  the netlist holds, and allows ahb_htrans[0] to go unread.
 
-RTL freeze is **not declared**. The top has not yet been built on the RTL
-of commit fead92d, and its congestion at the west junction may still call
-for a change.
+RTL freeze is **declared at commit fead92d**. Runs 33 to 38 built the top on
+that RTL, and none of their failures calls for an RTL change; coverage is
+99.87% of lines and 98.95% of branches with no exclusion. A later RTL change
+needs a reason from a report, a review or a failing test. The partitions
+keep their sizes, so the outlines of specification section 7.1 stand.
 
 | Level | Layout | Sign-off run | Failing or open |
 |---|---|---|---|
-| zsc_lane | run 29: routed, ECO, GDS, 0 DRC | whole, FAIL: 24 checks pass | setup -6.8 ps at SS (scan_in to its chain's first flop, eqv inputs by 5 ps); 2 clock pins at 83.5 ps of slew at TT; ir failed only on a pending row that is now removed |
-| zsc_eq | run 30: routed, ECO, GDS, 0 DRC | whole, FAIL: 24 checks pass | setup -66.3 ps (bank write data after the ECO's full route); output hold -3.1 ps at FF; 13 slew pins; clocks failed only on a pending row that is now removed |
-| zsc_top | run 31: routed with 137 violations, GDS; run 32: 105 violations, GDS, not signed off | run 31 whole, from commit 6e75728: FAIL, 6 checks pass | run 31: setup -3,348 ps, hold -366.7 ps, name clash in final.v stops six checks, 766 M4.AUX.3 markers, partition cells differ in the GDS (LVS not traced); run 32 flow: setup -1,221.9 ps at the sout_data output buffers |
+| zsc_lane | run 35: routed, two ECO rounds, trim, GDS | whole: **PASS**, 27 checks | none; setup +5.1 ps at SS and hold +0.8 ps at FF are thin |
+| zsc_eq | run 34: routed, two ECO rounds, trim, GDS | whole: FAIL, 25 checks pass | setup -22.9 ps at SS (9 register-file endpoints); output hold -3.4 ps at FF (118 outputs); 13 slew pins (614 ps) on the bank write-data repair chains |
+| zsc_top | run 37: routed with 119 violations, GDS | whole: FAIL, 13 checks pass; gatesim, equiv, rtl, power, drc and parasitics failed only on rows written for run 31 (removed), and structure and crossings pass with commit 5842650 (checked with `--only`) | routing (119 violations, 16 shorts in LVS), setup -1,840.8 ps inside the sout_ stage (routes out of the crowded west margin), hold -56.1 ps at FF, port skew 72 ps, IR 2.56%, slew |
 
 The targets of the hand-off sheet are listed below against what has been
-measured. Sign-off figures come from runs 29 and 30; the others are the
+measured. Sign-off figures come from runs 35, 34 and 37; the others are the
 flow's own or the project's own checks, as marked.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS | 909 ps, no negative slack | lane -6.8 ps, zsc_eq -66.3 ps, top -3,348 ps (run 31); top -1,221.9 ps (flow, run 32) | open |
-| Hold at SS, TT, FF | no negative slack | lane met; zsc_eq inputs met, outputs -3.1 ps at FF; top -37.5 ps at FF (flow) | open |
+| Core clock at SS | 909 ps, no negative slack | lane +5.1 ps (run 35), zsc_eq -22.9 ps (run 34), top -1,840.8 ps (run 37) | met at the lane |
+| Hold at SS, TT, FF | no negative slack | lane met (+0.8 ps at FF); zsc_eq outputs -3.4 ps at FF; top -16.2 ps at TT (run 37) | met at the lane |
 | Testbench | 11 runs pass | 11 of 11 on the current RTL | met |
 | Coverage | 90% lines and branches | 99.87% lines, 98.95% branches, no exclusion (commit fead92d) | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20; both partitions pass | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
 | Round cycles (n = 11, round 2) | 16,000 locked; 32,000 for LANE_MULTS = 1 by the specification's rule | 27,359 | open against the locked bound |
-| Core skew, insertion | 100 and 595 ps flat | lane 75.7 ps and 291 ps, zsc_eq 47.8 ps and 324 ps inside; top branches 538 to 563 ps at SS (flow estimate, run 31); flat not measured | open |
-| IR drop | 0.5% per partition, 1.5% top | lane 0.24%, zsc_eq 0.28% | met at the partitions |
-| Scan shift, four-state reset (own) | every chain shifts; no unknown control output | PASS on both routed partitions (runs 29 and 30) | met at the partitions |
-| DRC, LVS | clean | 0 markers, LVS pass at both partitions; top run 31: 766 M4.AUX.3 markers, LVS not traced | met at the partitions |
-| Utilization | lane 54%, zsc_eq 52% | 53.8% and 53.1% after routing (runs 29, 30) | met |
-| SLVT share | at most 25% | lane 15.5%, zsc_eq 12.0% (runs 29, 30) | met |
+| Core skew, insertion | 100 and 595 ps flat | flat on runs 35, 34 and 37 (own check): 335.1 ps and 656.9 ps at SS, the partitions' trees 49.7 to 77.7 ps inside, the top's own registers 335.1 ps | open |
+| IR drop | 0.5% per partition, 1.5% top | lane 0.24%, zsc_eq 0.27%, top 2.56% (run 37) | met at the partitions |
+| Scan shift, four-state reset (own) | every chain shifts; no unknown control output | PASS on runs 35 and 34; top run 37 scan shift PASS (2 chains, 11,094 flops) | met at the partitions |
+| DRC, LVS | clean | 0 markers, LVS pass at both partitions; top run 37: 0 markers on the sampled windows, LVS traced with the router's 16 shorts | met at the partitions |
+| Utilization | lane 54%, zsc_eq 52% | 53.9% and 53.2% after routing (runs 35, 34) | met |
+| SLVT share | at most 25% | lane 16.6%, zsc_eq 14.6%, top 8.4% (runs 35, 34, 37) | met |
 | Channels | at most 12 um | 11.232 and 10.368 um vertical, 11.232 um horizontal (specification 7.1) | met |
-| Top global route | no overflow | 51 at placement, 1,702 after the tree (CUGR, run 31), 1,361 (run 32) | open |
+| Top global route | no overflow | CUGR 1,252 after the tree (run 37), bottleneck under zsc_eq's south-west corner | open |
 | Idle power | at most 15% of workload | 3.6% (own check, placed databases, no clock tree) | met before the tree |
 | Revision B and pin comparison | both revisions signed off | outline derived (specification 7.1); not built | open |
 
-Runs 29 and 30 were built with the flow of commits 0f20136 to eb7c8c8.
-Later changes to shared scripts add paths and options that the partitions
-leave unused, and their sign-off runs read partition RTL unchanged since
-commit afbcc49. Run 31 was built with the flow of commit df686fa from RTL
-identical to that of afbcc49, and run 32 with the flow of commit b49f7d0
-from the RTL of commit fead92d. CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
+Runs 34, 35 and 37 were built with the flow of commits 2b379b1 to 9f1d3be
+from the RTL of commit fead92d. The top's sign-off run used the
+configuration of commit 9f1d3be; the crossing and unread-input entries of
+commit 5842650 were checked on run 37 with `--only crossings,structure`.
+The partitions' ECO rounds started from run 29's and run 30's routed
+databases, which were built with the flow of commits 0f20136 to eb7c8c8.
+CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
 61fb2fe in 16 minutes.
 
 ## Documents
