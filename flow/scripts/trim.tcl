@@ -82,7 +82,8 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   puts "trim: pass $pass, [expr {[llength $chosen] / 2}] cells swapped"
 }
 
-# A pass that left a hold miss below the starting figure is taken back.
+# If the worst hold slack ends below zero and below its starting figure,
+# every swap is taken back and the stage stops.
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$hold_after < min(0.0, $hold_before)} {
   foreach entry [lreverse $swapped] {
