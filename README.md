@@ -85,7 +85,7 @@ commit 5842650 were checked on run 37 with `--only crossings,structure`.
 The partitions' ECO rounds started from run 29's and run 30's routed
 databases, which were built with the flow of commits 0f20136 to eb7c8c8.
 CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-61fb2fe in 16 minutes.
+7fabde6 in 18 minutes; later commits change records only.
 
 ## Documents
 
