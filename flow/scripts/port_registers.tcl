@@ -52,7 +52,7 @@ proc port_register_path {bterm} {
     } elseif {[llength $next_inputs] == 1} {
       set net [[lindex $next_inputs 0] getNet]
     } else {
-      return [port_gate_registers $path $inst $next_inputs]
+      return [port_gate_registers $path $inst]
     }
   }
   return {}
@@ -92,7 +92,7 @@ proc port_gate_cone {gate depth} {
   return $cone
 }
 
-proc port_gate_registers {path gate inputs} {
+proc port_gate_registers {path gate} {
   set cone [port_gate_cone $gate 1]
   foreach inst $cone {
     if {[[$inst getMaster] isSequential]} {
