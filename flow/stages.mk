@@ -117,7 +117,7 @@ route: global_route
 
 eco: route
 	$(STAGE) --stage eco --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS $(HOLD_VARS) REPAIR_TNS_PCT FILL_CELL_LIST DRT_END_ITER ECO_REPAIR ECO_REROUTE CLOCK_SLEW_LIMIT_PS \
-	  --inputs $(OUT)/7_route.odb $(COMMON) flow/scripts/eco.tcl \
+	  --inputs $(OUT)/7_route.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/extract.tcl \
 	  --outputs $(OUT)/8_eco.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/eco.tcl
 
 # A second ECO round (ECO_ROUNDS = 2) repairs the first round's fully routed
@@ -125,7 +125,7 @@ eco: route
 eco2: eco
 	$(STAGE) --stage eco2 --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS $(HOLD_VARS) REPAIR_TNS_PCT FILL_CELL_LIST DRT_END_ITER ECO_REPAIR ECO_REROUTE \
 	  SLEW_MARGIN_PCT ECO_SETUP_MARGIN_PS CLOCK_SLEW_LIMIT_PS \
-	  --inputs $(OUT)/8_eco.odb $(COMMON) flow/scripts/eco.tcl \
+	  --inputs $(OUT)/8_eco.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/extract.tcl \
 	  --outputs $(OUT)/8_eco2.odb -- env $(BACK_END) ECO_ROUND=2 $(OPENROAD) flow/scripts/eco.tcl
 
 ECO_LAST = $(if $(filter 2,$(ECO_ROUNDS)),eco2,eco)
@@ -134,7 +134,7 @@ ECO_LAST = $(if $(filter 2,$(ECO_ROUNDS)),eco2,eco)
 # of the same footprint, on the routed wires.
 trim: $(ECO_LAST)
 	$(STAGE) --stage trim --vars $(STAGE_VARS) TRIM_SETUP_TARGET_PS TRIM_HOLD_GUARD_PS \
-	  --inputs $(OUT)/8_$(ECO_LAST).odb $(COMMON) flow/scripts/trim.tcl \
+	  --inputs $(OUT)/8_$(ECO_LAST).odb $(COMMON) flow/scripts/trim.tcl flow/scripts/extract.tcl \
 	  --outputs $(OUT)/8_trim.odb -- env $(BACK_END) TRIM_INPUT=$(OUT)/8_$(ECO_LAST).odb $(OPENROAD) flow/scripts/trim.tcl
 
 FINISH_FROM = $(if $(filter 1,$(TRIM)),trim,$(ECO_LAST))

@@ -26,21 +26,8 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # Extracted parasitics
 # -----------------------------------------------------------------------------
 
-# Extraction rewrites the wires without the router's patches, so it runs in a
-# session of its own and this one keeps the routed wires as they are. Each
-# corner reads the SPEF for itself, since a single read left FF hold 6 ps off.
-set spef $out/eco_round$round.spef
-set extract_script $out/reports/eco_extract.tcl
-set channel [open $extract_script w]
-puts $channel "read_db $input_db"
-puts $channel "define_process_corner -ext_model_index 0 X"
-puts $channel "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
-puts $channel "write_spef $spef"
-close $channel
-exec openroad -no_init -no_splash -exit $extract_script >@ stdout 2>@ stderr
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+source flow/scripts/extract.tcl
+read_routed_parasitics $input_db eco_round$round
 report_corner_slacks routed
 
 # -----------------------------------------------------------------------------

@@ -99,7 +99,7 @@ proc serpentine {flops band} {
 # hold (5% OCV on some 550 ps of insertion): in run 32, 4,530 of 6,547 hold
 # buffers sat on scan inputs. On run 33's placement this order has 120
 # links between two clock nets instead of 7,048, for 70 mm of links
-# instead of 54. One order of the nets over the whole die (run 34) took
+# instead of 54. One order of the nets over the whole die (run 36) took
 # the scan nets' length from 98 to 157 mm and the route overflowed.
 proc serpentine_by_clock_net {flops band} {
   set net_band [expr {10 * $band}]

@@ -15,18 +15,8 @@ set_propagated_clock [all_clocks]
 # Extracted parasitics
 # -----------------------------------------------------------------------------
 
-set spef $out/trim.spef
-set extract_script $out/reports/trim_extract.tcl
-set channel [open $extract_script w]
-puts $channel "read_db $input_db"
-puts $channel "define_process_corner -ext_model_index 0 X"
-puts $channel "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
-puts $channel "write_spef $spef"
-close $channel
-exec openroad -no_init -no_splash -exit $extract_script >@ stdout 2>@ stderr
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+source flow/scripts/extract.tcl
+read_routed_parasitics $input_db trim
 report_corner_slacks routed
 
 # -----------------------------------------------------------------------------
