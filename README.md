@@ -85,8 +85,10 @@ commit 5842650 were checked on run 37 with `--only crossings,structure`.
 The partitions' ECO rounds started from run 29's and run 30's routed
 databases, which were built with the flow of commits 0f20136 to eb7c8c8.
 CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-7fabde6 in 18 minutes; later commits change records, and one drops an
-unused procedure argument in flow/scripts/port_registers.tcl.
+7fabde6 in 18 minutes. Later commits change records, drop an unused
+procedure argument in flow/scripts/port_registers.tcl, and give the ECO and
+trim stages one procedure for the routed parasitics (flow/scripts/extract.tcl,
+checked to reproduce the lane's trim and ECO figures); CI has not run on them.
 
 ## Documents
 
