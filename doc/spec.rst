@@ -598,7 +598,11 @@ about 61% of the usable tracks.
 The port stages (section 4.3.2) stand in the margins beside their pins. On
 the west edge ``sout_`` keeps to the lower 30% and ``sin_`` to the upper 38%,
 and on the east edge tr_in keeps to the lower 30% and tr_out to the upper
-38%. The ``sout_`` row buffer and the transcript logic are placed next to the
+38%. Each data bus is pinned with its halves interleaved (bit 0, bit N/2,
+bit 1, bit N/2 + 1 and so on), because a stage moves a beat as two half
+words and so joins bit k with bit k + N/2. In bit order the two bits stood
+61 um apart, and the 128 wires between them ran along the 12 um west margin
+(run 37). The ``sout_`` row buffer and the transcript logic are placed next to the
 horizontal channel, so their stages' wires still take the channel rather
 than the south margin. Global routing above the partitions
 needs a router that assigns layers in three dimensions: FastRoute put long
@@ -612,6 +616,9 @@ The partitions have M1 and M2 followpins and M5 and M6 straps, with their
 supply pins on M6. The top has M7 straps that reach the partitions' M6 pins
 and an M8 and M9 mesh. The top's own rows reach M7 by via stacks, because M5
 and M6 straps at the top would run into the partitions' obstructions. The
-microcode store has its own M5 and M6 straps joined to M7. Static IR drop is
+microcode store has its own M5 and M6 straps joined to M7. The rows within
+its grid's halo get no via stacks, so the halo is 0.5 um (with 2 um, run 37
+dropped 17.9 mV on VSS at clock taps and registers in those rows above the
+store). Static IR drop is
 shared as 0.5% in each partition and 1.5% in the top, at 4 mW per SRAM, with
 the top fed at bump sites, each rail on a 50 um grid with 16 um pads.

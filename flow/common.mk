@@ -63,5 +63,7 @@ export CLOCK_SLEW_LIMIT_PS     = 60
 export TRIM                   ?= 0
 export TRIM_SETUP_TARGET_PS    = 10
 export TRIM_HOLD_GUARD_PS      = 10
+export TRIM_SETUP_GUARD_PS     = 25
+export ECO_LAST_SETUP_MARGIN_PS ?= 10
 FILL_MASTERS                   = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 export FILL_CELL_LIST          = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))

@@ -27,7 +27,7 @@ KIT_LEFS     = $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS  = $(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(ADDITIONAL_LEFS) $(PARTITION_LEFS)
 
-.PHONY: synth floorplan scan pdn place report cts global_route route eco eco2 trim finish gds abstract
+.PHONY: synth floorplan scan pdn place report cts global_route route eco eco2 trim eco3 trim3 finish gds abstract
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -128,16 +128,31 @@ eco2: eco
 	  --inputs $(OUT)/8_eco.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/extract.tcl \
 	  --outputs $(OUT)/8_eco2.odb -- env $(BACK_END) ECO_ROUND=2 $(OPENROAD) flow/scripts/eco.tcl
 
-ECO_LAST = $(if $(filter 2,$(ECO_ROUNDS)),eco2,eco)
+ECO_LAST = $(if $(filter 2 3,$(ECO_ROUNDS)),eco2,eco)
 
 # With TRIM = 1, cells on paths that still miss setup take a faster flavor
 # of the same footprint, on the routed wires.
 trim: $(ECO_LAST)
-	$(STAGE) --stage trim --vars $(STAGE_VARS) TRIM_SETUP_TARGET_PS TRIM_HOLD_GUARD_PS \
+	$(STAGE) --stage trim --vars $(STAGE_VARS) TRIM_SETUP_TARGET_PS TRIM_HOLD_GUARD_PS TRIM_HOLD_TARGET_PS TRIM_SETUP_GUARD_PS \
 	  --inputs $(OUT)/8_$(ECO_LAST).odb $(COMMON) flow/scripts/trim.tcl flow/scripts/extract.tcl \
 	  --outputs $(OUT)/8_trim.odb -- env $(BACK_END) TRIM_INPUT=$(OUT)/8_$(ECO_LAST).odb $(OPENROAD) flow/scripts/trim.tcl
 
-FINISH_FROM = $(if $(filter 1,$(TRIM)),trim,$(ECO_LAST))
+# A third round (ECO_ROUNDS = 3, after the trim) repairs what the trimmed
+# database still misses and routes only the nets that it touches, and its
+# result is trimmed once more.
+eco3: trim
+	$(STAGE) --stage eco3 --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS $(HOLD_VARS) REPAIR_TNS_PCT FILL_CELL_LIST DRT_END_ITER \
+	  SLEW_MARGIN_PCT ECO_LAST_SETUP_MARGIN_PS CLOCK_SLEW_LIMIT_PS \
+	  --inputs $(OUT)/8_trim.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/extract.tcl \
+	  --outputs $(OUT)/8_eco3.odb -- env $(BACK_END) ECO_ROUND=3 ECO_REROUTE=nearby $(OPENROAD) flow/scripts/eco.tcl
+
+trim3: eco3
+	$(STAGE) --stage trim3 --vars $(STAGE_VARS) TRIM_SETUP_TARGET_PS TRIM_HOLD_GUARD_PS TRIM_HOLD_TARGET_PS TRIM_SETUP_GUARD_PS \
+	  --inputs $(OUT)/8_eco3.odb $(COMMON) flow/scripts/trim.tcl flow/scripts/extract.tcl \
+	  --outputs $(OUT)/8_trim3.odb -- env $(BACK_END) TRIM_INPUT=$(OUT)/8_eco3.odb TRIM_OUTPUT=$(OUT)/8_trim3.odb \
+	  $(OPENROAD) flow/scripts/trim.tcl
+
+FINISH_FROM = $(if $(filter 3,$(ECO_ROUNDS)),trim3,$(if $(filter 1,$(TRIM)),trim,$(ECO_LAST)))
 
 finish: $(FINISH_FROM)
 	$(STAGE) --stage finish --vars $(STAGE_VARS) ECO_ROUNDS TRIM \

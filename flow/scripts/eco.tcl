@@ -2,11 +2,14 @@
 # eco.tcl : slew, hold and setup repair on the routed database
 # =============================================================================
 
-# A second round (ECO_ROUND = 2) starts from the first round's database.
+# A second round (ECO_ROUND = 2) starts from the first round's database, and
+# a third from the trimmed one.
 set ::clock_tree_built 1
-set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) eq "2" ? 2 : 1}]
-set input_db   [expr {$round == 2 ? "$::env(OUT)/8_eco.odb" : "$::env(OUT)/7_route.odb"}]
-set output_db  [expr {$round == 2 ? "$::env(OUT)/8_eco2.odb" : "$::env(OUT)/8_eco.odb"}]
+set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {2 3} ? $::env(ECO_ROUND) : 1}]
+set input_db  [dict get {1 7_route.odb 2 8_eco.odb 3 8_trim.odb} $round]
+set output_db [dict get {1 8_eco.odb 2 8_eco2.odb 3 8_eco3.odb} $round]
+set input_db  $::env(OUT)/$input_db
+set output_db $::env(OUT)/$output_db
 source flow/scripts/load.tcl
 
 # A level with ECO_REPAIR set to 0 passes its routed database on unchanged.
@@ -154,29 +157,44 @@ puts "eco: $moved_clock_pins register clock pins moved to leaf nets"
 # Setup comes before hold, because setup repair does not guard hold slack and
 # hold repair does guard setup slack. One tie cell drove 64 data pins at
 # 588 ps, so every tie load gets a cell of its own first.
-foreach tie_pin {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
-  repair_tie_fanout -separation 0 [lindex [get_lib_pins */$tie_pin] 0]
+if {$round < 3} {
+  foreach tie_pin {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+    repair_tie_fanout -separation 0 [lindex [get_lib_pins */$tie_pin] 0]
+  }
 }
 # A second round repairs to a setup margin and with the slew margin of the
 # global route, because routing every net again moved zsc_eq's worst path
 # by 66 ps after a first round that had left it at 0.0.
-set setup_margin [expr {$round == 2 ? [env_list ECO_SETUP_MARGIN_PS] : 0}]
-set slew_margin  [expr {$round == 2 ? $::env(SLEW_MARGIN_PCT) : 0}]
+set setup_margin [dict get [list 1 0 2 [env_list ECO_SETUP_MARGIN_PS] 3 [env_list ECO_LAST_SETUP_MARGIN_PS]] $round]
+set slew_margin  [expr {$round > 1 ? $::env(SLEW_MARGIN_PCT) : 0}]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -repair_tns $::env(REPAIR_TNS_PCT) \
   -setup_margin $setup_margin -verbose
-repair_hold
+
+# The third round leaves hold to the trim that follows it. On zsc_eq, hold
+# repair to the 10 ps margin added 119 buffers and, with 110 new tie cells
+# and 184 flavor swaps counted as changes, sent 13,451 nets to the router,
+# which left 22,410 violations after its first pass.
+if {$round < 3} {
+  repair_hold
+}
 report_corner_slacks repaired
 
 # -----------------------------------------------------------------------------
 # Legalization of the changed cells
 # -----------------------------------------------------------------------------
 
+# A flavor swap keeps the footprint and the pins, so it needs neither
+# legalization nor a new route.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
+
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists old_master($name)] || $old_master($name) ne [[$inst getMaster] getName]} {
+  if {![info exists old_master($name)] || [footprint $old_master($name)] ne [footprint [[$inst getMaster] getName]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -208,7 +226,7 @@ set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists old_location($name)] && $old_location($name) eq [$inst getLocation]
-      && $old_master($name) eq [[$inst getMaster] getName]} continue
+      && [footprint $old_master($name)] eq [footprint [[$inst getMaster] getName]]} continue
   lappend moved $inst
   touch_nets $inst
 }

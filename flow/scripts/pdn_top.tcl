@@ -50,9 +50,12 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {zsc_lane z
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # The store's supply straps are on M4. Its own M5 and M6 straps carry them
-# up to the top's M7 straps, since M5 runs parallel to M7.
+# up to the top's M7 straps, since M5 runs parallel to M7. The rows within
+# the grid's halo get no via stacks to M7, and with a halo of 2 um the
+# cells there (clock taps and tr_ registers above the store) dropped
+# 17.9 mV on VSS (run 37), so the halo is 0.5 um.
 define_pdn_grid -name store -voltage_domains CORE -macro -cells fakeram7_64x256 \
-  -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0 MY} -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid store -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid store -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid store -layers {M4 M5}

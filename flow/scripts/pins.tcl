@@ -3,7 +3,10 @@
 # =============================================================================
 
 # Orders ports by the first PIN_RULES entry that matches their bus, rule by
-# rule and bit by bit, and returns {edge {bits}}.
+# rule and bit by bit, and returns {edge {bits}}. A rule with a third field
+# of "halves" interleaves the bus's two halves (0, N/2, 1, N/2 + 1 and so
+# on), because a port stage moves a beat as two half words and so joins bit
+# k with bit k + N/2.
 proc pins_by_edge {block rules} {
   set buses {}
   foreach bterm [$block getBTerms] {
@@ -13,10 +16,22 @@ proc pins_by_edge {block rules} {
   }
   set edges {}
   foreach rule $rules {
-    lassign [split $rule :] pattern edge
+    lassign [split $rule :] pattern edge order
     foreach bus [lsort -dictionary [dict keys $buses]] {
       if {![string match $pattern $bus]} continue
-      dict lappend edges $edge {*}[lsort -dictionary [dict get $buses $bus]]
+      set bits [lsort -dictionary [dict get $buses $bus]]
+      if {$order eq "halves"} {
+        set half [expr {[llength $bits] / 2}]
+        if {$half == 0 || 2 * $half != [llength $bits]} {
+          error "pins: $bus has no two equal halves"
+        }
+        set bits [concat {*}[lmap low [lrange $bits 0 [expr {$half - 1}]] high [lrange $bits $half end] {
+          list $low $high
+        }]]
+      } elseif {$order ne ""} {
+        error "pins: unknown order $order in $rule"
+      }
+      dict lappend edges $edge {*}$bits
       dict unset buses $bus
     }
   }

@@ -65,9 +65,12 @@ export GRT_ITERATIONS    = 20
 
 # The first ECO round routes every net again and moved the worst paths by up
 # to 66 ps (zsc_eq, run 30), so a second round repairs the routed result to a
-# setup margin and routes it once more.
-export ECO_ROUNDS = 2
-
-# As in the lane, paths that still miss setup after the second round's full
-# route take faster flavors on the routed wires.
-export TRIM = 1
+# setup margin and routes it once more. As in the lane, paths that still miss
+# setup then take faster flavors on the routed wires. A third round mends the
+# few paths, pins and ports left and routes only the nets that it touches,
+# and its trim also slows cells on paths under 6 ps of hold, because the
+# output registers' hold at FF read -1.1 ps in the flow where sign-off found
+# -3.4 ps (run 34).
+export ECO_ROUNDS          = 3
+export TRIM                = 1
+export TRIM_HOLD_TARGET_PS = 6

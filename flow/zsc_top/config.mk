@@ -75,7 +75,9 @@ export FLOORPLAN_SCRIPT = flow/scripts/floorplan_top.tcl
 export PDN_SCRIPT       = flow/scripts/pdn_top.tcl
 export CHANNEL_WIDTH    = 12
 export DIE_MARGINS      = 12 16 16 41
-export PIN_RULES        = sout_*:west sin_*:west tr_*:east ahb_h[a-q]*:north ahb_hreadyout:north \
+export PIN_RULES        = sout_data:west:halves sout_*:west sin_data:west:halves sin_*:west \
+                          tr_in_data:east:halves tr_out_data:east:halves tr_*:east \
+                          ahb_h[a-q]*:north ahb_hreadyout:north \
                           fabric_rst_n:north ahb_hresp:north ahb_*:north fabric_*:north *:south
 
 # Port stages and the AHB-Lite slave stand in the margins beside their pins,
@@ -122,6 +124,12 @@ export CTS_ARGS         = -no_insertion_delay
 # pins leaves the lanes' registers near the 595 ps insertion limit. A
 # partition's insertion is the mean arrival at its registers behind its pin
 # at SS (runs 18 and 19).
+#
+# Over 110 um steps the routed trunk to the west margin took 53 to 87 ps a
+# stage and the one to the east margin 21 to 64 ps (run 37), so the balance
+# made at placement left the west margin's registers 65 ps after the mean
+# and the east margin's 41 ps before it. Steps of 60 um cut each stage's
+# wire delay about fourfold and that error with it.
 export CLOCK_HUB          = centre,60
 export CLOCK_ROUTES       = lane0_clk:centre,channel:west,channel:west,upper \
                             lane1_clk:centre,channel:east,channel:east,upper \
@@ -133,7 +141,7 @@ export CLOCK_ZONE_CENTRE  = 100,500
 export CLOCK_ZONE_EAST    = 500,700
 export CLOCK_SPLIT_Y      = channel
 export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
-export CLOCK_TRUNK_STEP   = 110
+export CLOCK_TRUNK_STEP   = 60
 export CLOCK_ROOT_GATE    = ICGx2_ASAP7_75t_SL
 export CLOCK_DELAY_CELL   = BUFx2_ASAP7_75t_R
 export CLOCK_DELAY_PS     = 30
@@ -142,9 +150,12 @@ export CLOCK_INSERTION_ZSC_EQ   = 315
 export CTS_ROOT_BUFFER    = BUFx12f_ASAP7_75t_SL
 export CTS_BUFFERS        = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 
-# The first detailed route of the top starts from global-route overflow, so
-# it stops after 12 iterations and keeps what violations remain, and the ECO
-# stage passes that route on as it is.
-export DRT_END_ITER     = 12
-export ECO_REPAIR       = 0
+# Run 37's detailed route stood at 121 violations from its eighth to its
+# twelfth iteration, each of which took under half a minute, so the top's route
+# runs 30. The ECO stage then repairs slew, setup and hold on the routed
+# wires and routes only the nets that it touches, because a full route of
+# the top takes 40 minutes and moves every path.
+export DRT_END_ITER     = 30
+export ECO_REPAIR       = 1
+export ECO_REROUTE      = nearby
 export GRT_ITERATIONS    = 2
