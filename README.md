@@ -13,37 +13,38 @@ lane (placed four times), the equality partition and the top, with 41 SRAMs.
 
 The pictures are the routed lane (run 35 in runs/runs.rst: the eight banks in
 four columns of two along the west edge, the datapath beside the east port
-face), the routed equality partition (run 34: the banks in one row along
-the north edge) and the routed top (run 37: four lanes and zsc_eq as hard
+face), the routed equality partition (run 40: the banks in one row along
+the north edge) and the routed top (run 39: four lanes and zsc_eq as hard
 blocks, the top region between the lower lanes, port stages in the margins).
 
 ## Status
 
 The design is **not signed off** as a whole. zsc_lane is signed off: its
 run 35 passed a whole `signoff run` (SIGNOFF PASS, 27 checks, figures in
-runs/signoff.csv). zsc_eq's run 34 fails on setup (-22.9 ps), output hold at
-FF (-3.4 ps) and 13 slew pins. The top's run 37, built on these views,
-routed with 119 violations and signed off whole (FAIL, see the table), with
-no DRC marker on the sampled windows and LVS traced for the first time. Every
-open sign-off item stands in `signoff/pending` with its figure and reason.
+runs/signoff.csv). zsc_eq's run 40 ended SIGNOFF OPEN, which is not signed
+off: it misses setup by 13.4 ps at 8 endpoints, output hold at FF by 1.8 ps
+at one output, and the slew limit at 2 pins, all listed as pending. The
+top's run 39 routed with 8 violations and signed off whole (FAIL, see the
+table); LVS passes at every level. Every open sign-off item stands in
+`signoff/pending` with its figure and reason.
 
-What changed with runs 33 to 38 (runs/runs.rst, section 3.12):
+What changed with runs 39 to 42 (runs/runs.rst, section 3.13):
 
-- The top's grid stacks from the rows to M7 take 78 nm cuts and at most two
-  a layer, and each level's GDS names its own via cells after the level, so
-  a block's vias no longer merge with the top's. The partitions in the top's
-  GDS now match their own GDS, and LVS traces the top.
-- A second ECO round repairs the partitions' routed result to a 40 ps setup
-  margin and routes it again, and moves registers left on upper clock nets
-  to a leaf. A trim stage then swaps cells and registers on failing paths to
-  a faster flavor of the same footprint, on the routed wires.
-- At the top, an output's select gate and the registers that only it reads
-  stand at the pin, and the scan chains follow one clock net at a time in
-  100 um bands, which took the tree's hold buffers from 6,330 to 1,818.
-- The top's sign-off configuration names the AHB-Lite request registers that
-  the netlist holds, and allows ahb_htrans[0] to go unread.
+- The top's stream and transcript data buses are pinned with their halves
+  interleaved, because each port stage joins bit k with bit k + N/2. The
+  top's worst path went from -1,840.8 to -556.7 ps and its route from 119
+  to 8 violations (with 30 route iterations in place of 12).
+- The store's grid halo is 0.5 um, so the rows above the store get their
+  via stacks; run 37's 17.9 mV there is gone.
+- The top's clock trunk steps every 60 um instead of 110 um.
+- The trim stage also slows one cell a path on paths under 6 ps of hold,
+  and zsc_eq runs a third ECO round that routes only the nets that it
+  touches, followed by a second trim. zsc_eq's output hold misses fell from
+  118 to one and its slew pins from 13 to 2.
+- Not kept: a placement density of 0.40 at the top (run 41, 5,362
+  overflow) and clone and split moves in the third round (run 42, -45.3 ps).
 
-RTL freeze is **declared at commit fead92d**. Runs 33 to 38 built the top on
+RTL freeze is **declared at commit fead92d**. Runs 39 to 42 were built on
 that RTL, and none of their failures calls for an RTL change; coverage is
 99.87% of lines and 98.95% of branches with no exclusion. A later RTL change
 needs a reason from a report, a review or a failing test. The partitions
@@ -52,43 +53,36 @@ keep their sizes, so the outlines of specification section 7.1 stand.
 | Level | Layout | Sign-off run | Failing or open |
 |---|---|---|---|
 | zsc_lane | run 35: routed, two ECO rounds, trim, GDS | whole: **PASS**, 27 checks | none; setup +5.1 ps at SS and hold +0.8 ps at FF are thin |
-| zsc_eq | run 34: routed, two ECO rounds, trim, GDS | whole: FAIL, 25 checks pass | setup -22.9 ps at SS (9 register-file endpoints); output hold -3.4 ps at FF (118 outputs); 13 slew pins (614 ps) on the bank write-data repair chains |
-| zsc_top | run 37: routed with 119 violations, GDS | whole: FAIL, 13 checks pass; gatesim, equiv, rtl, power, drc and parasitics failed only on rows written for run 31 (removed), and structure and crossings pass with commit 5842650 (checked with `--only`) | routing (119 violations, 16 shorts in LVS), setup -1,840.8 ps inside the sout_ stage (routes out of the crowded west margin), hold -56.1 ps at FF, port skew 72 ps, IR 2.56%, slew |
+| zsc_eq | run 40: routed, three ECO rounds, two trims, GDS | whole: OPEN (every miss is on the pending list), 25 checks pass | setup -13.4 ps at SS (8 register-file endpoints behind one buffer); output hold -1.8 ps at FF (1 output); 2 slew pins (359 ps) |
+| zsc_top | run 39: routed with 8 violations, no ECO (it stopped with DRT-1231), GDS | whole: FAIL, 21 checks pass; lvs failed only on its pending row (removed), record because the run was made without `--record` (runs/signoff.csv keeps run 37's top figures) | setup -556.7 ps (u_sout to its port stage, unbuffered routed wires), hold -29.5 ps at FF, 698 slew pins, port skew 61.4 ps, clock slew 74 ps, routing (8), IR 2.56% at the lanes' centre nodes, levels |
 
 The targets of the hand-off sheet are listed below against what has been
-measured. Sign-off figures come from runs 35, 34 and 37; the others are the
+measured. Sign-off figures come from runs 35, 40 and 39; the others are the
 flow's own or the project's own checks, as marked.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS | 909 ps, no negative slack | lane +5.1 ps (run 35), zsc_eq -22.9 ps (run 34), top -1,840.8 ps (run 37) | met at the lane |
-| Hold at SS, TT, FF | no negative slack | lane met (+0.8 ps at FF); zsc_eq outputs -3.4 ps at FF; top -16.2 ps at TT (run 37) | met at the lane |
+| Core clock at SS | 909 ps, no negative slack | lane +5.1 ps (run 35), zsc_eq -13.4 ps (run 40), top -556.7 ps (run 39) | met at the lane |
+| Hold at SS, TT, FF | no negative slack | lane met (+0.8 ps at FF); zsc_eq one output -1.8 ps at FF; top -1.3/-8.2/-29.5 ps (run 39) | met at the lane |
 | Testbench | 11 runs pass | 11 of 11 on the current RTL | met |
 | Coverage | 90% lines and branches | 99.87% lines, 98.95% branches, no exclusion (commit fead92d) | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20; both partitions pass | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
 | Round cycles (n = 11, round 2) | 16,000 locked; 32,000 for LANE_MULTS = 1 by the specification's rule | 27,359 | open against the locked bound |
-| Core skew, insertion | 100 and 595 ps flat | flat on runs 35, 34 and 37 (own check): 335.1 ps and 656.9 ps at SS, the partitions' trees 49.7 to 77.7 ps inside, the top's own registers 335.1 ps | open |
-| IR drop | 0.5% per partition, 1.5% top | lane 0.24%, zsc_eq 0.27%, top 2.56% (run 37) | met at the partitions |
-| Scan shift, four-state reset (own) | every chain shifts; no unknown control output | PASS on runs 35 and 34; top run 37 scan shift PASS (2 chains, 11,094 flops) | met at the partitions |
-| DRC, LVS | clean | 0 markers, LVS pass at both partitions; top run 37: 0 markers on the sampled windows, LVS traced with the router's 16 shorts | met at the partitions |
-| Utilization | lane 54%, zsc_eq 52% | 53.9% and 53.2% after routing (runs 35, 34) | met |
-| SLVT share | at most 25% | lane 16.6%, zsc_eq 14.6%, top 8.4% (runs 35, 34, 37) | met |
+| Core skew, insertion | 100 and 595 ps flat | flat on runs 35, 40 and 39 (own check): 315.6 ps and 646.2 ps at SS, the partitions' trees 49.6 to 77.9 ps inside, the top's own registers 315.6 ps | open |
+| IR drop | 0.5% per partition, 1.5% top | lane 0.24%, zsc_eq 0.27%, top 2.56% at the lanes' centre nodes and 1.48% at its own cells (run 39) | met at the partitions |
+| Scan shift, four-state reset (own) | every chain shifts; no unknown control output | PASS on runs 35, 40 and 39 | met |
+| DRC, LVS | clean | 0 markers, LVS pass at both partitions; top run 39: DRC pass (no marker outside the rules that stock blocks break, on 551 sampled windows), LVS pass | met at the partitions |
+| Utilization | lane 54%, zsc_eq 52% | 53.9% and 53.2% after routing (runs 35, 40) | met |
+| SLVT share | at most 25% | lane 16.6%, zsc_eq 14.3%, top 8.7% (runs 35, 40, 39) | met |
 | Channels | at most 12 um | 11.232 and 10.368 um vertical, 11.232 um horizontal (specification 7.1) | met |
-| Top global route | no overflow | CUGR 1,252 after the tree (run 37), bottleneck under zsc_eq's south-west corner | open |
+| Top global route | no overflow | CUGR 1,236 after the tree (run 39) | open |
 | Idle power | at most 15% of workload | 3.6% (own check, placed databases, no clock tree) | met before the tree |
 | Revision B and pin comparison | both revisions signed off | outline derived (specification 7.1); not built | open |
 
-Runs 34, 35 and 37 were built with the flow of commits 2b379b1 to 9f1d3be
-from the RTL of commit fead92d. The top's sign-off run used the
-configuration of commit 9f1d3be; the crossing and unread-input entries of
-commit 5842650 were checked on run 37 with `--only crossings,structure`.
-The partitions' ECO rounds started from run 29's and run 30's routed
-databases, which were built with the flow of commits 0f20136 to eb7c8c8.
-CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-7fabde6 in 18 minutes. Later commits change records, drop an unused
-procedure argument in flow/scripts/port_registers.tcl, and give the ECO and
-trim stages one procedure for the routed parasitics (flow/scripts/extract.tcl,
-checked to reproduce the lane's trim and ECO figures); CI has not run on them.
+Runs 39 and 40 were built with the flow of commit 7f173cd from the RTL of
+commit fead92d, run 40 from run 34's second-round database; the top's
+finish took the routed database with ECO_REPAIR = 0 given on the command
+line, after its ECO stage had stopped. CI was started on commit C_THIS; its result is in the next commit.
 
 ## Documents
 
