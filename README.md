@@ -82,7 +82,10 @@ flow's own or the project's own checks, as marked.
 Runs 39 and 40 were built with the flow of commit 7f173cd from the RTL of
 commit fead92d, run 40 from run 34's second-round database; the top's
 finish took the routed database with ECO_REPAIR = 0 given on the command
-line, after its ECO stage had stopped. CI was started on commit C_THIS; its result is in the next commit.
+line, after its ECO stage had stopped. CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
+f69446a in 16 minutes. The commit after it changes only records: the
+top's IR and levels checks run again with `--only ir,levels` after zsc_eq's
+own run (same IR figures, u_eq's node at 1.63%), and the IR share check.
 
 ## Documents
 
