@@ -83,9 +83,10 @@ Runs 39 and 40 were built with the flow of commit 7f173cd from the RTL of
 commit fead92d, run 40 from run 34's second-round database; the top's
 finish took the routed database with ECO_REPAIR = 0 given on the command
 line, after its ECO stage had stopped. CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-f69446a in 16 minutes. The commit after it changes only records: the
+f69446a in 16 minutes. The commits after it change only records: the
 top's IR and levels checks run again with `--only ir,levels` after zsc_eq's
-own run (same IR figures, u_eq's node at 1.63%), and the IR share check.
+own run (same IR figures, u_eq's node at 1.63%), the IR share check, and
+wording of runs/runs.rst section 3.13; CI has not run on them.
 
 ## Documents
 
