@@ -25,15 +25,22 @@ report_corner_slacks routed
 # Swaps
 # -----------------------------------------------------------------------------
 
-proc faster_twin {master} {
-  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
-    if {[regsub "${from}\$" $master $to twin]} {
+# The next flavor of a cell along the given order of flavors, where the
+# libraries hold it.
+proc flavor_twin {master order} {
+  foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+    if {[regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" twin]} {
       if {[get_lib_cells -quiet */$twin] ne ""} {
         return $twin
       }
+      return {}
     }
   }
   return {}
+}
+
+proc faster_twin {master} {
+  flavor_twin $master {R L SL}
 }
 
 set target $::env(TRIM_SETUP_TARGET_PS)
@@ -86,15 +93,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 # (run 34), where a hold buffer would need a new route. Slowing every cell
 # under the target at once cost 21 ps of setup at SS.
 proc slower_twin {master} {
-  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-    if {[regsub "${from}\$" $master $to twin]} {
-      if {[get_lib_cells -quiet */$twin] ne ""} {
-        return $twin
-      }
-      return {}
-    }
-  }
-  return {}
+  flavor_twin $master {SL L R}
 }
 
 proc setup_room {cell} {
