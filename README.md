@@ -83,10 +83,13 @@ Runs 39 and 40 were built with the flow of commit 7f173cd from the RTL of
 commit fead92d, run 40 from run 34's second-round database; the top's
 finish took the routed database with ECO_REPAIR = 0 given on the command
 line, after its ECO stage had stopped. CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-f69446a in 16 minutes. The commits after it change only records: the
-top's IR and levels checks run again with `--only ir,levels` after zsc_eq's
-own run (same IR figures, u_eq's node at 1.63%), the IR share check, and
-wording of runs/runs.rst section 3.13; CI has not run on them.
+f69446a in 16 minutes. The commits after it change records (the top's IR
+and levels checks run again with `--only ir,levels` after zsc_eq's own run,
+with the same IR figures and u_eq's node at 1.63%; the IR share and flat
+timing misses in signoff/pending; wording of runs/runs.rst section 3.13)
+and let the trim stage's two flavor lookups share one procedure, checked to
+reproduce the lane's trim (659 swaps, +10.2 ps) with `make test` passing;
+CI has not run on them.
 
 ## Documents
 
