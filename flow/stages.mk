@@ -27,7 +27,7 @@ KIT_LEFS     = $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS  = $(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(ADDITIONAL_LEFS) $(PARTITION_LEFS)
 
-.PHONY: synth floorplan scan pdn place report cts global_route route eco eco2 trim eco3 trim3 finish gds abstract
+.PHONY: synth floorplan scan pdn place report cts global_route route eco eco2 trim eco3 trim3 eco4 finish gds abstract
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -117,18 +117,18 @@ route: global_route
 
 eco: route
 	$(STAGE) --stage eco --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS $(HOLD_VARS) REPAIR_TNS_PCT FILL_CELL_LIST DRT_END_ITER ECO_REPAIR ECO_REROUTE CLOCK_SLEW_LIMIT_PS \
-	  --inputs $(OUT)/7_route.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/extract.tcl \
-	  --outputs $(OUT)/8_eco.odb -- env $(BACK_END) $(OPENROAD) flow/scripts/eco.tcl
+	  --inputs $(OUT)/7_route.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco.sh flow/scripts/extract.tcl \
+	  --outputs $(OUT)/8_eco.odb -- env $(BACK_END) bash flow/scripts/eco.sh $(OPENROAD)
 
 # A second ECO round (ECO_ROUNDS = 2) repairs the first round's fully routed
 # database to a setup margin and routes it again.
 eco2: eco
 	$(STAGE) --stage eco2 --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS $(HOLD_VARS) REPAIR_TNS_PCT FILL_CELL_LIST DRT_END_ITER ECO_REPAIR ECO_REROUTE \
 	  SLEW_MARGIN_PCT ECO_SETUP_MARGIN_PS CLOCK_SLEW_LIMIT_PS \
-	  --inputs $(OUT)/8_eco.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/extract.tcl \
-	  --outputs $(OUT)/8_eco2.odb -- env $(BACK_END) ECO_ROUND=2 $(OPENROAD) flow/scripts/eco.tcl
+	  --inputs $(OUT)/8_eco.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco.sh flow/scripts/extract.tcl \
+	  --outputs $(OUT)/8_eco2.odb -- env $(BACK_END) ECO_ROUND=2 bash flow/scripts/eco.sh $(OPENROAD)
 
-ECO_LAST = $(if $(filter 2 3,$(ECO_ROUNDS)),eco2,eco)
+ECO_LAST = $(if $(filter 2 3 4,$(ECO_ROUNDS)),eco2,eco)
 
 # With TRIM = 1, cells on paths that still miss setup take a faster flavor
 # of the same footprint, on the routed wires.
@@ -143,8 +143,8 @@ trim: $(ECO_LAST)
 eco3: trim
 	$(STAGE) --stage eco3 --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS $(HOLD_VARS) REPAIR_TNS_PCT FILL_CELL_LIST DRT_END_ITER \
 	  SLEW_MARGIN_PCT ECO_LAST_SETUP_MARGIN_PS CLOCK_SLEW_LIMIT_PS \
-	  --inputs $(OUT)/8_trim.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/extract.tcl \
-	  --outputs $(OUT)/8_eco3.odb -- env $(BACK_END) ECO_ROUND=3 ECO_REROUTE=nearby $(OPENROAD) flow/scripts/eco.tcl
+	  --inputs $(OUT)/8_trim.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco.sh flow/scripts/extract.tcl \
+	  --outputs $(OUT)/8_eco3.odb -- env $(BACK_END) ECO_ROUND=3 ECO_REROUTE=nearby bash flow/scripts/eco.sh $(OPENROAD)
 
 trim3: eco3
 	$(STAGE) --stage trim3 --vars $(STAGE_VARS) TRIM_SETUP_TARGET_PS TRIM_HOLD_GUARD_PS TRIM_HOLD_TARGET_PS TRIM_SETUP_GUARD_PS \
@@ -152,7 +152,16 @@ trim3: eco3
 	  --outputs $(OUT)/8_trim3.odb -- env $(BACK_END) TRIM_INPUT=$(OUT)/8_eco3.odb TRIM_OUTPUT=$(OUT)/8_trim3.odb \
 	  $(OPENROAD) flow/scripts/trim.tcl
 
-FINISH_FROM = $(if $(filter 3,$(ECO_ROUNDS)),trim3,$(if $(filter 1,$(TRIM)),trim,$(ECO_LAST)))
+# A fourth round (ECO_ROUNDS = 4) places repeaters and delay buffers only
+# where the second trim still misses (eco_targets.tcl).
+eco4: trim3
+	$(STAGE) --stage eco4 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
+	  ECO_TARGET_SLEW_PS ECO_TARGET_FAR_UM ECO_TARGET_HOLD_PS ECO_TARGET_SETUP_GUARD_PS \
+	  --inputs $(OUT)/8_trim3.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_targets.tcl flow/scripts/eco_route.tcl \
+	    flow/scripts/eco.sh flow/scripts/extract.tcl \
+	  --outputs $(OUT)/8_eco4.odb -- env $(BACK_END) ECO_ROUND=4 ECO_REROUTE=nearby bash flow/scripts/eco.sh $(OPENROAD)
+
+FINISH_FROM = $(if $(filter 4,$(ECO_ROUNDS)),eco4,$(if $(filter 3,$(ECO_ROUNDS)),trim3,$(if $(filter 1,$(TRIM)),trim,$(ECO_LAST))))
 
 finish: $(FINISH_FROM)
 	$(STAGE) --stage finish --vars $(STAGE_VARS) ECO_ROUNDS TRIM \

@@ -2,14 +2,15 @@
 # eco.tcl : slew, hold and setup repair on the routed database
 # =============================================================================
 
-# A second round (ECO_ROUND = 2) starts from the first round's database, and
-# a third from the trimmed one.
+# A second round (ECO_ROUND = 2) starts from the first round's database, a
+# third from the trimmed one and a fourth from the second trim.
 set ::clock_tree_built 1
-set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {2 3} ? $::env(ECO_ROUND) : 1}]
-set input_db  [dict get {1 7_route.odb 2 8_eco.odb 3 8_trim.odb} $round]
-set output_db [dict get {1 8_eco.odb 2 8_eco2.odb 3 8_eco3.odb} $round]
+set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {2 3 4} ? $::env(ECO_ROUND) : 1}]
+set input_db  [dict get {1 7_route.odb 2 8_eco.odb 3 8_trim.odb 4 8_trim3.odb} $round]
+set output_db [dict get {1 8_eco.odb 2 8_eco2.odb 3 8_eco3.odb 4 8_eco4.odb} $round]
 set input_db  $::env(OUT)/$input_db
 set output_db $::env(OUT)/$output_db
+set unrouted_db [file rootname $output_db]_unrouted.odb
 source flow/scripts/load.tcl
 
 # A level with ECO_REPAIR set to 0 passes its routed database on unchanged.
@@ -154,29 +155,36 @@ puts "eco: $moved_clock_pins register clock pins moved to leaf nets"
 # Slew, setup and hold repair
 # -----------------------------------------------------------------------------
 
-# Setup comes before hold, because setup repair does not guard hold slack and
-# hold repair does guard setup slack. One tie cell drove 64 data pins at
-# 588 ps, so every tie load gets a cell of its own first.
-if {$round < 3} {
-  foreach tie_pin {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
-    repair_tie_fanout -separation 0 [lindex [get_lib_pins */$tie_pin] 0]
+# The fourth round only places buffers where sign-off's last misses are
+# (eco_targets.tcl), since the repair commands' estimates for new nets were
+# 30 ps better than their routes on zsc_eq (round 3).
+if {$round == 4} {
+  source flow/scripts/eco_targets.tcl
+} else {
+  # Setup comes before hold, because setup repair does not guard hold slack and
+  # hold repair does guard setup slack. One tie cell drove 64 data pins at
+  # 588 ps, so every tie load gets a cell of its own first.
+  if {$round < 3} {
+    foreach tie_pin {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+      repair_tie_fanout -separation 0 [lindex [get_lib_pins */$tie_pin] 0]
+    }
   }
-}
-# A second round repairs to a setup margin and with the slew margin of the
-# global route, because routing every net again moved zsc_eq's worst path
-# by 66 ps after a first round that had left it at 0.0.
-set setup_margin [dict get [list 1 0 2 [env_list ECO_SETUP_MARGIN_PS] 3 [env_list ECO_LAST_SETUP_MARGIN_PS]] $round]
-set slew_margin  [expr {$round > 1 ? $::env(SLEW_MARGIN_PCT) : 0}]
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -repair_tns $::env(REPAIR_TNS_PCT) \
-  -setup_margin $setup_margin -verbose
+  # A second round repairs to a setup margin and with the slew margin of the
+  # global route, because routing every net again moved zsc_eq's worst path
+  # by 66 ps after a first round that had left it at 0.0.
+  set setup_margin [dict get [list 1 0 2 [env_list ECO_SETUP_MARGIN_PS] 3 [env_list ECO_LAST_SETUP_MARGIN_PS]] $round]
+  set slew_margin  [expr {$round > 1 ? $::env(SLEW_MARGIN_PCT) : 0}]
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -repair_tns $::env(REPAIR_TNS_PCT) \
+    -setup_margin $setup_margin -verbose
 
-# The third round leaves hold to the trim that follows it. On zsc_eq, hold
-# repair to the 10 ps margin added 119 buffers and, with 110 new tie cells
-# and 184 flavor swaps counted as changes, sent 13,451 nets to the router,
-# which left 22,410 violations after its first pass.
-if {$round < 3} {
-  repair_hold
+  # The third round leaves hold to the trim that follows it. On zsc_eq, hold
+  # repair to the 10 ps margin added 119 buffers and, with 110 new tie cells
+  # and 184 flavor swaps counted as changes, sent 13,451 nets to the router,
+  # which left 22,410 violations after its first pass.
+  if {$round < 3} {
+    repair_hold
+  }
 }
 report_corner_slacks repaired
 
@@ -279,6 +287,13 @@ puts "eco: [array size touched] nets rerouted"
 # -----------------------------------------------------------------------------
 
 global_route -end_incremental
+set unguided 0
+foreach {name net} [array get touched] {
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unguided
+  }
+}
+puts "eco: $unguided rerouted nets without guides"
 
 # Fill goes back ahead of the detailed route, so that the router sees it.
 filler_placement $::env(FILL_CELL_LIST)
@@ -302,7 +317,16 @@ if {[env_list ECO_REROUTE] eq "all"} {
   }
   puts "eco: wires of $count nets removed"
 }
-detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+# The router can still stop on a pin without an access point (DRT-1231 at
+# the top, run 39, after its second pass). The unrouted database is kept so
+# that eco.sh can route it again in a new session, with the wires of the
+# named pins' cells and their neighbours removed as well (eco_route.tcl).
+write_db $unrouted_db
+if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1} error]} {
+  puts "eco: detailed route stopped ($error)"
+  exit 3
+}
+file delete $unrouted_db
 
 # -----------------------------------------------------------------------------
 # Result

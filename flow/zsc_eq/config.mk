@@ -70,7 +70,12 @@ export GRT_ITERATIONS    = 20
 # few paths, pins and ports left and routes only the nets that it touches,
 # and its trim also slows cells on paths under 6 ps of hold, because the
 # output registers' hold at FF read -1.1 ps in the flow where sign-off found
-# -3.4 ps (run 34).
-export ECO_ROUNDS          = 3
+# -3.4 ps (run 34). A fourth round only places repeaters and delay buffers
+# at the misses that remain. Its hold target is 4 ps, because sign-off read
+# the output hold at FF 3.0 ps below the flow (run 43), and an output keeps
+# 25 ps of setup slack at SS after its delay buffer.
+export ECO_ROUNDS          = 4
+export ECO_TARGET_HOLD_PS  = 4
+export ECO_TARGET_SETUP_GUARD_PS = 25
 export TRIM                = 1
 export TRIM_HOLD_TARGET_PS = 6

@@ -1,0 +1,149 @@
+# =============================================================================
+# eco_targets.tcl : buffers for the last slew, setup and hold misses
+# =============================================================================
+
+# Sourced by eco.tcl in its fourth round, on the routed and extracted
+# database. Each edit is one insert_buffer and is listed in the log.
+set target_slew_ps   [expr {[env_list ECO_TARGET_SLEW_PS] ne "" ? $::env(ECO_TARGET_SLEW_PS) : 290}]
+set target_far_um    [expr {[env_list ECO_TARGET_FAR_UM] ne "" ? $::env(ECO_TARGET_FAR_UM) : 15}]
+set target_hold_ps   [expr {[env_list ECO_TARGET_HOLD_PS] ne "" ? $::env(ECO_TARGET_HOLD_PS) : 3}]
+set setup_guard_ps   [expr {[env_list ECO_TARGET_SETUP_GUARD_PS] ne "" ? $::env(ECO_TARGET_SETUP_GUARD_PS) : 40}]
+set repeater_cell    BUFx6f_ASAP7_75t_L
+set hold_cell        BUFx2_ASAP7_75t_R
+set dbu              [$block getDbUnitsPerMicron]
+set edits            0
+
+proc pin_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc iterm_name {iterm} {
+  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}
+
+# Buffer for some loads of a net, at a fraction of the way from the driver
+# to their centroid
+proc buffer_loads {net loads fraction cell prefix} {
+  set driver [net_driver $net]
+  lassign [pin_location $driver] x0 y0
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    lassign [pin_location $load] lx ly
+    set x [expr {$x + $lx / [llength $loads]}]
+    set y [expr {$y + $ly / [llength $loads]}]
+  }
+  set dbu $::dbu
+  set bx [expr {($x0 + $fraction * ($x - $x0)) / $dbu}]
+  set by [expr {($y0 + $fraction * ($y - $y0)) / $dbu}]
+  incr ::edits
+  set name eco4_${prefix}_$::edits
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+    -load_pins [get_pins [lmap load $loads { iterm_name $load }]] \
+    -location [list $bx $by] -buffer_name $name -net_name ${name}_net
+  puts [format "eco: %s (%s) at %.1f %.1f drives %d loads of %s" $name $cell $bx $by [llength $loads] [$net getName]]
+}
+
+# -----------------------------------------------------------------------------
+# Slew
+# -----------------------------------------------------------------------------
+
+# A pin over the target slew at SS is fed through a repeater halfway along
+# its net, which then drives every load of that net.
+set_max_transition $target_slew_ps [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slew_nets {}
+foreach line [split $text \n] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK" || [net_driver $net] eq "NULL" || [$net getName] in $slew_nets} continue
+  lappend slew_nets [$net getName]
+}
+foreach name $slew_nets {
+  set net [$block findNet $name]
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  buffer_loads $net $loads 0.5 $repeater_cell slew
+}
+
+# -----------------------------------------------------------------------------
+# Setup
+# -----------------------------------------------------------------------------
+
+# On each path that misses setup at SS, a net whose loads on the path lie
+# more than target_far_um from its driver gets a repeater near those far
+# loads, so that the long wire carries one input pin instead of all of them.
+set setup_nets {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "input"} continue
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getName] in $setup_nets} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    lassign [pin_location $driver] x0 y0
+    set far {}
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      lassign [pin_location $load] x y
+      if {abs($x - $x0) + abs($y - $y0) > $target_far_um * $dbu} {
+        lappend far $load
+      }
+    }
+    if {[llength $far] < 2 || $iterm ni $far} continue
+    lappend setup_nets [$net getName] $far
+  }
+}
+foreach {name far} $setup_nets {
+  buffer_loads [$block findNet $name] $far 0.8 $repeater_cell setup
+}
+
+# -----------------------------------------------------------------------------
+# Hold
+# -----------------------------------------------------------------------------
+
+# An endpoint under the hold target at any corner gets a delay buffer at its
+# pin, or at the input of the buffer that drives it if it is an output port,
+# as long as that pin keeps setup_guard_ps of setup slack at SS.
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $target_hold_ps -group_path_count 200 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  if {[$pin is_top_level_port]} {
+    set driver [net_driver [[$block findBTerm [get_full_name $pin]] getNet]]
+    if {$driver eq "NULL" || [llength [lmap iterm [[$driver getInst] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]] != 1} {
+      puts "eco: no delay buffer for [get_full_name $pin], its driver has more than one input"
+      continue
+    }
+    set load [lindex [lmap iterm [[$driver getInst] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0]
+  } else {
+    set load [$block findITerm [get_full_name $pin]]
+  }
+  set name [iterm_name $load]
+  if {$name in $hold_pins} continue
+  set setup_slack [get_property [get_pins $name] slack_max]
+  if {$setup_slack < $setup_guard_ps} {
+    puts [format "eco: no delay buffer for %s, its setup slack is %.1f ps" $name $setup_slack]
+    continue
+  }
+  lappend hold_pins $name
+}
+foreach name $hold_pins {
+  set load [$block findITerm $name]
+  buffer_loads [$load getNet] [list $load] 0.95 $hold_cell hold
+}
+puts "eco: [llength $slew_nets] slew, [expr {[llength $setup_nets] / 2}] setup and [llength $hold_pins] hold buffers"
