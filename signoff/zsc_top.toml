@@ -2,7 +2,7 @@
 # zsc_top.toml : top-level sign-off configuration
 # ============================================================================
 
-include  = "signoff/zsc_top.limits.toml"
+include  = ["signoff/zsc_top.limits.toml", "signoff/zsc_top_bumps.toml"]
 design   = "designs/zsc_top.json"
 patience = 3
 
