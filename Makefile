@@ -52,7 +52,10 @@ lane-signoff: lane-gds
 eq-signoff: eq-gds
 	$(SIGNOFF) signoff/zsc_eq.toml --out build/signoff/zsc_eq
 
+# The IR check's bump points stand on the routed top's M9 straps, so they are
+# written again from its DEF; a change shows in the committed file.
 top-signoff: top-gds lane-signoff eq-signoff
+	python3 scripts/bump_sources.py --def build/zsc_top/final.def --out signoff/zsc_top_bumps.toml
 	$(SIGNOFF) signoff/zsc_top.toml --out build/signoff/zsc_top
 
 signoff: top-signoff own

@@ -142,6 +142,14 @@ foreach net [$block getNets] {
       }
     }
     if {$nearest eq ""} continue
+
+    # A leaf over 50 um away only lengthens the register's clock wire: the top's
+    # u_sout/data_q[0][127] moved 119.3 um and read 138.7 ps at TT (run 46).
+    if {$best > 50 * [$block getDbUnitsPerMicron]} {
+      puts [format "eco: %s (%.1f ps) stays, its nearest leaf net is %.1f um away" [get_full_name $pin] $slew \
+        [expr {$best / double([$block getDbUnitsPerMicron])}]]
+      continue
+    }
     $iterm disconnect
     $iterm connect $nearest
     incr moved_clock_pins

@@ -132,6 +132,10 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $target_hold_ps -
     set load [lindex [lmap iterm [[$driver getInst] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0]
   } else {
     set load [$block findITerm [get_full_name $pin]]
+    if {$load eq "NULL" || ![$load isInputSignal] || ![[[$load getInst] getMaster] isSequential]} {
+      puts "eco: no delay buffer for [get_full_name $pin], which is not a register input"
+      continue
+    }
   }
   set name [iterm_name $load]
   if {$name in $hold_pins} continue
@@ -147,3 +151,27 @@ foreach name $hold_pins {
   buffer_loads [$load getNet] [list $load] 0.95 $hold_cell hold
 }
 puts "eco: [llength $slew_nets] slew, [expr {[llength $setup_nets] / 2}] setup and [llength $hold_pins] hold buffers"
+
+# Connections of the new buffers
+# Each net at a new buffer must have exactly one driver. On zsc_eq (run 44)
+# a delay buffer asked for a clock-gating check's pin left the gate's driver
+# on the buffer's output net and its other load undriven.
+proc driver_count {net} {
+  set count [llength [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+foreach inst [$block getInsts] {
+  if {![string match eco4_* [$inst getName]]} continue
+  foreach pin {A Y} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [driver_count $net] != 1} {
+      error "eco: [$inst getName]/$pin is on a net without exactly one driver"
+    }
+  }
+}
