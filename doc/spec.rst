@@ -514,11 +514,11 @@ partition ring             2.16 um each side     unchanged             M5 and M6
 west channel               11.232 um             9.504 um              at most 12 um, at least 8 um in B
 east channel               10.368 um             8.640 um              as the west channel
 horizontal channel         11.232 um             11.232 um             rows unchanged
-margins (W, S, N, E)       12.1, 17.3, 20.1,     12.1, 17.3, 20.1,     east margin takes the rest
-                           41.4 um               6.6 um
-strip                      none                  38.232 um             0.06 x 636.660 um, up to 708 sites
-die                        636.660 x 424.440 um  598.428 x 424.440 um  base 1.5:1 from the east margin
-die area                   0.2702 mm2            0.2540 mm2
+margins (W, S, N, E)       24.2, 17.3, 27.9,     24.2, 17.3, 27.9,     east margin takes the rest
+                           41.0 um               5.6 um
+strip                      none                  38.934 um             0.06 x 648.432 um, up to 721 sites
+die                        648.432 x 432.270 um  609.498 x 432.270 um  base 1.5:1 from the east margin
+die area                   0.2803 mm2            0.2635 mm2
 ========================== ===================== ===================== ====================================
 
 The partitions' lower-left corners are given in the following table, in um
@@ -527,15 +527,19 @@ and in steps of the 1.728 um grid.
 ========== ============ ============================ ============================
 Instance   Orientation  Base x, y                    Revision B x, y
 ========== ============ ============================ ============================
-u_lane0    R0           12.096 (7), 214.272 (124)    12.096 (7), 214.272
-u_eq       R0           209.088 (121), 214.272       207.360 (120), 214.272
-u_lane1    MY           409.536 (237), 214.272       406.080 (235), 214.272
-u_lane2    R0           12.096 (7), 17.280 (10)      12.096 (7), 17.280
-u_lane3    MY           409.536 (237), 17.280        406.080 (235), 17.280
+u_lane0    R0           24.192 (14), 214.272 (124)   24.192 (14), 214.272
+u_eq       R0           221.184 (128), 214.272       219.456 (127), 214.272
+u_lane1    MY           421.632 (244), 214.272       418.176 (242), 214.272
+u_lane2    R0           24.192 (14), 17.280 (10)     24.192 (14), 17.280
+u_lane3    MY           421.632 (244), 17.280        418.176 (242), 17.280
 ========== ============ ============================ ============================
 
-The base east margin is set so that Revision B keeps 6.6 um east of u_lane1
-and u_lane3 with channels of at least 8 um. With the 32 um of the first
+The base east margin is set so that Revision B keeps 5.6 um east of u_lane1
+and u_lane3 with channels of at least 8 um. The west margin is 24.2 um
+because the ``sout_`` stage (about 945 um2 of cells) filled the first
+12.1 um margin beside u_lane2, whose obstruction leaves no way into the
+margin from the east below M7, and its input wires detoured by up to 500 um
+(runs/runs.rst, section 3.14). With the 32 um of the first
 floorplans the strip would have left nothing. In Revision B the ``tr_`` stages
 no longer fit in the east margin, so they are placed again in the east end
 of the horizontal channel and the east vertical channel, within the 500 ps

@@ -26,7 +26,7 @@ set channel_limit       12.0
 # Margins of the base outline (west, south, north, east), as the
 # specification's outline table (section 7.1) gives them to 0.1 um.
 # Revision B passes its own in MARGINS.
-set margin_targets {12.1 17.3 20.1 41.4}
+set margin_targets {24.2 17.3 27.9 41.0}
 if {[info exists ::env(MARGINS)]} {
     set margin_targets $::env(MARGINS)
 }

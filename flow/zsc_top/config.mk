@@ -68,13 +68,15 @@ export CLOCK_GATE_CELL  = ICGx2_ASAP7_75t_SL
 # -----------------------------------------------------------------------------
 
 # Margins are west, south, north and east. The east margin holds the tr_
-# boundary registers. It is 41 um so that Revision B, 38.23 um narrower,
-# still leaves 6.6 um east of u_lane1 with its channels at 9.5 and 8.6 um
-# (specification section 7.1).
+# boundary registers. It is 41 um so that Revision B, 38.93 um narrower,
+# still leaves 5.6 um east of u_lane1 with its channels at 9.5 and 8.6 um
+# (specification section 7.1). The west margin is 24 um, because the sout_
+# stage filled a 12 um margin and its input wires detoured around u_lane2
+# (run 39: 1,233 CUGR overflow; run 45: 84).
 export FLOORPLAN_SCRIPT = flow/scripts/floorplan_top.tcl
 export PDN_SCRIPT       = flow/scripts/pdn_top.tcl
 export CHANNEL_WIDTH    = 12
-export DIE_MARGINS      = 12 16 16 41
+export DIE_MARGINS      = 24 16 16 41
 export PIN_RULES        = sout_data:west:halves sout_*:west sin_data:west:halves sin_*:west \
                           tr_in_data:east:halves tr_out_data:east:halves tr_*:east \
                           ahb_h[a-q]*:north ahb_hreadyout:north \
