@@ -4,18 +4,18 @@ zsc_eq,bench_idle_to_ns,2838
 zsc_eq,bench_round_cycles,27359
 zsc_eq,bench_workload_from_ns,2725
 zsc_eq,bench_workload_to_ns,141255
-zsc_eq,cell_area_um2,7043.34
+zsc_eq,cell_area_um2,7044.36
 zsc_eq,core_area_um2,34506.8
 zsc_eq,die_area_um2,36130.4
 zsc_eq,excepted_endpoints,0
 zsc_eq,exceptions,2
-zsc_eq,hold_slack_ns,-0.00177
+zsc_eq,hold_slack_ns,0.001416
 zsc_eq,period_ns,0.909
-zsc_eq,power_mw,62.9502
-zsc_eq,setup_slack_ns,-0.01344
+zsc_eq,power_mw,62.9491
+zsc_eq,setup_slack_ns,0.003722
 zsc_eq,synth_cells,43482
 zsc_eq,timed_endpoints,25980
-zsc_eq,wire_length_um,545482
+zsc_eq,wire_length_um,545395
 zsc_lane,bench_idle_from_ns,111
 zsc_lane,bench_idle_to_ns,2838
 zsc_lane,bench_round_cycles,27359
