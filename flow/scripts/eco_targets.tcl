@@ -154,8 +154,9 @@ puts "eco: [llength $slew_nets] slew, [expr {[llength $setup_nets] / 2}] setup a
 
 # Connections of the new buffers
 # Each net at a new buffer must have exactly one driver. On zsc_eq (run 44)
-# a delay buffer asked for a clock-gating check's pin left the gate's driver
-# on the buffer's output net and its other load undriven.
+# a delay buffer asked for a pin on net _1627_ left the net's driver on the
+# buffer's output net and the gate _2172_ undriven; which endpoint was asked
+# for, and why insert_buffer did so, was not found.
 proc driver_count {net} {
   set count [llength [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]]
   foreach bterm [$net getBTerms] {
