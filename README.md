@@ -96,7 +96,7 @@ commit fead92d, and run 48 is run 45's route with the ECO stage of commit
 the command line and its route at the configured 8, and run 45's own
 finish took ECO_REPAIR = 0 on the command line. CI (`.ci/run` from a clean
 clone with an empty HOME) passed on commit 5f19096 in 20 minutes; the
-commits after it change records only (README, runs/, signoff/pending).
+commits after it change records (README, runs/, signoff/pending) and one comment in flow/scripts/eco_targets.tcl; CI has not run on them.
 
 ## Documents
 
