@@ -4,7 +4,7 @@
 
 .PHONY: own own-bad
 
-own: own-gls own-flat own-layout own-ir own-power
+own: own-gls own-flat own-layout own-ir own-top-ir own-power
 own-bad: own-gls-bad own-layout-bad own-power-bad
 
 # =============================================================================
@@ -81,6 +81,13 @@ own-layout:
 own-ir:
 	python3 scripts/ir_share.py $(IR_RUNS)
 
+# The top's grid with each partition's current spread over the vias on its
+# supply pins. TOP_DEF= and TOP_POWER= give another routed top and its table.
+.PHONY: own-top-ir
+own-top-ir:
+	python3 scripts/top_grid_ir.py --def $(or $(TOP_DEF),build/zsc_top/final.def) \
+	  --power $(or $(TOP_POWER),build/signoff/zsc_top/power/instances.tsv)
+
 # -----------------------------------------------------------------------------
 # Bad cases of the flat timing, layout and IR scripts
 # -----------------------------------------------------------------------------
@@ -93,6 +100,7 @@ define own_expect_failure
 endef
 
 OWN_IR_CASE = tests/cases/ir_over_share
+TOP_IR_CASE = tests/cases/top_ir_no_bumps
 
 own-layout-bad:
 	@mkdir -p $(OWN_BAD)
@@ -112,6 +120,10 @@ own-layout-bad:
 	$(call own_expect_failure,ir_no_figure,\
 	  python3 scripts/ir_share.py zsc_lane=tests/cases/ir_no_figure/zsc_lane zsc_eq=$(OWN_IR_CASE)/zsc_eq zsc_top=$(OWN_IR_CASE)/zsc_top,\
 	  ^IR FAIL +zsc_lane .*no figure for VDD)
+	$(call own_expect_failure,top_ir_no_bumps,\
+	  python3 scripts/top_grid_ir.py --def $(TOP_IR_CASE)/case.def --lef $(TOP_IR_CASE)/case.lef \
+	  --power $(TOP_IR_CASE)/instances.tsv --ir-run $(TOP_IR_CASE) --bumps $(TOP_IR_CASE)/bumps.toml,\
+	  ^IR FAIL top_ir_case/VDD 2 of 2 source points .* land on no VDD wire)
 
 # =============================================================================
 # Idle power

@@ -120,14 +120,15 @@ commits after it change records (README, runs/, signoff/pending) and one comment
 | constraints/ | SDC of each level, by clock and interface, both modes |
 | flow/ | Synthesis settings and the Tcl stages after synthesis |
 | designs/, signoff/ | Sign-off configuration of each level, locked limits and open items |
-| scripts/ | Stage hashing, floorplan check, congestion map and the project's own checks (scan shift, four-state reset, flat timing, layout figures, IR shares, idle power) |
+| scripts/ | Stage hashing, floorplan check, congestion map and the project's own checks (scan shift, four-state reset, flat timing, layout figures, IR shares, the top's grid IR, idle power) |
 | runs/ | Run table, run records, layout pictures and report excerpts |
 
 ## Tools
 
 The project needs the installed OpenROAD-flow-scripts with the ASAP7
 platform, Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus
-Verilog, Python 3 with pytest, and `signoff`, the sign-off command of this
+Verilog, Python 3 with pytest (and numpy and scipy for the top's grid IR
+estimate, `make own-top-ir`), and `signoff`, the sign-off command of this
 machine, which judges every level. Only its SIGNOFF PASS counts as signed
 off; the project's own checks (`make own`) stand beside it and replace none
 of its checks.
