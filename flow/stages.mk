@@ -154,14 +154,23 @@ trim3: eco3
 
 # A fourth round (ECO_ROUNDS = 4) places repeaters and delay buffers only
 # where the second trim still misses (eco_targets.tcl).
-eco4: trim3
+#
+# With ECO_TARGETS = 1 and fewer rounds (the top), the fourth round follows
+# the last stage that the level runs, and eco_drive.tcl first gives weak
+# buffers on slow wires a strong cell (ECO_DRIVE_SLEW_PS).
+ECO4_FROM  = $(if $(filter 4,$(ECO_ROUNDS)),trim3,$(if $(filter 1,$(TRIM)),trim,$(ECO_LAST)))
+ECO_DRIVE  = $(if $(ECO_DRIVE_SLEW_PS),1)
+
+eco4: $(ECO4_FROM)
 	$(STAGE) --stage eco4 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
 	  ECO_TARGET_SLEW_PS ECO_TARGET_FAR_UM ECO_TARGET_HOLD_PS ECO_TARGET_SETUP_GUARD_PS \
-	  --inputs $(OUT)/8_trim3.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_targets.tcl flow/scripts/eco_route.tcl \
-	    flow/scripts/eco.sh flow/scripts/extract.tcl \
-	  --outputs $(OUT)/8_eco4.odb -- env $(BACK_END) ECO_ROUND=4 ECO_REROUTE=nearby bash flow/scripts/eco.sh $(OPENROAD)
+	  $(if $(ECO_DRIVE),ECO_DRIVE_SLEW_PS) \
+	  --inputs $(OUT)/8_$(ECO4_FROM).odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_targets.tcl flow/scripts/eco_route.tcl \
+	    flow/scripts/eco.sh flow/scripts/extract.tcl $(if $(ECO_DRIVE),flow/scripts/eco_drive.tcl) \
+	  --outputs $(OUT)/8_eco4.odb -- env $(BACK_END) ECO_ROUND=4 ECO_REROUTE=nearby \
+	    $(if $(filter-out trim3,$(ECO4_FROM)),ECO_INPUT=8_$(ECO4_FROM).odb) bash flow/scripts/eco.sh $(OPENROAD)
 
-FINISH_FROM = $(if $(filter 4,$(ECO_ROUNDS)),eco4,$(if $(filter 3,$(ECO_ROUNDS)),trim3,$(if $(filter 1,$(TRIM)),trim,$(ECO_LAST))))
+FINISH_FROM = $(if $(filter 4,$(ECO_ROUNDS))$(filter 1,$(ECO_TARGETS)),eco4,$(if $(filter 3,$(ECO_ROUNDS)),trim3,$(if $(filter 1,$(TRIM)),trim,$(ECO_LAST))))
 
 finish: $(FINISH_FROM)
 	$(STAGE) --stage finish --vars $(STAGE_VARS) ECO_ROUNDS TRIM \

@@ -8,6 +8,11 @@ set ::clock_tree_built 1
 set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {2 3 4} ? $::env(ECO_ROUND) : 1}]
 set input_db  [dict get {1 7_route.odb 2 8_eco.odb 3 8_trim.odb 4 8_trim3.odb} $round]
 set output_db [dict get {1 8_eco.odb 2 8_eco2.odb 3 8_eco3.odb 4 8_eco4.odb} $round]
+# ECO_INPUT names another input of the fourth round: the top runs it on its
+# first round's database (ECO_TARGETS = 1).
+if {$round == 4 && [info exists ::env(ECO_INPUT)]} {
+  set input_db $::env(ECO_INPUT)
+}
 set input_db  $::env(OUT)/$input_db
 set output_db $::env(OUT)/$output_db
 set unrouted_db [file rootname $output_db]_unrouted.odb
@@ -167,6 +172,9 @@ puts "eco: $moved_clock_pins register clock pins moved to leaf nets"
 # (eco_targets.tcl), since the repair commands' estimates for new nets were
 # 30 ps better than their routes on zsc_eq (round 3).
 if {$round == 4} {
+  if {[env_list ECO_DRIVE_SLEW_PS] ne ""} {
+    source flow/scripts/eco_drive.tcl
+  }
   source flow/scripts/eco_targets.tcl
 } else {
   # Setup comes before hold, because setup repair does not guard hold slack and

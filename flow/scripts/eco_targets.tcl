@@ -13,6 +13,23 @@ set hold_cell        BUFx2_ASAP7_75t_R
 set dbu              [$block getDbUnitsPerMicron]
 set edits            0
 
+# Timing names carry plain brackets and the database's are escaped.
+proc find_iterm {name} {
+  set iterm [$::block findITerm $name]
+  if {$iterm eq "NULL"} {
+    set iterm [$::block findITerm [string map {[ \\[ ] \\]} $name]]
+  }
+  return $iterm
+}
+
+proc find_bterm {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [$::block findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
+  return $bterm
+}
+
 proc pin_location {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
@@ -28,7 +45,7 @@ proc net_driver {net} {
 }
 
 proc iterm_name {iterm} {
-  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  string map {\\ {}} [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
 }
 
 # Buffer for some loads of a net, at a fraction of the way from the driver
@@ -55,6 +72,46 @@ proc buffer_loads {net loads fraction cell prefix} {
 }
 
 # -----------------------------------------------------------------------------
+# Hold
+# -----------------------------------------------------------------------------
+
+# An endpoint under the hold target at any corner gets a delay buffer at its
+# pin, or at the input of the buffer that drives it if it is an output port,
+# as long as that pin keeps setup_guard_ps of setup slack at SS. The
+# endpoints are chosen before any edit and buffered after the others, and
+# are taken from the paths before any slack query, which can free the paths:
+# OpenSTA stopped in its graph (top, run 49, after some 440 edits) and in
+# sta::Path::vertex (zsc_eq) when the query stood inside the loop.
+set hold_ends [lmap path_end [find_timing_paths -path_delay min -slack_max $target_hold_ps -group_path_count 200 -endpoint_path_count 1] {
+  $path_end pin
+}]
+set hold_pins {}
+foreach pin $hold_ends {
+  if {[$pin is_top_level_port]} {
+    set driver [net_driver [[find_bterm [get_full_name $pin]] getNet]]
+    if {$driver eq "NULL" || [llength [lmap iterm [[$driver getInst] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]] != 1} {
+      puts "eco: no delay buffer for [get_full_name $pin], its driver has more than one input"
+      continue
+    }
+    set load [lindex [lmap iterm [[$driver getInst] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0]
+  } else {
+    set load [find_iterm [get_full_name $pin]]
+    if {$load eq "NULL" || ![$load isInputSignal] || ![[[$load getInst] getMaster] isSequential]} {
+      puts "eco: no delay buffer for [get_full_name $pin], which is not a register input"
+      continue
+    }
+  }
+  set name [iterm_name $load]
+  if {$name in $hold_pins} continue
+  set setup_slack [get_property [get_pins $name] slack_max]
+  if {$setup_slack < $setup_guard_ps} {
+    puts [format "eco: no delay buffer for %s, its setup slack is %.1f ps" $name $setup_slack]
+    continue
+  }
+  lappend hold_pins $name
+}
+
+# -----------------------------------------------------------------------------
 # Slew
 # -----------------------------------------------------------------------------
 
@@ -67,7 +124,7 @@ set text [sta::redirect_string_end]
 set slew_nets {}
 foreach line [split $text \n] {
   if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
-  set iterm [$block findITerm $pin]
+  set iterm [find_iterm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
   set net [$iterm getNet]
   if {[$net getSigType] eq "CLOCK" || [net_driver $net] eq "NULL" || [$net getName] in $slew_nets} continue
@@ -90,7 +147,7 @@ set setup_nets {}
 foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
   foreach pin [[$path_end path] pins] {
     if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "input"} continue
-    set iterm [$block findITerm [get_full_name $pin]]
+    set iterm [find_iterm [get_full_name $pin]]
     if {$iterm eq "NULL"} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getName] in $setup_nets} continue
@@ -113,41 +170,9 @@ foreach {name far} $setup_nets {
   buffer_loads [$block findNet $name] $far 0.8 $repeater_cell setup
 }
 
-# -----------------------------------------------------------------------------
-# Hold
-# -----------------------------------------------------------------------------
-
-# An endpoint under the hold target at any corner gets a delay buffer at its
-# pin, or at the input of the buffer that drives it if it is an output port,
-# as long as that pin keeps setup_guard_ps of setup slack at SS.
-set hold_pins {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $target_hold_ps -group_path_count 200 -endpoint_path_count 1] {
-  set pin [$path_end pin]
-  if {[$pin is_top_level_port]} {
-    set driver [net_driver [[$block findBTerm [get_full_name $pin]] getNet]]
-    if {$driver eq "NULL" || [llength [lmap iterm [[$driver getInst] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]] != 1} {
-      puts "eco: no delay buffer for [get_full_name $pin], its driver has more than one input"
-      continue
-    }
-    set load [lindex [lmap iterm [[$driver getInst] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0]
-  } else {
-    set load [$block findITerm [get_full_name $pin]]
-    if {$load eq "NULL" || ![$load isInputSignal] || ![[[$load getInst] getMaster] isSequential]} {
-      puts "eco: no delay buffer for [get_full_name $pin], which is not a register input"
-      continue
-    }
-  }
-  set name [iterm_name $load]
-  if {$name in $hold_pins} continue
-  set setup_slack [get_property [get_pins $name] slack_max]
-  if {$setup_slack < $setup_guard_ps} {
-    puts [format "eco: no delay buffer for %s, its setup slack is %.1f ps" $name $setup_slack]
-    continue
-  }
-  lappend hold_pins $name
-}
+# Delay buffers
 foreach name $hold_pins {
-  set load [$block findITerm $name]
+  set load [find_iterm $name]
   buffer_loads [$load getNet] [list $load] 0.95 $hold_cell hold
 }
 puts "eco: [llength $slew_nets] slew, [expr {[llength $setup_nets] / 2}] setup and [llength $hold_pins] hold buffers"

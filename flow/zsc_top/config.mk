@@ -161,3 +161,13 @@ export DRT_END_ITER     = 30
 export ECO_REPAIR       = 1
 export ECO_REROUTE      = nearby
 export GRT_ITERATIONS    = 2
+
+# A fourth round on the first one's database (eco_drive.tcl, then
+# eco_targets.tcl). Run 48's worst setup paths crossed a partition on wires
+# that the first round had given to BUFx2 cells (446 and 563 ps a stage at
+# SS), so each weak buffer whose net carries a pin over 150 ps of slew on a
+# failing path, or over the 290 ps target on any path, takes BUFx16f.
+export ECO_TARGETS       = 1
+export ECO_DRIVE_SLEW_PS = 150
+export ECO_TARGET_HOLD_PS        = 4
+export ECO_TARGET_SETUP_GUARD_PS = 25
