@@ -49,6 +49,15 @@ if {$mode eq "func"} {
     # Functional mode holds scan shift and the reset bypass off.
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
+
+    # With scan_en at 0 every scan flop's SE pin is 0, so SI is never
+    # sampled, but the kit's scan flops also carry SI setup and hold checks
+    # without an SE condition. Their scan inputs get a false path here and
+    # are timed in shift mode; make own-scan-enable checks the SE pins.
+    set func_scan_data [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SI"]
+    if {[llength $func_scan_data] > 0} {
+        set_false_path -to $func_scan_data
+    }
 } elseif {$mode eq "shift"} {
     # Shift mode selects the scan inputs, opens every clock gate and
     # bypasses the reset synchronizers.

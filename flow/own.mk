@@ -4,7 +4,7 @@
 
 .PHONY: own own-bad
 
-own: own-gls own-flat own-layout own-ir own-top-ir own-power
+own: own-gls own-flat own-layout own-ir own-top-ir own-scan-enable own-power
 own-bad: own-gls-bad own-layout-bad own-power-bad
 
 # =============================================================================
@@ -83,10 +83,15 @@ own-ir:
 
 # The top's grid with each partition's current spread over the vias on its
 # supply pins. TOP_DEF= and TOP_POWER= give another routed top and its table.
-.PHONY: own-top-ir
+.PHONY: own-top-ir own-scan-enable
 own-top-ir:
 	python3 scripts/top_grid_ir.py --def $(or $(TOP_DEF),build/zsc_top/final.def) \
 	  --power $(or $(TOP_POWER),build/signoff/zsc_top/power/instances.tsv)
+
+# Functional mode's false path to the scan inputs holds while every scan
+# flop's SE pin is 0 under that mode's case analysis.
+own-scan-enable:
+	$(OWN_STA) scripts/scan_enable.tcl
 
 # -----------------------------------------------------------------------------
 # Bad cases of the flat timing, layout and IR scripts
@@ -94,13 +99,14 @@ own-top-ir:
 
 # Each case must fail, and for its own fault: the log must hold the line given.
 define own_expect_failure
-	@$(2) > $(OWN_BAD)/$(1).log 2>&1; status=$$?; grep -E '^(FLAT|LAYOUT|IR) ' $(OWN_BAD)/$(1).log; \
+	@$(2) > $(OWN_BAD)/$(1).log 2>&1; status=$$?; grep -E '^(FLAT|LAYOUT|IR|SCAN) ' $(OWN_BAD)/$(1).log; \
 	if [ $$status -eq 0 ]; then echo "$(1): a bad case passed"; exit 1; fi; \
 	grep -q -E '$(strip $(3))' $(OWN_BAD)/$(1).log || { echo "$(1): failed without the expected line"; exit 1; }
 endef
 
 OWN_IR_CASE = tests/cases/ir_over_share
 TOP_IR_CASE = tests/cases/top_ir_no_bumps
+SCAN_CASE   = tests/cases/scan_enable_free
 
 own-layout-bad:
 	@mkdir -p $(OWN_BAD)
@@ -120,6 +126,9 @@ own-layout-bad:
 	$(call own_expect_failure,ir_no_figure,\
 	  python3 scripts/ir_share.py zsc_lane=tests/cases/ir_no_figure/zsc_lane zsc_eq=$(OWN_IR_CASE)/zsc_eq zsc_top=$(OWN_IR_CASE)/zsc_top,\
 	  ^IR FAIL +zsc_lane .*no figure for VDD)
+	$(call own_expect_failure,scan_enable_free,\
+	  SCAN_DESIGN=case_top SCAN_NETLIST=$(SCAN_CASE)/case.v SCAN_SDC=$(SCAN_CASE)/case.sdc $(OWN_STA) scripts/scan_enable.tcl,\
+	  ^SCAN FAIL +func/SE +1 of 2 .*free/SE)
 	$(call own_expect_failure,top_ir_no_bumps,\
 	  python3 scripts/top_grid_ir.py --def $(TOP_IR_CASE)/case.def --lef $(TOP_IR_CASE)/case.lef \
 	  --power $(TOP_IR_CASE)/instances.tsv --ir-run $(TOP_IR_CASE) --bumps $(TOP_IR_CASE)/bumps.toml,\

@@ -22,39 +22,44 @@ margins, the west margin 24 um wide).
 
 The design is **not signed off** as a whole. Both partitions are signed
 off: zsc_lane's run 35 and zsc_eq's run 47 each passed a whole
-`signoff run` (SIGNOFF PASS, 27 checks each, figures in runs/signoff.csv).
-The top is not: its best routed layout (run 48) routes clean and passes
-LVS, hold and levels, but misses setup, slew, clock and IR limits, listed
-with their figures in `signoff/pending`. Run 48 was judged with
-`signoff run --only` on the checks that the layout decides (no drc,
-benches, coverage or mutants, not recorded); the top's last whole run is
-run 46's (SIGNOFF OPEN, figures in runs/signoff.csv).
+`signoff run` (SIGNOFF PASS, 27 checks each, figures in runs/signoff.csv),
+and zsc_eq's last ECO round, rebuilt with the committed flow (run 50),
+gives run 47's database byte for byte. zsc_lane's run 35 does not rebuild
+exactly: its first ECO round predates the rule that moves a slow register
+clock pin to a leaf net, and with the committed flow that round moves two
+pins and changes 257 cells instead of 267; the rebuilt lane (run 51) was
+not finished or judged in this session. The top is not signed off: its best routed
+layout (run 49) routes clean and passes LVS, hold and levels in a whole
+sign-off run (SIGNOFF OPEN, 24 checks passed, every failure on a pending
+row), but misses setup, slew, capacitance,
+clock and IR limits, listed with their figures in `signoff/pending`.
 
-What changed with runs 43 to 48 (runs/runs.rst, section 3.14):
+What changed with runs 49 and 50 (runs/runs.rst, section 3.15):
 
-- A fourth ECO round places one buffer at each of the last misses (a
-  repeater on a slow or far net, a delay buffer at a register or output
-  under the hold target) and routes only the nets that it touches. It took
-  zsc_eq from SIGNOFF OPEN (setup -13.4 ps, output hold -1.8 ps, 2 slew
-  pins) to SIGNOFF PASS. Its first version (run 44) put a delay buffer at a
-  gate's pin and broke the netlist, which sign-off's structure and equiv
-  checks found; the round now takes only register and output pins and stops
-  unless every net at a new buffer has one driver.
-- When the ECO's router stops with DRT-1231 (a pin without access), the
-  stage routes again in a new session with the wires around that pin
-  removed. The top's ECO on run 39 (run 46) completed that way, but its
-  result is worse at setup than run 39 (-973.5 ps, a scan connection across
-  the die), so run 46 is recorded and not kept.
-- The top's IR check is fed at bump sites on a 50 um grid, as the
-  specification plans, instead of at every M9 strap: 3.6 to 5.0% (runs 46
-  and 48) instead of 2.6% (run 39).
-- The top's west margin is 24 um instead of 12 um (run 45), because the
-  stream-out stage filled the narrow margin and its input wires detoured by
-  up to 500 um. Global-route overflow fell from 1,233 to 84, and the
-  unrepaired route's TNS from -42,600 to -14,584 ps. With the ECO stage on
-  it (run 48) the top routes with no violation.
+- The fourth ECO round now runs on the top after its first one. It gives
+  weak buffers on slow wires the strongest buffer cell (120 on run 48),
+  finds bused names, which it had skipped because the database escapes
+  their brackets, and no longer queries slack inside a loop over found
+  paths, which crashed OpenSTA. Setup at SS went from -667.2 ps (run 48)
+  to -488.9 ps, and from -31.6 to -18.4 ns in all.
+- The repeaters that the round places halfway along a net end up at a
+  partition's edge when the net crosses a partition, so the top's long
+  wires stay long (135 slew pins, 18 capacitance pins). The top needs
+  repeater sites planned at placement.
+- The IR check places each partition's whole current at one node at its
+  centre (5.01% on VSS). The project's own solve of the top's grid with
+  the partitions' currents spread over their supply vias
+  (`make own-top-ir`) stands in and reads 2.35%, worst on margin rails
+  whose rows end inside a partition's grid halo, short of the last strap.
+- Functional mode no longer times the scan inputs: the kit's scan flops
+  carry SI checks without an SE condition, and `make own-scan-enable`
+  shows every scan flop's SE pin at 0 in that mode. Run 49's whole run
+  was judged before this change, and its worst path is such a scan
+  connection (-488.9 ps); judged again with `--only` under the new SDC,
+  its worst setup path is -229.4 ps, on the AHB-Lite address into the
+  microcode store.
 
-RTL freeze is **declared at commit fead92d**. Runs 39 to 48 were built on
+RTL freeze is **declared at commit fead92d**. Runs 39 to 50 were built on
 that RTL, and none of their failures calls for an RTL change; coverage is
 99.87% of lines and 98.95% of branches with no exclusion. A later RTL change
 needs a reason from a report, a review or a failing test. The top's outline
@@ -64,24 +69,24 @@ changed with its west margin (specification section 7.1, both revisions).
 |---|---|---|---|
 | zsc_lane | run 35: routed, two ECO rounds, trim, GDS | whole: **PASS**, 27 checks | none; setup +5.1 ps at SS and hold +0.8 ps at FF are thin |
 | zsc_eq | run 47: routed, four ECO rounds, two trims, GDS | whole: **PASS**, 27 checks | none; setup +3.7 ps at SS and output hold +1.4 ps at FF are thin |
-| zsc_top | run 48: west margin 24 um, routed, ECO, GDS | `--only` the layout checks: FAIL, 11 pass (routing, LVS and levels fail only on pending rows written for run 45); last whole run: run 46, OPEN, 22 pass | setup -667.2 ps at SS (a scan connection across the die), 159 slew pins, port skew 71.1 ps, clock slew 148 ps, IR 5.01% with bump sites; hold met |
+| zsc_top | run 49: west margin 24 um, routed, two ECO rounds, GDS | whole: OPEN, 24 pass | setup -488.9 ps at SS on a scan connection across the die (-229.4 ps under the new SDC, `--only`), shift -229.5 ps, 135 slew and 18 capacitance pins, port skew 63.0 ps, clock slew 148 ps, IR 5.01% by sign-off (tool: lumped partition currents) and 2.35% by the own solve; hold met |
 
 The targets of the hand-off sheet are listed below against what has been
-measured. Sign-off figures come from runs 35, 47 and 48 (the last with `--only`); the others are the
+measured. Sign-off figures come from runs 35, 47 and 49 (whole runs); the others are the
 flow's own or the project's own checks, as marked.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS | 909 ps, no negative slack | lane +5.1 ps (run 35), zsc_eq +3.7 ps (run 47), top -667.2 ps (run 48) | met at both partitions |
-| Hold at SS, TT, FF | no negative slack | lane met (+0.8 ps at FF); zsc_eq met (+1.4 ps at FF); top met, +7.7 ps (run 48) | met at both partitions |
+| Core clock at SS | 909 ps, no negative slack | lane +5.1 ps (run 35), zsc_eq +3.7 ps (run 47), top -488.9 ps (run 49; -229.4 ps under the new SDC, `--only`) | met at both partitions |
+| Hold at SS, TT, FF | no negative slack | lane met (+0.8 ps at FF); zsc_eq met (+1.4 ps at FF); top met, +3.0 ps at FF (run 49) | met at both partitions |
 | Testbench | 11 runs pass | 11 of 11 on the current RTL | met |
 | Coverage | 90% lines and branches | 99.87% lines, 98.95% branches, no exclusion (commit fead92d) | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20; both partitions pass | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
 | Round cycles (n = 11, round 2) | 16,000 locked; 32,000 for LANE_MULTS = 1 by the specification's rule | 27,359 | open against the locked bound |
-| Core skew, insertion | 100 and 595 ps flat | flat on runs 35, 40 and 39 (own check): 315.6 ps and 646.2 ps at SS, the partitions' trees 49.6 to 77.9 ps inside, the top's own registers 315.6 ps | open |
-| IR drop | 0.5% per partition, 1.5% top | lane 0.24%, zsc_eq 0.27%; top 5.01% (VSS) and 3.63% (VDD) with bump sites (run 48), at the partitions' single centre nodes | met at the partitions |
-| Scan shift, four-state reset (own) | every chain shifts; no unknown control output | PASS on runs 35, 47 and 39 | met |
-| DRC, LVS | clean | 0 markers and LVS pass at both partitions; top: LVS pass (run 48), DRC pass on 551 sampled windows (run 46; not run on run 48) | met at the partitions |
+| Core skew, insertion | 100 and 595 ps flat | flat on runs 35, 47 and 49 (own check): 292.3 ps and 621.1 ps at SS, the partitions' trees 49.4 to 77.8 ps inside, the top's own registers 292.3 ps | open |
+| IR drop | 0.5% per partition, 1.5% top | lane 0.24%, zsc_eq 0.27%; top 5.01% (VSS) and 3.63% (VDD) by sign-off with bump sites (run 49), at the partitions' single centre nodes; 2.35% and 2.13% by the own solve with the partitions' currents on their vias | met at the partitions |
+| Scan shift, four-state reset (own) | every chain shifts; no unknown control output | PASS on runs 35, 47 and 49 | met |
+| DRC, LVS | clean | 0 markers and LVS pass at both partitions; top: LVS pass and DRC pass on 572 of 2,860 windows (run 49) | met at the partitions |
 | Utilization | lane 54%, zsc_eq 52% | 53.9% and 53.2% after routing (runs 35, 47) | met |
 | SLVT share | at most 25% | lane 16.6%, zsc_eq 14.3% (run 47), top 8.5% (run 45) | met |
 | Channels | at most 12 um | 11.232 and 10.368 um vertical, 11.232 um horizontal (specification 7.1) | met |
@@ -90,13 +95,18 @@ flow's own or the project's own checks, as marked.
 | Revision B and pin comparison | both revisions signed off | outline derived (specification 7.1); not built | open |
 
 Run 47 was built with the flow of commit 6cc2415 (its fourth round from run
-40's second trim), run 45 with the flow of commit 4bb4b02 from the RTL of
-commit fead92d, and run 48 is run 45's route with the ECO stage of commit
-4bb4b02; run 45's floorplan to global route ran with NUM_CORES = 4 given on
-the command line and its route at the configured 8, and run 45's own
-finish took ECO_REPAIR = 0 on the command line. CI (`.ci/run` from a clean
-clone with an empty HOME) passed on commit 5f19096 in 20 minutes; the
-commits after it change records (README, runs/, signoff/pending) and one comment in flow/scripts/eco_targets.tcl; CI has not run on them.
+40's second trim), and the committed flow rebuilds that round exactly (run
+50). Run 45 was built with the flow of commit 4bb4b02 from the RTL of
+commit fead92d, run 48 is run 45's route with the ECO stage of commit
+4bb4b02, and run 49 is run 48's database with the fourth round of commit
+c454030, except that its run still made the slack query inside the loop
+over the found paths; the committed round makes it after the loop, which
+asks the same question, but the top's round was not run again to show that
+its choices are the same. Run 45's floorplan to global route ran
+with NUM_CORES = 4 given on the command line and its route at the
+configured 8, and run 45's own finish took ECO_REPAIR = 0 on the command
+line. CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
+5f19096 in 20 minutes; CI_LINE
 
 ## Documents
 
