@@ -88,7 +88,7 @@ flow's own or the project's own checks, as marked.
 | Scan shift, four-state reset (own) | every chain shifts; no unknown control output | PASS on runs 35, 47 and 49 | met |
 | DRC, LVS | clean | 0 markers and LVS pass at both partitions; top: LVS pass and DRC pass on 572 of 2,860 windows (run 49) | met at the partitions |
 | Utilization | lane 54%, zsc_eq 52% | 53.9% and 53.2% after routing (runs 35, 47) | met |
-| SLVT share | at most 25% | lane 16.6%, zsc_eq 14.3% (run 47), top 8.5% (run 45) | met |
+| SLVT share | at most 25% | lane 16.6%, zsc_eq 14.3% (run 47), top 8.4% (run 49, own layout check) | met |
 | Channels | at most 12 um | 11.232 and 10.368 um vertical, 11.232 um horizontal (specification 7.1) | met |
 | Top global route | no overflow | CUGR 84 after the tree (runs 45 and 48; 1,236 in run 39) | open |
 | Idle power | at most 15% of workload | 3.6% (own check, placed databases, no clock tree) | met before the tree |
@@ -106,7 +106,15 @@ its choices are the same. Run 45's floorplan to global route ran
 with NUM_CORES = 4 given on the command line and its route at the
 configured 8, and run 45's own finish took ECO_REPAIR = 0 on the command
 line. CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-5f19096 in 20 minutes; CI_LINE
+a8db27f in 18 minutes; the commit after it changes records only (README and
+runs/runs.rst), and CI has not run on it.
+
+The SDC change of commit a8db27f is an input of every stage of the top, so
+`make top-gds` redoes the top from its first stage; in the flow's own mode
+the SDC times as before. The ECO scripts changed since zsc_lane's run 35 and
+zsc_eq's run 47, so their ECO stages are redone too: zsc_eq's fourth round
+gives run 47's database again (run 50), while zsc_lane's first round now
+moves two clock pins that run 35's did not.
 
 ## Documents
 
