@@ -27,14 +27,16 @@ and zsc_eq's last ECO round, rebuilt with the committed flow (run 50),
 gives run 47's database byte for byte. zsc_lane's run 35 does not rebuild
 exactly: its first ECO round predates the rule that moves a slow register
 clock pin to a leaf net, and with the committed flow that round moves two
-pins and changes 257 cells instead of 267; the rebuilt lane (run 51) was
-not finished or judged in this session. The top is not signed off: its best routed
+pins and changes 257 cells instead of 267. That rebuilt lane (run 51)
+also passes a whole sign-off run (SIGNOFF PASS, 28 checks, not recorded
+because the top is built on run 35's views), with its output hold at FF
+only 0.015 ps above the limit. The top is not signed off: its best routed
 layout (run 49) routes clean and passes LVS, hold and levels in a whole
 sign-off run (SIGNOFF OPEN, 24 checks passed, every failure on a pending
 row), but misses setup, slew, capacitance,
 clock and IR limits, listed with their figures in `signoff/pending`.
 
-What changed with runs 49 and 50 (runs/runs.rst, section 3.15):
+What changed with runs 49 to 51 (runs/runs.rst, section 3.15):
 
 - The fourth ECO round now runs on the top after its first one. It gives
   weak buffers on slow wires the strongest buffer cell (120 on run 48),
@@ -106,15 +108,15 @@ its choices are the same. Run 45's floorplan to global route ran
 with NUM_CORES = 4 given on the command line and its route at the
 configured 8, and run 45's own finish took ECO_REPAIR = 0 on the command
 line. CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-a8db27f in 18 minutes; the commit after it changes records only (README and
-runs/runs.rst), and CI has not run on it.
+a8db27f in 18 minutes; the commits after it change records only (README,
+runs/runs.rst and runs/excerpts), and CI has not run on them.
 
 The SDC change of commit a8db27f is an input of every stage of the top, so
 `make top-gds` redoes the top from its first stage; in the flow's own mode
 the SDC times as before. The ECO scripts changed since zsc_lane's run 35 and
 zsc_eq's run 47, so their ECO stages are redone too: zsc_eq's fourth round
 gives run 47's database again (run 50), while zsc_lane's first round now
-moves two clock pins that run 35's did not.
+moves two clock pins that run 35's did not (run 51, which passes).
 
 ## Documents
 
