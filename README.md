@@ -111,6 +111,12 @@ line. CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
 a8db27f in 18 minutes; the commits after it change records only (README,
 runs/runs.rst and runs/excerpts), and CI has not run on them.
 
+`make handoff` was run on the existing builds (runs 35, 47 and 49, with
+`-o top-gds -o top-abstract`, after the top's views of run 49 were written
+by its abstract stage): it assembled the GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and SDC of every level in build/handoff (30 files). It has
+not been run end to end from a clean checkout, nor has `make signoff`.
+
 The SDC change of commit a8db27f is an input of every stage of the top, so
 `make top-gds` redoes the top from its first stage; in the flow's own mode
 the SDC times as before. The ECO scripts changed since zsc_lane's run 35 and
