@@ -77,9 +77,18 @@ own-layout:
 	done; \
 	exit $$status
 
-# IR_RUNS= gives other signoff output folders, as LEVEL=FOLDER words.
+# IR_RUNS= gives other signoff output folders, as LEVEL=FOLDER words. The
+# top's drops come from the own grid solve, because sign-off's IR check puts
+# each partition's current at one node.
+OWN_IR_GRID = build/ownir/top_grid.csv
+
 own-ir:
-	python3 scripts/ir_share.py $(IR_RUNS)
+	@mkdir -p $(dir $(OWN_IR_GRID)) && rm -f $(OWN_IR_GRID); \
+	python3 scripts/top_grid_ir.py --def $(or $(TOP_DEF),build/zsc_top/final.def) \
+	  --power $(or $(TOP_POWER),build/signoff/zsc_top/power/instances.tsv) \
+	  --voltages $(OWN_IR_GRID) > $(OWN_IR_GRID:.csv=.log) 2>&1; \
+	grep '^IR ' $(OWN_IR_GRID:.csv=.log); \
+	python3 scripts/ir_share.py --top-grid $(OWN_IR_GRID) $(IR_RUNS)
 
 # The top's grid with each partition's current spread over the vias on its
 # supply pins. TOP_DEF= and TOP_POWER= give another routed top and its table.
@@ -126,6 +135,9 @@ own-layout-bad:
 	$(call own_expect_failure,ir_no_figure,\
 	  python3 scripts/ir_share.py zsc_lane=tests/cases/ir_no_figure/zsc_lane zsc_eq=$(OWN_IR_CASE)/zsc_eq zsc_top=$(OWN_IR_CASE)/zsc_top,\
 	  ^IR FAIL +zsc_lane .*no figure for VDD)
+	$(call own_expect_failure,ir_grid_missing,\
+	  python3 scripts/ir_share.py --top-grid tests/cases/ir_grid_missing/top_grid.csv zsc_lane=$(OWN_IR_CASE)/zsc_lane zsc_eq=$(OWN_IR_CASE)/zsc_eq,\
+	  ^IR FAIL +zsc_top .*no drop for u_lane3 on VDD)
 	$(call own_expect_failure,scan_enable_free,\
 	  SCAN_DESIGN=case_top SCAN_NETLIST=$(SCAN_CASE)/case.v SCAN_SDC=$(SCAN_CASE)/case.sdc $(OWN_STA) scripts/scan_enable.tcl,\
 	  ^SCAN FAIL +func/SE +1 of 2 .*free/SE)

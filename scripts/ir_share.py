@@ -78,6 +78,37 @@ def instance_drops(folder, net, percent, millivolts):
     return {name: 100 * max(abs(value - nominal) for value in values) / supply for name, values in volts.items()}
 
 
+def grid_drops(path, supply):
+    """{net: (percent, millivolts, where)} and {net: {instance: percent}} from the
+    loaded nodes that top_grid_ir.py --voltages writes."""
+    try:
+        with open(path, newline="") as stream:
+            rows = list(csv.DictReader(stream))
+    except OSError as error:
+        raise Unreadable(f"{path} can't be read ({error})") from None
+    worst = {}
+    at_pins = {}
+    for row in rows:
+        try:
+            name, net, millivolts = row["instance"], row["net"], float(row["drop_mv"])
+            where = f"{name} on {row['layer']} ({float(row['x']):.3f}, {float(row['y']):.3f})"
+        except (KeyError, TypeError, ValueError):
+            raise Unreadable(f"{path}: unreadable row {row}") from None
+        if net not in worst or millivolts > worst[net][1]:
+            worst[net] = (100 * millivolts / 1000 / supply, millivolts, where)
+        if name in INSTANCES:
+            percent = 100 * millivolts / 1000 / supply
+            at_pins.setdefault(net, {})
+            at_pins[net][name] = max(at_pins[net].get(name, 0.0), percent)
+    if not worst:
+        raise Unreadable(f"{path}: no loaded node")
+    for net in worst:
+        missing = [name for name in INSTANCES if name not in at_pins.get(net, {})]
+        if missing:
+            raise Unreadable(f"{path}: no drop for {', '.join(missing)} on {net}")
+    return worst, at_pins
+
+
 # ----------------------------------------------------------------------------
 # Judgement
 # ----------------------------------------------------------------------------
@@ -86,6 +117,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", metavar="LEVEL=FOLDER",
                         help="signoff output folder of each level (default build/signoff/LEVEL)")
+    parser.add_argument("--top-grid", help="the top's drops from top_grid_ir.py --voltages, in place of "
+                        "sign-off's, whose IR check puts each partition's current at one node")
+    parser.add_argument("--supply", type=float, default=0.7)
     args = parser.parse_args()
 
     folders = {level: Path("build/signoff") / level for level in SHARES}
@@ -103,7 +137,19 @@ def main():
         print(f"IR {'PASS' if passed else 'FAIL'}  {name:<24} {detail}")
 
     drops = {}
+    grid_pins = None
+    if args.top_grid:
+        try:
+            drops[TOP], grid_pins = grid_drops(args.top_grid, args.supply)
+        except Unreadable as error:
+            judge(TOP, False, str(error))
+        else:
+            for net, (percent, millivolts, where) in sorted(drops[TOP].items()):
+                judge(f"{TOP}/{net}", percent <= SHARES[TOP] + 1e-9,
+                      f"{percent:.3f}% ({millivolts:.2f} mV at {where}, own grid solve), share {SHARES[TOP]}%")
     for level, folder in folders.items():
+        if level == TOP and args.top_grid:
+            continue
         try:
             drops[level] = level_drops(level, folder)
         except Unreadable as error:
@@ -119,7 +165,10 @@ def main():
     if TOP in drops:
         for net, (top_percent, top_millivolts, _) in sorted(drops[TOP].items()):
             try:
-                at_pins = instance_drops(folders[TOP], net, top_percent, top_millivolts)
+                if grid_pins is not None:
+                    at_pins = grid_pins[net]
+                else:
+                    at_pins = instance_drops(folders[TOP], net, top_percent, top_millivolts)
             except Unreadable as error:
                 judge(f"stack/{net}", False, str(error))
                 continue

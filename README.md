@@ -52,7 +52,9 @@ What changed with runs 49 to 51 (runs/runs.rst, section 3.15):
   centre (5.01% on VSS). The project's own solve of the top's grid with
   the partitions' currents spread over their supply vias
   (`make own-top-ir`) stands in and reads 2.35%, worst on margin rails
-  whose rows end inside a partition's grid halo, short of the last strap.
+  whose rows end inside a partition's grid halo, short of the last strap;
+  with its drops at the partitions' vias every stack of top and partition
+  drop passes (at most 1.63% against 2%, `make own-ir`).
 - Functional mode no longer times the scan inputs: the kit's scan flops
   carry SI checks without an SE condition, and `make own-scan-enable`
   shows every scan flop's SE pin at 0 in that mode. Run 49's whole run
