@@ -33,8 +33,8 @@ because the top is built on run 35's views), with its output hold at FF
 only 0.015 ps above the limit. The top is not signed off: its best routed
 layout (run 49) routes clean and passes LVS, hold and levels in a whole
 sign-off run (SIGNOFF OPEN, 24 checks passed, every failure on a pending
-row), but misses setup, slew, capacitance,
-clock and IR limits, listed with their figures in `signoff/pending`.
+row), but misses setup, slew, capacitance, clock and IR limits, listed
+with their figures in `signoff/pending`.
 
 What changed with runs 49 to 51 (runs/runs.rst, section 3.15):
 
@@ -49,7 +49,8 @@ What changed with runs 49 to 51 (runs/runs.rst, section 3.15):
   wires stay long (135 slew pins, 18 capacitance pins). The top needs
   repeater sites planned at placement.
 - The IR check places each partition's whole current at one node at its
-  centre (5.01% on VSS). The project's own solve of the top's grid with
+  centre (5.01% on VSS), so its pending row is a 'tool:' item. The
+  project's own solve of the top's grid with
   the partitions' currents spread over their supply vias
   (`make own-top-ir`) stands in and reads 2.35%, worst on margin rails
   whose rows end inside a partition's grid halo, short of the last strap;
@@ -63,7 +64,7 @@ What changed with runs 49 to 51 (runs/runs.rst, section 3.15):
   its worst setup path is -229.4 ps, on the AHB-Lite address into the
   microcode store.
 
-RTL freeze is **declared at commit fead92d**. Runs 39 to 50 were built on
+RTL freeze is **declared at commit fead92d**. Runs 39 to 51 were built on
 that RTL, and none of their failures calls for an RTL change; coverage is
 99.87% of lines and 98.95% of branches with no exclusion. A later RTL change
 needs a reason from a report, a review or a failing test. The top's outline
@@ -110,8 +111,8 @@ its choices are the same. Run 45's floorplan to global route ran
 with NUM_CORES = 4 given on the command line and its route at the
 configured 8, and run 45's own finish took ECO_REPAIR = 0 on the command
 line. CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-a8db27f in 18 minutes; the commits after it change records only (README,
-runs/runs.rst and runs/excerpts), and CI has not run on them.
+a8db27f in 18 minutes and again on commit f957526 in 18 minutes; the commit
+after it changes the README only, and CI has not run on it.
 
 `make handoff` was run on the existing builds (runs 35, 47 and 49, with
 `-o top-gds -o top-abstract`, after the top's views of run 49 were written
