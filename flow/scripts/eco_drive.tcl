@@ -9,13 +9,12 @@
 # that the first ECO round had given to a BUFx2 (wire23381 drove 53 fF,
 # 190 um over u_eq, and the next stage took 446 ps at SS; u_regs/wire23569
 # drove 65 fF into the microcode store's write data, 563 ps). Such a driver
-# takes the strongest buffer of the same footprint family, which needs no
-# new location, only legalization and a new route of its nets.
+# takes BUFx16f in its place, which needs legalization and a new route of
+# its nets but no new location.
 
 set drive_slew_ps [env_list ECO_DRIVE_SLEW_PS]
 set pin_slew_ps   [expr {[env_list ECO_TARGET_SLEW_PS] ne "" ? $::env(ECO_TARGET_SLEW_PS) : 290}]
 set drive_cell    BUFx16f_ASAP7_75t_R
-set dbu           [$block getDbUnitsPerMicron]
 
 # Timing names carry plain brackets and the database's are escaped.
 proc find_iterm {name} {
