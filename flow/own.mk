@@ -4,7 +4,7 @@
 
 .PHONY: own own-bad
 
-own: own-gls own-flat own-layout own-ir own-top-ir own-scan-enable own-power
+own: own-gls own-flat own-layout own-ir own-scan-enable own-power
 own-bad: own-gls-bad own-layout-bad own-power-bad
 
 # =============================================================================
@@ -79,7 +79,7 @@ own-layout:
 
 # IR_RUNS= gives other signoff output folders, as LEVEL=FOLDER words. The
 # top's drops come from the own grid solve, because sign-off's IR check puts
-# each partition's current at one node.
+# each partition's current at one node, so make own needs no own-top-ir.
 OWN_IR_GRID = build/ownir/top_grid.csv
 
 own-ir:

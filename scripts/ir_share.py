@@ -94,10 +94,10 @@ def grid_drops(path, supply):
             where = f"{name} on {row['layer']} ({float(row['x']):.3f}, {float(row['y']):.3f})"
         except (KeyError, TypeError, ValueError):
             raise Unreadable(f"{path}: unreadable row {row}") from None
+        percent = 100 * millivolts / 1000 / supply
         if net not in worst or millivolts > worst[net][1]:
-            worst[net] = (100 * millivolts / 1000 / supply, millivolts, where)
+            worst[net] = (percent, millivolts, where)
         if name in INSTANCES:
-            percent = 100 * millivolts / 1000 / supply
             at_pins.setdefault(net, {})
             at_pins[net][name] = max(at_pins[net].get(name, 0.0), percent)
     if not worst:

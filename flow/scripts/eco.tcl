@@ -171,6 +171,33 @@ puts "eco: $moved_clock_pins register clock pins moved to leaf nets"
 # The fourth round only places buffers where sign-off's last misses are
 # (eco_targets.tcl), since the repair commands' estimates for new nets were
 # 30 ps better than their routes on zsc_eq (round 3).
+# Lookups of the fourth round (eco_drive.tcl and eco_targets.tcl). Timing
+# names carry plain brackets and the database's are escaped.
+proc find_iterm {name} {
+  set iterm [$::block findITerm $name]
+  if {$iterm eq "NULL"} {
+    set iterm [$::block findITerm [string map {[ \\[ ] \\]} $name]]
+  }
+  return $iterm
+}
+
+proc find_bterm {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [$::block findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
+  return $bterm
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 if {$round == 4} {
   if {[env_list ECO_DRIVE_SLEW_PS] ne ""} {
     source flow/scripts/eco_drive.tcl

@@ -16,24 +16,6 @@ set drive_slew_ps [env_list ECO_DRIVE_SLEW_PS]
 set pin_slew_ps   [expr {[env_list ECO_TARGET_SLEW_PS] ne "" ? $::env(ECO_TARGET_SLEW_PS) : 290}]
 set drive_cell    BUFx16f_ASAP7_75t_R
 
-# Timing names carry plain brackets and the database's are escaped.
-proc find_iterm {name} {
-  set iterm [$::block findITerm $name]
-  if {$iterm eq "NULL"} {
-    set iterm [$::block findITerm [string map {[ \\[ ] \\]} $name]]
-  }
-  return $iterm
-}
-
-proc drive_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # -----------------------------------------------------------------------------
 # Weak buffers at the head of slow wires
 # -----------------------------------------------------------------------------
@@ -71,7 +53,7 @@ set others  0
 foreach name [dict keys $candidates] {
   set net [$block findNet $name]
   if {[$net getSigType] eq "CLOCK"} continue
-  set driver [drive_driver $net]
+  set driver [net_driver $net]
   if {$driver eq "NULL"} continue
   set inst   [$driver getInst]
   set master [[$inst getMaster] getName]

@@ -13,35 +13,9 @@ set hold_cell        BUFx2_ASAP7_75t_R
 set dbu              [$block getDbUnitsPerMicron]
 set edits            0
 
-# Timing names carry plain brackets and the database's are escaped.
-proc find_iterm {name} {
-  set iterm [$::block findITerm $name]
-  if {$iterm eq "NULL"} {
-    set iterm [$::block findITerm [string map {[ \\[ ] \\]} $name]]
-  }
-  return $iterm
-}
-
-proc find_bterm {name} {
-  set bterm [$::block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    set bterm [$::block findBTerm [string map {[ \\[ ] \\]} $name]]
-  }
-  return $bterm
-}
-
 proc pin_location {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 proc iterm_name {iterm} {
