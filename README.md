@@ -111,9 +111,11 @@ its choices are the same. Run 45's floorplan to global route ran
 with NUM_CORES = 4 given on the command line and its route at the
 configured 8, and run 45's own finish took ECO_REPAIR = 0 on the command
 line. CI (`.ci/run` from a clean clone with an empty HOME) passed on commit
-a8db27f in 18 minutes and again on commit f957526 in 18 minutes; the commits
-after it change the README and a comment and an unused variable in
-flow/scripts/eco_drive.tcl, and CI has not run on them.
+a8db27f in 18 minutes and again on commit f957526 in 18 minutes. The
+commits after it change the README, move the fourth round's name lookups
+into flow/scripts/eco.tcl (zsc_eq's round rerun with them gives run 47's
+database byte for byte) and let `make own` run the top's grid solve once;
+CI has not run on them.
 
 `make handoff` was run on the existing builds (runs 35, 47 and 49, with
 `-o top-gds -o top-abstract`, after the top's views of run 49 were written
