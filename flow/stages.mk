@@ -27,7 +27,7 @@ KIT_LEFS     = $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS  = $(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(ADDITIONAL_LEFS) $(PARTITION_LEFS)
 
-.PHONY: synth floorplan scan pdn place report cts global_route route eco eco2 trim eco3 trim3 eco4 finish gds abstract
+.PHONY: synth floorplan scan pdn place report cts global_route route eco eco2 trim eco3 trim3 eco4 eco5 eco6 eco7 finish gds abstract
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -170,7 +170,49 @@ eco4: $(ECO4_FROM)
 	  --outputs $(OUT)/8_eco4.odb -- env $(BACK_END) ECO_ROUND=4 ECO_REROUTE=nearby \
 	    $(if $(filter-out trim3,$(ECO4_FROM)),ECO_INPUT=8_$(ECO4_FROM).odb) bash flow/scripts/eco.sh $(OPENROAD)
 
-FINISH_FROM = $(if $(filter 4,$(ECO_ROUNDS))$(filter 1,$(ECO_TARGETS)),eco4,$(if $(filter 3,$(ECO_ROUNDS)),trim3,$(if $(filter 1,$(TRIM)),trim,$(ECO_LAST))))
+# With ECO_CHAINS = 1 (the top), a fifth round follows the fourth: clock
+# delay ahead of named zone taps (ECO_CLOCK_DELAYS), clock repeaters for
+# registers far from their leaf buffers (ECO_CLOCK_REPEAT_UM) and repeater
+# chains along long nets around the partitions (eco_chains.tcl,
+# chain_plan.py).
+eco5: eco4
+	$(STAGE) --stage eco5 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
+	  CLOCK_DELAY_CELL CTS_BUFFERS ECO_CLOCK_DELAYS ECO_CLOCK_REPEAT_UM \
+	  ECO_CHAIN_STEP_UM ECO_CHAIN_MIN_UM ECO_CHAIN_SLEW_PS ECO_CHAIN_SETUP_PS ECO_CHAIN_CELL \
+	  --inputs $(OUT)/8_eco4.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_chains.tcl \
+	    flow/scripts/chain_common.tcl flow/scripts/chain_plan.py flow/scripts/eco_route.tcl flow/scripts/eco.sh flow/scripts/extract.tcl \
+	  --outputs $(OUT)/8_eco5.odb -- env $(BACK_END) ECO_ROUND=5 ECO_REROUTE=nearby bash flow/scripts/eco.sh $(OPENROAD)
+
+# With ECO_BALANCE = 1 (the top), a sixth round follows the fifth: delay
+# cells added (ECO6_CLOCK_DELAYS), taken out (ECO6_CLOCK_REMOVALS) or given
+# another flavor (ECO6_CLOCK_SWAPS) on the planned trunk, strong drivers on
+# slow wires, chains past slow runs of buffers, then delay buffers for the
+# hold misses that remain.
+eco6: eco5
+	$(STAGE) --stage eco6 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
+	  CLOCK_DELAY_CELL CTS_BUFFERS ECO6_CLOCK_DELAYS ECO6_CLOCK_REMOVALS ECO6_CLOCK_SWAPS \
+	  ECO_TARGET_HOLD_PS ECO_TARGET_SETUP_GUARD_PS ECO_DRIVE_SLEW_PS ECO_BYPASS_SETUP_PS ECO_BYPASS_MIN_UM \
+	  ECO_CHAIN_STEP_UM ECO_CHAIN_CELL \
+	  --inputs $(OUT)/8_eco5.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_targets.tcl \
+	    flow/scripts/eco_drive.tcl flow/scripts/eco_bypass.tcl flow/scripts/chain_common.tcl flow/scripts/chain_plan.py \
+	    flow/scripts/eco_route.tcl flow/scripts/eco.sh flow/scripts/extract.tcl \
+	  --outputs $(OUT)/8_eco6.odb -- env $(BACK_END) ECO_ROUND=6 ECO_REROUTE=nearby ECO_TARGETS_HOLD_ONLY=1 \
+	    bash flow/scripts/eco.sh $(OPENROAD)
+
+# With ECO_LAST_ROUND = 1 (the top), a seventh round follows the sixth: delay
+# cells added ahead of zone taps (ECO7_CLOCK_DELAYS) or of some registers
+# (ECO7_CLOCK_PIN_DELAYS), then delay buffers for the last hold misses.
+eco7: eco6
+	$(STAGE) --stage eco7 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
+	  CLOCK_DELAY_CELL CTS_BUFFERS ECO7_CLOCK_DELAYS ECO7_CLOCK_REMOVALS ECO7_CLOCK_SWAPS ECO7_CLOCK_PIN_DELAYS \
+	  ECO_TARGET_HOLD_PS ECO_TARGET_SETUP_GUARD_PS \
+	  --inputs $(OUT)/8_eco6.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_targets.tcl \
+	    flow/scripts/setup_table.tcl flow/scripts/eco_route.tcl flow/scripts/eco.sh flow/scripts/extract.tcl \
+	  --outputs $(OUT)/8_eco7.odb -- env $(BACK_END) STAGE_CORNERS=FF ECO_ROUND=7 ECO_REROUTE=nearby \
+	    ECO_TARGETS_HOLD_ONLY=1 \
+	    bash flow/scripts/eco.sh $(OPENROAD)
+
+FINISH_FROM = $(if $(filter 1,$(ECO_LAST_ROUND)),eco7,$(if $(filter 1,$(ECO_BALANCE)),eco6,$(if $(filter 1,$(ECO_CHAINS)),eco5,$(if $(filter 4,$(ECO_ROUNDS))$(filter 1,$(ECO_TARGETS)),eco4,$(if $(filter 3,$(ECO_ROUNDS)),trim3,$(if $(filter 1,$(TRIM)),trim,$(ECO_LAST)))))))
 
 finish: $(FINISH_FROM)
 	$(STAGE) --stage finish --vars $(STAGE_VARS) ECO_ROUNDS TRIM \

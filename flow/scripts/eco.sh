@@ -10,6 +10,9 @@ case $round in
   2) output_db=8_eco2 ;;
   3) output_db=8_eco3 ;;
   4) output_db=8_eco4 ;;
+  5) output_db=8_eco5 ;;
+  6) output_db=8_eco6 ;;
+  7) output_db=8_eco7 ;;
   *) output_db=8_eco ;;
 esac
 unrouted_db=$OUT/${output_db}_unrouted.odb

@@ -3,11 +3,13 @@
 # =============================================================================
 
 # A second round (ECO_ROUND = 2) starts from the first round's database, a
-# third from the trimmed one and a fourth from the second trim.
+# third from the trimmed one, a fourth from the second trim, a fifth from
+# the fourth round's database, a sixth from the fifth's and a seventh from
+# the sixth's.
 set ::clock_tree_built 1
-set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {2 3 4} ? $::env(ECO_ROUND) : 1}]
-set input_db  [dict get {1 7_route.odb 2 8_eco.odb 3 8_trim.odb 4 8_trim3.odb} $round]
-set output_db [dict get {1 8_eco.odb 2 8_eco2.odb 3 8_eco3.odb 4 8_eco4.odb} $round]
+set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {2 3 4 5 6 7} ? $::env(ECO_ROUND) : 1}]
+set input_db  [dict get {1 7_route.odb 2 8_eco.odb 3 8_trim.odb 4 8_trim3.odb 5 8_eco4.odb 6 8_eco5.odb 7 8_eco6.odb} $round]
+set output_db [dict get {1 8_eco.odb 2 8_eco2.odb 3 8_eco3.odb 4 8_eco4.odb 5 8_eco5.odb 6 8_eco6.odb 7 8_eco7.odb} $round]
 # ECO_INPUT names another input of the fourth round: the top runs it on its
 # first round's database (ECO_TARGETS = 1).
 if {$round == 4 && [info exists ::env(ECO_INPUT)]} {
@@ -198,7 +200,40 @@ proc net_driver {net} {
   return NULL
 }
 
-if {$round == 4} {
+if {$round == 5} {
+  # The fifth round adds clock delay and clock repeaters (eco_clock.tcl) and
+  # repeater chains on long nets (eco_chains.tcl).
+  source flow/scripts/eco_clock.tcl
+  source flow/scripts/eco_chains.tcl
+} elseif {$round == 6} {
+  # The sixth round moves the partitions' clock arrivals (eco_clock.tcl),
+  # gives weak buffers on slow wires a strong cell (eco_drive.tcl), passes
+  # slow runs of buffers by chains of their own (eco_bypass.tcl) and then
+  # places delay buffers for the hold misses that remain (eco_targets.tcl
+  # with ECO_TARGETS_HOLD_ONLY = 1).
+  source flow/scripts/eco_clock.tcl
+  if {[env_list ECO_DRIVE_SLEW_PS] ne ""} {
+    source flow/scripts/eco_drive.tcl
+  }
+  source flow/scripts/eco_bypass.tcl
+  source flow/scripts/eco_targets.tcl
+} elseif {$round == 7} {
+  # The seventh round runs at FF alone (STAGE_CORNERS = FF), as sign-off
+  # judges hold in a session of one corner, because with several corners
+  # loaded the port budgets count from another register's clock
+  # (at_mean_arrival takes the one nearest the mean at every corner): the
+  # flow of run 52 read the stream inputs' setup up to 30 ps better than
+  # sign-off did. It keeps the flow's mode, whose hold checks cover both of
+  # sign-off's modes. The setup guard of its delay buffers comes from a
+  # session of its own at SS in func mode (setup_table.tcl). It moves some
+  # registers' clock arrivals (eco_clock.tcl) and places delay buffers for
+  # the last hold misses (eco_targets.tcl with ECO_TARGETS_HOLD_ONLY = 1).
+  set ::env(ECO_SETUP_TABLE) $out/eco_round${round}_setup.txt
+  exec env LIB_CORNER=SS SIGNOFF_MODE=func ECO_TABLE_DB=$input_db ECO_TABLE_SPEF=$out/eco_round$round.spef \
+    ECO_TABLE_OUT=$::env(ECO_SETUP_TABLE) openroad -no_init -no_splash -exit flow/scripts/setup_table.tcl >@ stdout 2>@ stderr
+  source flow/scripts/eco_clock.tcl
+  source flow/scripts/eco_targets.tcl
+} elseif {$round == 4} {
   if {[env_list ECO_DRIVE_SLEW_PS] ne ""} {
     source flow/scripts/eco_drive.tcl
   }
@@ -318,6 +353,37 @@ foreach net [$block getNets] {
     set touched($name) $net
   }
 }
+# The router's last violations are kept beside the round's database (an
+# empty file when there are none), for the next round.
+proc keep_drc_report {db} {
+  set report $::out/reports/eco_drc.rpt
+  if {[file exists $report]} {
+    file copy -force $report [file rootname $db]_drc.rpt
+  } else {
+    close [open [file rootname $db]_drc.rpt w]
+  }
+}
+
+# Nets that the round before left with violations of the router's rules
+# (its report is kept beside its database) are routed again as well: run
+# 52's fifth round left seven shorts of u_eq's inputs eqv_data0 on M6.
+set drc_report [file rootname $input_db]_drc.rpt
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set text [read $channel]
+  close $channel
+  set count 0
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set touched([$net getName]) $net
+    incr count
+  }
+  puts "eco: $count net names from $drc_report routed again"
+}
 foreach {name net} [array get touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -365,11 +431,13 @@ if {[env_list ECO_REROUTE] eq "all"} {
 # that eco.sh can route it again in a new session, with the wires of the
 # named pins' cells and their neighbours removed as well (eco_route.tcl).
 write_db $unrouted_db
+file delete $out/reports/eco_drc.rpt
 if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1} error]} {
   puts "eco: detailed route stopped ($error)"
   exit 3
 }
 file delete $unrouted_db
+keep_drc_report $output_db
 
 # -----------------------------------------------------------------------------
 # Result

@@ -67,10 +67,16 @@ if {$unguided > 0} {
 # Routing
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+file delete $out/reports/eco_drc.rpt
 if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1} error]} {
   puts "eco_route: detailed route stopped ($error)"
   exit 3
 }
 file delete $::env(ECO_UNROUTED_DB)
+if {[file exists $out/reports/eco_drc.rpt]} {
+  file copy -force $out/reports/eco_drc.rpt [file rootname $::env(ECO_OUTPUT_DB)]_drc.rpt
+} else {
+  close [open [file rootname $::env(ECO_OUTPUT_DB)]_drc.rpt w]
+}
 report_design_area
 write_db $::env(ECO_OUTPUT_DB)

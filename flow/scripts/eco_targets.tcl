@@ -59,6 +59,30 @@ proc buffer_loads {net loads fraction cell prefix} {
 set hold_ends [lmap path_end [find_timing_paths -path_delay min -slack_max $target_hold_ps -group_path_count 200 -endpoint_path_count 1] {
   $path_end pin
 }]
+# With ECO_SETUP_TABLE (the seventh round), a pin's setup slack at SS is
+# read from that table of every register input, made in a session at SS.
+set setup_table {}
+if {[env_list ECO_SETUP_TABLE] ne ""} {
+  set channel [open $::env(ECO_SETUP_TABLE)]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "eco: unparsed line of $::env(ECO_SETUP_TABLE): $line"
+    }
+    dict set setup_table [lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+}
+# A pin that the table lacks (the input of a port's buffer) reads -1e6, so
+# that it gets no delay buffer.
+proc setup_slack_ps {name} {
+  if {[dict size $::setup_table] > 0} {
+    if {![dict exists $::setup_table $name]} {
+      return -1e6
+    }
+    return [dict get $::setup_table $name]
+  }
+  return [get_property [get_pins $name] slack_max]
+}
 set hold_pins {}
 foreach pin $hold_ends {
   if {[$pin is_top_level_port]} {
@@ -77,7 +101,7 @@ foreach pin $hold_ends {
   }
   set name [iterm_name $load]
   if {$name in $hold_pins} continue
-  set setup_slack [get_property [get_pins $name] slack_max]
+  set setup_slack [setup_slack_ps $name]
   if {$setup_slack < $setup_guard_ps} {
     puts [format "eco: no delay buffer for %s, its setup slack is %.1f ps" $name $setup_slack]
     continue
@@ -89,8 +113,16 @@ foreach pin $hold_ends {
 # Slew
 # -----------------------------------------------------------------------------
 
+# With ECO_TARGETS_HOLD_ONLY = 1 (the top's sixth round, after the repeater
+# chains of the fifth) only the delay buffers below are placed.
+set hold_only [expr {[env_list ECO_TARGETS_HOLD_ONLY] eq "1"}]
+
 # A pin over the target slew at SS is fed through a repeater halfway along
 # its net, which then drives every load of that net.
+if {$hold_only} {
+  set target_slew_ps 1e9
+  set target_far_um  1e9
+}
 set_max_transition $target_slew_ps [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
@@ -103,6 +135,11 @@ foreach line [split $text \n] {
   set net [$iterm getNet]
   if {[$net getSigType] eq "CLOCK" || [net_driver $net] eq "NULL" || [$net getName] in $slew_nets} continue
   lappend slew_nets [$net getName]
+}
+if {$hold_only} {
+  # Liberty's own limits still report pins over, which the sixth round
+  # leaves to eco_drive.tcl and eco_bypass.tcl.
+  set slew_nets {}
 }
 foreach name $slew_nets {
   set net [$block findNet $name]

@@ -171,3 +171,51 @@ export ECO_TARGETS       = 1
 export ECO_DRIVE_SLEW_PS = 150
 export ECO_TARGET_HOLD_PS        = 4
 export ECO_TARGET_SETUP_GUARD_PS = 25
+
+# A fifth round on the fourth one's database (eco_clock.tcl, then
+# eco_chains.tcl). Run 49's fourth round had put its slew repeaters halfway
+# along nets that cross a partition, and the legalizer moved them to the
+# partition's edge, so the worst paths ran out to them and back (AHB-Lite to
+# the microcode store -229 ps, u_sin's load data to u_lane2 -203 ps at SS).
+# Each long net on a slow or failing path gets repeaters every 60 um along a
+# path that keeps to the rows. u_tr/u_in's ungated registers, which capture
+# the transcript inputs, were 63 ps ahead of the port registers' mean
+# arrival at SS (port skew), and those inputs missed setup by 33 ps with 40
+# ps of hold slack at FF: two more delay cells ahead of their zone tap add
+# about 48 ps at SS and 24 ps at FF. u_tr/u_out/port_valid stood 122 um from
+# its leaf buffer at 148 ps of clock slew at TT: such registers get a clock
+# repeater halfway.
+export ECO_CHAINS          = 1
+export ECO_CLOCK_DELAYS    = clkplan_east_south_registers_tap:2
+export ECO_CLOCK_REPEAT_UM = 60
+export ECO_CHAIN_STEP_UM   = 60
+
+# A sixth round on the fifth one's database (eco_clock.tcl, eco_drive.tcl,
+# eco_bypass.tcl, then eco_targets.tcl for hold alone). Run 52's worst
+# paths ran through runs of up to 24 buffers grown by earlier repairs
+# (u_sin's load data to u_lane3 -312 ps, the reset register top_reset_n to
+# the port stages -184 ps at SS): each such run on a failing path is passed
+# by a chain of its own. u_lane2 and u_lane3 were clocked 60 to 70 ps ahead
+# of the other partitions and the top's registers at SS, and u_lane1 30 ps
+# (flat timing, run 49), while u_sin's load data into them missed setup:
+# three more delay cells ahead of the last trunk buffer of u_lane2 and
+# u_lane3, and two ahead of u_lane1's, add about 72 and 45 ps at SS.
+export ECO_BALANCE         = 1
+export ECO6_CLOCK_DELAYS   = clkplan_lane2_2:3 clkplan_lane3_2:3 clkplan_lane1_5:2
+
+# A seventh round on the sixth one's database (eco_clock.tcl, then
+# eco_targets.tcl for hold alone, at FF). Sign-off's run on run 52 read the
+# stream inputs into u_sin's capture registers at -15.0 ps of setup at SS
+# with +26.7 ps of hold at FF, the transcript inputs into u_tr/u_in's at
+# -0.8 and +24.4 ps, and sout_ready into u_sout's select_q at -56.7 and
+# +84.5 ps: one delay cell ahead of each capture register's clock (about
+# 25 ps at SS and 12 ps at FF) and two ahead of select_q's. u_tr/u_out's
+# select_q stood 64.3 ps ahead of the port registers' mean at SS (port
+# skew, 2 registers over the 45.45 ps bound), under the east margin's north
+# register tap: one more delay cell there. u_sout's output registers stood
+# 48.3 ps after the mean at FF (59 over), under the west margin's south gate
+# tap, whose one delay cell is taken out.
+export ECO_LAST_ROUND        = 1
+export ECO7_CLOCK_DELAYS     = clkplan_east_north_registers_tap:1
+export ECO7_CLOCK_REMOVALS   = clkpad_west_south_gates_1_0
+export ECO7_CLOCK_PIN_DELAYS = u_sin/u_port/capture_*:1 u_tr/u_in/capture_*:1 u_sout/u_port/select_q*:2

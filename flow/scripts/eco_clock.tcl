@@ -1,0 +1,199 @@
+# =============================================================================
+# eco_clock.tcl : clock delay and clock repeaters on the routed database
+# =============================================================================
+
+# Sourced by eco.tcl in its fifth round, before eco_chains.tcl, and in its
+# sixth and seventh. The fifth round reads ECO_CLOCK_DELAYS and
+# ECO_CLOCK_REPEAT_UM, a later round N the same settings named ECON_...,
+# and also ECON_CLOCK_REMOVALS, ECON_CLOCK_SWAPS and ECON_CLOCK_PIN_DELAYS.
+set clock_prefix [expr {$round == 5 ? "ECO" : "ECO$round"}]
+
+# -----------------------------------------------------------------------------
+# Delay cells taken out or given another flavor
+# -----------------------------------------------------------------------------
+
+# ECO6_CLOCK_REMOVALS names delay cells of the planned trunk (pads) to take
+# out: the loads of each one's output join its input net. ECO6_CLOCK_SWAPS
+# lists PATTERN:MASTER pairs: each trunk cell whose name matches PATTERN
+# takes MASTER, a flavor of the same footprint.
+foreach name [env_list ${clock_prefix}_CLOCK_REMOVALS] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} {
+    error "eco: ${clock_prefix}_CLOCK_REMOVALS names $name, which is no buffer"
+  }
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL" || [$out_net getSigType] ne "CLOCK" || [llength [$out_net getBTerms]] > 0} {
+    error "eco: $name is not a buffer between two clock nets"
+  }
+  set moved 0
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+    incr moved
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  puts "eco: delay cell $name taken out, its $moved loads join [$in_net getName]"
+}
+foreach pair [env_list ${clock_prefix}_CLOCK_SWAPS] {
+  if {![regexp {^([^:]+):(.+)$} $pair -> pattern master]} {
+    error "eco: unparsed ${clock_prefix}_CLOCK_SWAPS entry $pair"
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set old [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_(R|L|SL)$} $old {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $master {}]} {
+      error "eco: [$inst getName] is $old, not a flavor of $master"
+    }
+    replace_cell [get_cells [$inst getName]] $master
+    incr count
+  }
+  if {$count == 0} {
+    error "eco: ${clock_prefix}_CLOCK_SWAPS pattern $pattern matches no cell"
+  }
+  puts "eco: $count cells matching $pattern take $master"
+}
+
+# -----------------------------------------------------------------------------
+# Delay ahead of a zone tap
+# -----------------------------------------------------------------------------
+
+# ECO_CLOCK_DELAYS (ECO6_CLOCK_DELAYS) lists TAP:COUNT pairs: COUNT more delay cells
+# (CLOCK_DELAY_CELL, as the planned trunk's pads) go in series ahead of the
+# input of the trunk's buffer TAP, beside it, so that every register below
+# that tap is clocked later by the same amount.
+set clock_delay_cell $::env(CLOCK_DELAY_CELL)
+foreach pair [env_list ${clock_prefix}_CLOCK_DELAYS] {
+  if {![regexp {^([^:]+):([1-9][0-9]*)$} $pair -> tap count]} {
+    error "eco: unparsed ${clock_prefix}_CLOCK_DELAYS entry $pair"
+  }
+  set inst [$block findInst $tap]
+  if {$inst eq "NULL" || [$inst findITerm A] eq "NULL" || [[$inst findITerm A] getNet] eq "NULL"} {
+    error "eco: ${clock_prefix}_CLOCK_DELAYS names $tap, which is no buffer with a connected input"
+  }
+  set box [$inst getBBox]
+  set x [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}]
+  set y [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]
+  for {set k 0} {$k < $count} {incr k} {
+    set net [[$inst findITerm A] getNet]
+    set name eco5_clkpad_${tap}_$k
+    insert_buffer -buffer_cell $clock_delay_cell -net [get_nets [$net getName]] -load_pins [get_pins $tap/A] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    # insert_buffer may add a number to the names that it is given
+    set new_inst [[net_driver [[$inst findITerm A] getNet]] getInst]
+    [[$inst findITerm A] getNet] setSigType CLOCK
+    puts "eco: delay cell [$new_inst getName] ($clock_delay_cell) ahead of $tap"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Delay ahead of some registers
+# -----------------------------------------------------------------------------
+
+# ECO7_CLOCK_PIN_DELAYS lists PATTERN:COUNT pairs: the registers whose names
+# match PATTERN get COUNT delay cells in series on their clock, one chain
+# for each leaf net that clocks some of them, at their centre.
+foreach pair [env_list ${clock_prefix}_CLOCK_PIN_DELAYS] {
+  if {![regexp {^([^:]+):([1-9][0-9]*)$} $pair -> pattern count]} {
+    error "eco: unparsed ${clock_prefix}_CLOCK_PIN_DELAYS entry $pair"
+  }
+  set by_net {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [string map {\\ {}} [$inst getName]]] || ![[$inst getMaster] isSequential]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict lappend by_net [[$iterm getNet] getName] $iterm
+  }
+  if {[dict size $by_net] == 0} {
+    error "eco: ${clock_prefix}_CLOCK_PIN_DELAYS pattern $pattern matches no register"
+  }
+  dict for {net_name iterms} $by_net {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $iterms]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $iterms]}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set pins [lmap iterm $iterms { string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    for {set k 0} {$k < $count} {incr k} {
+      set net [[lindex $iterms 0] getNet]
+      insert_buffer -buffer_cell $clock_delay_cell -net [get_nets [$net getName]] -load_pins [get_pins $pins] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name eco${round}_clkpin -net_name eco${round}_clkpin_net
+      [[lindex $iterms 0] getNet] setSigType CLOCK
+    }
+    puts [format "eco: %d delay cells (%s) ahead of %d registers matching %s on %s" $count $clock_delay_cell \
+      [llength $iterms] $pattern $net_name]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Registers at the far end of a leaf net
+# -----------------------------------------------------------------------------
+
+# A register over the clock slew limit at the slowest loaded corner whose
+# leaf buffer stands more than ECO_CLOCK_REPEAT_UM away gets a clock
+# repeater halfway to it, which also drives that net's other registers
+# within 15 um of it (partitions' clock pins are left to the trunk). The first round
+# moves such registers to a nearer leaf net only within 50 um (eco.tcl), and
+# u_tr/u_out/port_valid stood 122 um from its leaf buffer at 148 ps of slew
+# at TT (run 49).
+set repeat_um [env_list ${clock_prefix}_CLOCK_REPEAT_UM]
+if {$repeat_um ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set slew_bound $::env(CLOCK_SLEW_LIMIT_PS)
+  set repeater_cell [lindex $::env(CTS_BUFFERS) 0]
+  set done {}
+  set repeats {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set dbox [[$driver getInst] getBBox]
+    set dx [expr {([$dbox xMin] + [$dbox xMax]) / 2.0}]
+    set dy [expr {([$dbox yMin] + [$dbox yMax]) / 2.0}]
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]} {
+        lappend registers $iterm
+      }
+    }
+    foreach iterm $registers {
+      if {$iterm in $done} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew <= $slew_bound} continue
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      if {abs($x - $dx) + abs($y - $dy) <= $repeat_um * $dbu} continue
+      set group {}
+      foreach other $registers {
+        set obox [[$other getInst] getBBox]
+        if {abs([$obox xMin] - [$box xMin]) + abs([$obox yMin] - [$box yMin]) <= 15 * $dbu} {
+          lappend group $other
+          lappend done $other
+        }
+      }
+      lappend repeats [list $net $group [expr {($x + $dx) / 2.0 / $dbu}] [expr {($y + $dy) / 2.0 / $dbu}] $slew]
+    }
+  }
+  set k 0
+  foreach repeat $repeats {
+    lassign $repeat net group x y slew
+    set name eco5_clkrep_$k
+    incr k
+    set pins [lmap iterm $group { string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    insert_buffer -buffer_cell $repeater_cell -net [get_nets [$net getName]] -load_pins [get_pins $pins] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set new_net [[lindex $group 0] getNet]
+    $new_net setSigType CLOCK
+    puts [format "eco: clock repeater %s (%s) at %.1f %.1f on %s for %d registers (%.1f ps): %s" \
+      [[[net_driver $new_net] getInst] getName] $repeater_cell $x $y [$net getName] [llength $group] $slew [join $pins " "]]
+  }
+}
