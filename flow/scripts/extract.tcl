@@ -16,6 +16,12 @@ proc read_routed_parasitics {input_db name} {
   puts $channel "write_spef $spef"
   close $channel
   exec openroad -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+  if {[llength $::corners] == 1} {
+    # A session of one corner has no named corners (the ECO's seventh round
+    # loads FF alone).
+    read_spef $spef
+    return
+  }
   foreach corner $::corners {
     read_spef -corner $corner $spef
   }

@@ -99,7 +99,8 @@ proc repair_hold {} {
 
 proc report_corner_slacks {stage {channel stdout}} {
   foreach corner $::corners {
-    set scene [sta::find_scene $corner]
+    # A session of one corner has only the timer's default scene.
+    set scene [sta::find_scene [expr {[llength $::corners] > 1 ? $corner : "default"}]]
     puts $channel [format "%-8s %-3s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $stage $corner \
       [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
