@@ -13,6 +13,7 @@ case $round in
   5) output_db=8_eco5 ;;
   6) output_db=8_eco6 ;;
   7) output_db=8_eco7 ;;
+  8) output_db=8_eco8 ;;
   *) output_db=8_eco ;;
 esac
 unrouted_db=$OUT/${output_db}_unrouted.odb

@@ -4,12 +4,12 @@
 
 # A second round (ECO_ROUND = 2) starts from the first round's database, a
 # third from the trimmed one, a fourth from the second trim, a fifth from
-# the fourth round's database, a sixth from the fifth's and a seventh from
-# the sixth's.
+# the fourth round's database, a sixth from the fifth's, a seventh from the
+# sixth's and an eighth from the seventh's.
 set ::clock_tree_built 1
-set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {2 3 4 5 6 7} ? $::env(ECO_ROUND) : 1}]
-set input_db  [dict get {1 7_route.odb 2 8_eco.odb 3 8_trim.odb 4 8_trim3.odb 5 8_eco4.odb 6 8_eco5.odb 7 8_eco6.odb} $round]
-set output_db [dict get {1 8_eco.odb 2 8_eco2.odb 3 8_eco3.odb 4 8_eco4.odb 5 8_eco5.odb 6 8_eco6.odb 7 8_eco7.odb} $round]
+set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {2 3 4 5 6 7 8} ? $::env(ECO_ROUND) : 1}]
+set input_db  [dict get {1 7_route.odb 2 8_eco.odb 3 8_trim.odb 4 8_trim3.odb 5 8_eco4.odb 6 8_eco5.odb 7 8_eco6.odb 8 8_eco7.odb} $round]
+set output_db [dict get {1 8_eco.odb 2 8_eco2.odb 3 8_eco3.odb 4 8_eco4.odb 5 8_eco5.odb 6 8_eco6.odb 7 8_eco7.odb 8 8_eco8.odb} $round]
 # ECO_INPUT names another input of the fourth round: the top runs it on its
 # first round's database (ECO_TARGETS = 1).
 if {$round == 4 && [info exists ::env(ECO_INPUT)]} {
@@ -217,7 +217,7 @@ if {$round == 5} {
   }
   source flow/scripts/eco_bypass.tcl
   source flow/scripts/eco_targets.tcl
-} elseif {$round == 7} {
+} elseif {$round in {7 8}} {
   # The seventh round runs at FF alone (STAGE_CORNERS = FF), as sign-off
   # judges hold in a session of one corner, because with several corners
   # loaded the port budgets count from another register's clock
@@ -233,6 +233,29 @@ if {$round == 5} {
     ECO_TABLE_OUT=$::env(ECO_SETUP_TABLE) openroad -no_init -no_splash -exit flow/scripts/setup_table.tcl >@ stdout 2>@ stderr
   source flow/scripts/eco_clock.tcl
   source flow/scripts/eco_targets.tcl
+  # The eighth round keeps the router's vias off the listed blocks' cut
+  # layers (ECO8_CUT_BLOCKS, INSTANCE:LAYER,...): on runs 52 to 54 nets into
+  # u_eq's west pins came down from M7 tracks just inside its edge, and
+  # their M6 landings shorted to its obstruction (and, in run 54's GDS, to
+  # its metal, which LVS reported).
+  foreach pair [env_list ECO${round}_CUT_BLOCKS] {
+    if {![regexp {^([^:]+):(.+)$} $pair -> name layers]} {
+      error "eco: unparsed ECO${round}_CUT_BLOCKS entry $pair"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: ECO${round}_CUT_BLOCKS names $name, which is no instance"
+    }
+    set box [$inst getBBox]
+    foreach layer_name [split $layers ,] {
+      set layer [[[ord::get_db] getTech] findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        error "eco: no layer $layer_name"
+      }
+      odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      puts "eco: obstruction on $layer_name over $name"
+    }
+  }
 } elseif {$round == 4} {
   if {[env_list ECO_DRIVE_SLEW_PS] ne ""} {
     source flow/scripts/eco_drive.tcl

@@ -79,7 +79,7 @@ foreach pair [env_list ${clock_prefix}_CLOCK_DELAYS] {
   set y [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]
   for {set k 0} {$k < $count} {incr k} {
     set net [[$inst findITerm A] getNet]
-    set name eco5_clkpad_${tap}_$k
+    set name eco${round}_clkpad_${tap}_$k
     insert_buffer -buffer_cell $clock_delay_cell -net [get_nets [$net getName]] -load_pins [get_pins $tap/A] \
       -location [list $x $y] -buffer_name $name -net_name ${name}_net
     # insert_buffer may add a number to the names that it is given
@@ -129,6 +129,33 @@ foreach pair [env_list ${clock_prefix}_CLOCK_PIN_DELAYS] {
     puts [format "eco: %d delay cells (%s) ahead of %d registers matching %s on %s" $count $clock_delay_cell \
       [llength $iterms] $pattern $net_name]
   }
+}
+
+# ECON_CLOCK_PIN_RESIZE lists PATTERN:MASTER pairs: the delay cells of an
+# earlier round's ECON_CLOCK_PIN_DELAYS (named *clkpin*) that clock a
+# register matching PATTERN take MASTER. One BUFx2 ahead of fifteen of
+# u_sin's capture registers added some 52 ps at SS in run 54, not the 25 ps
+# of a trunk delay cell, and put them 64 ps after the port registers' mean.
+foreach pair [env_list ${clock_prefix}_CLOCK_PIN_RESIZE] {
+  if {![regexp {^([^:]+):(.+)$} $pair -> pattern master]} {
+    error "eco: unparsed ${clock_prefix}_CLOCK_PIN_RESIZE entry $pair"
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [string map {\\ {}} [$inst getName]]] || ![[$inst getMaster] isSequential]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL" || ![string match *clkpin* [[$driver getInst] getName]]} continue
+    dict set cells [[$driver getInst] getName] 1
+  }
+  if {[dict size $cells] == 0} {
+    error "eco: ${clock_prefix}_CLOCK_PIN_RESIZE pattern $pattern finds no delay cell"
+  }
+  foreach name [dict keys $cells] {
+    replace_cell [get_cells [string map {\\ {}} $name]] $master
+  }
+  puts "eco: [dict size $cells] delay cells ahead of registers matching $pattern take $master"
 }
 
 # -----------------------------------------------------------------------------
@@ -186,7 +213,7 @@ if {$repeat_um ne ""} {
   set k 0
   foreach repeat $repeats {
     lassign $repeat net group x y slew
-    set name eco5_clkrep_$k
+    set name eco${round}_clkrep_$k
     incr k
     set pins [lmap iterm $group { string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
     insert_buffer -buffer_cell $repeater_cell -net [get_nets [$net getName]] -load_pins [get_pins $pins] \

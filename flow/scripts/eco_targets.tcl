@@ -109,6 +109,33 @@ foreach pin $hold_ends {
   lappend hold_pins $name
 }
 
+# ECON_TARGET_HOLD_PINS (N the round) lists PATTERN:COUNT pairs for hold misses that
+# sign-off reports and this session's timing does not show (the AHB-Lite
+# inputs, whose port budgets count from another register's clock here):
+# each register data pin matching PATTERN gets COUNT delay buffers in
+# series, as long as it keeps setup_guard_ps plus 25 ps for each buffer.
+set listed_hold {}
+foreach pair [env_list ECO${::round}_TARGET_HOLD_PINS] {
+  if {![regexp {^(.+):([1-9])$} $pair -> pattern count]} {
+    error "eco: unparsed ECO${::round}_TARGET_HOLD_PINS entry $pair"
+  }
+  set matched 0
+  foreach pin [all_registers -data_pins] {
+    set name [get_full_name $pin]
+    if {![string match $pattern $name] || [string match */SI $name] || [string match */SE $name]} continue
+    incr matched
+    set setup_slack [setup_slack_ps $name]
+    if {$setup_slack < $setup_guard_ps + 25 * $count} {
+      puts [format "eco: no delay buffers for %s, its setup slack is %.1f ps" $name $setup_slack]
+      continue
+    }
+    lappend listed_hold $name $count
+  }
+  if {$matched == 0} {
+    error "eco: ECO${::round}_TARGET_HOLD_PINS pattern $pattern matches no register input"
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Slew
 # -----------------------------------------------------------------------------
@@ -186,7 +213,17 @@ foreach name $hold_pins {
   set load [find_iterm $name]
   buffer_loads [$load getNet] [list $load] 0.95 $hold_cell hold
 }
-puts "eco: [llength $slew_nets] slew, [expr {[llength $setup_nets] / 2}] setup and [llength $hold_pins] hold buffers"
+foreach {name count} $listed_hold {
+  if {$name in $hold_pins} {
+    incr count -1
+  }
+  for {set k 0} {$k < $count} {incr k} {
+    set load [find_iterm $name]
+    buffer_loads [$load getNet] [list $load] 0.95 $hold_cell hold
+  }
+}
+puts "eco: [llength $slew_nets] slew, [expr {[llength $setup_nets] / 2}] setup and [llength $hold_pins] hold buffers,\
+  [expr {[llength $listed_hold] / 2}] listed hold pins"
 
 # Connections of the new buffers
 # Each net at a new buffer must have exactly one driver. On zsc_eq (run 44)

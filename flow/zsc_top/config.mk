@@ -219,3 +219,20 @@ export ECO_LAST_ROUND        = 1
 export ECO7_CLOCK_DELAYS     = clkplan_east_north_registers_tap:1
 export ECO7_CLOCK_REMOVALS   = clkpad_west_south_gates_1_0
 export ECO7_CLOCK_PIN_DELAYS = u_sin/u_port/capture_*:1 u_tr/u_in/capture_*:1 u_sout/u_port/select_q*:2
+
+# An eighth round on the seventh one's database, at FF alone too. Run 54's
+# whole sign-off run: LVS found eqv_data0[75] shorted to u_eq's inside, where
+# the router had landed M7-to-M6 vias just inside u_eq's west edge (run 53:
+# 8 such shorts); one BUFx2 ahead of the clock of fifteen of u_sin's capture
+# registers added some 52 ps at SS, not 25, and put them 64.1 ps after the
+# port registers' mean at every corner (258 over); the AHB-Lite inputs
+# missed hold at FF by up to 19.8 ps (48 endpoints), which the flow's
+# session, with its port budgets counted from another register, does not
+# show. The round puts obstructions on V5 and V6 over u_eq and routes the
+# leftover nets again, gives those delay cells BUFx4f_SL, and places two
+# delay buffers at each AHB-Lite input register.
+export ECO_FIX_ROUND          = 1
+export ECO8_CUT_BLOCKS        = u_eq:V5,V6
+export ECO8_CLOCK_PIN_RESIZE  = u_sin/u_port/capture_*:BUFx4f_ASAP7_75t_SL
+export ECO8_TARGET_HOLD_PINS  = u_ahb/phase_addr*/D:2 u_ahb/phase_size*/D:2 u_ahb/phase_valid*/D:2 \
+                                u_ahb/request_wdata*/D:2 u_ahb/request_write*/D:2
