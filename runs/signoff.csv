@@ -38,16 +38,16 @@ zsc_top,bench_idle_to_ns,2838
 zsc_top,bench_round_cycles,27359
 zsc_top,bench_workload_from_ns,2725
 zsc_top,bench_workload_to_ns,141255
-zsc_top,cell_area_um2,7485.01
+zsc_top,cell_area_um2,7748.51
 zsc_top,core_area_um2,277968
 zsc_top,die_area_um2,280298
-zsc_top,excepted_endpoints,1700
-zsc_top,exceptions,10
-zsc_top,hold_slack_ns,0.003033
+zsc_top,excepted_endpoints,12794
+zsc_top,exceptions,11
+zsc_top,hold_slack_ns,-0.01976
 zsc_top,max_delays_ns,0.909
 zsc_top,period_ns,0.909
-zsc_top,power_mw,335.757
-zsc_top,setup_slack_ns,-0.488846
+zsc_top,power_mw,336.069
+zsc_top,setup_slack_ns,-0.077128
 zsc_top,synth_cells,29560
-zsc_top,timed_endpoints,49646
-zsc_top,wire_length_um,954939
+zsc_top,timed_endpoints,38552
+zsc_top,wire_length_um,962158
