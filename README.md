@@ -44,7 +44,7 @@ judged with `--only`, not recorded) meets hold at every corner and brings
 the port skew to 53.9 ps, but its obstructions over u_eq did not move the
 shorted nets, and LVS still finds the short.
 
-What changed with runs 52 to 55 (runs/runs.rst, section 3.16):
+What changed with runs 52 to 56 (runs/runs.rst, section 3.16):
 
 - Repeater chains (flow/scripts/eco_chains.tcl, chain_plan.py): each long
   connection on a slow or failing net gets a repeater every 60 um along a
@@ -71,7 +71,8 @@ What changed with runs 52 to 55 (runs/runs.rst, section 3.16):
   sign-off lists and the flow's sessions do not show (the AHB-Lite inputs),
   and resizes the delay cells ahead of u_sin's capture registers: hold is
   met at every corner and the port skew reads 53.9 ps (`--only`). Its
-  obstructions on u_eq's cut layers did not move the shorted nets.
+  obstructions on u_eq's cut layers did not move the shorted nets, nor did
+  renewing their global-route guides (run 56, not kept).
 - An ECO round's script was edited while the round ran (run 53), and
   OpenROAD, which reads its script as it goes, stopped at its end; the
   database it had written was kept and checked (no open), but its stage has
