@@ -5,10 +5,6 @@
 # Sourced by eco_chains.tcl and eco_bypass.tcl (the ECO's fifth and sixth
 # rounds). The plan itself is chain_plan.py's.
 
-proc iterm_name {iterm} {
-  string map {\\ {}} [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
-}
-
 # A pin's place is the centre of its shapes (a partition's pins lie on its
 # edge, far from the instance's centre).
 proc iterm_xy {iterm} {

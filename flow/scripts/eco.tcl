@@ -173,8 +173,21 @@ puts "eco: $moved_clock_pins register clock pins moved to leaf nets"
 # The fourth round only places buffers where sign-off's last misses are
 # (eco_targets.tcl), since the repair commands' estimates for new nets were
 # 30 ps better than their routes on zsc_eq (round 3).
-# Lookups of the fourth round (eco_drive.tcl and eco_targets.tcl). Timing
+# Lookups and settings of the fourth and later rounds (eco_drive.tcl,
+# eco_targets.tcl, eco_clock.tcl, eco_chains.tcl, eco_bypass.tcl). Timing
 # names carry plain brackets and the database's are escaped.
+proc eco_setting {name default} {
+  set value [env_list $name]
+  if {$value eq ""} {
+    return $default
+  }
+  return $value
+}
+
+proc iterm_name {iterm} {
+  string map {\\ {}} [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+}
+
 proc find_iterm {name} {
   set iterm [$::block findITerm $name]
   if {$iterm eq "NULL"} {

@@ -16,17 +16,10 @@
 # old run keeps its other loads; a buffer of it that is left without loads
 # is taken out. Delay cells (HB*) end a run, so that no hold delay is
 # passed by. Every edit is listed in the log.
-proc bypass_setting {name default} {
-  set value [env_list $name]
-  if {$value eq ""} {
-    return $default
-  }
-  return $value
-}
-set bypass_setup_ps [bypass_setting ECO_BYPASS_SETUP_PS 0]
-set bypass_min_um   [bypass_setting ECO_BYPASS_MIN_UM 150]
-set bypass_step_um  [bypass_setting ECO_CHAIN_STEP_UM 60]
-set bypass_cell     [bypass_setting ECO_CHAIN_CELL BUFx6f_ASAP7_75t_L]
+set bypass_setup_ps [eco_setting ECO_BYPASS_SETUP_PS 0]
+set bypass_min_um   [eco_setting ECO_BYPASS_MIN_UM 150]
+set bypass_step_um  [eco_setting ECO_CHAIN_STEP_UM 60]
+set bypass_cell     [eco_setting ECO_CHAIN_CELL BUFx6f_ASAP7_75t_L]
 set bypass_root     BUFx16f_ASAP7_75t_R
 set bypass_group_um 20.0
 set dbu             [$block getDbUnitsPerMicron]

@@ -20,18 +20,11 @@
 # u_lane1's load_data[85] branch put 98 fF on the repeater that also drove
 # the path to u_lane2). Every edit is one insert_buffer and is listed in the
 # log.
-proc chain_setting {name default} {
-  set value [env_list $name]
-  if {$value eq ""} {
-    return $default
-  }
-  return $value
-}
-set chain_step_um    [chain_setting ECO_CHAIN_STEP_UM 60]
-set chain_min_um     [chain_setting ECO_CHAIN_MIN_UM 60]
-set chain_slew_ps    [chain_setting ECO_CHAIN_SLEW_PS 250]
-set chain_setup_ps   [chain_setting ECO_CHAIN_SETUP_PS 20]
-set chain_cell       [chain_setting ECO_CHAIN_CELL BUFx6f_ASAP7_75t_L]
+set chain_step_um    [eco_setting ECO_CHAIN_STEP_UM 60]
+set chain_min_um     [eco_setting ECO_CHAIN_MIN_UM 60]
+set chain_slew_ps    [eco_setting ECO_CHAIN_SLEW_PS 250]
+set chain_setup_ps   [eco_setting ECO_CHAIN_SETUP_PS 20]
+set chain_cell       [eco_setting ECO_CHAIN_CELL BUFx6f_ASAP7_75t_L]
 set chain_group_um   20.0
 set chain_pitch_um   2.0
 set chain_blocked    4
@@ -207,7 +200,7 @@ foreach answer $answers {
     if {![string match *eco5_chain_* [$new_buffer getName]]} {
       error "eco: chain on $name: no repeater drives [lindex $loads 0]"
     }
-    set loads [list [string map {\\ {}} [$new_buffer getName]]/A]
+    set loads [list [iterm_name [$new_buffer findITerm A]]]
   }
   puts [format "eco: chain of %d on %s (%s) to %d loads, %.1f um around the partitions, %.1f um direct" \
     $count $name $reason [llength $members] $length $manhattan]

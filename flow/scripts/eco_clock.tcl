@@ -93,6 +93,18 @@ foreach pair [env_list ${clock_prefix}_CLOCK_DELAYS] {
 # Delay ahead of some registers
 # -----------------------------------------------------------------------------
 
+# Clock pins of the registers whose names match a pattern
+proc register_clock_pins {pattern} {
+  set iterms {}
+  foreach inst [$::block getInsts] {
+    if {![string match $pattern [string map {\\ {}} [$inst getName]]] || ![[$inst getMaster] isSequential]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend iterms $iterm
+  }
+  return $iterms
+}
+
 # ECO7_CLOCK_PIN_DELAYS lists PATTERN:COUNT pairs: the registers whose names
 # match PATTERN get COUNT delay cells in series on their clock, one chain
 # for each leaf net that clocks some of them, at their centre.
@@ -101,10 +113,7 @@ foreach pair [env_list ${clock_prefix}_CLOCK_PIN_DELAYS] {
     error "eco: unparsed ${clock_prefix}_CLOCK_PIN_DELAYS entry $pair"
   }
   set by_net {}
-  foreach inst [$block getInsts] {
-    if {![string match $pattern [string map {\\ {}} [$inst getName]]] || ![[$inst getMaster] isSequential]} continue
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  foreach iterm [register_clock_pins $pattern] {
     dict lappend by_net [[$iterm getNet] getName] $iterm
   }
   if {[dict size $by_net] == 0} {
@@ -119,7 +128,7 @@ foreach pair [env_list ${clock_prefix}_CLOCK_PIN_DELAYS] {
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $iterms]}]
     }
     set dbu [$block getDbUnitsPerMicron]
-    set pins [lmap iterm $iterms { string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    set pins [lmap iterm $iterms { iterm_name $iterm }]
     for {set k 0} {$k < $count} {incr k} {
       set net [[lindex $iterms 0] getNet]
       insert_buffer -buffer_cell $clock_delay_cell -net [get_nets [$net getName]] -load_pins [get_pins $pins] \
@@ -141,10 +150,7 @@ foreach pair [env_list ${clock_prefix}_CLOCK_PIN_RESIZE] {
     error "eco: unparsed ${clock_prefix}_CLOCK_PIN_RESIZE entry $pair"
   }
   set cells {}
-  foreach inst [$block getInsts] {
-    if {![string match $pattern [string map {\\ {}} [$inst getName]]] || ![[$inst getMaster] isSequential]} continue
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  foreach iterm [register_clock_pins $pattern] {
     set driver [net_driver [$iterm getNet]]
     if {$driver eq "NULL" || ![string match *clkpin* [[$driver getInst] getName]]} continue
     dict set cells [[$driver getInst] getName] 1
@@ -215,7 +221,7 @@ if {$repeat_um ne ""} {
     lassign $repeat net group x y slew
     set name eco${round}_clkrep_$k
     incr k
-    set pins [lmap iterm $group { string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    set pins [lmap iterm $group { iterm_name $iterm }]
     insert_buffer -buffer_cell $repeater_cell -net [get_nets [$net getName]] -load_pins [get_pins $pins] \
       -location [list $x $y] -buffer_name $name -net_name ${name}_net
     set new_net [[lindex $group 0] getNet]

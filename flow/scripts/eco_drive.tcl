@@ -13,7 +13,7 @@
 # its nets but no new location.
 
 set drive_slew_ps [env_list ECO_DRIVE_SLEW_PS]
-set pin_slew_ps   [expr {[env_list ECO_TARGET_SLEW_PS] ne "" ? $::env(ECO_TARGET_SLEW_PS) : 290}]
+set pin_slew_ps   [eco_setting ECO_TARGET_SLEW_PS 290]
 set drive_cell    BUFx16f_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------

@@ -4,10 +4,10 @@
 
 # Sourced by eco.tcl in its fourth round, on the routed and extracted
 # database. Each edit is one insert_buffer and is listed in the log.
-set target_slew_ps   [expr {[env_list ECO_TARGET_SLEW_PS] ne "" ? $::env(ECO_TARGET_SLEW_PS) : 290}]
-set target_far_um    [expr {[env_list ECO_TARGET_FAR_UM] ne "" ? $::env(ECO_TARGET_FAR_UM) : 15}]
-set target_hold_ps   [expr {[env_list ECO_TARGET_HOLD_PS] ne "" ? $::env(ECO_TARGET_HOLD_PS) : 3}]
-set setup_guard_ps   [expr {[env_list ECO_TARGET_SETUP_GUARD_PS] ne "" ? $::env(ECO_TARGET_SETUP_GUARD_PS) : 40}]
+set target_slew_ps   [eco_setting ECO_TARGET_SLEW_PS 290]
+set target_far_um    [eco_setting ECO_TARGET_FAR_UM 15]
+set target_hold_ps   [eco_setting ECO_TARGET_HOLD_PS 3]
+set setup_guard_ps   [eco_setting ECO_TARGET_SETUP_GUARD_PS 40]
 set repeater_cell    BUFx6f_ASAP7_75t_L
 set hold_cell        BUFx2_ASAP7_75t_R
 set dbu              [$block getDbUnitsPerMicron]
@@ -16,10 +16,6 @@ set edits            0
 proc pin_location {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
-}
-
-proc iterm_name {iterm} {
-  string map {\\ {}} [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
 }
 
 # Buffer for some loads of a net, at a fraction of the way from the driver
@@ -145,28 +141,22 @@ foreach pair [env_list ECO${::round}_TARGET_HOLD_PINS] {
 set hold_only [expr {[env_list ECO_TARGETS_HOLD_ONLY] eq "1"}]
 
 # A pin over the target slew at SS is fed through a repeater halfway along
-# its net, which then drives every load of that net.
-if {$hold_only} {
-  set target_slew_ps 1e9
-  set target_far_um  1e9
-}
-set_max_transition $target_slew_ps [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set text [sta::redirect_string_end]
+# its net, which then drives every load of that net. A hold-only round
+# leaves slew to eco_drive.tcl and eco_bypass.tcl.
 set slew_nets {}
-foreach line [split $text \n] {
-  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
-  set iterm [find_iterm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-  set net [$iterm getNet]
-  if {[$net getSigType] eq "CLOCK" || [net_driver $net] eq "NULL" || [$net getName] in $slew_nets} continue
-  lappend slew_nets [$net getName]
-}
-if {$hold_only} {
-  # Liberty's own limits still report pins over, which the sixth round
-  # leaves to eco_drive.tcl and eco_bypass.tcl.
-  set slew_nets {}
+if {!$hold_only} {
+  set_max_transition $target_slew_ps [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+    set iterm [find_iterm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK" || [net_driver $net] eq "NULL" || [$net getName] in $slew_nets} continue
+    lappend slew_nets [$net getName]
+  }
 }
 foreach name $slew_nets {
   set net [$block findNet $name]
@@ -182,26 +172,28 @@ foreach name $slew_nets {
 # more than target_far_um from its driver gets a repeater near those far
 # loads, so that the long wire carries one input pin instead of all of them.
 set setup_nets {}
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-  foreach pin [[$path_end path] pins] {
-    if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "input"} continue
-    set iterm [find_iterm [get_full_name $pin]]
-    if {$iterm eq "NULL"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getName] in $setup_nets} continue
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} continue
-    lassign [pin_location $driver] x0 y0
-    set far {}
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} continue
-      lassign [pin_location $load] x y
-      if {abs($x - $x0) + abs($y - $y0) > $target_far_um * $dbu} {
-        lappend far $load
+if {!$hold_only} {
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "input"} continue
+      set iterm [find_iterm [get_full_name $pin]]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getName] in $setup_nets} continue
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} continue
+      lassign [pin_location $driver] x0 y0
+      set far {}
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        lassign [pin_location $load] x y
+        if {abs($x - $x0) + abs($y - $y0) > $target_far_um * $dbu} {
+          lappend far $load
+        }
       }
+      if {[llength $far] < 2 || $iterm ni $far} continue
+      lappend setup_nets [$net getName] $far
     }
-    if {[llength $far] < 2 || $iterm ni $far} continue
-    lappend setup_nets [$net getName] $far
   }
 }
 foreach {name far} $setup_nets {
