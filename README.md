@@ -120,8 +120,10 @@ round ran with its script edited under it (above). The rounds' delay cells
 of runs 53 and 54 carry the fifth round's name prefix (eco5_clkpad), which
 the committed script now sets from the round. CI (`.ci/run` from a clean
 clone with an empty HOME) passed on commit ec48d5d, which holds the ECO
-rounds' scripts, in 10 minutes; the commits after it change records and
-documents only.
+rounds' scripts, in 10 minutes. Of the commits after it, 2af88ad merges
+the ECO scripts' duplicated helpers (the rounds' edits on runs 49, 52 and
+54 were rerun and came out the same, and `make test` passes); CI has not
+run on it. The others change records and documents only.
 
 `make handoff`'s assembly was last run on the builds of runs 35, 47 and 49
 (30 files in build/handoff), not on run 54; neither it nor `make signoff`
