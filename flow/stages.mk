@@ -27,7 +27,7 @@ KIT_LEFS     = $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS  = $(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(ADDITIONAL_LEFS) $(PARTITION_LEFS)
 
-.PHONY: synth floorplan scan pdn place report cts global_route route eco eco2 trim eco3 trim3 eco4 eco5 eco6 eco7 eco8 finish gds abstract
+.PHONY: synth floorplan scan pdn place report cts global_route route eco eco2 trim eco3 trim3 eco4 eco5 eco6 eco7 eco8 eco9 finish gds abstract
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -213,8 +213,9 @@ eco7: eco6
 	    bash flow/scripts/eco.sh $(OPENROAD)
 
 # With ECO_FIX_ROUND = 1 (the top), an eighth round follows the seventh, at
-# FF alone as well: cut-layer obstructions over listed blocks
-# (ECO8_CUT_BLOCKS) with the last round's leftover nets routed again,
+# FF alone as well: routing obstructions along listed blocks' edges
+# (ECO8_EDGE_BLOCKS) or over them (ECO8_CUT_BLOCKS) with the last round's
+# leftover nets routed again, with new guides (ECO8_NEW_GUIDES),
 # resized register delay cells (ECO8_CLOCK_PIN_RESIZE) and delay buffers at
 # hold misses that sign-off reports (ECO8_TARGET_HOLD_PINS), and at no
 # other: the flow's session at FF read 124 hold misses on run 54 where
@@ -222,14 +223,33 @@ eco7: eco6
 eco8: eco7
 	$(STAGE) --stage eco8 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
 	  CLOCK_DELAY_CELL CTS_BUFFERS ECO8_CLOCK_DELAYS ECO8_CLOCK_REMOVALS ECO8_CLOCK_SWAPS ECO8_CLOCK_PIN_DELAYS \
-	  ECO8_CLOCK_PIN_RESIZE ECO8_CUT_BLOCKS ECO8_TARGET_HOLD_PINS ECO_TARGET_HOLD_PS ECO_TARGET_SETUP_GUARD_PS \
+	  ECO8_CLOCK_PIN_RESIZE ECO8_CUT_BLOCKS ECO8_EDGE_BLOCKS ECO8_NEW_GUIDES ECO8_TARGET_HOLD_PINS ECO_TARGET_HOLD_PS ECO_TARGET_SETUP_GUARD_PS \
 	  --inputs $(OUT)/8_eco7.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_targets.tcl \
 	    flow/scripts/setup_table.tcl flow/scripts/eco_route.tcl flow/scripts/eco.sh flow/scripts/extract.tcl \
 	  --outputs $(OUT)/8_eco8.odb -- env $(BACK_END) STAGE_CORNERS=FF ECO_ROUND=8 ECO_REROUTE=nearby \
 	    ECO_TARGETS_HOLD_ONLY=1 ECO_TARGET_HOLD_PS=-1000 \
 	    bash flow/scripts/eco.sh $(OPENROAD)
 
-FINISH_FROM = $(if $(filter 1,$(ECO_FIX_ROUND)),eco8,$(if $(filter 1,$(ECO_LAST_ROUND)),eco7,$(if $(filter 1,$(ECO_BALANCE)),eco6,$(if $(filter 1,$(ECO_CHAINS)),eco5,$(if $(filter 4,$(ECO_ROUNDS))$(filter 1,$(ECO_TARGETS)),eco4,$(if $(filter 3,$(ECO_ROUNDS)),trim3,$(if $(filter 1,$(TRIM)),trim,$(ECO_LAST))))))))
+# With ECO_FINAL_ROUND = 1 (the top), a ninth round follows the eighth, at
+# SS alone in func mode: registers bypass listed delay cells on their clock
+# (ECO9_CLOCK_PIN_BYPASS), the buffers of listed failing paths take the SL
+# flavor and listed cells another master (ECO9_SL_PATHS, ECO9_SWAPS,
+# eco_swaps.tcl), nets over ECO9_CHAIN_SLEW_PS of slew get repeater
+# chains every ECO9_CHAIN_STEP_UM (eco_chains.tcl), and the nets routed in
+# keep-out strips beside listed blocks (ECO9_EDGE_KEEPOUT) get a new route.
+eco9: eco8
+	$(STAGE) --stage eco9 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
+	  CLOCK_DELAY_CELL CTS_BUFFERS ECO9_CLOCK_PIN_BYPASS ECO9_SL_PATHS ECO9_SWAPS ECO9_CHAIN_SLEW_PS ECO9_CHAIN_MIN_UM \
+	  ECO9_CHAIN_STEP_UM ECO_CHAIN_CELL ECO9_EDGE_BLOCKS ECO9_EDGE_KEEPOUT ECO9_NEW_GUIDES \
+	  --inputs $(OUT)/8_eco8.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_swaps.tcl \
+	    flow/scripts/eco_chains.tcl flow/scripts/chain_common.tcl flow/scripts/chain_plan.py flow/scripts/eco_route.tcl \
+	    flow/scripts/eco.sh flow/scripts/extract.tcl \
+	  --outputs $(OUT)/8_eco9.odb -- env $(BACK_END) STAGE_CORNERS=SS ECO_ROUND=9 ECO_REROUTE=nearby \
+	    ECO_CHAIN_SLEW_PS=$(ECO9_CHAIN_SLEW_PS) ECO_CHAIN_MIN_UM=$(ECO9_CHAIN_MIN_UM) \
+	    ECO_CHAIN_STEP_UM=$(ECO9_CHAIN_STEP_UM) ECO_CHAIN_SETUP_PS=-1000000 \
+	    bash flow/scripts/eco.sh $(OPENROAD)
+
+FINISH_FROM = $(if $(filter 1,$(ECO_FINAL_ROUND)),eco9,$(if $(filter 1,$(ECO_FIX_ROUND)),eco8,$(if $(filter 1,$(ECO_LAST_ROUND)),eco7,$(if $(filter 1,$(ECO_BALANCE)),eco6,$(if $(filter 1,$(ECO_CHAINS)),eco5,$(if $(filter 4,$(ECO_ROUNDS))$(filter 1,$(ECO_TARGETS)),eco4,$(if $(filter 3,$(ECO_ROUNDS)),trim3,$(if $(filter 1,$(TRIM)),trim,$(ECO_LAST)))))))))
 
 finish: $(FINISH_FROM)
 	$(STAGE) --stage finish --vars $(STAGE_VARS) ECO_ROUNDS TRIM \

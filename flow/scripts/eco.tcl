@@ -5,11 +5,11 @@
 # A second round (ECO_ROUND = 2) starts from the first round's database, a
 # third from the trimmed one, a fourth from the second trim, a fifth from
 # the fourth round's database, a sixth from the fifth's, a seventh from the
-# sixth's and an eighth from the seventh's.
+# sixth's, an eighth from the seventh's and a ninth from the eighth's.
 set ::clock_tree_built 1
-set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {2 3 4 5 6 7 8} ? $::env(ECO_ROUND) : 1}]
-set input_db  [dict get {1 7_route.odb 2 8_eco.odb 3 8_trim.odb 4 8_trim3.odb 5 8_eco4.odb 6 8_eco5.odb 7 8_eco6.odb 8 8_eco7.odb} $round]
-set output_db [dict get {1 8_eco.odb 2 8_eco2.odb 3 8_eco3.odb 4 8_eco4.odb 5 8_eco5.odb 6 8_eco6.odb 7 8_eco7.odb 8 8_eco8.odb} $round]
+set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {2 3 4 5 6 7 8 9} ? $::env(ECO_ROUND) : 1}]
+set input_db  [dict get {1 7_route.odb 2 8_eco.odb 3 8_trim.odb 4 8_trim3.odb 5 8_eco4.odb 6 8_eco5.odb 7 8_eco6.odb 8 8_eco7.odb 9 8_eco8.odb} $round]
+set output_db [dict get {1 8_eco.odb 2 8_eco2.odb 3 8_eco3.odb 4 8_eco4.odb 5 8_eco5.odb 6 8_eco6.odb 7 8_eco7.odb 8 8_eco8.odb 9 8_eco9.odb} $round]
 # ECO_INPUT names another input of the fourth round: the top runs it on its
 # first round's database (ECO_TARGETS = 1).
 if {$round == 4 && [info exists ::env(ECO_INPUT)]} {
@@ -62,6 +62,82 @@ array set old_pins {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set old_pins([$net getName]) [net_pins $net]
+}
+
+# Routing obstructions along a listed block's edge (ECO<round>_EDGE_BLOCKS,
+# INSTANCE:SIDE:LAYER:WIDTH_UM[:INSET_UM]), made before the global router
+# starts, so that its capacities leave them out too. The lane's and u_eq's
+# abstracts block M1 to M6 and leave M7 open above them; the fifth to
+# eighth rounds (runs 52 to 55) ran nets between u_lane0 and u_eq up the
+# M7 tracks just inside u_eq's west edge, in the global route cell that
+# straddles it, and each had to come down to M6 inside u_eq's obstruction
+# at its ends (12 shorts; LVS found one in run 54's GDS). The strip runs
+# the edge's length less INSET_UM at each end.
+foreach entry [env_list ECO${round}_EDGE_BLOCKS] {
+  if {![regexp {^([^:]+):(west|east|south|north):([^:]+):([0-9.]+)(?::([0-9.]+))?$} $entry -> name side layer_name width inset]} {
+    error "eco: unparsed ECO${round}_EDGE_BLOCKS entry $entry"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: ECO${round}_EDGE_BLOCKS names $name, which is no instance"
+  }
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "eco: no layer $layer_name"
+  }
+  set dbu_um [$block getDbUnitsPerMicron]
+  set w [expr {round($width * $dbu_um)}]
+  set t [expr {$inset eq "" ? 0 : round($inset * $dbu_um)}]
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  switch $side {
+    west  { set rect [list $x0 [expr {$y0 + $t}] [expr {$x0 + $w}] [expr {$y1 - $t}]] }
+    east  { set rect [list [expr {$x1 - $w}] [expr {$y0 + $t}] $x1 [expr {$y1 - $t}]] }
+    south { set rect [list [expr {$x0 + $t}] $y0 [expr {$x1 - $t}] [expr {$y0 + $w}]] }
+    north { set rect [list [expr {$x0 + $t}] [expr {$y1 - $w}] [expr {$x1 - $t}] $y1] }
+  }
+  odb::dbObstruction_create $block $layer {*}$rect
+  puts "eco: obstruction on $layer_name along $name's $side edge, [lmap v $rect {format %.3f [expr {$v / double($dbu_um)}]}] um"
+}
+
+# Keep-out strips beside a listed block's edge (ECO<round>_EDGE_KEEPOUT,
+# INSTANCE:SIDE:LAYERS:WIDTH_UM), on the listed routing layers, outside the
+# block. Every net whose global-route guides reach into a strip on one of
+# those layers loses its wires and gets a new global route (below). In run
+# 57 the eighth round's M7 strip kept the nets between u_lane0 and u_eq off
+# u_eq, but five of them then ran up the last route cells of the channel
+# beside u_eq's west pins, on M3 tracks within 0.1 um of its edge, where
+# the repeater chains of the fifth round had taken most of the vertical
+# tracks (M3 use there 1.5 mm against run 49's 1.2 mm), and their M2 and M4
+# jogs came within spacing of u_eq's obstruction (15 violations).
+set keepout_boxes {}
+foreach entry [env_list ECO${round}_EDGE_KEEPOUT] {
+  if {![regexp {^([^:]+):(west|east|south|north):([A-Za-z0-9,]+):([0-9.]+)$} $entry -> name side layer_names width]} {
+    error "eco: unparsed ECO${round}_EDGE_KEEPOUT entry $entry"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: ECO${round}_EDGE_KEEPOUT names $name, which is no instance"
+  }
+  set dbu_um [$block getDbUnitsPerMicron]
+  set w [expr {round($width * $dbu_um)}]
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  switch $side {
+    west  { set rect [list [expr {$x0 - $w}] $y0 $x0 $y1] }
+    east  { set rect [list $x1 $y0 [expr {$x1 + $w}] $y1] }
+    south { set rect [list $x0 [expr {$y0 - $w}] $x1 $y0] }
+    north { set rect [list $x0 $y1 $x1 [expr {$y1 + $w}]] }
+  }
+  foreach layer_name [split $layer_names ,] {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "eco: no layer $layer_name"
+    }
+    odb::dbObstruction_create $block $layer {*}$rect
+    lappend keepout_boxes [list $layer_name {*}$rect]
+  }
+  puts "eco: keep-out on $layer_names beside $name's $side edge, [lmap v $rect {format %.3f [expr {$v / double($dbu_um)}]}] um"
 }
 
 remove_fillers
@@ -269,6 +345,22 @@ if {$round == 5} {
       puts "eco: obstruction on $layer_name over $name"
     }
   }
+} elseif {$round == 9} {
+  # The ninth round runs at SS alone (STAGE_CORNERS = SS), for the last
+  # setup, slew and port skew misses of sign-off's run on run 55: registers
+  # bypass listed delay cells ahead of their clock pins (eco_clock.tcl,
+  # ECO9_CLOCK_PIN_BYPASS), the buffers of listed failing paths take the SL
+  # flavor and listed cells another master (eco_swaps.tcl), and nets over
+  # ECO_CHAIN_SLEW_PS of slew get repeater chains with the shorter step that
+  # the recipe sets (eco_chains.tcl). The bypasses, flavors and masters were
+  # tried first in timing sessions on sign-off's database, parasitics and
+  # Liberty files of run 55 at SS, TT and FF; the chains were not (runs.rst,
+  # section 3.17).
+  source flow/scripts/eco_clock.tcl
+  source flow/scripts/eco_swaps.tcl
+  if {[env_list ECO_CHAIN_SLEW_PS] ne ""} {
+    source flow/scripts/eco_chains.tcl
+  }
 } elseif {$round == 4} {
   if {[env_list ECO_DRIVE_SLEW_PS] ne ""} {
     source flow/scripts/eco_drive.tcl
@@ -403,6 +495,17 @@ proc keep_drc_report {db} {
 # Nets that the round before left with violations of the router's rules
 # (its report is kept beside its database) are routed again as well: run
 # 52's fifth round left seven shorts of u_eq's inputs eqv_data0 on M6.
+# A net gets a new global route when one of its pins is taken off and put
+# back, which marks it for the incremental global router; otherwise a net
+# routed again keeps the guides of the session that first routed it.
+array set renewed {}
+proc renew_guides {net} {
+  if {[info exists ::renewed([$net getName])]} return
+  set ::renewed([$net getName]) 1
+  set iterm [lindex [$net getITerms] end]
+  $iterm disconnect
+  $iterm connect $net
+}
 set drc_report [file rootname $input_db]_drc.rpt
 if {[file exists $drc_report]} {
   set channel [open $drc_report]
@@ -417,8 +520,40 @@ if {[file exists $drc_report]} {
     if {$net eq "NULL" || [$net isSpecial]} continue
     set touched([$net getName]) $net
     incr count
+    # With ECO<round>_NEW_GUIDES = 1 such a net also gets a new global
+    # route.
+    if {[env_list ECO${round}_NEW_GUIDES] eq "1"} {
+      renew_guides $net
+    }
   }
-  puts "eco: $count net names from $drc_report routed again"
+  puts "eco: $count net names from $drc_report routed again[expr {[array size renewed] ? ", [array size renewed] with new guides" : ""}]"
+}
+# Nets with guides in a keep-out strip (above) are routed again along new
+# guides.
+if {[llength $keepout_boxes] > 0} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [info exists renewed([$net getName])]} continue
+    foreach guide [$net getGuides] {
+      set layer_name [[$guide getLayer] getName]
+      set gbox [$guide getBox]
+      set hit 0
+      foreach keepout $keepout_boxes {
+        lassign $keepout kl kx0 ky0 kx1 ky1
+        if {$kl eq $layer_name && [$gbox xMax] > $kx0 && [$gbox xMin] < $kx1 && [$gbox yMax] > $ky0 && [$gbox yMin] < $ky1} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        set touched([$net getName]) $net
+        renew_guides $net
+        incr count
+        break
+      }
+    }
+  }
+  puts "eco: $count nets with guides in the keep-out strips routed again, with new guides"
 }
 foreach {name net} [array get touched] {
   if {[$net getWire] ne "NULL"} {

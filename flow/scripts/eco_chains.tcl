@@ -187,7 +187,7 @@ foreach answer $answers {
     set x [lindex $sites [expr {2 * $k}]]
     set y [lindex $sites [expr {2 * $k + 1}]]
     incr repeaters
-    set buffer eco5_chain_$repeaters
+    set buffer eco${round}_chain_$repeaters
     set load_pins [get_pins $loads]
     if {[llength $load_pins] != [llength $loads]} {
       error "eco: chain on $name: [llength $load_pins] of the pins $loads found"
@@ -197,7 +197,7 @@ foreach answer $answers {
     # insert_buffer adds a number to the name that it is given, so the new
     # repeater is found as the driver of the first load.
     set new_buffer [[net_driver [[find_iterm [lindex $loads 0]] getNet]] getInst]
-    if {![string match *eco5_chain_* [$new_buffer getName]]} {
+    if {![string match *eco${round}_chain_* [$new_buffer getName]]} {
       error "eco: chain on $name: no repeater drives [lindex $loads 0]"
     }
     set loads [list [iterm_name [$new_buffer findITerm A]]]
@@ -207,7 +207,7 @@ foreach answer $answers {
 }
 set placed 0
 foreach inst [$block getInsts] {
-  if {[string match *eco5_chain_* [$inst getName]]} {
+  if {[string match *eco${round}_chain_* [$inst getName]]} {
     incr placed
   }
 }
@@ -218,7 +218,7 @@ puts "eco: $chains chains, $repeaters repeaters"
 
 # Each net at a new buffer must have exactly one driver.
 foreach inst [$block getInsts] {
-  if {![string match *eco5_* [$inst getName]]} continue
+  if {![string match *eco${round}_* [$inst getName]]} continue
   foreach pin {A Y} {
     set net [[$inst findITerm $pin] getNet]
     if {$net eq "NULL" || [llength [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]] != 1} {

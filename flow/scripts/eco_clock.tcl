@@ -164,6 +164,50 @@ foreach pair [env_list ${clock_prefix}_CLOCK_PIN_RESIZE] {
   puts "eco: [dict size $cells] delay cells ahead of registers matching $pattern take $master"
 }
 
+# ECON_CLOCK_PIN_BYPASS lists patterns: a register matching one whose clock
+# comes from an earlier round's delay cell (named *clkpin*) takes that
+# cell's input net instead, so it loses one delay cell; a delay cell left
+# without loads is taken out. Sign-off's run on run 55 read u_sin's capture
+# registers up to 53.9 ps after the reference register at FF (109 over the
+# 45.45 ps bound), while at SS they stood 33 ps after it, and u_sout's
+# select_q, behind two delay cells, 52.9 ps after it at SS.
+set bypassed {}
+foreach pattern [env_list ${clock_prefix}_CLOCK_PIN_BYPASS] {
+  set count 0
+  foreach iterm [register_clock_pins $pattern] {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL" || ![string match *clkpin* [[$driver getInst] getName]]} continue
+    set in_net [[[$driver getInst] findITerm A] getNet]
+    if {$in_net eq "NULL"} continue
+    $iterm disconnect
+    $iterm connect $in_net
+    dict set bypassed [[$driver getInst] getName] [$driver getInst]
+    incr count
+  }
+  if {$count == 0} {
+    error "eco: ${clock_prefix}_CLOCK_PIN_BYPASS pattern $pattern finds no register behind a delay cell"
+  }
+  puts "eco: $count registers matching $pattern bypass their delay cell"
+}
+dict for {name inst} $bypassed {
+  set out_net [[$inst findITerm Y] getNet]
+  set loads 0
+  if {$out_net ne "NULL"} {
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        incr loads
+      }
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $inst
+    if {$out_net ne "NULL"} {
+      odb::dbNet_destroy $out_net
+    }
+    puts "eco: delay cell $name taken out, no load left"
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Registers at the far end of a leaf net
 # -----------------------------------------------------------------------------

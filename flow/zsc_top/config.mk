@@ -228,11 +228,51 @@ export ECO7_CLOCK_PIN_DELAYS = u_sin/u_port/capture_*:1 u_tr/u_in/capture_*:1 u_
 # port registers' mean at every corner (258 over); the AHB-Lite inputs
 # missed hold at FF by up to 19.8 ps (48 endpoints), which the flow's
 # session, with its port budgets counted from another register, does not
-# show. The round puts obstructions on V5 and V6 over u_eq and routes the
-# leftover nets again, gives those delay cells BUFx4f_SL, and places two
-# delay buffers at each AHB-Lite input register.
+# show. The round gives those delay cells BUFx4f_SL and places two delay
+# buffers at each AHB-Lite input register. Obstructions on V5 and V6 over
+# u_eq (run 55) left the shorts in place and added cut shorts against
+# them: the leftover nets' global route ran them up M7 in the route cells
+# that straddle u_eq's west edge, from which no legal way down to M6 is
+# left. The round therefore blocks M7 along u_eq's west edge and u_lane0's
+# east edge, 1.152 um (18 tracks) wide, where no net of run 49 ran, and
+# gives the leftover nets a new global route.
 export ECO_FIX_ROUND          = 1
-export ECO8_CUT_BLOCKS        = u_eq:V5,V6
+export ECO8_EDGE_BLOCKS       = u_eq:west:M7:1.152 u_lane0:east:M7:1.152:1.728
+export ECO8_NEW_GUIDES        = 1
 export ECO8_CLOCK_PIN_RESIZE  = u_sin/u_port/capture_*:BUFx4f_ASAP7_75t_SL
 export ECO8_TARGET_HOLD_PINS  = u_ahb/phase_addr*/D:2 u_ahb/phase_size*/D:2 u_ahb/phase_valid*/D:2 \
                                 u_ahb/request_wdata*/D:2 u_ahb/request_write*/D:2
+
+# A ninth round on the eighth one's database, at SS alone. Sign-off's run
+# on run 55 (--only) and a timing session of its own view (runs.rst,
+# section 3.17): setup at SS missed on the reset register top_reset_n to
+# u_sin's remaining_q[2] and [4] (-77.1 and -62.7 ps, behind 24 buffers of
+# the L and R flavors), on sout_ready into u_sout's port_ready_q (-47.5 ps)
+# and select_q (-4.1 ps), both behind the delay cell hold23576 (HB4xp67,
+# 130 ps at SS), and on the stream inputs into u_sin's capture registers
+# (up to -10.1 ps); the capture registers stood up to 53.9 ps after the
+# mean at FF and select_q 52.9 ps after it at SS (port skew, 45.45 ps
+# bound); 13 pins at SS over the 320 ps slew bound, on 50 um connections
+# whose routes wind through the crowded horizontal channel. In that session
+# the SL flavor on those paths' buffers, a BUFx2 for hold23576, a BUFx12f
+# for the reset path's eco4_slew_35924258 (13 loads) and the capture
+# registers' and select_q's last delay cell bypassed left setup at SS at
+# +5.5 ps or more on those endpoints, port skew at 41.5 ps (FF), 22.0 ps
+# (TT) and 28.9 ps (SS), and hold at FF at +28.4 ps or more on them. The
+# eighth round's M7 strips took the nets between u_lane0 and u_eq off u_eq
+# in run 57, but five of them then ran up the channel's last route cells
+# beside u_eq's west pins and left 15 spacing violations against its
+# obstruction: the ninth round keeps M3, M5 and M7 out of the 0.6 um beside
+# that edge (one route cell), where u_eq's pins on M4 and M6 are reached
+# from the west, and routes every net whose guides ran there again, along
+# new guides.
+export ECO_FINAL_ROUND        = 1
+export ECO9_EDGE_KEEPOUT      = u_eq:west:M3,M5,M7:0.6
+export ECO9_NEW_GUIDES        = 1
+export ECO9_CLOCK_PIN_BYPASS  = u_sin/u_port/capture_* u_sout/u_port/select_q*
+export ECO9_SL_PATHS          = u_sin/u_port/remaining_q*/D:BUF,INV u_sin/u_port/capture_data_q*/D:BUF \
+                                u_sin/u_port/capture_valid_q*/D:BUF
+export ECO9_SWAPS             = hold23576:BUFx2_ASAP7_75t_R eco4_slew_35924258:BUFx12f_ASAP7_75t_SL
+export ECO9_CHAIN_SLEW_PS     = 290
+export ECO9_CHAIN_MIN_UM      = 30
+export ECO9_CHAIN_STEP_UM     = 25

@@ -1,0 +1,94 @@
+# =============================================================================
+# eco_swaps.tcl : listed flavor swaps and cell replacements
+# =============================================================================
+
+# Sourced by eco.tcl in its ninth round, at SS alone, for the last setup
+# misses that sign-off lists.
+#
+# ECO9_SL_PATHS lists PATTERN:KINDS pairs. For each endpoint pin whose name
+# matches PATTERN, the cells of its worst setup path whose masters start
+# with one of KINDS (BUF, INV, HB), of the L or R flavor, take the SL flavor
+# of the same size. A flavor keeps the footprint and the pins, so the swap
+# needs no new route. Cells of the clock network (those driving a clock
+# net), registers and blocks are left as they are.
+#
+# ECO9_SWAPS lists INSTANCE:MASTER pairs: each cell takes MASTER, which must
+# have the same pin names. A cell of another footprint is legalized and its
+# nets routed again, as every resized cell of a round.
+
+proc swap_path_cells {end kinds} {
+  set paths [sta::find_timing_paths -to [get_pins $end] -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return {}
+  }
+  set found {}
+  foreach pin [[[lindex $paths 0] path] pins] {
+    set sta_inst [$pin instance]
+    if {$sta_inst eq "NULL"} continue
+    set inst [sta::sta_to_db_inst $sta_inst]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^([A-Z]+)[^_]*_ASAP7_75t_(L|R)$} $master -> kind]} continue
+    if {$kind ni $kinds} continue
+    if {[lsearch -exact $found $inst] < 0} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+foreach pair [env_list ECO${round}_SL_PATHS] {
+  if {![regexp {^([^:]+):([A-Z,]+)$} $pair -> pattern kinds]} {
+    error "eco: unparsed ECO${round}_SL_PATHS entry $pair"
+  }
+  set kinds [split $kinds ,]
+  set ends [get_pins -quiet $pattern]
+  if {[llength $ends] == 0} {
+    error "eco: ECO${round}_SL_PATHS pattern $pattern matches no pin"
+  }
+  # Every path is read before the first swap, since a swap changes the
+  # worst path of the next endpoint.
+  set cells {}
+  foreach end $ends {
+    foreach inst [swap_path_cells [get_full_name $end] $kinds] {
+      if {[lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
+    }
+  }
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    set new [regsub {_(L|R)$} $master _SL]
+    replace_cell [get_cells [$inst getName]] $new
+    puts "eco: [$inst getName] $master -> $new"
+  }
+  puts "eco: [llength $cells] cells on the worst paths to [llength $ends] pins matching $pattern take the SL flavor"
+}
+
+foreach pair [env_list ECO${round}_SWAPS] {
+  if {![regexp {^([^:]+):(.+)$} $pair -> name master]} {
+    error "eco: unparsed ECO${round}_SWAPS entry $pair"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: ECO${round}_SWAPS names $name, which is no cell"
+  }
+  set old [[$inst getMaster] getName]
+  set swap_pins [lsort [lmap mterm [[$inst getMaster] getMTerms] {$mterm getName}]]
+  set new_master [[ord::get_db] findMaster $master]
+  if {$new_master eq "NULL"} {
+    error "eco: ECO${round}_SWAPS names $master, which is no master"
+  }
+  if {[lsort [lmap mterm [$new_master getMTerms] {$mterm getName}]] ne $swap_pins} {
+    error "eco: $master has other pins than $old ($name)"
+  }
+  replace_cell [get_cells $name] $master
+  puts "eco: $name $old -> $master"
+}
