@@ -27,7 +27,7 @@ KIT_LEFS     = $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS  = $(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(ADDITIONAL_LEFS) $(PARTITION_LEFS)
 
-.PHONY: synth floorplan scan pdn place report cts global_route route eco eco2 trim eco3 trim3 eco4 eco5 eco6 eco7 eco8 eco9 finish gds abstract
+.PHONY: synth floorplan scan pdn place report cts global_route route eco eco2 trim eco3 trim3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 finish gds abstract
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -249,7 +249,21 @@ eco9: eco8
 	    ECO_CHAIN_STEP_UM=$(ECO9_CHAIN_STEP_UM) ECO_CHAIN_SETUP_PS=-1000000 \
 	    bash flow/scripts/eco.sh $(OPENROAD)
 
-FINISH_FROM = $(if $(filter 1,$(ECO_FINAL_ROUND)),eco9,$(if $(filter 1,$(ECO_FIX_ROUND)),eco8,$(if $(filter 1,$(ECO_LAST_ROUND)),eco7,$(if $(filter 1,$(ECO_BALANCE)),eco6,$(if $(filter 1,$(ECO_CHAINS)),eco5,$(if $(filter 4,$(ECO_ROUNDS))$(filter 1,$(ECO_TARGETS)),eco4,$(if $(filter 3,$(ECO_ROUNDS)),trim3,$(if $(filter 1,$(TRIM)),trim,$(ECO_LAST)))))))))
+# With ECO_SLEW_ROUND = 1 (the top), a tenth round follows the ninth, at SS
+# alone: repeater chains every ECO10_CHAIN_STEP_UM on the nets over
+# ECO10_CHAIN_SLEW_PS of slew that the ninth round's new routes left.
+eco10: eco9
+	$(STAGE) --stage eco10 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
+	  CLOCK_DELAY_CELL CTS_BUFFERS ECO10_CHAIN_SLEW_PS ECO10_CHAIN_MIN_UM ECO10_CHAIN_STEP_UM ECO_CHAIN_CELL \
+	  --inputs $(OUT)/8_eco9.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_swaps.tcl \
+	    flow/scripts/eco_chains.tcl flow/scripts/chain_common.tcl flow/scripts/chain_plan.py flow/scripts/eco_route.tcl \
+	    flow/scripts/eco.sh flow/scripts/extract.tcl \
+	  --outputs $(OUT)/8_eco10.odb -- env $(BACK_END) STAGE_CORNERS=SS ECO_ROUND=10 ECO_REROUTE=nearby \
+	    ECO_CHAIN_SLEW_PS=$(ECO10_CHAIN_SLEW_PS) ECO_CHAIN_MIN_UM=$(ECO10_CHAIN_MIN_UM) \
+	    ECO_CHAIN_STEP_UM=$(ECO10_CHAIN_STEP_UM) ECO_CHAIN_SETUP_PS=-1000000 \
+	    bash flow/scripts/eco.sh $(OPENROAD)
+
+FINISH_FROM = $(if $(filter 1,$(ECO_SLEW_ROUND)),eco10,$(if $(filter 1,$(ECO_FINAL_ROUND)),eco9,$(if $(filter 1,$(ECO_FIX_ROUND)),eco8,$(if $(filter 1,$(ECO_LAST_ROUND)),eco7,$(if $(filter 1,$(ECO_BALANCE)),eco6,$(if $(filter 1,$(ECO_CHAINS)),eco5,$(if $(filter 4,$(ECO_ROUNDS))$(filter 1,$(ECO_TARGETS)),eco4,$(if $(filter 3,$(ECO_ROUNDS)),trim3,$(if $(filter 1,$(TRIM)),trim,$(ECO_LAST))))))))))
 
 finish: $(FINISH_FROM)
 	$(STAGE) --stage finish --vars $(STAGE_VARS) ECO_ROUNDS TRIM \

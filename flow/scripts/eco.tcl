@@ -5,11 +5,12 @@
 # A second round (ECO_ROUND = 2) starts from the first round's database, a
 # third from the trimmed one, a fourth from the second trim, a fifth from
 # the fourth round's database, a sixth from the fifth's, a seventh from the
-# sixth's, an eighth from the seventh's and a ninth from the eighth's.
+# sixth's, an eighth from the seventh's, a ninth from the eighth's and a
+# tenth from the ninth's.
 set ::clock_tree_built 1
-set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {2 3 4 5 6 7 8 9} ? $::env(ECO_ROUND) : 1}]
-set input_db  [dict get {1 7_route.odb 2 8_eco.odb 3 8_trim.odb 4 8_trim3.odb 5 8_eco4.odb 6 8_eco5.odb 7 8_eco6.odb 8 8_eco7.odb 9 8_eco8.odb} $round]
-set output_db [dict get {1 8_eco.odb 2 8_eco2.odb 3 8_eco3.odb 4 8_eco4.odb 5 8_eco5.odb 6 8_eco6.odb 7 8_eco7.odb 8 8_eco8.odb 9 8_eco9.odb} $round]
+set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {2 3 4 5 6 7 8 9 10} ? $::env(ECO_ROUND) : 1}]
+set input_db  [dict get {1 7_route.odb 2 8_eco.odb 3 8_trim.odb 4 8_trim3.odb 5 8_eco4.odb 6 8_eco5.odb 7 8_eco6.odb 8 8_eco7.odb 9 8_eco8.odb 10 8_eco9.odb} $round]
+set output_db [dict get {1 8_eco.odb 2 8_eco2.odb 3 8_eco3.odb 4 8_eco4.odb 5 8_eco5.odb 6 8_eco6.odb 7 8_eco7.odb 8 8_eco8.odb 9 8_eco9.odb 10 8_eco10.odb} $round]
 # ECO_INPUT names another input of the fourth round: the top runs it on its
 # first round's database (ECO_TARGETS = 1).
 if {$round == 4 && [info exists ::env(ECO_INPUT)]} {
@@ -345,7 +346,7 @@ if {$round == 5} {
       puts "eco: obstruction on $layer_name over $name"
     }
   }
-} elseif {$round == 9} {
+} elseif {$round in {9 10}} {
   # The ninth round runs at SS alone (STAGE_CORNERS = SS), for the last
   # setup, slew and port skew misses of sign-off's run on run 55: registers
   # bypass listed delay cells ahead of their clock pins (eco_clock.tcl,
@@ -355,7 +356,9 @@ if {$round == 5} {
   # the recipe sets (eco_chains.tcl). The bypasses, flavors and masters were
   # tried first in timing sessions on sign-off's database, parasitics and
   # Liberty files of run 55 at SS, TT and FF; the chains were not (runs.rst,
-  # section 3.17).
+  # section 3.17). The tenth round, at SS alone too, reads its own settings
+  # (ECO10_...) and only chains the nets that the ninth round's new routes
+  # left over ECO_CHAIN_SLEW_PS.
   source flow/scripts/eco_clock.tcl
   source flow/scripts/eco_swaps.tcl
   if {[env_list ECO_CHAIN_SLEW_PS] ne ""} {

@@ -276,3 +276,14 @@ export ECO9_SWAPS             = hold23576:BUFx2_ASAP7_75t_R eco4_slew_35924258:B
 export ECO9_CHAIN_SLEW_PS     = 290
 export ECO9_CHAIN_MIN_UM      = 30
 export ECO9_CHAIN_STEP_UM     = 25
+
+# A tenth round on the ninth one's database, at SS alone. Sign-off's run on
+# run 59 (--only): setup and hold met at every corner in both modes, port
+# skew met, no router violation and LVS clean, and one slew pin left,
+# u_regs/wire17413/A at 0.338 ns at SS, at the end of a 161 um connection
+# that the ninth round routed again after its chains were placed. The round
+# chains the nets that its session reads over 280 ps of slew every 25 um.
+export ECO_SLEW_ROUND         = 1
+export ECO10_CHAIN_SLEW_PS    = 280
+export ECO10_CHAIN_MIN_UM     = 30
+export ECO10_CHAIN_STEP_UM    = 25
