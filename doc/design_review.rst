@@ -72,7 +72,15 @@ S1   high     Diagonal buses between the top region and u_lane0     The lane bus
                                                                                                                            copies and sums on zsc_eq's south face,
                                                                                                                            51 at placement and 1,702 after the tree's
                                                                                                                            hold buffers, at the west junction (run 31,
-                                                                                                                           section 3.10). Open.
+                                                                                                                           section 3.10). The lane-to-zsc_eq nets of the
+                                                                                                                           west channel, 40 to 138 um apart in y,
+                                                                                                                           shorted into zsc_eq's edge from M7 after the
+                                                                                                                           ECO rounds; M7 strips inside the edges and a
+                                                                                                                           0.6 um keep-out of M3, M5 and M7 beside
+                                                                                                                           zsc_eq's west edge left the router with no
+                                                                                                                           violation and LVS clean at the full channel
+                                                                                                                           width (runs 57 to 60, section 3.17).
+                                                                                                                           Revision B's 8 um not built. Open.
 S2   high     Closing the root gates froze sin_ready at 1 and       Ready outputs are registered low, ``sout_`` and tr_out Bench run idle: no port shows a transfer
               tr_out_valid at 1, so beats were lost or repeated.    drain before the gates close; ready rises only after   while idle.
                                                                     the clocks run (section 4.3.3).

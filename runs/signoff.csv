@@ -38,16 +38,16 @@ zsc_top,bench_idle_to_ns,2838
 zsc_top,bench_round_cycles,27359
 zsc_top,bench_workload_from_ns,2725
 zsc_top,bench_workload_to_ns,141255
-zsc_top,cell_area_um2,7748.51
+zsc_top,cell_area_um2,7782.72
 zsc_top,core_area_um2,277968
 zsc_top,die_area_um2,280298
 zsc_top,excepted_endpoints,12794
 zsc_top,exceptions,11
-zsc_top,hold_slack_ns,-0.01976
+zsc_top,hold_slack_ns,0.002619
 zsc_top,max_delays_ns,0.909
 zsc_top,period_ns,0.909
-zsc_top,power_mw,336.069
-zsc_top,setup_slack_ns,-0.077128
+zsc_top,power_mw,336.039
+zsc_top,setup_slack_ns,0.006329
 zsc_top,synth_cells,29560
 zsc_top,timed_endpoints,38552
-zsc_top,wire_length_um,962158
+zsc_top,wire_length_um,961234

@@ -14,7 +14,7 @@ lane (placed four times), the equality partition and the top, with 41 SRAMs.
 The pictures are the routed lane (run 35 in runs/runs.rst: the eight banks in
 four columns of two along the west edge, the datapath beside the east port
 face), the routed equality partition (run 47: the banks in one row along
-the north edge) and the routed top (run 54: four lanes and zsc_eq as hard
+the north edge) and the routed top (run 60: four lanes and zsc_eq as hard
 blocks, the top region between the lower lanes, port stages in the
 margins, the west margin 24 um wide).
 
@@ -27,58 +27,66 @@ zsc_lane's run 35 does not rebuild exactly with the committed flow (its
 first ECO round predates the rule that moves a slow register clock pin to
 a leaf net); the rebuilt lane (run 51) also passes a whole run, with its
 output hold at FF 0.015 ps above the limit. Every stage after synthesis,
-at every level, is now redone by `make`, since the shared stage script
-load.tcl changed (and the ECO scripts with it); whether zsc_eq's rounds
-still give run 47's database byte for byte, as they did before (run 50),
-has not been run again.
+at every level, is redone by `make`, since the shared stage script
+load.tcl changed (and the ECO scripts with it). zsc_eq's fourth round, run
+again from run 40's second trim with the scripts of commit 791e5c7 (run
+58), gives run 47's database byte for byte.
 
-The top is not signed off. Its latest layout, run 54 (run 49's routed
-database with three more ECO rounds), had a whole sign-off run that ended
-**SIGNOFF FAIL** with 22 checks passed: LVS found one short, eqv_data0[75]
-to the inside of u_eq, where the router ran the net up inside u_eq's west
-edge, and the routing check finds 12 such shorts; slack, clocks,
-electrical, IR and the round-cycle goal are open (signoff/pending). Run
-49, the layout before those rounds, passes LVS and routing (SIGNOFF OPEN,
-24 checks passed) but misses setup by 488.9 ps. An eighth round (run 55,
-judged with `--only`, not recorded) meets hold at every corner and brings
-the port skew to 53.9 ps, but its obstructions over u_eq did not move the
-shorted nets, and LVS still finds the short.
+The top is not signed off. Its latest layout, run 60 (run 49's routed
+database with six more ECO rounds), had a whole sign-off run that ended
+**SIGNOFF OPEN** with 27 checks passed and none failed. Setup and hold at
+every corner in both modes, the port skew, slew and capacitance, routing,
+LVS and DRC pass; two items stay open on their pending rows: IR, where sign-off's figure
+(5.01% on VSS against the top's 1.5% share) comes from a check that puts
+each partition's whole current at one node (a 'tool:' row) and the
+project's own solve, which spreads it over the partitions' vias and
+stands in, also fails (2.30% on VSS, 2.12% on VDD), and the round-cycle
+goal, which the locked bound of 16,000 cycles states without the
+specification's scaling for LANE_MULTS = 1 (27,359 cycles against the
+scaled 32,000). The margins are thin: setup +6.3 ps at SS, hold +2.6 ps
+at FF, the port skew 45.1 ps at FF against 45.45 ps and the worst slew
+0.318 ns against 0.32 ns. The project's own flat timing across the levels
+reads setup -3.0 ps at SS on three of u_sin's capture registers and hold
+-20.9 ps at FF on u_tr/u_in's, which sign-off reads met, and the flat
+clock skew (299.2 ps) and insertion (625.4 ps) miss their 100 and 595 ps
+(signoff/pending, flat_timing).
 
-What changed with runs 52 to 56 (runs/runs.rst, section 3.16):
+How the top got there (runs/runs.rst, sections 3.16 and 3.17):
 
 - Repeater chains (flow/scripts/eco_chains.tcl, chain_plan.py): each long
-  connection on a slow or failing net gets a repeater every 60 um along a
-  path that keeps to the standard-cell rows, around the partitions. The
-  AHB-Lite paths into the microcode store, which ran out to a repeater on
-  u_eq's edge and back (-229 ps), now meet, and so does shift mode.
-- Bypass chains (eco_bypass.tcl): a run of buffers on a failing path whose
-  driver lies over 150 um from its end is passed by a chain of its own; the
-  worst paths (u_sin's load data to u_lane3, -312 ps after the chains)
-  went through up to 24 buffers grown by earlier repairs. Setup at SS is
-  now -77.1 ps on 4 endpoints (run 49: -488.9 ps on 465); slew pins fell
-  from 135 to 13, capacitance pins from 18 to none, and the clock slew miss
-  is gone.
-- Clock cells on the routed trunk (eco_clock.tcl): delay cells ahead of the
-  partitions' last trunk buffers bring the levels' mean arrivals within
-  37 ps of each other (run 49: 93 ps), and clock repeaters serve registers
-  far from their leaf buffers. One delay cell ahead of fifteen registers'
-  clock added twice the delay planned, and the port skew reads 64.1 ps.
-- A hold round at FF alone with its setup guard from a session at SS
-  (setup_table.tcl). The flow's sessions still read port paths up to 30 ps
-  apart from sign-off, and the AHB-Lite inputs' hold miss at FF (-19.8 ps)
-  does not show in them.
-- An eighth round (run 55) places delay buffers at the hold misses that
-  sign-off lists and the flow's sessions do not show (the AHB-Lite inputs),
-  and resizes the delay cells ahead of u_sin's capture registers: hold is
-  met at every corner and the port skew reads 53.9 ps (`--only`). Its
-  obstructions on u_eq's cut layers did not move the shorted nets, nor did
-  renewing their global-route guides (run 56, not kept).
-- An ECO round's script was edited while the round ran (run 53), and
-  OpenROAD, which reads its script as it goes, stopped at its end; the
-  database it had written was kept and checked (no open), but its stage has
-  no record.
+  connection on a slow or failing net gets repeaters along a path that
+  keeps to the standard-cell rows, around the partitions (every 60 um in
+  the fifth round, every 25 um for the last slew pins in the ninth and
+  tenth). Bypass chains (eco_bypass.tcl) pass the runs of buffers that
+  earlier repairs had grown on failing paths. Setup at SS went from
+  -488.9 ps on 465 endpoints (run 49) to -77.1 ps on 4 (run 54).
+- Clock cells on the routed trunk (eco_clock.tcl) bring the levels' mean
+  arrivals within 37 ps of each other (run 49: 93 ps); clock repeaters
+  serve registers far from their leaf buffers.
+- Hold rounds at FF alone with their setup guard from a session at SS
+  (setup_table.tcl), and delay buffers at the hold misses that sign-off
+  lists and the flow's sessions, which read port budgets up to 30 ps apart
+  from sign-off, do not show (the AHB-Lite inputs, run 55).
+- The shorts at u_eq's west edge (runs 52 to 56, LVS in run 54): the nets
+  between u_lane0's east pins and u_eq's west pins, whose pins lie 40 to
+  138 um apart in y, had run up M7 over u_eq's edge, from where no legal
+  way down was left. M7 strips inside u_eq's and u_lane0's edges (run 57)
+  and a keep-out of M3, M5 and M7 in the 0.6 um beside u_eq's west edge,
+  with new global routes for the 140 nets that ran there (run 59), left
+  the router with no violation and LVS clean.
+- The last setup and port skew misses (run 59): the SL flavor on 538
+  buffers of the reset and stream-input paths, a BUFx2 for the HB4xp67
+  delay cell that sout_ready's two paths shared, a BUFx12f on the reset
+  tree, and the delay cells ahead of u_sin's capture registers and
+  u_sout's select_q bypassed (eco_swaps.tcl, eco_clock.tcl). Each change
+  was tried first in timing sessions on sign-off's database, parasitics
+  and Liberty files of run 55.
+- Two rounds ran with their script edited under them (runs 53 and 57), and
+  OpenROAD, which reads its script as it goes, stopped after writing the
+  round's database. Run 53's stage has no record; run 57's round, run again
+  with the committed scripts, wrote the same database byte for byte.
 
-RTL freeze is **declared at commit fead92d**. Runs 39 to 55 were built on
+RTL freeze is **declared at commit fead92d**. Runs 39 to 60 were built on
 that RTL, and none of their failures calls for an RTL change; coverage is
 99.87% of lines and 98.95% of branches with no exclusion. A later RTL change
 needs a reason from a report, a review or a failing test. The top's outline
@@ -88,46 +96,50 @@ changed with its west margin (specification section 7.1, both revisions).
 |---|---|---|---|
 | zsc_lane | run 35: routed, two ECO rounds, trim, GDS | whole: **PASS**, 27 checks | none; setup +5.1 ps at SS and hold +0.8 ps at FF are thin |
 | zsc_eq | run 47: routed, four ECO rounds, two trims, GDS | whole: **PASS**, 27 checks | none; setup +3.7 ps at SS and output hold +1.4 ps at FF are thin |
-| zsc_top | run 54: run 49 with ECO rounds five to seven, GDS | whole: **FAIL**, 22 pass | LVS: 1 short into u_eq (12 routing shorts); setup -77.1 ps at SS (4 endpoints); hold -19.8 ps at FF on AHB-Lite inputs; 13 slew pins; port skew 64.1 ps; IR 5.01% by sign-off (tool: lumped partition currents) and 2.30% by the own solve |
+| zsc_top | run 60: run 49 with ECO rounds five to ten, GDS | whole: **OPEN**, 27 pass | IR 5.01% by sign-off (tool: lumped partition currents) and 2.30% by the own solve against 1.5%; round cycles 27,359 against the locked 16,000; setup +6.3 ps at SS, hold +2.6 ps at FF, port skew 45.1 ps at FF (bound 45.45 ps) and slew 0.318 ns (bound 0.32 ns) are thin |
 
 The targets of the hand-off sheet are listed below against what has been
-measured. Sign-off figures come from runs 35, 47 and 54 (whole runs); the
+measured. Sign-off figures come from runs 35, 47 and 60 (whole runs); the
 others are the flow's own or the project's own checks, as marked.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS | 909 ps, no negative slack | lane +5.1 ps (run 35), zsc_eq +3.7 ps (run 47), top -77.1 ps (run 54) | met at both partitions |
-| Hold at SS, TT, FF | no negative slack | lane met (+0.8 ps at FF); zsc_eq met (+1.4 ps at FF); top -19.8 ps at FF and -8.7 ps at TT on the AHB-Lite inputs (run 54; run 49 met) | met at both partitions |
+| Core clock at SS | 909 ps, no negative slack | lane +5.1 ps (run 35), zsc_eq +3.7 ps (run 47), top +6.3 ps (run 60; +14.6 ps in shift mode) | met |
+| Hold at SS, TT, FF | no negative slack | lane met (+0.8 ps at FF); zsc_eq met (+1.4 ps at FF); top +18.7, +10.8 and +2.6 ps (run 60) | met |
 | Testbench | 11 runs pass | 11 of 11 on the current RTL | met |
 | Coverage | 90% lines and branches | 99.87% lines, 98.95% branches, no exclusion (commit fead92d) | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20; both partitions pass | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
 | Round cycles (n = 11, round 2) | 16,000 locked; 32,000 for LANE_MULTS = 1 by the specification's rule | 27,359 | open against the locked bound |
-| Core skew, insertion | 100 and 595 ps flat | flat on runs 35, 47 and 54 (own check): 320.5 ps and 645.5 ps at SS; the levels' means within 37 ps; the partitions' trees 49.4 to 77.9 ps inside | open |
-| IR drop | 0.5% per partition, 1.5% top | lane 0.24%, zsc_eq 0.27%; top 5.01% (VSS) and 3.63% (VDD) by sign-off with bump sites (run 54), at the partitions' single centre nodes; 2.30% and 2.12% by the own solve with the partitions' currents on their vias | met at the partitions |
-| Scan shift, four-state reset (own) | every chain shifts; no unknown control output | PASS on runs 35, 47 and 54 | met |
-| DRC, LVS | clean | 0 markers and LVS pass at both partitions; top run 54: DRC pass on 572 of 2,860 windows, LVS 1 short (run 49: LVS pass) | met at the partitions |
+| Core skew, insertion | 100 and 595 ps flat | flat on runs 35, 47 and 60 (own check): 299.2 ps and 625.4 ps at SS, the core reset synchronizer at 326.1 ps; the levels' means within 37 ps; the partitions' trees 49.4 to 77.9 ps inside; sign-off's port skew 45.1 ps against 45.45 ps (run 60) | open |
+| IR drop | 0.5% per partition, 1.5% top | lane 0.24%, zsc_eq 0.27%; top 5.01% (VSS) and 3.63% (VDD) by sign-off with bump sites (run 60), at the partitions' single centre nodes; 2.30% and 2.12% by the own solve with the partitions' currents on their vias | met at the partitions |
+| Scan shift, four-state reset (own) | every chain shifts; no unknown control output | PASS on runs 35, 47 and 60 | met |
+| DRC, LVS | clean | 0 markers and LVS pass at both partitions; top run 60: DRC pass on 572 of 2,860 windows, LVS pass, no router violation | met |
 | Utilization | lane 54%, zsc_eq 52% | 53.9% and 53.2% after routing (runs 35, 47) | met |
-| SLVT share | at most 25% | lane 16.6%, zsc_eq 14.3% (run 47), top 8.0% (run 54, own layout check) | met |
+| SLVT share | at most 25% | lane 16.6%, zsc_eq 14.3% (run 47), top 9.2% (run 60, own layout check) | met |
 | Channels | at most 12 um | 11.232 and 10.368 um vertical, 11.232 um horizontal (specification 7.1) | met |
 | Top global route | no overflow | CUGR 84 after the tree (runs 45 and 48; 1,236 in run 39) | open |
-| Idle power | at most 15% of workload | 3.6% (own check, placed databases, no clock tree) | met before the tree |
+| Idle power | at most 15% of workload | 3.7% (own check on the routed runs 35, 47 and 60: 1.75 mW idle against 47.6 mW) | met |
 | Revision B and pin comparison | both revisions signed off | outline derived (specification 7.1); not built | open |
 
 Run 47 was built with the flow of commit 6cc2415, run 49 with the ECO
-stage of commit c454030 on run 48 (run 45's route), and runs 52 to 54 with
-the rounds of commits e08e84e and fd44481 on run 49's database; run 53's
-round ran with its script edited under it (above). The rounds' delay cells
-of runs 53 and 54 carry the fifth round's name prefix (eco5_clkpad), which
-the committed script now sets from the round. CI (`.ci/run` from a clean
-clone with an empty HOME) passed on commit ec48d5d, which holds the ECO
-rounds' scripts, in 10 minutes. Of the commits after it, 2af88ad merges
-the ECO scripts' duplicated helpers (the rounds' edits on runs 49, 52 and
-54 were rerun and came out the same, and `make test` passes); CI has not
-run on it. The others change records and documents only.
+stage of commit c454030 on run 48 (run 45's route), runs 52 to 54 with the
+rounds of commits e08e84e and fd44481 on run 49's database, and runs 57,
+59 and 60 with the rounds of commits a7af1dc and ac78bc7 on run 54's
+seventh-round database. The rounds' delay cells of runs 53 and 54 carry the
+fifth round's name prefix (eco5_clkpad), which the committed script now
+sets from the round, and the fifth to seventh rounds have not been run
+again with the committed scripts, so the seventh-round database that runs
+57 to 60 start from does not rebuild exactly. Run 59's round ran with an
+earlier text of eco.tcl's comments, so its stage is redone by `make`. CI
+(`.ci/run` from a clean clone with an empty HOME) passed on commit 791e5c7
+in 10 minutes; it has not run on a7af1dc and ac78bc7, which change the ECO
+scripts and the top's configuration.
 
-`make handoff`'s assembly was last run on the builds of runs 35, 47 and 49
-(30 files in build/handoff), not on run 54; neither it nor `make signoff`
-has been run end to end from a clean checkout.
+`make handoff`'s assembly was run on the builds of runs 35, 47 and 60 (24
+files in build/handoff: GDS, netlist, parasitics, LEF, Liberty at SS, TT
+and FF, and SDC of each level), the top's LEF and Liberty written by the
+abstract stage on run 60, one corner per session; neither it nor `make
+signoff` has been run end to end from a clean checkout.
 
 ## Documents
 
