@@ -168,9 +168,9 @@ foreach pair [env_list ${clock_prefix}_CLOCK_PIN_RESIZE] {
 # comes from an earlier round's delay cell (named *clkpin*) takes that
 # cell's input net instead, so it loses one delay cell; a delay cell left
 # without loads is taken out. Sign-off's run on run 55 read u_sin's capture
-# registers up to 53.9 ps after the reference register at FF (109 over the
-# 45.45 ps bound), while at SS they stood 33 ps after it, and u_sout's
-# select_q, behind two delay cells, 52.9 ps after it at SS.
+# registers up to 53.9 ps after the mean clock arrival at FF (109 over the
+# 45.45 ps bound), while at SS they stood at most 41.6 ps after it, and
+# u_sout's select_q, behind two delay cells, 52.9 ps after it at SS.
 set bypassed {}
 foreach pattern [env_list ${clock_prefix}_CLOCK_PIN_BYPASS] {
   set count 0

@@ -2,8 +2,8 @@
 # eco_swaps.tcl : listed flavor swaps and cell replacements
 # =============================================================================
 
-# Sourced by eco.tcl in its ninth round, at SS alone, for the last setup
-# misses that sign-off lists.
+# Sourced by eco.tcl in its ninth and tenth rounds, at SS alone, for the
+# last setup misses that sign-off lists (the top's tenth round lists none).
 #
 # ECO9_SL_PATHS lists PATTERN:KINDS pairs. For each endpoint pin whose name
 # matches PATTERN, the cells of its worst setup path whose masters start
