@@ -504,8 +504,12 @@ proc keep_drc_report {db} {
 array set renewed {}
 proc renew_guides {net} {
   if {[info exists ::renewed([$net getName])]} return
-  set ::renewed([$net getName]) 1
   set iterm [lindex [$net getITerms] end]
+  if {$iterm eq ""} {
+    puts "eco: [$net getName] has no cell pin and keeps its guides"
+    return
+  }
+  set ::renewed([$net getName]) 1
   $iterm disconnect
   $iterm connect $net
 }
