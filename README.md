@@ -129,11 +129,12 @@ seventh-round database. The rounds' delay cells of runs 53 and 54 carry the
 fifth round's name prefix (eco5_clkpad), which the committed script now
 sets from the round, and the fifth to seventh rounds have not been run
 again with the committed scripts, so the seventh-round database that runs
-57 to 60 start from does not rebuild exactly. Run 59's round ran with an
-earlier text of eco.tcl's comments, so its stage is redone by `make`. CI
-(`.ci/run` from a clean clone with an empty HOME) passed on commit 791e5c7
-in 10 minutes; it has not run on a7af1dc and ac78bc7, which change the ECO
-scripts and the top's configuration.
+57 to 60 start from does not rebuild exactly. Runs 59's and 60's rounds
+ran with earlier texts of the ECO scripts' comments (commits 47340f2 and
+fc20b6f change comments and a guard that these runs did not reach), so
+their stages are redone by `make`. CI (`.ci/run` from a clean clone with
+an empty HOME) passed on commit d26f2da in 12 minutes; the two commits
+after it change only the ECO scripts, which CI does not run.
 
 `make handoff`'s assembly was run on the builds of runs 35, 47 and 60 (24
 files in build/handoff: GDS, netlist, parasitics, LEF, Liberty at SS, TT
