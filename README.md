@@ -131,8 +131,9 @@ sets from the round, and the fifth to seventh rounds have not been run
 again with the committed scripts, so the seventh-round database that runs
 57 to 60 start from does not rebuild exactly. Runs 59's and 60's rounds
 ran with earlier texts of the ECO scripts' comments (commits 47340f2 and
-fc20b6f change comments and a guard that these runs did not reach), so
-their stages are redone by `make`. CI (`.ci/run` from a clean clone with
+fc20b6f change comments and a guard that these runs did not reach); run
+59's round, run again with the scripts of commit bed1efb, wrote the same
+database byte for byte, and run 60's was not run again. CI (`.ci/run` from a clean clone with
 an empty HOME) passed on commit d26f2da in 12 minutes; the two commits
 after it change only the ECO scripts, which CI does not run.
 
