@@ -231,37 +231,32 @@ eco8: eco7
 	    bash flow/scripts/eco.sh $(OPENROAD)
 
 # With ECO_FINAL_ROUND = 1 (the top), a ninth round follows the eighth, at
-# SS alone in func mode: registers bypass listed delay cells on their clock
+# SS alone: registers bypass listed delay cells on their clock
 # (ECO9_CLOCK_PIN_BYPASS), the buffers of listed failing paths take the SL
 # flavor and listed cells another master (ECO9_SL_PATHS, ECO9_SWAPS,
 # eco_swaps.tcl), nets over ECO9_CHAIN_SLEW_PS of slew get repeater
 # chains every ECO9_CHAIN_STEP_UM (eco_chains.tcl), and the nets routed in
 # keep-out strips beside listed blocks (ECO9_EDGE_KEEPOUT) get a new route.
-eco9: eco8
-	$(STAGE) --stage eco9 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
-	  CLOCK_DELAY_CELL CTS_BUFFERS ECO9_CLOCK_PIN_BYPASS ECO9_SL_PATHS ECO9_SWAPS ECO9_CHAIN_SLEW_PS ECO9_CHAIN_MIN_UM \
-	  ECO9_CHAIN_STEP_UM ECO_CHAIN_CELL ECO9_EDGE_BLOCKS ECO9_EDGE_KEEPOUT ECO9_NEW_GUIDES \
-	  --inputs $(OUT)/8_eco8.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_swaps.tcl \
-	    flow/scripts/eco_chains.tcl flow/scripts/chain_common.tcl flow/scripts/chain_plan.py flow/scripts/eco_route.tcl \
-	    flow/scripts/eco.sh flow/scripts/extract.tcl \
-	  --outputs $(OUT)/8_eco9.odb -- env $(BACK_END) STAGE_CORNERS=SS ECO_ROUND=9 ECO_REROUTE=nearby \
-	    ECO_CHAIN_SLEW_PS=$(ECO9_CHAIN_SLEW_PS) ECO_CHAIN_MIN_UM=$(ECO9_CHAIN_MIN_UM) \
-	    ECO_CHAIN_STEP_UM=$(ECO9_CHAIN_STEP_UM) ECO_CHAIN_SETUP_PS=-1000000 \
-	    bash flow/scripts/eco.sh $(OPENROAD)
-
 # With ECO_SLEW_ROUND = 1 (the top), a tenth round follows the ninth, at SS
-# alone: repeater chains every ECO10_CHAIN_STEP_UM on the nets over
-# ECO10_CHAIN_SLEW_PS of slew that the ninth round's new routes left.
-eco10: eco9
-	$(STAGE) --stage eco10 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
-	  CLOCK_DELAY_CELL CTS_BUFFERS ECO10_CHAIN_SLEW_PS ECO10_CHAIN_MIN_UM ECO10_CHAIN_STEP_UM ECO_CHAIN_CELL \
-	  --inputs $(OUT)/8_eco9.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_swaps.tcl \
+# alone, with the same settings named ECO10_...: the top gives it only
+# repeater chains on the nets over ECO10_CHAIN_SLEW_PS of slew that the
+# ninth round's new routes left. Both recipes come from one template
+# (round, the round before).
+define ss_round
+eco$(1): eco$(2)
+	$$(STAGE) --stage eco$(1) --vars $$(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
+	  CLOCK_DELAY_CELL CTS_BUFFERS ECO$(1)_CLOCK_PIN_BYPASS ECO$(1)_SL_PATHS ECO$(1)_SWAPS ECO$(1)_CHAIN_SLEW_PS ECO$(1)_CHAIN_MIN_UM \
+	  ECO$(1)_CHAIN_STEP_UM ECO_CHAIN_CELL ECO$(1)_EDGE_BLOCKS ECO$(1)_EDGE_KEEPOUT ECO$(1)_NEW_GUIDES \
+	  --inputs $$(OUT)/8_eco$(2).odb $$(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_swaps.tcl \
 	    flow/scripts/eco_chains.tcl flow/scripts/chain_common.tcl flow/scripts/chain_plan.py flow/scripts/eco_route.tcl \
 	    flow/scripts/eco.sh flow/scripts/extract.tcl \
-	  --outputs $(OUT)/8_eco10.odb -- env $(BACK_END) STAGE_CORNERS=SS ECO_ROUND=10 ECO_REROUTE=nearby \
-	    ECO_CHAIN_SLEW_PS=$(ECO10_CHAIN_SLEW_PS) ECO_CHAIN_MIN_UM=$(ECO10_CHAIN_MIN_UM) \
-	    ECO_CHAIN_STEP_UM=$(ECO10_CHAIN_STEP_UM) ECO_CHAIN_SETUP_PS=-1000000 \
-	    bash flow/scripts/eco.sh $(OPENROAD)
+	  --outputs $$(OUT)/8_eco$(1).odb -- env $$(BACK_END) STAGE_CORNERS=SS ECO_ROUND=$(1) ECO_REROUTE=nearby \
+	    ECO_CHAIN_SLEW_PS=$$(ECO$(1)_CHAIN_SLEW_PS) ECO_CHAIN_MIN_UM=$$(ECO$(1)_CHAIN_MIN_UM) \
+	    ECO_CHAIN_STEP_UM=$$(ECO$(1)_CHAIN_STEP_UM) ECO_CHAIN_SETUP_PS=-1000000 \
+	    bash flow/scripts/eco.sh $$(OPENROAD)
+endef
+$(eval $(call ss_round,9,8))
+$(eval $(call ss_round,10,9))
 
 FINISH_FROM = $(if $(filter 1,$(ECO_SLEW_ROUND)),eco10,$(if $(filter 1,$(ECO_FINAL_ROUND)),eco9,$(if $(filter 1,$(ECO_FIX_ROUND)),eco8,$(if $(filter 1,$(ECO_LAST_ROUND)),eco7,$(if $(filter 1,$(ECO_BALANCE)),eco6,$(if $(filter 1,$(ECO_CHAINS)),eco5,$(if $(filter 4,$(ECO_ROUNDS))$(filter 1,$(ECO_TARGETS)),eco4,$(if $(filter 3,$(ECO_ROUNDS)),trim3,$(if $(filter 1,$(TRIM)),trim,$(ECO_LAST))))))))))
 
