@@ -99,8 +99,10 @@ changed with its west margin (specification section 7.1, both revisions).
 | zsc_top | run 60: run 49 with ECO rounds five to ten, GDS | whole: **OPEN**, 27 pass | IR 5.01% by sign-off (tool: lumped partition currents) and 2.30% by the own solve against 1.5%; round cycles 27,359 against the locked 16,000; setup +6.3 ps at SS, hold +2.6 ps at FF, port skew 45.1 ps at FF (bound 45.45 ps) and slew 0.318 ns (bound 0.32 ns) are thin |
 
 The targets of the hand-off sheet are listed below against what has been
-measured. Sign-off figures come from runs 35, 47 and 60 (whole runs); the
-others are the flow's own or the project's own checks, as marked.
+measured. Sign-off figures come from runs 35 (flow of its time, not
+rebuilt exactly; run 51 rebuilds it), 47 (commit 6cc2415) and 60 (ECO
+rounds of commits a7af1dc and ac78bc7), each a whole run; the others are
+the flow's own or the project's own checks, as marked, on the same runs.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -133,9 +135,13 @@ again with the committed scripts, so the seventh-round database that runs
 ran with earlier texts of the ECO scripts' comments (commits 47340f2 and
 fc20b6f change comments and a guard that these runs did not reach); run
 59's round, run again with the scripts of commit bed1efb, wrote the same
-database byte for byte, and run 60's was not run again. CI (`.ci/run` from a clean clone with
-an empty HOME) passed on commit d26f2da in 12 minutes; the two commits
-after it change only the ECO scripts, which CI does not run.
+database byte for byte, and run 60's was not run again. Commit e8f26a3
+builds the ninth and tenth rounds' recipes from one template; the ninth
+round's command is unchanged, and the tenth's stage hashes more of its
+settings, so it is redone by `make`. CI (`.ci/run` from a clean clone with
+an empty HOME) passed on commit d26f2da in 12 minutes; the commits after
+it change the ECO scripts and their recipes, which CI does not run, and
+records.
 
 `make handoff`'s assembly was run on the builds of runs 35, 47 and 60 (24
 files in build/handoff: GDS, netlist, parasitics, LEF, Liberty at SS, TT
