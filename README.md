@@ -99,8 +99,8 @@ changed with its west margin (specification section 7.1, both revisions).
 | zsc_top | run 60: run 49 with ECO rounds five to ten, GDS | whole: **OPEN**, 27 pass | IR 5.01% by sign-off (tool: lumped partition currents) and 2.30% by the own solve against 1.5%; round cycles 27,359 against the locked 16,000; setup +6.3 ps at SS, hold +2.6 ps at FF, port skew 45.1 ps at FF (bound 45.45 ps) and slew 0.318 ns (bound 0.32 ns) are thin |
 
 The targets of the hand-off sheet are listed below against what has been
-measured. Sign-off figures come from runs 35 (flow of its time, not
-rebuilt exactly; run 51 rebuilds it), 47 (commit 6cc2415) and 60 (ECO
+measured. Sign-off figures come from runs 35 (not rebuilt exactly by the
+committed flow; its rebuild, run 51, passes too), 47 (commit 6cc2415) and 60 (ECO
 rounds of commits a7af1dc and ac78bc7), each a whole run; the others are
 the flow's own or the project's own checks, as marked, on the same runs.
 
