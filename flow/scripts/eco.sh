@@ -6,14 +6,9 @@
 # Usage: eco.sh OPENROAD_COMMAND...  (OUT and ECO_ROUND from the environment)
 set -o pipefail
 round=${ECO_ROUND:-1}
+# The names follow eco.tcl's: 8_eco for the first round, 8_ecoN after it.
 case $round in
-  2) output_db=8_eco2 ;;
-  3) output_db=8_eco3 ;;
-  4) output_db=8_eco4 ;;
-  5) output_db=8_eco5 ;;
-  6) output_db=8_eco6 ;;
-  7) output_db=8_eco7 ;;
-  8) output_db=8_eco8 ;;
+  2|3|4|5|6|7|8|9|10) output_db=8_eco$round ;;
   *) output_db=8_eco ;;
 esac
 unrouted_db=$OUT/${output_db}_unrouted.odb
