@@ -157,26 +157,6 @@ if {[dict size $partitions] == 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
-
-# The port budgets then count from the mean arrival of the propagated clock,
-# as at sign-off.
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc constraints/$top.sdc
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-
-# The top's constraints name no bank, because the banks sit inside the lane
-# and equality partitions. Their typical-only view takes the partitions' 10%.
-set banks [get_lib_cells -quiet */fakeram_256x128]
-if {[llength $banks]} {
-    set_timing_derate -early 0.90 -cell_delay $banks
-    set_timing_derate -late  1.10 -cell_delay $banks
-}
-
-# ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
@@ -196,6 +176,31 @@ with_output_to_variable annotation { report_parasitic_annotation }
 set unannotated ?
 regexp {Found (\d+) unannotated} $annotation -> unannotated
 inform parasitics "$unannotated drivers without parasitics"
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The port budgets then count from the mean arrival of the propagated clock,
+# as at sign-off. The parasitics are read first, as in sign-off's sessions,
+# so that the register nearest the mean is picked with the wires' delays:
+# picked without them (until this was changed), the reference register stood
+# 9.4 ps later at SS and 30.2 ps earlier at FF than sign-off's on run 60,
+# and the flat view read setup -3.0 ps and hold -20.9 ps on port paths that
+# sign-off reads at +6.3 and +9.3 ps with the same cell and wire delays.
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc constraints/$top.sdc
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+
+# The top's constraints name no bank, because the banks sit inside the lane
+# and equality partitions. Their typical-only view takes the partitions' 10%.
+set banks [get_lib_cells -quiet */fakeram_256x128]
+if {[llength $banks]} {
+    set_timing_derate -early 0.90 -cell_delay $banks
+    set_timing_derate -late  1.10 -cell_delay $banks
+}
 
 # ----------------------------------------------------------------------------
 # Slack
