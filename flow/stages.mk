@@ -117,6 +117,7 @@ route: global_route
 
 eco: route
 	$(STAGE) --stage eco --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS $(HOLD_VARS) REPAIR_TNS_PCT FILL_CELL_LIST DRT_END_ITER ECO_REPAIR ECO_REROUTE CLOCK_SLEW_LIMIT_PS \
+	  $(if $(ECO_CLOCK_LEAF_ROUNDS),ECO_CLOCK_LEAF_ROUNDS) \
 	  --inputs $(OUT)/7_route.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco.sh flow/scripts/extract.tcl \
 	  --outputs $(OUT)/8_eco.odb -- env $(BACK_END) bash flow/scripts/eco.sh $(OPENROAD)
 
@@ -124,6 +125,7 @@ eco: route
 # database to a setup margin and routes it again.
 eco2: eco
 	$(STAGE) --stage eco2 --vars $(STAGE_VARS) TOP_ROUTING_LAYER HOLD_MARGIN_PS $(HOLD_VARS) REPAIR_TNS_PCT FILL_CELL_LIST DRT_END_ITER ECO_REPAIR ECO_REROUTE \
+	  $(if $(ECO_CLOCK_LEAF_ROUNDS),ECO_CLOCK_LEAF_ROUNDS) \
 	  SLEW_MARGIN_PCT ECO_SETUP_MARGIN_PS CLOCK_SLEW_LIMIT_PS \
 	  --inputs $(OUT)/8_eco.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco.sh flow/scripts/extract.tcl \
 	  --outputs $(OUT)/8_eco2.odb -- env $(BACK_END) ECO_ROUND=2 bash flow/scripts/eco.sh $(OPENROAD)

@@ -192,10 +192,27 @@ proc clock_leaf_nets {} {
   return $leaves
 }
 
+# ECO_CLOCK_LEAF_ROUNDS lists the rounds that make these moves; empty, every
+# round does. The lane's first round ran before the rule was written (run 35).
+set clock_leaf_rounds [env_list ECO_CLOCK_LEAF_ROUNDS]
+foreach entry $clock_leaf_rounds {
+  if {![string is integer -strict $entry]} {
+    error "eco: ECO_CLOCK_LEAF_ROUNDS entry $entry is no round number"
+  }
+}
+set clock_leaf_round [expr {![llength $clock_leaf_rounds] || $round in $clock_leaf_rounds}]
+if {!$clock_leaf_round} {
+  puts "eco: round $round moves no register clock pin (ECO_CLOCK_LEAF_ROUNDS = $clock_leaf_rounds)"
+}
 set clock_slew_limit [expr {0.85 * $::env(CLOCK_SLEW_LIMIT_PS)}]
-set leaves [clock_leaf_nets]
+set leaves {}
+set clock_nets {}
+if {$clock_leaf_round} {
+  set leaves [clock_leaf_nets]
+  set clock_nets [$block getNets]
+}
 set moved_clock_pins 0
-foreach net [$block getNets] {
+foreach net $clock_nets {
   if {[$net getSigType] ne "CLOCK"} continue
   set buffers 0
   set registers {}

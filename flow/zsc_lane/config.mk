@@ -68,6 +68,11 @@ export PATH_CHECKS       = mul_to_regfile:u_mulunit*:u_regfile/*
 # setup margin and routes it once more.
 export ECO_ROUNDS = 2
 
+# Run 35, the lane that was signed off, ran its first round before registers
+# on upper clock nets were moved to leaf nets (eco.tcl), and its second with
+# the move; the flow keeps that order so that it builds run 35 again.
+export ECO_CLOCK_LEAF_ROUNDS = 2
+
 # The second round's full route still moved the lane's input paths by up to
 # 17 ps, so the routed result takes faster flavors on the paths that miss.
 export TRIM = 1
