@@ -70,7 +70,9 @@ export ECO_ROUNDS = 2
 
 # Run 35, the lane that was signed off, ran its first round before registers
 # on upper clock nets were moved to leaf nets (eco.tcl), and its second with
-# the move; the flow keeps that order so that it builds run 35 again.
+# the move; the flow keeps that order. It still does not build run 35 again:
+# from the same route (byte for byte), its first round changed 256 cells
+# where run 35's changed 267 (run 62, runs/runs.rst section 3.18).
 export ECO_CLOCK_LEAF_ROUNDS = 2
 
 # The second round's full route still moved the lane's input paths by up to
