@@ -436,7 +436,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] new or resized cells"
-detailed_placement -max_displacement {50 10}
+# The rebuilt zsc_eq's first round (run 63) left one repair buffer beside a
+# bank with no free site within 50 x 10 um (DPL-0036). Only then is the
+# legalization run again with a wider window, so a round that legalizes in
+# the first window is unchanged.
+if {[catch {detailed_placement -max_displacement {50 10}} message]} {
+  puts "eco: detailed placement within 50 x 10 um failed ($message); run again within 200 x 40 um"
+  detailed_placement -max_displacement {200 40}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -22,13 +22,17 @@ margins, the west margin 24 um wide).
 
 The design is **not signed off** as a whole. Both partitions are signed
 off: zsc_lane's run 35 and zsc_eq's run 47 each passed a whole
-`signoff run` (SIGNOFF PASS, 27 checks each, figures in runs/signoff.csv).
-zsc_lane's run 35 does not rebuild exactly with the committed flow (its
-first ECO round predates the rule that moves a slow register clock pin to
-a leaf net); the rebuilt lane (run 51) also passes a whole run, with its
-output hold at FF 0.015 ps above the limit. Every stage after synthesis,
-at every level, is redone by `make`, since the shared stage script
-load.tcl changed (and the ECO scripts with it). zsc_eq's fourth round, run
+`signoff run` (SIGNOFF PASS, 27 checks each, figures in runs/signoff.csv),
+and the top's run 60 was built and judged on their views. Neither rebuilds
+exactly with the committed flow. From a clean checkout (runs 62 to 64,
+runs/runs.rst section 3.18), the lane's flow repeats run 35's databases
+byte for byte up to the detailed route and then differs in its first ECO
+round (256 cells changed against 267); that lane, run 62, passed a whole
+`signoff run` from the clean checkout (SIGNOFF PASS, 27 checks, setup
++1.6 ps at SS and hold +1.3 ps at FF, both thin). zsc_eq's flow repeats run
+47's floorplan, scan and grid but not its placement, which an earlier
+placement script made, so the committed flow builds a new zsc_eq (run 63),
+which had not finished when the session ended. zsc_eq's fourth round, run
 again from run 40's second trim with the scripts of commit 791e5c7 (run
 58), gives run 47's database byte for byte.
 
@@ -46,10 +50,13 @@ specification's scaling for LANE_MULTS = 1 (27,359 cycles against the
 scaled 32,000). The margins are thin: setup +6.3 ps at SS, hold +2.6 ps
 at FF, the port skew 45.1 ps at FF against 45.45 ps and the worst slew
 0.318 ns against 0.32 ns. The project's own flat timing across the levels
-reads setup -3.0 ps at SS on three of u_sin's capture registers and hold
--20.9 ps at FF on u_tr/u_in's, which sign-off reads met, and the flat
-clock skew (299.2 ps) and insertion (625.4 ps) miss their 100 and 595 ps
-(signoff/pending, flat_timing).
+(with the parasitics read before the SDC since commit d5e61f4, as
+sign-off's sessions do) reads setup +8.5 ps at SS and hold -2.0 ps at FF
+on 31 of u_tr/u_in's capture registers, which sign-off reads at +9.3 ps or
+more: the register from which the port budgets count is the one nearest
+the mean clock arrival, and the flat view's mean takes in the partitions'
+registers. The flat clock skew (299.2 ps) and insertion (625.4 ps) miss
+their 100 and 595 ps (signoff/pending, flat_timing).
 
 How the top got there (runs/runs.rst, sections 3.16 and 3.17):
 
@@ -129,25 +136,42 @@ rounds of commits e08e84e and fd44481 on run 49's database, and runs 57,
 59 and 60 with the rounds of commits a7af1dc and ac78bc7 on run 54's
 seventh-round database. The rounds' delay cells of runs 53 and 54 carry the
 fifth round's name prefix (eco5_clkpad), which the committed script now
-sets from the round, and the fifth to seventh rounds have not been run
-again with the committed scripts, so the seventh-round database that runs
-57 to 60 start from does not rebuild exactly. Runs 59's and 60's rounds
+sets from the round. Run 61 ran the fifth and sixth rounds again from run
+49's database with the committed scripts: the fifth round's database is
+run 52's byte for byte, and the sixth's is run 53's but for the names of
+its eight delay cells (eco6_clkpad in place of eco5_clkpad, 118 bytes);
+the seventh round has not been run again, so the seventh-round database
+that runs 57 to 60 start from does not rebuild exactly. Runs 59's and 60's rounds
 ran with earlier texts of the ECO scripts' comments (commits 47340f2 and
 fc20b6f change comments and a guard that these runs did not reach); run
 59's round, run again with the scripts of commit bed1efb, wrote the same
 database byte for byte, and run 60's was not run again. Commit e8f26a3
 builds the ninth and tenth rounds' recipes from one template; the ninth
 round's command is unchanged, and the tenth's stage hashes more of its
-settings, so it is redone by `make`. CI (`.ci/run` from a clean clone with
-an empty HOME) passed on commit d26f2da in 12 minutes; the commits after
-it change the ECO scripts and their recipes, which CI does not run, and
-records.
+settings, so it is redone by `make`.
+
+Rounds five to ten name zone taps, registers and cells of run 49's
+database, and the committed flow does not build that database again (run
+45 ran parts of its flow with settings given on the command line), so
+their settings now stand in flow/zsc_top/rounds_run60.mk, which the top's
+configuration reads only with `TOP_ROUNDS=run60` (to run them on run 49's
+fourth-round database, as run 61 did). Without it the top's flow finishes
+after its fourth round, on the grid of pdn_top.tcl as changed after run 60
+(M8 and M9 straps every 10.8 um, and M7 pairs with row stacks at the west
+margin's east end and beside the store; runs/runs.rst section 3.18): a top
+built from the configuration needs ECO rounds of its own, which have not
+been made. Run 64 is the first such top, on the views of runs 35 and 47.
 
 `make handoff`'s assembly was run on the builds of runs 35, 47 and 60 (24
 files in build/handoff: GDS, netlist, parasitics, LEF, Liberty at SS, TT
 and FF, and SDC of each level), the top's LEF and Liberty written by the
-abstract stage on run 60, one corner per session; neither it nor `make
-signoff` has been run end to end from a clean checkout.
+abstract stage on run 60, one corner per session; it has not been run
+end to end from a clean checkout. `make signoff`'s partition chains (`make
+lane-gds lane-abstract lane-signoff` and the same for zsc_eq) were run from
+a clean checkout side by side (runs 62 and 63): the lane's ended with
+SIGNOFF PASS, zsc_eq's had not reached its sign-off, and the top's chain
+ran from that checkout through its detailed route on the new grid (run
+64); `make signoff` as a whole has not been run end to end.
 
 ## Documents
 
@@ -193,5 +217,6 @@ of its checks.
 | `make place` | Every level through placement |
 | `make lane-gds`, `make eq-gds`, `make top-gds` | A level from synthesis to GDS; each stage restarts from the saved database of the one before and is redone only when its inputs' content changes |
 | `make signoff` | Every level to GDS, `signoff run` on each (partitions first), then `make own` |
+| `make -f flow/stages.mk LEVEL=zsc_top OUT=build/DIR TOP_ROUNDS=run60 eco10 -o eco4` | The top's rounds five to ten as made for run 60, on run 49's fourth-round database placed in build/DIR |
 | `make own`, `make own-bad` | The project's own checks, and their bad cases, each of which must fail |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, parasitics and SDC of every level in build/handoff |
