@@ -441,6 +441,9 @@ puts "eco: [llength $changed] new or resized cells"
 # legalization run again with a wider window, so a round that legalizes in
 # the first window is unchanged.
 if {[catch {detailed_placement -max_displacement {50 10}} message]} {
+  if {![string match *DPL-0036* $message]} {
+    error $message
+  }
   puts "eco: detailed placement within 50 x 10 um failed ($message); run again within 200 x 40 um"
   detailed_placement -max_displacement {200 40}
 }
