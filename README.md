@@ -121,7 +121,7 @@ the flow's own or the project's own checks, as marked, on the same runs.
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20; both partitions pass | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
 | Round cycles (n = 11, round 2) | 16,000 locked; 32,000 for LANE_MULTS = 1 by the specification's rule | 27,359 | open against the locked bound |
 | Core skew, insertion | 100 and 595 ps flat | flat on runs 35, 47 and 60 (own check): 299.2 ps and 625.4 ps at SS, the core reset synchronizer at 326.1 ps; the levels' means within 37 ps; the partitions' trees 49.4 to 77.9 ps inside; sign-off's port skew 45.1 ps against 45.45 ps (run 60) | open |
-| IR drop | 0.5% per partition, 1.5% top | lane 0.24%, zsc_eq 0.27%; top 5.01% (VSS) and 3.63% (VDD) by sign-off with bump sites (run 60), at the partitions' single centre nodes; 2.30% and 2.12% by the own solve with the partitions' currents on their vias. On the new grid (run 64, first ECO round, not closed): 2.95% and 2.64% by sign-off's check, 1.33% and 1.29% by the own solve | met at the partitions; the top's grid meets its share by the own solve on run 64, which is not closed |
+| IR drop | 0.5% per partition, 1.5% top | lane 0.24%, zsc_eq 0.27%; top 5.01% (VSS) and 3.63% (VDD) by sign-off with bump sites (run 60), at the partitions' single centre nodes; 2.30% and 2.12% by the own solve with the partitions' currents on their vias. On the new grid (run 64 with commit 701725c, first ECO round, not closed): 2.95% and 2.64% by sign-off's check, 1.33% and 1.29% by the own solve | met at the partitions; the top's grid meets its share by the own solve on run 64, which is not closed |
 | Scan shift, four-state reset (own) | every chain shifts; no unknown control output | PASS on runs 35, 47 and 60 | met |
 | DRC, LVS | clean | 0 markers and LVS pass at both partitions; top run 60: DRC pass on 572 of 2,860 windows, LVS pass, no router violation | met |
 | Utilization | lane 54%, zsc_eq 52% | 53.9% and 53.2% after routing (runs 35, 47) | met |
