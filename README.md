@@ -32,8 +32,10 @@ round (256 cells changed against 267); that lane, run 62, passed a whole
 +1.6 ps at SS and hold +1.3 ps at FF, both thin). zsc_eq's flow repeats run
 47's floorplan, scan and grid but not its placement, which an earlier
 placement script made, so the committed flow builds a new zsc_eq (run 63),
-whose first ECO round needed a wider legalization window (commit 12ee2b0)
-and which has not been built to its end. zsc_eq's fourth round, run
+whose first ECO round needed a wider legalization window (commit 12ee2b0);
+at commit 67b9d14 it was built to its GDS and views (flow: setup +3.6 ps at
+SS, hold +1.4 ps at FF), and the lane's flow at that commit gave run 62's
+databases, GDS and views byte for byte (runs/runs.rst section 3.19). zsc_eq's fourth round, run
 again from run 40's second trim with the scripts of commit 791e5c7 (run
 58), gives run 47's database byte for byte.
 
@@ -164,7 +166,11 @@ built from the configuration needs ECO rounds of its own, which have not
 been made. Run 64 is the first such top, on the views of runs 35 and 47:
 after its fourth round the flow reads setup -93.4 ps at SS and hold
 -35.4 ps at FF, and the own IR solve on it reads 1.29% on VDD and 1.33% on
-VSS against 1.5% (run 60: 2.12% and 2.30%). CI (`.ci/run` from a clean
+VSS against 1.5% (run 60: 2.12% and 2.30%). Run 60's rounds five to eight
+on run 64's database (run 65) did not close it: setup -122.8 ps at SS after
+the sixth round, hold -4.7 ps at FF and 21 router markers after the
+eighth; rounds chosen from run 49's paths do not carry over to another
+placement. CI (`.ci/run` from a clean
 clone with an empty HOME) passed on commit ec67812 in 15 minutes; commit
 12ee2b0 changes the ECO's legalization, which CI does not run.
 
