@@ -33,9 +33,11 @@ round (256 cells changed against 267); that lane, run 62, passed a whole
 47's floorplan, scan and grid but not its placement, which an earlier
 placement script made, so the committed flow builds a new zsc_eq (run 63),
 whose first ECO round needed a wider legalization window (commit 12ee2b0);
-at commit 67b9d14 it was built to its GDS and views (flow: setup +3.6 ps at
-SS, hold +1.4 ps at FF), and the lane's flow at that commit gave run 62's
-databases, GDS and views byte for byte (runs/runs.rst section 3.19). zsc_eq's fourth round, run
+at commit 67b9d14 it was built to its GDS and views and passed a whole
+`signoff run` from the clean checkout (SIGNOFF PASS, 27 checks, setup
++0.6 ps at SS and hold +1.1 ps at FF, thinner than run 47's), and the
+lane's flow at that commit gave run 62's databases, GDS and views byte for
+byte (runs/runs.rst section 3.19). zsc_eq's fourth round, run
 again from run 40's second trim with the scripts of commit 791e5c7 (run
 58), gives run 47's database byte for byte.
 
@@ -180,10 +182,12 @@ and FF, and SDC of each level), the top's LEF and Liberty written by the
 abstract stage on run 60, one corner per session; it has not been run
 end to end from a clean checkout. `make signoff`'s partition chains (`make
 lane-gds lane-abstract lane-signoff` and the same for zsc_eq) were run from
-a clean checkout side by side (runs 62 and 63): the lane's ended with
-SIGNOFF PASS, zsc_eq's had not reached its sign-off, and the top's chain
-ran from that checkout through its detailed route on the new grid (run
-64); `make signoff` as a whole has not been run end to end.
+a clean checkout side by side (runs 62 and 63): both ended with SIGNOFF
+PASS (zsc_eq's at commit 67b9d14). The top's chain ran from that checkout
+through its detailed route on the new grid on the earlier views (run 64),
+and again from its floorplan on runs 62's and 63's views (run 66, in its
+detailed route when this was written); `make signoff` as a whole has not
+been run end to end.
 
 ## Documents
 
