@@ -171,7 +171,7 @@ after its fourth round the flow reads setup -93.4 ps at SS and hold
 VSS against 1.5% (run 60: 2.12% and 2.30%). Run 60's rounds five to eight
 on run 64's database (run 65) did not close it: setup -122.8 ps at SS after
 the sixth round, hold -4.7 ps at FF and 21 router markers after the
-eighth; rounds chosen from run 49's paths do not carry over to another
+eighth; the rounds chosen from run 49's paths did not carry over to this
 placement. CI (`.ci/run` from a clean
 clone with an empty HOME) passed on commit ec67812 in 15 minutes; commit
 12ee2b0 changes the ECO's legalization, which CI does not run.
