@@ -173,8 +173,8 @@ on run 64's database (run 65) did not close it: setup -122.8 ps at SS after
 the sixth round, hold -4.7 ps at FF and 21 router markers after the
 eighth; the rounds chosen from run 49's paths did not carry over to this
 placement. CI (`.ci/run` from a clean
-clone with an empty HOME) passed on commit ec67812 in 15 minutes; commit
-12ee2b0 changes the ECO's legalization, which CI does not run.
+clone with an empty HOME) passed on commit 6791ac4 in 15 minutes; CI does
+not run the ECO stages.
 
 `make handoff`'s assembly was run on the builds of runs 35, 47 and 60 (24
 files in build/handoff: GDS, netlist, parasitics, LEF, Liberty at SS, TT
