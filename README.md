@@ -169,9 +169,9 @@ been made. Run 64 is the first such top, on the views of runs 35 and 47:
 after its fourth round the flow reads setup -93.4 ps at SS and hold
 -35.4 ps at FF, and the own IR solve on it reads 1.29% on VDD and 1.33% on
 VSS against 1.5% (run 60: 2.12% and 2.30%). Run 60's rounds five to eight
-on run 64's database (run 65) did not close it: setup -122.8 ps at SS after
-the sixth round, hold -4.7 ps at FF and 21 router markers after the
-eighth; the rounds chosen from run 49's paths did not carry over to this
+on run 64's database (run 65) did not close it: on extracted parasitics
+setup at SS went from -228.5 to -349.4 ps in the fifth round, and the
+eighth left hold at -4.7 ps at FF and 21 router markers; the rounds chosen from run 49's paths did not carry over to this
 placement. CI (`.ci/run` from a clean
 clone with an empty HOME) passed on commit 6791ac4 in 15 minutes; CI does
 not run the ECO stages.
