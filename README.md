@@ -171,10 +171,10 @@ after its fourth round the flow reads setup -93.4 ps at SS and hold
 VSS against 1.5% (run 60: 2.12% and 2.30%). Run 60's rounds five to eight
 on run 64's database (run 65) did not close it: on extracted parasitics
 setup at SS went from -228.5 to -349.4 ps in the fifth round, and the
-eighth left hold at -4.7 ps at FF and 21 router markers; the rounds chosen from run 49's paths did not carry over to this
-placement. CI (`.ci/run` from a clean
-clone with an empty HOME) passed on commit 6791ac4 in 15 minutes; CI does
-not run the ECO stages.
+eighth left hold at -4.7 ps at FF and 21 router markers; the rounds chosen
+from run 49's paths did not carry over to this placement. CI (`.ci/run`
+from a clean clone with an empty HOME) passed on commit 6791ac4 in 15
+minutes; CI does not run the ECO stages.
 
 `make handoff`'s assembly was run on the builds of runs 35, 47 and 60 (24
 files in build/handoff: GDS, netlist, parasitics, LEF, Liberty at SS, TT
