@@ -177,9 +177,14 @@ eco4: $(ECO4_FROM)
 # registers far from their leaf buffers (ECO_CLOCK_REPEAT_UM) and repeater
 # chains along long nets around the partitions (eco_chains.tcl,
 # chain_plan.py).
+# With ECO_CLOCK_BALANCE_PS set, the fifth round sizes clock delay from the
+# extracted arrivals (eco_clock.tcl), against the partitions' insertion.
+BALANCE_VARS = $(if $(ECO_CLOCK_BALANCE_PS),ECO_CLOCK_BALANCE_PS ECO_CLOCK_BALANCE_MAX \
+               $(filter CLOCK_INSERTION_%,$(.VARIABLES)))
+
 eco5: eco4
 	$(STAGE) --stage eco5 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
-	  CLOCK_DELAY_CELL CTS_BUFFERS ECO_CLOCK_DELAYS ECO_CLOCK_REPEAT_UM \
+	  CLOCK_DELAY_CELL CTS_BUFFERS ECO_CLOCK_DELAYS ECO_CLOCK_REPEAT_UM $(BALANCE_VARS) \
 	  ECO_CHAIN_STEP_UM ECO_CHAIN_MIN_UM ECO_CHAIN_SLEW_PS ECO_CHAIN_SETUP_PS ECO_CHAIN_CELL \
 	  --inputs $(OUT)/8_eco4.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_chains.tcl \
 	    flow/scripts/chain_common.tcl flow/scripts/chain_plan.py flow/scripts/eco_route.tcl flow/scripts/eco.sh flow/scripts/extract.tcl \

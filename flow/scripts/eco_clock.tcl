@@ -209,6 +209,246 @@ dict for {name inst} $bypassed {
 }
 
 # -----------------------------------------------------------------------------
+# Balance from the extracted arrivals
+# -----------------------------------------------------------------------------
+
+# With ECO_CLOCK_BALANCE_PS (ECON_CLOCK_BALANCE_PS) set, the round sizes its
+# own clock delay from the routed and extracted arrivals, as clock_plan.tcl
+# does from placement estimates. Run 64 (the top from the configuration)
+# read the zone taps' mean register arrival from 507.8 ps (east margin, south
+# registers) to 609.0 ps (west margin, south gates) at SS after its fourth
+# round, 100 ps apart where the plan had balanced them at placement, and
+# inside the centre zone's gated tree 460 to 604 ps: its worst setup paths
+# ran from late registers to early ones (u_sout/data_q at 609 ps to
+# row_word at 495 ps, top_reset_n at 590 ps to u_sin's port_ready at
+# 515 ps).
+#
+# A branch is a zone tap or a partition's trunk; its arrival is the mean at
+# the registers below the tap, or at the partition's pin plus its insertion
+# (CLOCK_INSERTION_*). Each delay cell of the plan or of an earlier round
+# (CLOCK_DELAY_CELL, named *clkpad*) in series just ahead of a branch's end
+# is counted as one step of the setting's size. The target is the latest
+# branch less all of its own delay cells; a branch later than the target by
+# a step or more loses that many cells, an earlier one gains them. Below
+# each tap the same is done, top down, at each clock gate and tree buffer
+# whose registers' mean, with the cells already added above it, is still a
+# step or more before the target (at most ECO_CLOCK_BALANCE_MAX cells at
+# one spot, 8 by default). Arrivals are read once, before any edit, at the
+# slowest loaded corner.
+set balance_ps [env_list ${clock_prefix}_CLOCK_BALANCE_PS]
+if {$balance_ps ne ""} {
+  if {![string is double -strict $balance_ps] || $balance_ps <= 0} {
+    error "eco: ${clock_prefix}_CLOCK_BALANCE_PS is $balance_ps, not a delay in ps"
+  }
+  set balance_max [eco_setting ECO_CLOCK_BALANCE_MAX 8]
+  set balance_dbu [$block getDbUnitsPerMicron]
+
+  proc balance_arrival {iterm} {
+    set pin [get_pins -quiet [iterm_name $iterm]]
+    if {$pin eq ""} {
+      return {}
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      return {}
+    }
+    return [sta::time_sta_ui [$path arrival]]
+  }
+
+  # The clock input of a tree node: A of a buffer, CLK of a clock gate
+  proc balance_input {inst} {
+    foreach name {A CLK} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        return $iterm
+      }
+    }
+    return NULL
+  }
+
+  proc balance_output {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        return $iterm
+      }
+    }
+    return NULL
+  }
+
+  # Arrivals of the register clock pins below a node (memories and partitions
+  # are left out), and the
+  # tree's nodes (buffers and clock gates) below it, read before any edit
+  array set balance_sinks {}
+  array set balance_children {}
+  proc balance_walk {inst} {
+    set name [$inst getName]
+    if {[info exists ::balance_sinks($name)]} {
+      return $::balance_sinks($name)
+    }
+    set arrivals {}
+    set children {}
+    set output [balance_output $inst]
+    if {$output ne "NULL"} {
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[$master isBlock]} continue
+        if {[regexp {^(BUF|HB|ICG)} [$master getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+          lappend children $load
+          set arrivals [concat $arrivals [balance_walk $load]]
+        } elseif {[$master isSequential]} {
+          set arrival [balance_arrival $iterm]
+          if {$arrival ne ""} {
+            lappend arrivals $arrival
+          }
+        }
+      }
+    }
+    set ::balance_sinks($name) $arrivals
+    set ::balance_children($name) $children
+    return $arrivals
+  }
+
+  proc balance_mean {values} {
+    if {[llength $values] == 0} {
+      return {}
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  }
+
+  # Delay cells in series just ahead of a node's clock input, nearest first
+  proc balance_pads {inst} {
+    set pads {}
+    set net [[balance_input $inst] getNet]
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {![string match *clkpad* [$cell getName]] || [[$cell getMaster] getName] ne $::env(CLOCK_DELAY_CELL)} break
+      lappend pads $cell
+      set net [[$cell findITerm A] getNet]
+      if {$net eq "NULL"} break
+    }
+    return $pads
+  }
+
+  proc balance_add {inst count label} {
+    set input [balance_input $inst]
+    set box [$inst getBBox]
+    set x [expr {[$box xMin] / double($::balance_dbu)}]
+    set y [expr {[$box yMin] / double($::balance_dbu)}]
+    for {set k 0} {$k < $count} {incr k} {
+      set name eco$::round[string cat _clkpad_bal_ [incr ::balance_serial]]
+      insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -net [get_nets [[$input getNet] getName]] \
+        -load_pins [get_pins [iterm_name $input]] -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      [[balance_input $inst] getNet] setSigType CLOCK
+    }
+    puts [format "eco: balance %s: %d delay cells ahead of %s" $label $count [iterm_name $input]]
+    incr ::balance_added $count
+  }
+
+  proc balance_remove {cell} {
+    set in_net  [[$cell findITerm A] getNet]
+    set out_net [[$cell findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] eq $cell} continue
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $out_net
+  }
+
+  # Branches: zone taps of the plan, and the trunk buffer that drives each
+  # partition's clock pin
+  set balance_branches {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match clkplan_*_tap [$inst getName]]} {
+      set mean [balance_mean [balance_walk $inst]]
+      if {$mean eq ""} continue
+      lappend balance_branches [list [$inst getName] $inst $mean [llength [balance_pads $inst]]]
+    } elseif {[$master isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+        set driver [net_driver [$iterm getNet]]
+        # A memory's clock hangs on a tap's tree; a partition's on the trunk.
+        if {$driver eq "NULL" || ![string match clkplan_* [[$driver getInst] getName]]} continue
+        set arrival [balance_arrival $iterm]
+        if {$arrival eq ""} {
+          error "eco: no arrival at [iterm_name $iterm]"
+        }
+        set setting CLOCK_INSERTION_[string toupper [$master getName]]
+        if {![info exists ::env($setting)]} {
+          error "eco: no $setting for [$inst getName]'s clock pin"
+        }
+        set trunk [$driver getInst]
+        lappend balance_branches [list [$inst getName] $trunk [expr {$arrival + $::env($setting)}] \
+          [llength [balance_pads $trunk]]]
+      }
+    }
+  }
+  if {[llength $balance_branches] == 0} {
+    error "eco: ${clock_prefix}_CLOCK_BALANCE_PS is set, but no zone tap or partition clock was found"
+  }
+  set balance_target -inf
+  foreach branch $balance_branches {
+    lassign $branch label node mean pads
+    set balance_target [expr {max($balance_target, $mean - $pads * $balance_ps)}]
+  }
+  puts [format "eco: balance target %.1f ps, steps of %s ps" $balance_target $balance_ps]
+  set balance_added 0
+  set balance_removed 0
+  set balance_serial 0
+  array set balance_offset {}
+  foreach branch $balance_branches {
+    lassign $branch label node mean pads
+    set shift [expr {$balance_target - $mean}]
+    set count [expr {int($shift / $balance_ps)}]
+    puts [format "eco: balance branch %-34s %6.1f ps, %6.1f ps to the target, %d delay cells ahead" $label $mean $shift $pads]
+    set offset 0.0
+    if {$count < 0} {
+      set cells [lrange [balance_pads $node] 0 [expr {-$count - 1}]]
+      foreach cell $cells {
+        balance_remove $cell
+      }
+      incr balance_removed [llength $cells]
+      set offset [expr {-[llength $cells] * $balance_ps}]
+      puts [format "eco: balance %s: %d delay cells taken out" $label [llength $cells]]
+    } elseif {$count > 0} {
+      set count [expr {min($count, $balance_max)}]
+      balance_add $node $count $label
+      set offset [expr {$count * $balance_ps}]
+    }
+    set balance_offset([$node getName]) $offset
+  }
+
+  # Inside each zone, top down
+  proc balance_tree {inst offset} {
+    foreach child $::balance_children([$inst getName]) {
+      set mean [balance_mean $::balance_sinks([$child getName])]
+      if {$mean eq ""} continue
+      set count [expr {int(($::balance_target - $mean - $offset) / $::balance_ps)}]
+      set added $offset
+      if {$count > 0} {
+        set count [expr {min($count, $::balance_max)}]
+        balance_add $child $count [format "%s (%.1f ps)" [$child getName] [expr {$mean + $offset}]]
+        set added [expr {$offset + $count * $::balance_ps}]
+      }
+      balance_tree $child $added
+    }
+  }
+  foreach branch $balance_branches {
+    lassign $branch label node mean pads
+    if {[string match clkplan_*_tap $label]} {
+      balance_tree $node $balance_offset([$node getName])
+    }
+  }
+  puts "eco: balance added $balance_added delay cells and took out $balance_removed"
+}
+
+# -----------------------------------------------------------------------------
 # Registers at the far end of a leaf net
 # -----------------------------------------------------------------------------
 
