@@ -182,3 +182,16 @@ own-power-bad:
 	$(call power_expect_failure,power_idle_busy,\
 	  --workload-activity $(POWER_WORK)/workload.saif --idle-activity $(POWER_WORK)/workload.saif,\
 	  ^POWER FAIL +idle is 100.0% of workload power)
+
+# =============================================================================
+# Timing of a routed database (a report, not a check)
+# =============================================================================
+
+# make routed-timing LEVEL=zsc_top OUT=build/DIR DB=build/DIR/8_eco5.odb
+#   SPEF=build/DIR/eco_round6.spef [CORNER=SS] [MODE=func]
+.PHONY: routed-timing
+routed-timing:
+	$(MAKE) --no-print-directory -f flow/stages.mk LEVEL=$(LEVEL) OUT=$(or $(OUT),build/$(LEVEL)) \
+	  --eval 'routed-timing: ; env LIB_CORNER=$(or $(CORNER),SS) SIGNOFF_MODE=$(or $(MODE),func) \
+	  IN_DB=$(DB) IN_SPEF=$(SPEF) openroad -no_init -no_splash -threads 4 -exit scripts/routed_timing.tcl' \
+	  routed-timing
