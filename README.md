@@ -172,7 +172,19 @@ VSS against 1.5% (run 60: 2.12% and 2.30%). Run 60's rounds five to eight
 on run 64's database (run 65) did not close it: on extracted parasitics
 setup at SS went from -228.5 to -349.4 ps in the fifth round, and the
 eighth left hold at -4.7 ps at FF and 21 router markers; the rounds chosen
-from run 49's paths did not carry over to this placement. CI (`.ci/run`
+from run 49's paths did not carry over to this placement. Timed in func
+mode (`make routed-timing`, scripts/routed_timing.tcl), the worst paths of
+these tops run between zones of the clock plan that drifted apart after
+routing (zone taps' means 507.8 to 609.0 ps at SS on run 64), and through
+nets that detour at one crowded spot west of the microcode store
+(scripts/route_detours.py). ECO_CLOCK_BALANCE_PS (eco_clock.tcl, commit
+16020b1) makes a round size its clock delay from the extracted arrivals;
+on run 64's database (run 67) a fifth round with it and a sixth of the
+configuration's kind took setup at SS in func mode from -228.5 ps (TNS
+-38.7 ns) to -157.1 ps (TNS -15.5 ns) and left hold at -30.0 ps at FF, and
+on run 66's (run 68) the fifth round alone took it from -280.9 ps (TNS
+-21.0 ns) to -99.2 ps (TNS -1.0 ns), with hold -20.9 ps at FF; neither is closed, and the configuration
+does not yet run such rounds (runs/runs.rst section 3.20). CI (`.ci/run`
 from a clean clone with an empty HOME) passed on commit 6791ac4 in 15
 minutes; CI does not run the ECO stages.
 
@@ -183,11 +195,17 @@ abstract stage on run 60, one corner per session; it has not been run
 end to end from a clean checkout. `make signoff`'s partition chains (`make
 lane-gds lane-abstract lane-signoff` and the same for zsc_eq) were run from
 a clean checkout side by side (runs 62 and 63): both ended with SIGNOFF
-PASS (zsc_eq's at commit 67b9d14). The top's chain ran from that checkout
-through its detailed route on the new grid on the earlier views (run 64),
-and again from its floorplan on runs 62's and 63's views (run 66, in its
-detailed route when this was written); `make signoff` as a whole has not
-been run end to end.
+PASS (zsc_eq's at commit 67b9d14). From that checkout `make top-gds` then
+built the top from its floorplan to its GDS on runs 62's and 63's views
+(run 66, commit 67b9d14), and `make -o lane-signoff -o eq-signoff signoff`
+at commit 4a389c2 (no stage input changed, so make skipped every stage)
+ran the top's whole sign-off and the own checks, with the partitions'
+sign-off runs of the same checkout taken as they stood. The top's run had
+not ended when this was written; it had failed clocks (port skew 55.7 ps,
+clock slew 137.7 ps at TT), lvs and routing (shorts along u_eq's west
+edge), and the flow's setup at SS reads -280.9 ps (runs/runs.rst section
+3.20).
+`make handoff` has not been run end to end from a clean checkout.
 
 ## Documents
 
