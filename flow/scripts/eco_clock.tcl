@@ -6,6 +6,9 @@
 # sixth and seventh. The fifth round reads ECO_CLOCK_DELAYS and
 # ECO_CLOCK_REPEAT_UM, a later round N the same settings named ECON_...,
 # and also ECON_CLOCK_REMOVALS, ECON_CLOCK_SWAPS and ECON_CLOCK_PIN_DELAYS.
+# Any of them may also size its own delay from the extracted arrivals
+# (ECO_CLOCK_BALANCE_PS, ECON_CLOCK_BALANCE_PS; stages.mk passes it to the
+# fifth round only).
 set clock_prefix [expr {$round == 5 ? "ECO" : "ECO$round"}]
 
 # -----------------------------------------------------------------------------
