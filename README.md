@@ -200,11 +200,12 @@ built the top from its floorplan to its GDS on runs 62's and 63's views
 (run 66, commit 67b9d14), and `make -o lane-signoff -o eq-signoff signoff`
 at commit 4a389c2 (no stage input changed, so make skipped every stage)
 ran the top's whole sign-off and the own checks, with the partitions'
-sign-off runs of the same checkout taken as they stood. The top's run had
-not ended when this was written; it had failed clocks (port skew 55.7 ps,
-clock slew 137.7 ps at TT), lvs and routing (shorts along u_eq's west
-edge), and the flow's setup at SS reads -280.9 ps (runs/runs.rst section
-3.20).
+sign-off runs of the same checkout taken as they stood. The top's run
+ended **SIGNOFF FAIL** (21 checks passed; slack, clocks, electrical, lvs,
+routing and record failed: setup -280.9 ps at SS, hold -20.9 ps at FF,
+port skew 55.7 ps, 203 slew pins, shorts along u_eq's west edge; ir and
+goals open), and make stopped before the own checks (runs/runs.rst
+section 3.20).
 `make handoff` has not been run end to end from a clean checkout.
 
 ## Documents
