@@ -31,10 +31,13 @@ foreach vt {RVT LVT SLVT} {
     read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
   }
 }
-foreach lib [concat [expr {[info exists ::env(ADDITIONAL_LIBS)] ? $::env(ADDITIONAL_LIBS) : ""}]] {
+proc env_list {name} {
+  expr {[info exists ::env($name)] ? $::env($name) : {}}
+}
+foreach lib [env_list ADDITIONAL_LIBS] {
   read_liberty $lib
 }
-foreach lib [expr {[info exists ::env(PARTITION_LIBS)] ? $::env(PARTITION_LIBS) : ""}] {
+foreach lib [env_list PARTITION_LIBS] {
   read_liberty [regsub {_ss\.lib$} $lib "_[string tolower $corner].lib"]
 }
 read_db $::env(IN_DB)

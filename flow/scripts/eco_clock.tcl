@@ -19,6 +19,23 @@ set clock_prefix [expr {$round == 5 ? "ECO" : "ECO$round"}]
 # out: the loads of each one's output join its input net. ECO6_CLOCK_SWAPS
 # lists PATTERN:MASTER pairs: each trunk cell whose name matches PATTERN
 # takes MASTER, a flavor of the same footprint.
+# A buffer between two clock nets is taken out: the loads of its output join
+# its input net. Returns the number of loads moved.
+proc remove_clock_buffer {inst} {
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set moved 0
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in_net
+    incr moved
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return $moved
+}
+
 foreach name [env_list ${clock_prefix}_CLOCK_REMOVALS] {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} {
@@ -29,15 +46,7 @@ foreach name [env_list ${clock_prefix}_CLOCK_REMOVALS] {
   if {$in_net eq "NULL" || $out_net eq "NULL" || [$out_net getSigType] ne "CLOCK" || [llength [$out_net getBTerms]] > 0} {
     error "eco: $name is not a buffer between two clock nets"
   }
-  set moved 0
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $in_net
-    incr moved
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out_net
+  set moved [remove_clock_buffer $inst]
   puts "eco: delay cell $name taken out, its $moved loads join [$in_net getName]"
 }
 foreach pair [env_list ${clock_prefix}_CLOCK_SWAPS] {
@@ -279,8 +288,8 @@ if {$balance_ps ne ""} {
   }
 
   # Arrivals of the register clock pins below a node (memories and partitions
-  # are left out), and the
-  # tree's nodes (buffers and clock gates) below it, read before any edit
+  # are left out), and the tree's nodes (buffers and clock gates) below it,
+  # read before any edit
   array set balance_sinks {}
   array set balance_children {}
   proc balance_walk {inst} {
@@ -351,18 +360,6 @@ if {$balance_ps ne ""} {
     incr ::balance_added $count
   }
 
-  proc balance_remove {cell} {
-    set in_net  [[$cell findITerm A] getNet]
-    set out_net [[$cell findITerm Y] getNet]
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm getInst] eq $cell} continue
-      $iterm disconnect
-      $iterm connect $in_net
-    }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $out_net
-  }
-
   # Branches: zone taps of the plan, and the trunk buffer that drives each
   # partition's clock pin
   set balance_branches {}
@@ -414,7 +411,7 @@ if {$balance_ps ne ""} {
     if {$count < 0} {
       set cells [lrange [balance_pads $node] 0 [expr {-$count - 1}]]
       foreach cell $cells {
-        balance_remove $cell
+        remove_clock_buffer $cell
       }
       incr balance_removed [llength $cells]
       set offset [expr {-[llength $cells] * $balance_ps}]
