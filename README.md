@@ -109,6 +109,7 @@ changed with its west margin (specification section 7.1, both revisions).
 | zsc_lane | run 35: routed, two ECO rounds, trim, GDS | whole: **PASS**, 27 checks | none; setup +5.1 ps at SS and hold +0.8 ps at FF are thin |
 | zsc_eq | run 47: routed, four ECO rounds, two trims, GDS | whole: **PASS**, 27 checks | none; setup +3.7 ps at SS and output hold +1.4 ps at FF are thin |
 | zsc_top | run 60: run 49 with ECO rounds five to ten, GDS | whole: **OPEN**, 27 pass | IR 5.01% by sign-off (tool: lumped partition currents) and 2.30% by the own solve against 1.5%; round cycles 27,359 against the locked 16,000; setup +6.3 ps at SS, hold +2.6 ps at FF, port skew 45.1 ps at FF (bound 45.45 ps) and slew 0.318 ns (bound 0.32 ns) are thin |
+| zsc_top, from the configuration | run 66: clean checkout, commit 67b9d14, the flow's first and fourth ECO rounds, GDS | whole (make signoff, commit 4a389c2): **FAIL**, 21 pass | setup -280.9 ps at SS, hold -20.9 ps at FF, port skew 55.7 ps, clock slew 137.7 ps, 203 slew pins, shorts at u_eq's west edge (signoff/pending, top_rebuild); not the hand-off |
 
 The targets of the hand-off sheet are listed below against what has been
 measured. Sign-off figures come from runs 35 (not rebuilt exactly by the
