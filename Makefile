@@ -58,7 +58,11 @@ top-signoff: top-gds lane-signoff eq-signoff
 	python3 scripts/bump_sources.py --def build/zsc_top/final.def --out signoff/zsc_top_bumps.toml
 	$(SIGNOFF) signoff/zsc_top.toml --out build/signoff/zsc_top
 
-signoff: top-signoff own
+# A failed sign-off run does not stop the own checks: make runs them too
+# and then fails if either failed.
+signoff:
+	$(MAKE) --no-print-directory top-signoff; status=$$?; \
+	$(MAKE) --no-print-directory own || status=1; exit $$status
 
 # The integrator's views of every level: GDS, LEF, Liberty at SS, TT and FF,
 # netlist, parasitics and constraints.

@@ -179,6 +179,8 @@ eco4: $(ECO4_FROM)
 # chain_plan.py).
 # With ECO_CLOCK_BALANCE_PS set, the fifth round sizes clock delay from the
 # extracted arrivals (eco_clock.tcl), against the partitions' insertion.
+# ECO5_EDGE_BLOCKS, ECO5_EDGE_KEEPOUT and ECO5_NEW_GUIDES keep its new
+# routes off listed blocks' edges, as the later rounds' settings do.
 BALANCE_VARS = $(if $(ECO_CLOCK_BALANCE_PS),ECO_CLOCK_BALANCE_PS ECO_CLOCK_BALANCE_MAX \
                $(filter CLOCK_INSERTION_%,$(.VARIABLES)))
 
@@ -186,6 +188,7 @@ eco5: eco4
 	$(STAGE) --stage eco5 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
 	  CLOCK_DELAY_CELL CTS_BUFFERS ECO_CLOCK_DELAYS ECO_CLOCK_REPEAT_UM $(BALANCE_VARS) \
 	  ECO_CHAIN_STEP_UM ECO_CHAIN_MIN_UM ECO_CHAIN_SLEW_PS ECO_CHAIN_SETUP_PS ECO_CHAIN_CELL \
+	  ECO5_EDGE_BLOCKS ECO5_EDGE_KEEPOUT ECO5_NEW_GUIDES \
 	  --inputs $(OUT)/8_eco4.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_chains.tcl \
 	    flow/scripts/chain_common.tcl flow/scripts/chain_plan.py flow/scripts/eco_route.tcl flow/scripts/eco.sh flow/scripts/extract.tcl \
 	  --outputs $(OUT)/8_eco5.odb -- env $(BACK_END) ECO_ROUND=5 ECO_REROUTE=nearby bash flow/scripts/eco.sh $(OPENROAD)
@@ -193,15 +196,16 @@ eco5: eco4
 # With ECO_BALANCE = 1 (the top), a sixth round follows the fifth: delay
 # cells added (ECO6_CLOCK_DELAYS), taken out (ECO6_CLOCK_REMOVALS) or given
 # another flavor (ECO6_CLOCK_SWAPS) on the planned trunk, strong drivers on
-# slow wires, chains past slow runs of buffers, then delay buffers for the
-# hold misses that remain.
+# slow wires, the SL flavor on the failing paths' buffers (ECO6_SL_SLACK_PS),
+# chains past slow runs of buffers, then delay buffers for the hold misses
+# that remain and for listed register inputs (ECO6_TARGET_HOLD_PINS).
 eco6: eco5
 	$(STAGE) --stage eco6 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
 	  CLOCK_DELAY_CELL CTS_BUFFERS ECO6_CLOCK_DELAYS ECO6_CLOCK_REMOVALS ECO6_CLOCK_SWAPS \
 	  ECO_TARGET_HOLD_PS ECO_TARGET_SETUP_GUARD_PS ECO_DRIVE_SLEW_PS ECO_BYPASS_SETUP_PS ECO_BYPASS_MIN_UM \
-	  ECO_CHAIN_STEP_UM ECO_CHAIN_CELL \
+	  ECO_CHAIN_STEP_UM ECO_CHAIN_CELL ECO6_SL_SLACK_PS ECO6_SL_PATHS ECO6_SWAPS ECO6_TARGET_HOLD_PINS \
 	  --inputs $(OUT)/8_eco5.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_targets.tcl \
-	    flow/scripts/eco_drive.tcl flow/scripts/eco_bypass.tcl flow/scripts/chain_common.tcl flow/scripts/chain_plan.py \
+	    flow/scripts/eco_drive.tcl flow/scripts/eco_bypass.tcl flow/scripts/eco_swaps.tcl flow/scripts/chain_common.tcl flow/scripts/chain_plan.py \
 	    flow/scripts/eco_route.tcl flow/scripts/eco.sh flow/scripts/extract.tcl \
 	  --outputs $(OUT)/8_eco6.odb -- env $(BACK_END) ECO_ROUND=6 ECO_REROUTE=nearby ECO_TARGETS_HOLD_ONLY=1 \
 	    bash flow/scripts/eco.sh $(OPENROAD)

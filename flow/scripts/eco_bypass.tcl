@@ -16,6 +16,13 @@
 # old run keeps its other loads; a buffer of it that is left without loads
 # is taken out. Delay cells (HB*) end a run, so that no hold delay is
 # passed by. Every edit is listed in the log.
+
+# The round's flavor swaps (eco_swaps.tcl: ECO6_SL_SLACK_PS, ECO6_SL_PATHS,
+# ECO6_SWAPS) come first, since a path that they mend needs no chain. The
+# script is sourced here rather than from eco.tcl, which is an input of
+# every ECO stage of every level.
+source flow/scripts/eco_swaps.tcl
+
 set bypass_setup_ps [eco_setting ECO_BYPASS_SETUP_PS 0]
 set bypass_min_um   [eco_setting ECO_BYPASS_MIN_UM 150]
 set bypass_step_um  [eco_setting ECO_CHAIN_STEP_UM 60]

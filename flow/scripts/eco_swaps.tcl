@@ -3,7 +3,8 @@
 # =============================================================================
 
 # Sourced by eco.tcl in its ninth and tenth rounds, at SS alone, for the
-# last setup misses that sign-off lists (the top's tenth round lists none).
+# last setup misses that sign-off lists (the top's tenth round lists none),
+# and by eco_bypass.tcl in the sixth round.
 #
 # ECO9_SL_PATHS lists PATTERN:KINDS pairs. For each endpoint pin whose name
 # matches PATTERN, the cells of its worst setup path whose masters start
@@ -11,6 +12,14 @@
 # of the same size. A flavor keeps the footprint and the pins, so the swap
 # needs no new route. Cells of the clock network (those driving a clock
 # net), registers and blocks are left as they are.
+#
+# ECON_SL_SLACK_PS (N the round; the top's sixth round) sets the same swap,
+# of buffers and inverters, for every register data input (D) whose worst
+# setup path in the session at SS has less slack than this. Delay cells
+# (HB) keep their flavor, since they stand where hold asked for delay.
+# Paths to scan inputs and to the scan enable are left out: the session
+# times the flow's mode, where shift paths run at the functional period.
+# All paths are read before the first swap.
 #
 # ECO9_SWAPS lists INSTANCE:MASTER pairs: each cell takes MASTER, which must
 # have the same pin names. A cell of another footprint is legalized and its
@@ -21,8 +30,12 @@ proc swap_path_cells {end kinds} {
   if {[llength $paths] == 0} {
     return {}
   }
+  return [path_swap_cells [lindex $paths 0] $kinds]
+}
+
+proc path_swap_cells {path_end kinds} {
   set found {}
-  foreach pin [[[lindex $paths 0] path] pins] {
+  foreach pin [[$path_end path] pins] {
     set sta_inst [$pin instance]
     if {$sta_inst eq "NULL"} continue
     set inst [sta::sta_to_db_inst $sta_inst]
@@ -44,6 +57,15 @@ proc swap_path_cells {end kinds} {
   return $found
 }
 
+proc swap_to_sl {cells} {
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    set new [regsub {_(L|R)$} $master _SL]
+    replace_cell [get_cells [$inst getName]] $new
+    puts "eco: [$inst getName] $master -> $new"
+  }
+}
+
 foreach pair [env_list ECO${round}_SL_PATHS] {
   if {![regexp {^([^:]+):([A-Z,]+)$} $pair -> pattern kinds]} {
     error "eco: unparsed ECO${round}_SL_PATHS entry $pair"
@@ -63,13 +85,29 @@ foreach pair [env_list ECO${round}_SL_PATHS] {
       }
     }
   }
-  foreach inst $cells {
-    set master [[$inst getMaster] getName]
-    set new [regsub {_(L|R)$} $master _SL]
-    replace_cell [get_cells [$inst getName]] $new
-    puts "eco: [$inst getName] $master -> $new"
-  }
+  swap_to_sl $cells
   puts "eco: [llength $cells] cells on the worst paths to [llength $ends] pins matching $pattern take the SL flavor"
+}
+
+set sl_slack_ps [env_list ECO${round}_SL_SLACK_PS]
+if {$sl_slack_ps ne ""} {
+  if {![string is double -strict $sl_slack_ps]} {
+    error "eco: ECO${round}_SL_SLACK_PS is '$sl_slack_ps', not a number of ps"
+  }
+  set cells {}
+  set ends 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $sl_slack_ps -group_path_count 2000 -endpoint_path_count 1] {
+    set end [$path_end pin]
+    if {[$end is_top_level_port] || ![string match */D [get_full_name $end]]} continue
+    incr ends
+    foreach inst [path_swap_cells $path_end {BUF INV}] {
+      if {[lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
+    }
+  }
+  swap_to_sl $cells
+  puts "eco: [llength $cells] cells on the worst paths to $ends register data inputs under $sl_slack_ps ps of setup slack take the SL flavor"
 }
 
 foreach pair [env_list ECO${round}_SWAPS] {

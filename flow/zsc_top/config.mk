@@ -172,12 +172,60 @@ export ECO_DRIVE_SLEW_PS = 150
 export ECO_TARGET_HOLD_PS        = 4
 export ECO_TARGET_SETUP_GUARD_PS = 25
 
-# Rounds five to ten, made for run 49's database (flow/zsc_top/rounds_run60.mk),
-# are read only with TOP_ROUNDS=run60. Without them the flow finishes after
-# the fourth round: a top built from this configuration (with the grid of
-# pdn_top.tcl as changed after run 60) needs rounds of its own.
-ifeq ($(TOP_ROUNDS),run60)
+# Rounds five and six, unless TOP_ROUNDS names another set. Runs 64 and 66
+# (this configuration up to the fourth round) missed setup at SS in func mode by 228.5 and 280.9 ps: after
+# routing, the zone taps' mean arrivals spread over 101 ps (507.8 to
+# 609.0 ps at SS on run 64), and cross-zone paths lost about a tenth of
+# their long unshared clock path to the SDC's derates (runs.rst, section
+# 3.20). Run 66's sign-off also read 203 pins over the slew limit and 26
+# over the capacitance limit, and LVS and routing shorts on nets routed
+# down into u_eq's west edge.
+#
+# The fifth round (eco_clock.tcl, eco_chains.tcl) sizes the clock delay
+# ahead of each zone tap and partition trunk from the extracted arrivals,
+# in steps of 25 ps, to the latest branch (ECO_CLOCK_BALANCE_PS), gives a
+# clock repeater to registers over 60 um from their leaf buffer, and puts
+# repeater chains every 60 um on the nets of the slew and capacitance
+# misses, and on no others (the slew and setup thresholds are out of
+# reach). Its new routes keep M7 off an 18-track strip along u_eq's west
+# edge and u_lane0's east edge, and M3, M5 and M7 off the 0.6 um beside
+# u_eq's west edge, and the nets that ran there get a new global route
+# (the settings of run 60's eighth and ninth rounds, which are the edges'
+# and not that run's). On run 66's fourth round, the balance and chains
+# alone (run 68, 6 threads) left setup at -99.2 ps at SS in func mode
+# (TNS -1.0 ns, 53 endpoints, most in the port stages, the worst behind the
+# reset register top_reset_n), and hold at -5.6 ps at SS and -20.9 ps at
+# FF (75 endpoints, 48 of them AHB-Lite input registers).
+ifeq ($(TOP_ROUNDS),)
+export ECO_CHAINS           = 1
+export ECO_CLOCK_BALANCE_PS = 25
+export ECO_CLOCK_REPEAT_UM  = 60
+export ECO_CHAIN_STEP_UM    = 60
+export ECO_CHAIN_SLEW_PS    = 100000
+export ECO_CHAIN_SETUP_PS   = -1000000
+export ECO5_EDGE_BLOCKS     = u_eq:west:M7:1.152 u_lane0:east:M7:1.152:1.728
+export ECO5_EDGE_KEEPOUT    = u_eq:west:M3,M5,M7:0.6
+export ECO5_NEW_GUIDES      = 1
+
+# The sixth round (eco_drive.tcl, eco_swaps.tcl, eco_targets.tcl) gives the
+# buffers and inverters of every path under 10 ps of setup slack at SS the
+# SL flavor (ECO6_SL_SLACK_PS; run 68's worst path, top_reset_n to u_sout's
+# room_stall_q, ran through five L-flavor buffers that took 308 ps), builds
+# no bypass chains (ECO_BYPASS_SETUP_PS out of reach: on run 67 a bypass
+# left row_word 30 ps short of hold at FF), and then places delay buffers
+# at the hold misses of its session and two at each AHB-Lite input
+# register, whose misses come from the port budgets that only a session of
+# one corner reads as sign-off does.
+export ECO_BALANCE           = 1
+export ECO_BYPASS_SETUP_PS   = -1000000
+export ECO6_SL_SLACK_PS      = 10
+export ECO6_TARGET_HOLD_PINS = u_ahb/phase_addr*/D:2 u_ahb/phase_size*/D:2 u_ahb/phase_valid*/D:2 \
+                               u_ahb/request_wdata*/D:2 u_ahb/request_write*/D:2
+
+# Rounds five to ten as made for run 49's database (flow/zsc_top/rounds_run60.mk)
+# are read only with TOP_ROUNDS=run60, in place of the two rounds above.
+else ifeq ($(TOP_ROUNDS),run60)
 include $(PROJECT_ROOT)/flow/zsc_top/rounds_run60.mk
-else ifneq ($(TOP_ROUNDS),)
+else
 $(error TOP_ROUNDS is '$(TOP_ROUNDS)': only run60 is known)
 endif
