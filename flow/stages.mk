@@ -198,7 +198,8 @@ eco5: eco4
 # another flavor (ECO6_CLOCK_SWAPS) on the planned trunk, strong drivers on
 # slow wires, the SL flavor on the failing paths' buffers (ECO6_SL_SLACK_PS),
 # chains past slow runs of buffers, then delay buffers for the hold misses
-# that remain and for listed register inputs (ECO6_TARGET_HOLD_PINS).
+# that remain and for listed register inputs (ECO6_TARGET_HOLD_PINS). It
+# loads SS, TT and FF, or the corners that ECO6_CORNERS lists.
 eco6: eco5
 	$(STAGE) --stage eco6 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
 	  CLOCK_DELAY_CELL CTS_BUFFERS ECO6_CLOCK_DELAYS ECO6_CLOCK_REMOVALS ECO6_CLOCK_SWAPS \
@@ -207,7 +208,8 @@ eco6: eco5
 	  --inputs $(OUT)/8_eco5.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_targets.tcl \
 	    flow/scripts/eco_drive.tcl flow/scripts/eco_bypass.tcl flow/scripts/eco_swaps.tcl flow/scripts/chain_common.tcl flow/scripts/chain_plan.py \
 	    flow/scripts/eco_route.tcl flow/scripts/eco.sh flow/scripts/extract.tcl \
-	  --outputs $(OUT)/8_eco6.odb -- env $(BACK_END) ECO_ROUND=6 ECO_REROUTE=nearby ECO_TARGETS_HOLD_ONLY=1 \
+	  --outputs $(OUT)/8_eco6.odb -- env $(BACK_END) $(if $(ECO6_CORNERS),STAGE_CORNERS="$(ECO6_CORNERS)") \
+	    ECO_ROUND=6 ECO_REROUTE=nearby ECO_TARGETS_HOLD_ONLY=1 \
 	    bash flow/scripts/eco.sh $(OPENROAD)
 
 # With ECO_LAST_ROUND = 1 (the top), a seventh round follows the sixth: delay

@@ -14,8 +14,10 @@
 # net), registers and blocks are left as they are.
 #
 # ECON_SL_SLACK_PS (N the round; the top's sixth round) sets the same swap,
-# of buffers and inverters, for every register data input (D) whose worst
-# setup path in the session at SS has less slack than this. Delay cells
+# of buffers and inverters, for every register data input (D) and macro
+# input whose worst setup path in the session at SS has less slack than
+# this (the microcode store's inputs end paths of the SDC's max-delay
+# constraint from the AHB-Lite registers). Delay cells
 # (HB) keep their flavor, since they stand where hold asked for delay.
 # Paths to scan inputs and to the scan enable are left out: the session
 # times the flow's mode, where shift paths run at the functional period.
@@ -98,7 +100,9 @@ if {$sl_slack_ps ne ""} {
   set ends 0
   foreach path_end [find_timing_paths -path_delay max -slack_max $sl_slack_ps -group_path_count 2000 -endpoint_path_count 1] {
     set end [$path_end pin]
-    if {[$end is_top_level_port] || ![string match */D [get_full_name $end]]} continue
+    if {[$end is_top_level_port]} continue
+    set end_inst [sta::sta_to_db_inst [$end instance]]
+    if {![string match */D [get_full_name $end]] && ($end_inst eq "NULL" || ![[$end_inst getMaster] isBlock])} continue
     incr ends
     foreach inst [path_swap_cells $path_end {BUF INV}] {
       if {[lsearch -exact $cells $inst] < 0} {
@@ -107,7 +111,7 @@ if {$sl_slack_ps ne ""} {
     }
   }
   swap_to_sl $cells
-  puts "eco: [llength $cells] cells on the worst paths to $ends register data inputs under $sl_slack_ps ps of setup slack take the SL flavor"
+  puts "eco: [llength $cells] cells on the worst paths to $ends register data and macro inputs under $sl_slack_ps ps of setup slack take the SL flavor"
 }
 
 foreach pair [env_list ECO${round}_SWAPS] {

@@ -172,7 +172,7 @@ export ECO_DRIVE_SLEW_PS = 150
 export ECO_TARGET_HOLD_PS        = 4
 export ECO_TARGET_SETUP_GUARD_PS = 25
 
-# Rounds five and six, unless TOP_ROUNDS names another set. Runs 64 and 66
+# Rounds five to seven, unless TOP_ROUNDS names another set. Runs 64 and 66
 # (this configuration up to the fourth round) missed setup at SS in func mode by 228.5 and 280.9 ps: after
 # routing, the zone taps' mean arrivals spread over 101 ps (507.8 to
 # 609.0 ps at SS on run 64), and cross-zone paths lost about a tenth of
@@ -207,23 +207,32 @@ export ECO5_EDGE_BLOCKS     = u_eq:west:M7:1.152 u_lane0:east:M7:1.152:1.728
 export ECO5_EDGE_KEEPOUT    = u_eq:west:M3,M5,M7:0.6
 export ECO5_NEW_GUIDES      = 1
 
-# The sixth round (eco_drive.tcl, eco_swaps.tcl, eco_targets.tcl) gives the
-# buffers and inverters of every path under 10 ps of setup slack at SS the
-# SL flavor (ECO6_SL_SLACK_PS; run 68's worst path, top_reset_n to u_sout's
-# room_stall_q, ran through five L-flavor buffers that took 308 ps), builds
-# no bypass chains (ECO_BYPASS_SETUP_PS out of reach: on run 67 a bypass
-# left row_word 30 ps short of hold at FF), and then places delay buffers
-# at the hold misses of its session and two at each AHB-Lite input
-# register, whose misses come from the port budgets that only a session of
-# one corner reads as sign-off does.
-export ECO_BALANCE           = 1
-export ECO_BYPASS_SETUP_PS   = -1000000
-export ECO6_SL_SLACK_PS      = 10
-export ECO6_TARGET_HOLD_PINS = u_ahb/phase_addr*/D:2 u_ahb/phase_size*/D:2 u_ahb/phase_valid*/D:2 \
-                               u_ahb/request_wdata*/D:2 u_ahb/request_write*/D:2
+# The sixth round runs at SS alone (ECO6_CORNERS), as sign-off times each
+# corner in a session of its own. It gives strong drivers to weak buffers
+# on slow wires (eco_drive.tcl), the SL flavor to the buffers and inverters
+# of every path under 10 ps of setup slack (ECO6_SL_SLACK_PS, eco_swaps.tcl;
+# run 68's worst path, top_reset_n to u_sout's room_stall_q, ran through
+# five L-flavor buffers that took 308 ps), a chain of its own to each run
+# of buffers on a path still 20 ps short (ECO_BYPASS_SETUP_PS,
+# eco_bypass.tcl), and delay buffers at the hold misses at SS
+# (eco_targets.tcl). Run 69's first sixth round loaded SS, TT and FF
+# together, where the port budgets count from another register's clock:
+# it read hold misses at the stream and transcript inputs that a session
+# of one corner does not show, put 199 of its 200 delay buffers there, and
+# left u_sin's and u_tr/u_in's capture registers up to 17.2 ps short of
+# setup at SS (runs.rst, section 3.21).
+export ECO_BALANCE         = 1
+export ECO6_CORNERS        = SS
+export ECO6_SL_SLACK_PS    = 10
+export ECO_BYPASS_SETUP_PS = -20
+
+# The seventh round runs at FF alone, with its delay buffers' setup guard
+# from a session at SS in func mode (setup_table.tcl): delay buffers at the
+# hold misses at FF (eco_targets.tcl), with no lists.
+export ECO_LAST_ROUND      = 1
 
 # Rounds five to ten as made for run 49's database (flow/zsc_top/rounds_run60.mk)
-# are read only with TOP_ROUNDS=run60, in place of the two rounds above.
+# are read only with TOP_ROUNDS=run60, in place of the three rounds above.
 else ifeq ($(TOP_ROUNDS),run60)
 include $(PROJECT_ROOT)/flow/zsc_top/rounds_run60.mk
 else
