@@ -199,7 +199,8 @@ eco5: eco4
 # slow wires, the SL flavor on the failing paths' buffers (ECO6_SL_SLACK_PS),
 # chains past slow runs of buffers, then delay buffers for the hold misses
 # that remain and for listed register inputs (ECO6_TARGET_HOLD_PINS). It
-# loads SS, TT and FF, or the corners that ECO6_CORNERS lists.
+# loads SS, TT and FF, or the corners that ECO6_CORNERS lists, and times
+# the SDC's flow mode, or the mode that ECO6_MODE names (SIGNOFF_MODE).
 eco6: eco5
 	$(STAGE) --stage eco6 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
 	  CLOCK_DELAY_CELL CTS_BUFFERS ECO6_CLOCK_DELAYS ECO6_CLOCK_REMOVALS ECO6_CLOCK_SWAPS \
@@ -209,19 +210,22 @@ eco6: eco5
 	    flow/scripts/eco_drive.tcl flow/scripts/eco_bypass.tcl flow/scripts/eco_swaps.tcl flow/scripts/chain_common.tcl flow/scripts/chain_plan.py \
 	    flow/scripts/eco_route.tcl flow/scripts/eco.sh flow/scripts/extract.tcl \
 	  --outputs $(OUT)/8_eco6.odb -- env $(BACK_END) $(if $(ECO6_CORNERS),STAGE_CORNERS="$(ECO6_CORNERS)") \
+	    $(if $(ECO6_MODE),SIGNOFF_MODE=$(ECO6_MODE)) \
 	    ECO_ROUND=6 ECO_REROUTE=nearby ECO_TARGETS_HOLD_ONLY=1 \
 	    bash flow/scripts/eco.sh $(OPENROAD)
 
 # With ECO_LAST_ROUND = 1 (the top), a seventh round follows the sixth: delay
 # cells added ahead of zone taps (ECO7_CLOCK_DELAYS) or of some registers
-# (ECO7_CLOCK_PIN_DELAYS), then delay buffers for the last hold misses.
+# (ECO7_CLOCK_PIN_DELAYS), then delay buffers for the last hold misses, in
+# the SDC's flow mode or the mode that ECO7_MODE names.
 eco7: eco6
 	$(STAGE) --stage eco7 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
 	  CLOCK_DELAY_CELL CTS_BUFFERS ECO7_CLOCK_DELAYS ECO7_CLOCK_REMOVALS ECO7_CLOCK_SWAPS ECO7_CLOCK_PIN_DELAYS \
 	  ECO_TARGET_HOLD_PS ECO_TARGET_SETUP_GUARD_PS \
 	  --inputs $(OUT)/8_eco6.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_targets.tcl \
 	    flow/scripts/setup_table.tcl flow/scripts/eco_route.tcl flow/scripts/eco.sh flow/scripts/extract.tcl \
-	  --outputs $(OUT)/8_eco7.odb -- env $(BACK_END) STAGE_CORNERS=FF ECO_ROUND=7 ECO_REROUTE=nearby \
+	  --outputs $(OUT)/8_eco7.odb -- env $(BACK_END) STAGE_CORNERS=FF $(if $(ECO7_MODE),SIGNOFF_MODE=$(ECO7_MODE)) \
+	    ECO_ROUND=7 ECO_REROUTE=nearby \
 	    ECO_TARGETS_HOLD_ONLY=1 \
 	    bash flow/scripts/eco.sh $(OPENROAD)
 

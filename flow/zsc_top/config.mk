@@ -207,29 +207,37 @@ export ECO5_EDGE_BLOCKS     = u_eq:west:M7:1.152 u_lane0:east:M7:1.152:1.728
 export ECO5_EDGE_KEEPOUT    = u_eq:west:M3,M5,M7:0.6
 export ECO5_NEW_GUIDES      = 1
 
-# The sixth round runs at SS alone (ECO6_CORNERS), as sign-off times each
-# corner in a session of its own. It gives strong drivers to weak buffers
-# on slow wires (eco_drive.tcl), the SL flavor to the buffers and inverters
-# of every path under 10 ps of setup slack (ECO6_SL_SLACK_PS, eco_swaps.tcl;
-# run 68's worst path, top_reset_n to u_sout's room_stall_q, ran through
-# five L-flavor buffers that took 308 ps), a chain of its own to each run
-# of buffers on a path still 20 ps short (ECO_BYPASS_SETUP_PS,
+# The sixth round runs at SS alone (ECO6_CORNERS) and in func mode
+# (ECO6_MODE), as sign-off times each corner and mode in a session of its
+# own. It gives strong drivers to weak buffers on slow wires
+# (eco_drive.tcl), the SL flavor to the buffers and inverters of every path
+# under 10 ps of setup slack (ECO6_SL_SLACK_PS, eco_swaps.tcl; run 68's
+# worst path, top_reset_n to u_sout's room_stall_q, ran through five
+# L-flavor buffers that took 308 ps), a chain of its own to each run of
+# buffers on a path still 20 ps short (ECO_BYPASS_SETUP_PS,
 # eco_bypass.tcl), and delay buffers at the hold misses at SS
-# (eco_targets.tcl). Run 69's first sixth round loaded SS, TT and FF
-# together, where the port budgets count from another register's clock:
-# it read hold misses at the stream and transcript inputs that a session
-# of one corner does not show, put 199 of its 200 delay buffers there, and
-# left u_sin's and u_tr/u_in's capture registers up to 17.2 ps short of
-# setup at SS (runs.rst, section 3.21).
+# (eco_targets.tcl). The seventh round runs at FF alone, in func mode too
+# (ECO7_MODE), with its delay buffers' setup guard from a session at SS
+# (setup_table.tcl): delay buffers at the hold misses at FF, with no lists.
+#
+# In the SDC's flow mode, where the clock gates' test enables are free,
+# the port budgets count from another register's clock than in func mode.
+# Run 69's sixth round loaded SS, TT and FF together in flow mode: it read
+# hold misses at the stream and transcript inputs that func mode does not
+# show, put 199 of its 200 delay buffers there, and left u_sin's and
+# u_tr/u_in's capture registers up to 17.2 ps short of setup at SS. Run
+# 69's second sixth round (SS alone, flow mode) left setup at -33.4 ps at
+# SS in func mode, on paths into the port stages that flow mode read as
+# met, with hold met at FF; its seventh round (FF alone, flow mode) again
+# put 196 of its 200 delay buffers at those inputs and left setup at
+# -33.2 ps with TNS -1.9 ns (runs.rst, section 3.21).
 export ECO_BALANCE         = 1
 export ECO6_CORNERS        = SS
+export ECO6_MODE           = func
 export ECO6_SL_SLACK_PS    = 10
 export ECO_BYPASS_SETUP_PS = -20
-
-# The seventh round runs at FF alone, with its delay buffers' setup guard
-# from a session at SS in func mode (setup_table.tcl): delay buffers at the
-# hold misses at FF (eco_targets.tcl), with no lists.
 export ECO_LAST_ROUND      = 1
+export ECO7_MODE           = func
 
 # Rounds five to ten as made for run 49's database (flow/zsc_top/rounds_run60.mk)
 # are read only with TOP_ROUNDS=run60, in place of the three rounds above.
