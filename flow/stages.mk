@@ -236,15 +236,17 @@ eco7: eco6
 # resized register delay cells (ECO8_CLOCK_PIN_RESIZE) and delay buffers at
 # hold misses that sign-off reports (ECO8_TARGET_HOLD_PINS), and at no
 # other: the flow's session at FF read 124 hold misses on run 54 where
-# sign-off read only the AHB-Lite inputs.
+# sign-off read only the AHB-Lite inputs. ECO8_TARGET_HOLD_PS sets a hold
+# target for every endpoint all the same, and ECO8_MODE the SDC's mode.
 eco8: eco7
 	$(STAGE) --stage eco8 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
 	  CLOCK_DELAY_CELL CTS_BUFFERS ECO8_CLOCK_DELAYS ECO8_CLOCK_REMOVALS ECO8_CLOCK_SWAPS ECO8_CLOCK_PIN_DELAYS \
 	  ECO8_CLOCK_PIN_RESIZE ECO8_CUT_BLOCKS ECO8_EDGE_BLOCKS ECO8_NEW_GUIDES ECO8_TARGET_HOLD_PINS ECO_TARGET_HOLD_PS ECO_TARGET_SETUP_GUARD_PS \
+	  ECO8_MODE ECO8_TARGET_HOLD_PS \
 	  --inputs $(OUT)/8_eco7.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_targets.tcl \
 	    flow/scripts/setup_table.tcl flow/scripts/eco_route.tcl flow/scripts/eco.sh flow/scripts/extract.tcl \
-	  --outputs $(OUT)/8_eco8.odb -- env $(BACK_END) STAGE_CORNERS=FF ECO_ROUND=8 ECO_REROUTE=nearby \
-	    ECO_TARGETS_HOLD_ONLY=1 ECO_TARGET_HOLD_PS=-1000 \
+	  --outputs $(OUT)/8_eco8.odb -- env $(BACK_END) STAGE_CORNERS=FF $(if $(ECO8_MODE),SIGNOFF_MODE=$(ECO8_MODE)) \
+	    ECO_ROUND=8 ECO_REROUTE=nearby ECO_TARGETS_HOLD_ONLY=1 ECO_TARGET_HOLD_PS=$(or $(ECO8_TARGET_HOLD_PS),-1000) \
 	    bash flow/scripts/eco.sh $(OPENROAD)
 
 # With ECO_FINAL_ROUND = 1 (the top), a ninth round follows the eighth, at

@@ -219,6 +219,9 @@ export ECO5_NEW_GUIDES      = 1
 # (eco_targets.tcl). The seventh round runs at FF alone, in func mode too
 # (ECO7_MODE), with its delay buffers' setup guard from a session at SS
 # (setup_table.tcl): delay buffers at the hold misses at FF, with no lists.
+# The eighth does the same in shift mode (ECO8_MODE, ECO8_TARGET_HOLD_PS),
+# for the scan paths, which func mode does not time: run 69's sign-off
+# read hold at FF in shift mode 30.5 ps short at u_sout/tag_q[2][10]/SI.
 #
 # In the SDC's flow mode, where the clock gates' test enables are free,
 # the port budgets count from another register's clock than in func mode.
@@ -238,6 +241,9 @@ export ECO6_SL_SLACK_PS    = 10
 export ECO_BYPASS_SETUP_PS = -20
 export ECO_LAST_ROUND      = 1
 export ECO7_MODE           = func
+export ECO_FIX_ROUND       = 1
+export ECO8_MODE           = shift
+export ECO8_TARGET_HOLD_PS = 4
 
 # Rounds five to ten as made for run 49's database (flow/zsc_top/rounds_run60.mk)
 # are read only with TOP_ROUNDS=run60, in place of the three rounds above.
