@@ -12,6 +12,27 @@
 set clock_prefix [expr {$round == 5 ? "ECO" : "ECO$round"}]
 
 # -----------------------------------------------------------------------------
+# Port budgets from the extracted arrivals
+# -----------------------------------------------------------------------------
+
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival (at_mean_arrival), which it picks when it is read. load.tcl reads
+# it before eco.tcl reads the extracted parasitics, so the round's session
+# picked that register from unextracted arrivals, where sign-off's sessions
+# read the parasitics first. On run 69's fifth-round database at SS in func
+# mode, u_sin/u_port/capture_data_q[254] read +43.5 ps of setup slack that
+# way and -15.5 ps (sign-off's figure by make routed-timing) with the SDC
+# read again after the parasitics, and u_tr/u_in/capture_data_q[53] read
+# -0.4 and +43.8 ps of hold. From the sixth round on the SDC is read again
+# here; the fifth round, whose edits follow the arrivals and the slew and
+# capacitance limits and not the port budgets, reads it as before.
+if {$round >= 6} {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  report_corner_slacks budgets
+}
+
+# -----------------------------------------------------------------------------
 # Delay cells taken out or given another flavor
 # -----------------------------------------------------------------------------
 

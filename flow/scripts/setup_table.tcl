@@ -12,6 +12,10 @@ set input_db $::env(ECO_TABLE_DB)
 source flow/scripts/load.tcl
 set_propagated_clock [all_clocks]
 read_spef $::env(ECO_TABLE_SPEF)
+# The SDC again, so that its port budgets count from the extracted arrivals,
+# as in sign-off's sessions (see eco_clock.tcl).
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 set channel [open $::env(ECO_TABLE_OUT) w]
 set count 0
 foreach pin [all_registers -data_pins] {

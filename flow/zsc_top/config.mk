@@ -172,7 +172,7 @@ export ECO_DRIVE_SLEW_PS = 150
 export ECO_TARGET_HOLD_PS        = 4
 export ECO_TARGET_SETUP_GUARD_PS = 25
 
-# Rounds five to seven, unless TOP_ROUNDS names another set. Runs 64 and 66
+# Rounds five to eight, unless TOP_ROUNDS names another set. Runs 64 and 66
 # (this configuration up to the fourth round) missed setup at SS in func mode by 228.5 and 280.9 ps: after
 # routing, the zone taps' mean arrivals spread over 101 ps (507.8 to
 # 609.0 ps at SS on run 64), and cross-zone paths lost about a tenth of
@@ -223,17 +223,18 @@ export ECO5_NEW_GUIDES      = 1
 # for the scan paths, which func mode does not time: run 69's sign-off
 # read hold at FF in shift mode 30.5 ps short at u_sout/tag_q[2][10]/SI.
 #
-# In the SDC's flow mode, where the clock gates' test enables are free,
-# the port budgets count from another register's clock than in func mode.
-# Run 69's sixth round loaded SS, TT and FF together in flow mode: it read
-# hold misses at the stream and transcript inputs that func mode does not
-# show, put 199 of its 200 delay buffers there, and left u_sin's and
-# u_tr/u_in's capture registers up to 17.2 ps short of setup at SS. Run
-# 69's second sixth round (SS alone, flow mode) left setup at -33.4 ps at
-# SS in func mode, on paths into the port stages that flow mode read as
-# met, with hold met at FF; its seventh round (FF alone, flow mode) again
-# put 196 of its 200 delay buffers at those inputs and left setup at
-# -33.2 ps with TNS -1.9 ns (runs.rst, section 3.21).
+# Run 69's sixth round loaded SS, TT and FF together, in the SDC's flow
+# mode, with the SDC read before the extracted parasitics, so that its
+# port budgets counted from a register that sign-off's sessions do not
+# pick (eco_clock.tcl now reads the SDC again from the sixth round on): it
+# read hold misses at the stream and transcript inputs that sign-off does
+# not, put 199 of its 200 delay buffers there, and left u_sin's and
+# u_tr/u_in's capture registers up to 17.2 ps short of setup at SS. Its
+# second sixth round (SS alone) left setup at -33.4 ps at SS in func mode,
+# on paths into the port stages that its session read as met, with hold
+# met at FF; its seventh round (FF alone) again put 196 of its 200 delay
+# buffers at those inputs and left setup at -33.2 ps with TNS -1.9 ns
+# (runs.rst, section 3.21).
 export ECO_BALANCE         = 1
 export ECO6_CORNERS        = SS
 export ECO6_MODE           = func
@@ -246,7 +247,7 @@ export ECO8_MODE           = shift
 export ECO8_TARGET_HOLD_PS = 4
 
 # Rounds five to ten as made for run 49's database (flow/zsc_top/rounds_run60.mk)
-# are read only with TOP_ROUNDS=run60, in place of the three rounds above.
+# are read only with TOP_ROUNDS=run60, in place of the four rounds above.
 else ifeq ($(TOP_ROUNDS),run60)
 include $(PROJECT_ROOT)/flow/zsc_top/rounds_run60.mk
 else
