@@ -109,7 +109,7 @@ changed with its west margin (specification section 7.1, both revisions).
 | zsc_lane | run 35: routed, two ECO rounds, trim, GDS | whole: **PASS**, 27 checks | none; setup +5.1 ps at SS and hold +0.8 ps at FF are thin |
 | zsc_eq | run 47: routed, four ECO rounds, two trims, GDS | whole: **PASS**, 27 checks | none; setup +3.7 ps at SS and output hold +1.4 ps at FF are thin |
 | zsc_top | run 60: run 49 with ECO rounds five to ten, GDS | whole: **OPEN**, 27 pass | IR 5.01% by sign-off (tool: lumped partition currents) and 2.30% by the own solve against 1.5%; round cycles 27,359 against the locked 16,000; setup +6.3 ps at SS, hold +2.6 ps at FF, port skew 45.1 ps at FF (bound 45.45 ps) and slew 0.318 ns (bound 0.32 ns) are thin |
-| zsc_top, from the configuration | run 66: clean checkout, commit 67b9d14, the flow's first and fourth ECO rounds, GDS | whole (make signoff, commit 4a389c2): **FAIL**, 21 pass | setup -280.9 ps at SS, hold -20.9 ps at FF, port skew 55.7 ps, clock slew 137.7 ps, 203 slew pins, shorts at u_eq's west edge (signoff/pending, top_rebuild); not the hand-off |
+| zsc_top, from the configuration | run 69: clean checkout, run 66's stages to the fourth ECO round, then the configuration's rounds five to seven (commit 0a55ab5), GDS | whole (top-signoff): **FAIL**, 24 pass | setup -33.2 ps and hold -1.4 ps at SS (func), hold -30.5 ps at FF (shift, a scan input), 9 slew pins up to 0.395 ns; clocks, LVS, routing, DRC pass (signoff/pending, top_rebuild); run 70 with rounds six to eight of commit 1017709: -25.4 ps and -11.3 ps at SS by make routed-timing, no sign-off run; not the hand-off |
 
 The targets of the hand-off sheet are listed below against what has been
 measured. Sign-off figures come from runs 35 (not rebuilt exactly by the
@@ -161,12 +161,10 @@ database, and the committed flow does not build that database again (run
 45 ran parts of its flow with settings given on the command line), so
 their settings now stand in flow/zsc_top/rounds_run60.mk, which the top's
 configuration reads only with `TOP_ROUNDS=run60` (to run them on run 49's
-fourth-round database, as run 61 did). Without it the top's flow finishes
-after its fourth round, on the grid of pdn_top.tcl as changed after run 60
+fourth-round database, as run 61 did). Without it the top's flow runs
+rounds of its own (below), on the grid of pdn_top.tcl as changed after run 60
 (M8 and M9 straps every 10.8 um, and M7 pairs with row stacks at the west
-margin's east end and beside the store; runs/runs.rst section 3.18): a top
-built from the configuration needs ECO rounds of its own, which have not
-been made. Run 64 is the first such top, on the views of runs 35 and 47:
+margin's east end and beside the store; runs/runs.rst section 3.18). Run 64 is the first such top, on the views of runs 35 and 47:
 after its fourth round the flow reads setup -93.4 ps at SS and hold
 -35.4 ps at FF, and the own IR solve on it reads 1.29% on VDD and 1.33% on
 VSS against 1.5% (run 60: 2.12% and 2.30%). Run 60's rounds five to eight
@@ -184,8 +182,20 @@ on run 64's database (run 67) a fifth round with it and a sixth of the
 configuration's kind took setup at SS in func mode from -228.5 ps (TNS
 -38.7 ns) to -157.1 ps (TNS -15.5 ns) and left hold at -30.0 ps at FF, and
 on run 66's (run 68) the fifth round alone took it from -280.9 ps (TNS
--21.0 ns) to -99.2 ps (TNS -1.0 ns), with hold -20.9 ps at FF; neither is closed, and the configuration
-does not yet run such rounds (runs/runs.rst section 3.20). CI (`.ci/run`
+-21.0 ns) to -99.2 ps (TNS -1.0 ns), with hold -20.9 ps at FF (runs/runs.rst
+section 3.20). The configuration now runs rounds five to eight after the
+fourth (flow/zsc_top/config.mk; runs/runs.rst section 3.21): the clock
+balance with chains at the slew and capacitance misses and the u_eq edge
+strips and keep-out; the SL flavor, drivers, bypass chains and hold at SS;
+hold at FF in func mode; hold at FF in shift mode. From the sixth round on
+the rounds read the SDC again after the extracted parasitics, so that the
+port budgets count from the register that sign-off picks. Run 69 (rounds
+five to seven of commit 0a55ab5, before that change) ended SIGNOFF FAIL
+with 24 checks passed (clocks, LVS, routing and DRC among them) and
+slack, electrical and record failed; run 70 (run 69's fifth round with
+rounds six to eight of commit 1017709) reads setup -25.4 ps and hold
+-11.3 ps at SS in func mode by make routed-timing and had no sign-off
+run. Neither is closed. CI (`.ci/run`
 from a clean clone with an empty HOME) passed on commit 6791ac4 in 15
 minutes; CI does not run the ECO stages.
 
@@ -206,7 +216,11 @@ ended **SIGNOFF FAIL** (21 checks passed; slack, clocks, electrical, lvs,
 routing and record failed: setup -280.9 ps at SS, hold -20.9 ps at FF,
 port skew 55.7 ps, 203 slew pins, shorts along u_eq's west edge; ir and
 goals open), and make stopped before the own checks (runs/runs.rst
-section 3.20).
+section 3.20). `make signoff` now runs the own checks after a failed
+sign-off run too and then fails; that recipe has not been run whole (run
+69's sign-off and `make own` were run one after the other, and `make own`
+stopped at own-flat, so own-layout, own-ir, own-scan-enable and own-power
+did not run on run 69).
 `make handoff` has not been run end to end from a clean checkout.
 
 ## Documents
