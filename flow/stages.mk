@@ -197,7 +197,10 @@ eco5: eco4
 # cells added (ECO6_CLOCK_DELAYS), taken out (ECO6_CLOCK_REMOVALS) or given
 # another flavor (ECO6_CLOCK_SWAPS) on the planned trunk, strong drivers on
 # slow wires, the SL flavor on the failing paths' buffers (ECO6_SL_SLACK_PS),
-# chains past slow runs of buffers, then delay buffers for the hold misses
+# delay cells taken off setup misses where hold at FF has room
+# (ECO6_TRIM_SETUP_PS, eco_trim.tcl), repeater chains on nets over
+# ECO6_CHAIN_SLEW_PS, chains past slow runs of buffers, then delay buffers
+# for the hold misses
 # that remain and for listed register inputs (ECO6_TARGET_HOLD_PINS). It
 # loads SS, TT and FF, or the corners that ECO6_CORNERS lists, and times
 # the SDC's flow mode, or the mode that ECO6_MODE names (SIGNOFF_MODE).
@@ -206,8 +209,10 @@ eco6: eco5
 	  CLOCK_DELAY_CELL CTS_BUFFERS ECO6_CLOCK_DELAYS ECO6_CLOCK_REMOVALS ECO6_CLOCK_SWAPS \
 	  ECO_TARGET_HOLD_PS ECO_TARGET_SETUP_GUARD_PS ECO_DRIVE_SLEW_PS ECO_BYPASS_SETUP_PS ECO_BYPASS_MIN_UM \
 	  ECO_CHAIN_STEP_UM ECO_CHAIN_CELL ECO6_SL_SLACK_PS ECO6_SL_PATHS ECO6_SWAPS ECO6_TARGET_HOLD_PINS \
+	  ECO6_SL_KINDS ECO6_TRIM_SETUP_PS ECO_TRIM_HOLD_PS ECO6_CHAIN_SLEW_PS ECO6_CHAIN_MIN_UM ECO6_CHAIN_STEP_UM \
 	  --inputs $(OUT)/8_eco5.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_targets.tcl \
 	    flow/scripts/eco_drive.tcl flow/scripts/eco_bypass.tcl flow/scripts/eco_swaps.tcl flow/scripts/chain_common.tcl flow/scripts/chain_plan.py \
+	    flow/scripts/eco_trim.tcl flow/scripts/trim_table.tcl flow/scripts/eco_chains.tcl \
 	    flow/scripts/eco_route.tcl flow/scripts/eco.sh flow/scripts/extract.tcl \
 	  --outputs $(OUT)/8_eco6.odb -- env $(BACK_END) $(if $(ECO6_CORNERS),STAGE_CORNERS="$(ECO6_CORNERS)") \
 	    $(if $(ECO6_MODE),SIGNOFF_MODE=$(ECO6_MODE)) \
@@ -256,6 +261,10 @@ eco8: eco7
 # eco_swaps.tcl), nets over ECO9_CHAIN_SLEW_PS of slew get repeater
 # chains every ECO9_CHAIN_STEP_UM (eco_chains.tcl), and the nets routed in
 # keep-out strips beside listed blocks (ECO9_EDGE_KEEPOUT) get a new route.
+# ECO9_SL_SLACK_PS and ECO9_SL_KINDS give the SL flavor to the worst paths
+# under that setup slack, ECO9_TARGET_HOLD_PS places delay buffers at the
+# hold misses at SS (eco_targets.tcl, sourced by eco_swaps.tcl), and
+# ECO9_MODE names the SDC's mode of the session.
 # With ECO_SLEW_ROUND = 1 (the top), a tenth round follows the ninth, at SS
 # alone, with the same settings named ECO10_...: the top gives it only
 # repeater chains on the nets over ECO10_CHAIN_SLEW_PS of slew that the
@@ -266,10 +275,12 @@ eco$(1): eco$(2)
 	$$(STAGE) --stage eco$(1) --vars $$(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
 	  CLOCK_DELAY_CELL CTS_BUFFERS ECO$(1)_CLOCK_PIN_BYPASS ECO$(1)_SL_PATHS ECO$(1)_SWAPS ECO$(1)_CHAIN_SLEW_PS ECO$(1)_CHAIN_MIN_UM \
 	  ECO$(1)_CHAIN_STEP_UM ECO_CHAIN_CELL ECO$(1)_EDGE_BLOCKS ECO$(1)_EDGE_KEEPOUT ECO$(1)_NEW_GUIDES \
+	  ECO$(1)_SL_SLACK_PS ECO$(1)_SL_KINDS ECO$(1)_TARGET_HOLD_PS ECO_TARGET_SETUP_GUARD_PS ECO$(1)_MODE \
 	  --inputs $$(OUT)/8_eco$(2).odb $$(COMMON) flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_swaps.tcl \
 	    flow/scripts/eco_chains.tcl flow/scripts/chain_common.tcl flow/scripts/chain_plan.py flow/scripts/eco_route.tcl \
-	    flow/scripts/eco.sh flow/scripts/extract.tcl \
+	    flow/scripts/eco.sh flow/scripts/extract.tcl flow/scripts/eco_targets.tcl \
 	  --outputs $$(OUT)/8_eco$(1).odb -- env $$(BACK_END) STAGE_CORNERS=SS ECO_ROUND=$(1) ECO_REROUTE=nearby \
+	    $$(if $$(ECO$(1)_MODE),SIGNOFF_MODE=$$(ECO$(1)_MODE)) \
 	    ECO_CHAIN_SLEW_PS=$$(ECO$(1)_CHAIN_SLEW_PS) ECO_CHAIN_MIN_UM=$$(ECO$(1)_CHAIN_MIN_UM) \
 	    ECO_CHAIN_STEP_UM=$$(ECO$(1)_CHAIN_STEP_UM) ECO_CHAIN_SETUP_PS=-1000000 \
 	    bash flow/scripts/eco.sh $$(OPENROAD)

@@ -21,7 +21,39 @@
 # ECO6_SWAPS) come first, since a path that they mend needs no chain. The
 # script is sourced here rather than from eco.tcl, which is an input of
 # every ECO stage of every level.
+#
+# Delay cells on setup misses that hold at FF can spare are taken out
+# first (eco_trim.tcl, ECO6_TRIM_SETUP_PS), from the round's input as its
+# session at FF reads it. With ECO6_CHAIN_SLEW_PS set, nets over that slew
+# at SS then get repeater chains (eco_chains.tcl, with ECO6_CHAIN_MIN_UM
+# and ECO6_CHAIN_STEP_UM): run 70's fifth round left 18 pins over the
+# 320 ps limit, u_sin's load_data nets among them, routed up to 204 um
+# against 48 um of HPWL, and the round's strong drivers did not mend them.
+source flow/scripts/eco_trim.tcl
 source flow/scripts/eco_swaps.tcl
+# The round's chain settings stand for the chains alone: the bypass below
+# reads ECO_CHAIN_STEP_UM as the recipe sets it.
+if {[env_list ECO${round}_CHAIN_SLEW_PS] ne ""} {
+  set saved_env {}
+  foreach name {CHAIN_SLEW_PS CHAIN_SETUP_PS CHAIN_MIN_UM CHAIN_STEP_UM} {
+    dict set saved_env $name [env_list ECO_$name]
+  }
+  set ::env(ECO_CHAIN_SLEW_PS)  $::env(ECO${round}_CHAIN_SLEW_PS)
+  set ::env(ECO_CHAIN_SETUP_PS) -1000000
+  foreach name {CHAIN_MIN_UM CHAIN_STEP_UM} {
+    if {[env_list ECO${round}_$name] ne ""} {
+      set ::env(ECO_$name) $::env(ECO${round}_$name)
+    }
+  }
+  source flow/scripts/eco_chains.tcl
+  dict for {name value} $saved_env {
+    if {$value eq ""} {
+      unset -nocomplain ::env(ECO_$name)
+    } else {
+      set ::env(ECO_$name) $value
+    }
+  }
+}
 
 set bypass_setup_ps [eco_setting ECO_BYPASS_SETUP_PS 0]
 set bypass_min_um   [eco_setting ECO_BYPASS_MIN_UM 150]

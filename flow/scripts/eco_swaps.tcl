@@ -17,8 +17,12 @@
 # of buffers and inverters, for every register data input (D) and macro
 # input whose worst setup path in the session at SS has less slack than
 # this (the microcode store's inputs end paths of the SDC's max-delay
-# constraint from the AHB-Lite registers). Delay cells
-# (HB) keep their flavor, since they stand where hold asked for delay.
+# constraint from the AHB-Lite registers). ECON_SL_KINDS lists the kinds
+# that it swaps (BUF INV by default); LOGIC among them takes every
+# combinational kind (run 70's soft_count paths, 9.7 ps short at SS, ran
+# through AND5x2 and AND4x2 of the R flavor). Delay cells (HB) and tie
+# cells keep their flavor, since they stand where hold asked for delay.
+# A cell whose SL master does not exist keeps its flavor, listed.
 # Paths to scan inputs and to the scan enable are left out: the session
 # times the flow's mode, where shift paths run at the functional period.
 # All paths are read before the first swap.
@@ -51,7 +55,7 @@ proc path_swap_cells {path_end kinds} {
     if {$clock} continue
     set master [[$inst getMaster] getName]
     if {![regexp {^([A-Z]+)[^_]*_ASAP7_75t_(L|R)$} $master -> kind]} continue
-    if {$kind ni $kinds} continue
+    if {$kind ni $kinds && ("LOGIC" ni $kinds || $kind in {HB TIE})} continue
     if {[lsearch -exact $found $inst] < 0} {
       lappend found $inst
     }
@@ -63,6 +67,10 @@ proc swap_to_sl {cells} {
   foreach inst $cells {
     set master [[$inst getMaster] getName]
     set new [regsub {_(L|R)$} $master _SL]
+    if {[[ord::get_db] findMaster $new] eq "NULL"} {
+      puts "eco: [$inst getName] $master keeps its flavor (no master $new)"
+      continue
+    }
     replace_cell [get_cells [$inst getName]] $new
     puts "eco: [$inst getName] $master -> $new"
   }
@@ -96,6 +104,12 @@ if {$sl_slack_ps ne ""} {
   if {![string is double -strict $sl_slack_ps]} {
     error "eco: ECO${round}_SL_SLACK_PS is '$sl_slack_ps', not a number of ps"
   }
+  set sl_kinds [eco_setting ECO${round}_SL_KINDS {BUF INV}]
+  foreach kind $sl_kinds {
+    if {![regexp {^[A-Z]+$} $kind]} {
+      error "eco: ECO${round}_SL_KINDS entry '$kind' is not a cell kind"
+    }
+  }
   set cells {}
   set ends 0
   foreach path_end [find_timing_paths -path_delay max -slack_max $sl_slack_ps -group_path_count 2000 -endpoint_path_count 1] {
@@ -104,14 +118,14 @@ if {$sl_slack_ps ne ""} {
     set end_inst [sta::sta_to_db_inst [$end instance]]
     if {![string match */D [get_full_name $end]] && ($end_inst eq "NULL" || ![[$end_inst getMaster] isBlock])} continue
     incr ends
-    foreach inst [path_swap_cells $path_end {BUF INV}] {
+    foreach inst [path_swap_cells $path_end $sl_kinds] {
       if {[lsearch -exact $cells $inst] < 0} {
         lappend cells $inst
       }
     }
   }
   swap_to_sl $cells
-  puts "eco: [llength $cells] cells on the worst paths to $ends register data and macro inputs under $sl_slack_ps ps of setup slack take the SL flavor"
+  puts "eco: [llength $cells] cells ([join $sl_kinds {, }]) on the worst paths to $ends register data and macro inputs under $sl_slack_ps ps of setup slack take the SL flavor"
 }
 
 foreach pair [env_list ECO${round}_SWAPS] {
@@ -133,4 +147,20 @@ foreach pair [env_list ECO${round}_SWAPS] {
   }
   replace_cell [get_cells $name] $master
   puts "eco: $name $old -> $master"
+}
+
+# With ECO<round>_TARGET_HOLD_PS set in the ninth or tenth round (at SS
+# alone), delay buffers then go to the hold misses at SS under that target,
+# with eco_targets.tcl's setup guard (ECO_TARGET_SETUP_GUARD_PS): the
+# seventh and eighth rounds time FF alone, and run 70 left two of u_sout's
+# data_q registers 11.3 and 3.4 ps short of hold at SS (u_lane1's
+# unload_data, with 691 ps of setup slack), which its sixth round had not
+# listed.
+if {$round in {9 10} && [env_list ECO${round}_TARGET_HOLD_PS] ne ""} {
+  if {![string is double -strict $::env(ECO${round}_TARGET_HOLD_PS)]} {
+    error "eco: ECO${round}_TARGET_HOLD_PS is '$::env(ECO${round}_TARGET_HOLD_PS)', not a number of ps"
+  }
+  set ::env(ECO_TARGETS_HOLD_ONLY) 1
+  set ::env(ECO_TARGET_HOLD_PS) $::env(ECO${round}_TARGET_HOLD_PS)
+  source flow/scripts/eco_targets.tcl
 }

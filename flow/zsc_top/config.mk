@@ -246,6 +246,33 @@ export ECO_FIX_ROUND       = 1
 export ECO8_MODE           = shift
 export ECO8_TARGET_HOLD_PS = 4
 
+# Run 70 (rounds six to eight above, make routed-timing on its final
+# database) left setup 25.4 ps short at SS on sout_ready to u_sout's
+# port_ready_q, through three delay cells of 337 ps with 60.0 ps of hold
+# at FF; 9.7 ps short on u_tr's count to u_regs' soft_count, through AND5x2
+# and AND4x2 of the R flavor; hold 11.3 ps short at SS on two of u_sout's
+# data_q registers, which rounds seven and eight (FF alone) do not time;
+# and 9 pins over the 320 ps slew limit, u_sin's load_data nets routed up
+# to 204 um against 48 um of HPWL. The sixth round therefore also takes
+# delay cells off the setup misses where hold at FF keeps 15 ps
+# (ECO6_TRIM_SETUP_PS, ECO_TRIM_HOLD_PS, eco_trim.tcl), gives the SL flavor
+# to every combinational kind on the paths under 10 ps (ECO6_SL_KINDS), and
+# puts repeater chains on the nets over 290 ps of slew at SS, a repeater
+# every 25 um (ECO6_CHAIN_SLEW_PS, as run 60's ninth round did). A ninth
+# round at SS in func mode then gives the SL flavor to the paths still
+# short and places delay buffers at the hold misses at SS (ECO9_...).
+export ECO6_TRIM_SETUP_PS  = 0
+export ECO_TRIM_HOLD_PS    = 15
+export ECO6_SL_KINDS       = LOGIC
+export ECO6_CHAIN_SLEW_PS  = 290
+export ECO6_CHAIN_MIN_UM   = 30
+export ECO6_CHAIN_STEP_UM  = 25
+export ECO_FINAL_ROUND     = 1
+export ECO9_MODE           = func
+export ECO9_SL_SLACK_PS    = 0
+export ECO9_SL_KINDS       = LOGIC
+export ECO9_TARGET_HOLD_PS = 4
+
 # Rounds five to ten as made for run 49's database (flow/zsc_top/rounds_run60.mk)
 # are read only with TOP_ROUNDS=run60, in place of the four rounds above.
 else ifeq ($(TOP_ROUNDS),run60)
