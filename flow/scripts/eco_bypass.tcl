@@ -46,6 +46,8 @@ if {[env_list ECO${round}_CHAIN_SLEW_PS] ne ""} {
     }
   }
   source flow/scripts/eco_chains.tcl
+  # eco_chains.tcl keeps its load groups in an array of that name.
+  unset -nocomplain groups
   dict for {name value} $saved_env {
     if {$value eq ""} {
       unset -nocomplain ::env(ECO_$name)

@@ -254,7 +254,7 @@ export ECO8_TARGET_HOLD_PS = 4
 # data_q registers, which rounds seven and eight (FF alone) do not time;
 # and 9 pins over the 320 ps slew limit, u_sin's load_data nets routed up
 # to 204 um against 48 um of HPWL. The sixth round therefore also takes
-# delay cells off the setup misses where hold at FF keeps 15 ps
+# delay cells off the setup misses where hold at FF keeps 10 ps
 # (ECO6_TRIM_SETUP_PS, ECO_TRIM_HOLD_PS, eco_trim.tcl), gives the SL flavor
 # to every combinational kind on the paths under 10 ps (ECO6_SL_KINDS), and
 # puts repeater chains on the nets over 290 ps of slew at SS, a repeater
@@ -262,7 +262,9 @@ export ECO8_TARGET_HOLD_PS = 4
 # round at SS in func mode then gives the SL flavor to the paths still
 # short and places delay buffers at the hold misses at SS (ECO9_...).
 export ECO6_TRIM_SETUP_PS  = 0
-export ECO_TRIM_HOLD_PS    = 15
+# A first start with 15 ps took none of run 71's 51 candidates out: the
+# fifth round's port_ready_q path would have kept 11.2 ps at FF.
+export ECO_TRIM_HOLD_PS    = 10
 export ECO6_SL_KINDS       = LOGIC
 export ECO6_CHAIN_SLEW_PS  = 290
 export ECO6_CHAIN_MIN_UM   = 30
