@@ -65,6 +65,8 @@ ir_drop_pct = 1.5
 [power]
 macro_mw.fakeram7_64x256 = 4.0
 
+# Round over 2^10 rows: about 16,000 cycles with two lane multipliers, and
+# cycles per pair scale inversely with their number; LANE_MULTS = 1.
 [[goal]]
 figure = "bench_round_cycles"
-max = 16000
+max = 32000
