@@ -69,7 +69,14 @@ if {$mode eq "func"} {
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The flow sets writing_views while it writes the timing views. The clock
+# drivers are then left out, because write_timing_model would add their
+# delay to every arc of the view.
+set driven [all_inputs]
+if {[info exists ::writing_views] && $::writing_views} {
+    set driven [all_inputs -no_clocks]
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven
 set_load 10 [all_outputs]
 
 # ----------------------------------------------------------------------------
