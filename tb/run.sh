@@ -18,6 +18,7 @@ runs=(
   "+test=idle"
   "+test=core_reset"
   "+test=fabric_reset"
+  "+test=fabric_reset_cut"
   "+test=resets"
   "+test=backpressure"
   "+test=ahb"

@@ -63,6 +63,14 @@ module zsc_tb;
   localparam int RESET_FABRIC_MIN = 32;
   localparam int RESET_LONG       = 40;
 
+  // fabric reset across an access
+  localparam logic [31:0] CUT_STAT_ROUND  = 32'd5;
+  localparam logic [31:0] CUT_WRITE_ROUND = 32'd11;
+  localparam logic [31:0] CUT_NUM_VARS    = 32'd3;
+  localparam int          CUT_SPARE_WORD  = 500;
+  localparam logic [31:0] CUT_SPARE_VALUE = 32'h1357_9bdf;
+  localparam int          CUT_REPEATS     = 3;
+
   // A reset needs a few edges to pass its synchronizer and the two flops after it, so ports are
   // judged from the fifth edge of a reset on.
   localparam int GRACE = 4;
@@ -309,6 +317,10 @@ module zsc_tb;
   resp_t        ahb_rsp_second;
   logic         ahb_dphase;
   int           ahb_last_cycles;
+
+  // writes cut by a fabric reset
+  int           cut_writes;
+  int           cut_writes_landed;
 
   // ==========================================================================
   // Reporting
@@ -831,8 +843,9 @@ module zsc_tb;
     name     = "";
     void'($value$plusargs("test=%s", name));
     case (name)
-      "n12":          limit_us = 1000;
-      default:        limit_us = 400;
+      "n12":              limit_us = 1000;
+      "fabric_reset_cut": limit_us = 1000;
+      default:            limit_us = 400;
     endcase
     void'($value$plusargs("timeout_us=%d", limit_us));
     #(limit_us * 1000.0);
@@ -1717,6 +1730,178 @@ module zsc_tb;
   endtask
 
   // ==========================================================================
+  // Fabric reset across an access
+  // ==========================================================================
+
+  function automatic logic [11:0] entry_word_addr();
+    return REG_UCODE + 12'(4 * entry_image[1]);
+  endfunction
+
+  function automatic string cut_label(input bit write, input logic [11:0] addr, input int offset,
+                                      input logic [11:0] idle_addr, input logic [31:0] idle_wdata);
+    string where;
+    string kind;
+    if (offset < 0) where = "the address phase";
+    else where = $sformatf("data-phase cycle %0d", offset);
+    if (write) kind = "write";
+    else kind = "read";
+    return $sformatf("fabric reset in %s of a %s of 0x%03h, idle bus at 0x%03h with hwdata %h", where, kind, addr,
+                     idle_addr, idle_wdata);
+  endfunction
+
+  // The master is in reset as well, so it shows an IDLE transfer with hwrite set, at another
+  // address and with other write data. The slave must ignore all of it.
+  task automatic fabric_reset_idle_bus(input logic [11:0] addr, input logic [31:0] wdata, input int fabric_edges);
+    fabric_rst_n = 1'b0;
+    fabric_reset_count++;
+    ahb_hsel   <= 1'b1;
+    ahb_haddr  <= addr;
+    ahb_htrans <= HTRANS_IDLE;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize  <= HSIZE_WORD;
+    ahb_hwdata <= wdata;
+    ahb_dphase <= 1'b0;
+    repeat (fabric_edges) begin
+      @(posedge fabric_clk);
+      if (ahb_hsel !== 1'b1 || ahb_htrans !== HTRANS_IDLE || ahb_hwrite !== 1'b1 || ahb_hsize !== HSIZE_WORD ||
+          ahb_haddr !== addr || ahb_hwdata !== wdata)
+        fail("bench: the bus left its IDLE transfer during the fabric reset");
+    end
+    fabric_step();
+    fabric_rst_n = 1'b1;
+  endtask
+
+  // Started at a fabric drive point. The reset falls inside data-phase cycle offset, or inside the
+  // address phase for offset -1, and the idle bus stays on for a few cycles after it.
+  task automatic cut_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input int offset,
+                            input logic [11:0] idle_addr, input logic [31:0] idle_wdata);
+    logic [31:0] unused;
+    resp_t       resp;
+    fork
+      ahb_transfer(write, addr, wdata, HSIZE_WORD, HTRANS_NONSEQ, unused, resp);
+      begin
+        wait_fabric(offset + 1);
+        #(rand_range(50, 1750) / 1000.0);
+        fabric_reset_idle_bus(idle_addr, idle_wdata, RESET_LONG);
+      end
+    join
+    if (resp == RESP_ERROR)
+      fail($sformatf("%s: ERROR response", cut_label(write, addr, offset, idle_addr, idle_wdata)));
+    wait_fabric(4);
+  endtask
+
+  // a cut write may land in its own register with its own data
+  task automatic expect_kept(input logic [11:0] addr, input logic [31:0] kept, input bit cut_here,
+                             input logic [31:0] cut_data, input string label);
+    logic [31:0] data;
+    ahb_read(addr, data);
+    if (cut_here) cut_writes++;
+    if (cut_here && data == cut_data && data != kept) cut_writes_landed++;
+    if (data == kept || (cut_here && data == cut_data)) return;
+    if (cut_here)
+      fail($sformatf("%s: 0x%03h reads %h, expected %h or the cut write's %h", label, addr, data, kept, cut_data));
+    else
+      fail($sformatf("%s: 0x%03h reads %h, expected %h", label, addr, data, kept));
+  endtask
+
+  // The whole program is read back, because a write to one word rewrites its store line. It is
+  // loaded again after a miss, so that the next trial starts from the image.
+  task automatic expect_program(input string label);
+    logic [31:0] data;
+    int          missed;
+    missed = 0;
+    for (int k = 0; k <= ucode_last; k++) begin
+      ahb_read(REG_UCODE + 12'(4 * k), data);
+      if (data != ucode_image[k]) begin
+        if (missed == 0) fail($sformatf("%s: UCODE word %0d reads %h, expected %h", label, k, data, ucode_image[k]));
+        missed++;
+      end
+    end
+    if (missed > 0) begin
+      note($sformatf("%0d UCODE words changed, program loaded again", missed));
+      load_ucode();
+    end
+  endtask
+
+  task automatic cut_trial_idle(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input int offset,
+                                input logic [11:0] idle_addr, input logic [31:0] idle_wdata);
+    logic [31:0] status_before;
+    logic [31:0] status;
+    logic [11:0] spare_addr;
+    string       label;
+    label      = cut_label(write, addr, offset, idle_addr, idle_wdata);
+    spare_addr = REG_UCODE + 12'(4 * CUT_SPARE_WORD);
+
+    // known contents
+    ahb_write(REG_STAT_ROUND, CUT_STAT_ROUND);
+    ahb_write(REG_NUM_VARS, CUT_NUM_VARS);
+    ahb_write(spare_addr, CUT_SPARE_VALUE);
+    ahb_read(REG_STATUS, status_before);
+
+    fabric_step();
+    cut_access(write, addr, wdata, offset, idle_addr, idle_wdata);
+
+    // An instance started from the idle bus is ended first, because it would refuse the reads below.
+    ahb_read(REG_STATUS, status);
+    if (status != status_before) fail($sformatf("%s: STATUS reads %h, expected %h", label, status, status_before));
+    if (status[STATUS_BUSY]) begin
+      ahb_write(REG_CTRL, CTRL_ABORT);
+      wait_status_idle(status);
+    end
+
+    expect_kept(REG_STAT_ROUND, CUT_STAT_ROUND, write && addr == REG_STAT_ROUND, wdata, label);
+    expect_kept(REG_NUM_VARS, CUT_NUM_VARS, write && addr == REG_NUM_VARS, wdata, label);
+    expect_kept(spare_addr, CUT_SPARE_VALUE, write && addr == spare_addr, wdata, label);
+    expect_program(label);
+  endtask
+
+  // Cut after round 1's coefficients, with ABORT on the idle bus. An ABORT that lands stops the
+  // words, so BUSY is watched until the last one and the instance is ended at once if it falls.
+  task automatic cut_trial_running(input bit write, input int offset);
+    logic [11:0] addr;
+    logic [31:0] status;
+    string       label;
+    addr           = write ? REG_STAT_ROUND : REG_STATUS;
+    label          = {cut_label(write, addr, offset, REG_CTRL, CTRL_ABORT), " during case n03"};
+    opt_stat_round = CUT_STAT_ROUND;
+    fork
+      run_proof("n03");
+      begin
+        wait_start();
+        wait_hooks();
+        while (sb_words < 5 && !proof_stop) core_step();
+        wait_core(rand_range(0, 400));
+        fabric_step();
+        if (!proof_stop) begin
+          note(label);
+          cut_access(write, addr, CUT_WRITE_ROUND, offset, REG_CTRL, CTRL_ABORT);
+          expect_kept(REG_STAT_ROUND, CUT_STAT_ROUND, write, CUT_WRITE_ROUND, label);
+        end
+        while (sb_words < 5 * case_n + 8 && !proof_stop) begin
+          ahb_read(REG_STATUS, status);
+          if (!status[STATUS_BUSY] && sb_words < 5 * case_n + 8) begin
+            fail($sformatf("%s: STATUS = %h, instance ended after %0d of %0d words", label, status, sb_words,
+                           5 * case_n + 8));
+            sb_mode      = SB_LENIENT;
+            proof_result = PROOF_ABORTED;
+            proof_stop   = 1'b1;
+          end
+          wait_fabric(16);
+        end
+      end
+    join
+    default_options();
+    if (proof_result != PROOF_DONE) begin
+      fail($sformatf("%s: case n03 did not complete", label));
+      return;
+    end
+    ahb_expect(REG_NUM_VARS, case_n);
+    ahb_expect(REG_ENTRY_EVAL1, entry_image[0]);
+    ahb_expect(REG_ENTRY_EVAL, entry_image[1]);
+    ahb_expect(REG_ENTRY_FOLD, entry_image[2]);
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
@@ -1826,6 +2011,54 @@ module zsc_tb;
       fail($sformatf("port ahb_: read of ID just after fabric reset got %s %h", resp_name(resp), data));
     run_proof("n03");
     expect_done("n03");
+  endtask
+
+  task automatic test_fabric_reset_cut();
+    logic [31:0] unused;
+    logic [11:0] spare_addr;
+    int          data_cycles;
+    int          last_offset;
+    power_up(RESET_LONG, RESET_LONG);
+    load_ucode();
+    run_proof("n03");
+    expect_done("n03");
+
+    // data phase of an access without a reset
+    data_cycles = 0;
+    repeat (4) begin
+      ahb_read(REG_STATUS, unused);
+      if (ahb_last_cycles - 1 > data_cycles) data_cycles = ahb_last_cycles - 1;
+      ahb_write(REG_NUM_VARS, CUT_NUM_VARS);
+      if (ahb_last_cycles - 1 > data_cycles) data_cycles = ahb_last_cycles - 1;
+    end
+    last_offset = (data_cycles > 5) ? data_cycles : 5;
+    note($sformatf("data phase of %0d fabric cycles, resets in the address phase and data-phase cycles 0 to %0d",
+                   data_cycles, last_offset));
+
+    // Whether a cut access turns into a write depends on the phase of the reset against both
+    // clocks, so each trial on the idle engine is repeated at random phases.
+    spare_addr = REG_UCODE + 12'(4 * CUT_SPARE_WORD);
+    for (int k = -1; k <= last_offset; k++) begin
+      repeat (CUT_REPEATS) begin
+        cut_trial_idle(1'b0, REG_STATUS, 32'd0, k, REG_STAT_ROUND, 32'h17);
+        cut_trial_idle(1'b1, REG_NUM_VARS, 32'd11, k, REG_STAT_ROUND, 32'h17);
+        cut_trial_idle(1'b0, REG_STATUS, 32'd0, k, entry_word_addr(), 32'h77);
+        cut_trial_idle(1'b1, spare_addr, 32'h2468_ace0, k, REG_NUM_VARS, 32'h13);
+        cut_trial_idle(1'b0, REG_STATUS, 32'd0, k, REG_CTRL, CTRL_START);
+      end
+    end
+
+    // instance running
+    for (int k = -1; k <= last_offset; k++) begin
+      repeat (CUT_REPEATS - 1) begin
+        cut_trial_running(1'b0, k);
+        cut_trial_running(1'b1, k);
+      end
+    end
+
+    run_proof("n03");
+    expect_done("n03");
+    note($sformatf("%0d of %0d cut writes landed in their own register", cut_writes_landed, cut_writes));
   endtask
 
   task automatic test_resets();
@@ -2059,6 +2292,8 @@ module zsc_tb;
     ahb_pending        = 1'b0;
     ahb_dphase         <= 1'b0;
     ahb_last_cycles    = 0;
+    cut_writes         = 0;
+    cut_writes_landed  = 0;
     sin_open           <= 1'b0;
     tr_in_open         <= 1'b0;
     ports_forced       = 1'b0;
@@ -2107,9 +2342,10 @@ module zsc_tb;
         sout_stall_pct   = 30;
         tr_out_stall_pct = 30;
       end
-      "core_reset":   seed = 3;
-      "fabric_reset": seed = 4;
-      "resets":       seed = 5;
+      "core_reset":       seed = 3;
+      "fabric_reset":     seed = 4;
+      "fabric_reset_cut": seed = 9;
+      "resets":           seed = 5;
       "backpressure": begin
         seed             = 6;
         sin_gap_pct      = 30;
@@ -2121,8 +2357,8 @@ module zsc_tb;
         seed         = 7;
         dirty_inputs = 1;
       end
-      "tau_zero":     seed = 8;
-      default:        ;
+      "tau_zero":         seed = 8;
+      default:            ;
     endcase
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("sin_gap=%d", sin_gap_pct));
@@ -2140,18 +2376,19 @@ module zsc_tb;
   initial begin : main
     initialize();
     case (test_name)
-      "workload":     test_workload();
-      "n10":          test_n10();
-      "small":        test_small();
-      "n12":          test_n12();
-      "idle":         test_idle();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "resets":       test_resets();
-      "backpressure": test_backpressure();
-      "ahb":          test_ahb();
-      "tau_zero":     test_tau_zero();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":         test_workload();
+      "n10":              test_n10();
+      "small":            test_small();
+      "n12":              test_n12();
+      "idle":             test_idle();
+      "core_reset":       test_core_reset();
+      "fabric_reset":     test_fabric_reset();
+      "fabric_reset_cut": test_fabric_reset_cut();
+      "resets":           test_resets();
+      "backpressure":     test_backpressure();
+      "ahb":              test_ahb();
+      "tau_zero":         test_tau_zero();
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
