@@ -84,9 +84,11 @@ S1   high     Diagonal buses between the top region and u_lane0     The lane bus
 S2   high     Closing the root gates froze sin_ready at 1 and       Ready outputs are registered low, ``sout_`` and tr_out Bench run idle: no port shows a transfer
               tr_out_valid at 1, so beats were lost or repeated.    drain before the gates close; ready rises only after   while idle.
                                                                     the clocks run (section 4.3.3).
-S3   high     Fabric reset alone cleared held address and data       Only request and acknowledge state is reset; held      Bench runs fabric_reset and resets.
-              while the core was sampling them.                      address, write data and read data are not
-                                                                     (section 5.2).
+S3   high     Fabric reset alone cleared held address and data       Only request and acknowledge state is reset; held      Bench runs fabric_reset, fabric_reset_cut
+              while the core was sampling them.                      address, write data and read data are not. While the   (a fabric reset in each cycle of a read's
+                                                                     pin is low the slave takes no address phase and        and a write's data phase, with another
+                                                                     raises no request, so the idle bus that a master in    address, HWRITE 1 and other data on the
+                                                                     reset shows is never decoded (section 5.2).            idle bus) and resets.
 S4   medium   n = 20, late rounds: 12 weighting products a pair      With one lane multiplier a set arrives at most every   Equality partition unit test, case late:
               outran zsc_eq and no stall was defined.                121 cycles and zsc_eq's one multiplier weights it in   n = 20, round 11, 128 sets back to back,
                                                                      108; a one-set buffer, and the top issues SUM only on  sum_room held back 127 of 127 SWEEPs, no

@@ -445,7 +445,10 @@ core_rst_n     engine to idle, instance state lost, microcode store contents kep
 fabric_rst_n   AHB-Lite slave to idle, pending request dropped; the core half of the
                handshake is cleared; the engine keeps running. The pin itself holds
                hreadyout high and hresp low while it is low, as AHB-Lite requires, so
-               the slave stands beside the north-edge pins to keep that path short
+               the slave stands beside the north-edge pins to keep that path short.
+               While the pin is low the slave takes no address phase and raises no
+               request, so a transfer that the reset cuts keeps its own address,
+               write flag and data, and the idle bus is never decoded
 ============== ======================================================================
 
 Each reset must be held low for at least 32 core_clk cycles and 32 fabric_clk

@@ -59,16 +59,23 @@ module zsc_top_ahb (
   // Address phase
   // --------------------------------------------------------------------------
 
-  // Loaded whenever hready is high and never reset, so an address phase in
-  // the first cycles after a fabric reset is held and answered once the
-  // slave leaves reset. The bus is idle while the reset pin is low.
+  // The fields are never reset, so an address phase in the first cycles
+  // after a fabric reset is held and answered once the slave leaves reset.
+  // While the reset pin is low, hreadyout is forced high and the bus shows a
+  // master in reset, and the synchronized reset follows two to three edges
+  // later. The fields therefore load only in the slave's own ready states,
+  // and phase_valid clears while the pin is low, so a transfer in progress
+  // keeps its address and no new one is taken from the idle bus.
   logic        phase_valid;
   logic [11:0] phase_addr;
   logic        phase_write;
   logic [2:0]  phase_size;
+  logic        ready_state;
 
   always_ff @(posedge clk) begin
-    if (ahb_hready) begin
+    if (!pin_reset_n) begin
+      phase_valid <= 1'b0;
+    end else if (ahb_hready && ready_state) begin
       phase_valid <= ahb_hsel & ahb_htrans[1];
       phase_addr  <= ahb_haddr;
       phase_write <= ahb_hwrite;
@@ -101,7 +108,8 @@ module zsc_top_ahb (
 
   logic raise;
 
-  assign raise = (state == S_WAIT) & ~request & ~ack_seen & ~core_in_reset;
+  // No request starts while the reset pin is low.
+  assign raise = (state == S_WAIT) & ~request & ~ack_seen & ~core_in_reset & pin_reset_n;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -137,9 +145,12 @@ module zsc_top_ahb (
     end
   end
 
-  // Held request fields, never reset
+  // Write data is taken in the first data-phase cycle, an edge ahead of the
+  // earliest request, so a request never rises on the same edge as its data
+  // loads. A fabric reset in that cycle can leave bus data here, but the
+  // request it belongs to is then never raised.
   always_ff @(posedge clk) begin
-    if (raise) begin
+    if ((state == S_IDLE) && phase_valid) begin
       request_wdata <= ahb_hwdata;
     end
   end
@@ -148,8 +159,6 @@ module zsc_top_ahb (
   assign request_write = phase_write;
 
   // hreadyout is high while the reset pin is low, as the bus requires
-  logic ready_state;
-
   assign ready_state = ((state == S_IDLE) & ~phase_valid) | (state == S_OKAY) | (state == S_ERROR2);
 
   assign ahb_hrdata    = rdata_q;

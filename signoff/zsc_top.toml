@@ -107,8 +107,11 @@ reason = "four-phase request and acknowledge, each sampled by a two-flop synchro
 
 # request_addr and request_write are the registers phase_addr and
 # phase_write (the netlist names the latter request_write), which load only
-# while hready is high. hreadyout stays low from the address phase until the
-# acknowledge is seen, so they hold through the handshake.
+# in the slave's ready states, and request_wdata loads only in the first
+# data-phase cycle, before the request can rise. The slave stays out of its
+# ready states from the address phase until the acknowledge is seen, and a
+# low fabric reset pin starts no request, so all three hold through the
+# handshake.
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb*phase_addr", "u_ahb*request_write", "u_ahb*request_wdata", "u_regs*response_rdata", "u_regs*response_error"]
