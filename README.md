@@ -98,17 +98,22 @@ How the top got there (runs/runs.rst, sections 3.16 and 3.17):
   round's database. Run 53's stage has no record; run 57's round, run again
   with the committed scripts, wrote the same database byte for byte.
 
-RTL freeze is **declared at commit fead92d**. Runs 39 to 60 were built on
-that RTL, and none of their failures calls for an RTL change; coverage is
-99.87% of lines and 98.95% of branches with no exclusion. A later RTL change
-needs a reason from a report, a review or a failing test. The top's outline
-changed with its west margin (specification section 7.1, both revisions).
+RTL freeze is **declared at commit fead92d**, and the one change since is
+the AHB-Lite slave's (commit 3f7b77e): a fabric reset that cut an access
+let the idle bus of a master in reset be decoded as a register or
+microcode write, which bench run fabric_reset_cut shows. The partitions'
+RTL is unchanged. Every top layout listed here (runs 39 to 71, the
+hand-off's run 60 among them) was built on the RTL before that change, so
+none of them holds the mended slave; the top must be laid out again with
+it. A later RTL change needs a reason from a report, a review or a failing
+test. The top's outline changed with its west margin (specification
+section 7.1, both revisions).
 
 | Level | Layout | Sign-off run | Failing or open |
 |---|---|---|---|
 | zsc_lane | run 35: routed, two ECO rounds, trim, GDS | whole: **PASS**, 27 checks | none; setup +5.1 ps at SS and hold +0.8 ps at FF are thin |
 | zsc_eq | run 47: routed, four ECO rounds, two trims, GDS | whole: **PASS**, 27 checks | none; setup +3.7 ps at SS and output hold +1.4 ps at FF are thin |
-| zsc_top | run 60: run 49 with ECO rounds five to ten, GDS | whole: **OPEN**, 27 pass | IR 5.01% by sign-off (tool: lumped partition currents) and 2.30% by the own solve against 1.5%; setup +6.3 ps at SS, hold +2.6 ps at FF, port skew 45.1 ps at FF (bound 45.45 ps) and slew 0.318 ns (bound 0.32 ns) are thin |
+| zsc_top | run 60: run 49 with ECO rounds five to ten, GDS, on the RTL before commit 3f7b77e | whole: **OPEN**, 27 pass | the AHB-Lite slave's fabric-reset fault is not mended in it; IR 5.01% by sign-off (tool: lumped partition currents) and 2.30% by the own solve against 1.5%; setup +6.3 ps at SS, hold +2.6 ps at FF, port skew 45.1 ps at FF (bound 45.45 ps) and slew 0.318 ns (bound 0.32 ns) are thin |
 | zsc_top, from the configuration | run 69: clean checkout, run 66's stages to the fourth ECO round, then the configuration's rounds five to seven (commit 0a55ab5), GDS | whole (top-signoff): **FAIL**, 24 pass | setup -33.2 ps and hold -1.4 ps at SS (func), hold -30.5 ps at FF (shift, a scan input), 9 slew pins up to 0.395 ns; clocks, LVS, routing, DRC pass (signoff/pending, top_rebuild); run 70 with rounds six to eight of commit 1017709: -25.4 ps and -11.3 ps at SS by make routed-timing, no sign-off run; not the hand-off |
 
 The targets of the hand-off sheet are listed below against what has been
@@ -121,8 +126,8 @@ the flow's own or the project's own checks, as marked, on the same runs.
 |---|---|---|---|
 | Core clock at SS | 909 ps, no negative slack | lane +5.1 ps (run 35), zsc_eq +3.7 ps (run 47), top +6.3 ps (run 60; +14.6 ps in shift mode) | met |
 | Hold at SS, TT, FF | no negative slack | lane met (+0.8 ps at FF); zsc_eq met (+1.4 ps at FF); top +18.7, +10.8 and +2.6 ps (run 60) | met |
-| Testbench | 11 runs pass | 11 of 11 on the current RTL | met |
-| Coverage | 90% lines and branches | 99.87% lines, 98.95% branches, no exclusion (commit fead92d) | met |
+| Testbench | every run passes | 12 of 12 on the current RTL (commit 3f7b77e) | met |
+| Coverage | 90% lines and branches | 99.87% lines, 98.96% branches, no exclusion (commit 3f7b77e) | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20; both partitions pass | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
 | Round cycles (n = 11, round 2) | 32,000 for LANE_MULTS = 1 (about 16,000 for two multipliers, scaled inversely) | 27,359 (run 60's bench) | met |
 | Core skew, insertion | 100 and 595 ps flat | flat on runs 35, 47 and 60 (own check): 299.2 ps and 625.4 ps at SS, the core reset synchronizer at 326.1 ps; the levels' means within 37 ps; the partitions' trees 49.4 to 77.9 ps inside; sign-off's port skew 45.1 ps against 45.45 ps (run 60) | open |
