@@ -52,11 +52,20 @@ Scan chains 4l to 4l + 3 belong to u_lane<l>, 16 to 19 to u_eq, 20 to the
 top's core domain and 21 to its fabric domain.
 
 A transfer happens on a clock edge at which valid and ready are both high.
-Valid never waits for ready. Data is defined only while valid is high. Ports
+Valid never waits for ready. Data is defined only while valid is high. A
+source holds valid and data until the transfer. Only a reset of the source's
+side may drop them, or an ABORT for ``sin_`` and tr_in (section 3). Ports
 show no transfer while the logic behind them is in reset or its clock is
-stopped. ``sin_`` accepts and ``sout_`` sends at most
-one beat every second cycle, and each transcript port moves at most one word
-every second cycle.
+stopped.
+
+Sustained, each stream and transcript port moves at most one beat or word
+every second cycle. A stage can take or send several in consecutive cycles
+while it has room or holds them. An empty ``sin_`` or tr_in stage takes up to
+four in a row. A ``sout_`` or tr_out stage holds up to five, which it sends in
+consecutive cycles once ready returns.
+
+``sin_`` and tr_in take each word only when the engine needs it and nothing
+while idle, so a source may offer its next word at any time.
 
 2 Stream order
 ==============
@@ -97,14 +106,17 @@ Offset   Name          Acc  Reset     Description
 0x000    ID            RO   5A534331  identification
 0x004    CTRL          WO   0         bit 0 START, bit 1 ABORT; reads give ERROR
 0x008    STATUS        RO   0         bit 0 BUSY, bit 1 DONE, bit 2 TAU_ZERO, bit 3 BAD_N,
-                                      bits 12:8 current round
+                                      bits 12:8 current round (0 from START until round 1
+                                      begins, n after the last round until the next START)
 0x00C    NUM_VARS      RW   0         bits 4:0, n
 0x010    ENTRY_EVAL1   RW   0         bits 8:0, first instruction of the round-1 evaluation
 0x014    ENTRY_EVAL    RW   0         bits 8:0, first instruction of later evaluations
 0x018    ENTRY_FOLD    RW   0         bits 8:0, first instruction of the fold
 0x01C    STAT_ROUND    RW   0         bits 4:0, round whose length STAT_CYCLES keeps
 0x020    STAT_CYCLES   RO   0         core cycles from the first issue of round STAT_ROUND to
-                                      the first issue of the next round (or the end)
+                                      the first issue of the next round (or the end); cleared
+                                      when an instance starts, stays 0 when STAT_ROUND is 0 or
+                                      above n
 0x800+4k UCODE[k]      RW   kept      instruction k, k = 0 to 511
 ======== ============= ==== ========= ===========================================================
 
@@ -115,12 +127,17 @@ or resource, with the stated outcome.
 * START while BUSY: ERROR response, no effect.
 * START with NUM_VARS of 0 or above 20: STATUS.BAD_N is set, no instance starts.
 * START: clears DONE, TAU_ZERO and BAD_N and sets BUSY in the same core cycle.
+* CTRL with START and ABORT both set: a START.
 * ABORT: the engine returns to idle after the ports drain; DONE stays 0.
   ``sout_`` and tr_out still send every beat that the core had handed to their
   port stages, at most five each. sin_ready and tr_in_ready fall two cycles
-  after the abort, and beats transferred in those two cycles are dropped.
+  after the abort, and beats transferred in those two cycles are dropped. The
+  host withdraws the ``sin_`` and tr_in words that were not taken.
 * UCODE, NUM_VARS or ENTRY_* written while BUSY: ERROR, no effect. UCODE read
   while BUSY: ERROR.
+* STAT_ROUND written while BUSY: OKAY. STAT_CYCLES is undefined until the next
+  START.
+* A write to ID, STATUS or STAT_CYCLES: ERROR, no effect.
 * A write to one UCODE word reads its store line and writes it back with the
   word changed, so writes to words of one line are independent.
 * Any access while the core reset is seen in the fabric domain: ERROR, and a

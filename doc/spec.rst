@@ -97,7 +97,8 @@ takes is not specified.
 The host loads the microcode store and the entry registers over AHB-Lite,
 writes NUM_VARS and writes CTRL.START. The engine then takes tau, the table and
 the challenges as described below, and sends 5 coefficients per round and then
-the 8 folded column values on tr_out. STATUS.DONE is set at the end.
+the 8 folded column values on tr_out. STATUS.BUSY falls and STATUS.DONE rises
+four core cycles after the last final value has been taken on tr_out.
 
 The transcript traffic of an instance is listed in the following table.
 
@@ -302,6 +303,19 @@ lane still raises sum valid, and the words of lanes 1 to 3 are ignored. busy is
 high from START or EVAL_DONE until the partition is ready for the next EQV;
 tau_zero is high from the check until the next START.
 
+The build after START does not depend on the data. Each inverse takes 1,130
+cycles, most of them in 59 dependent QM31 products, and each table entry takes
+33 cycles. The build takes exactly
+
+    F = 10 + 1,130 (n - 1) + B(h_in) + B(n - 1 - h_in) cycles,
+    B(0) = 2, B(h) = 33 * 2^h + 7h - 30 for h >= 1.
+
+The first table beat can be taken F + 13 to F + 16 cycles after the last tau
+word, or F + 15 to F + 18 cycles when round 1 is streamed. The spread comes
+from the words that wait in the tr_in stage. For n = 20 the formula gives
+F = 72,241 cycles, so the first table beat can be taken 72,256 to 72,259 cycles
+after the last tau word.
+
 4.3 Top
 -------
 
@@ -348,7 +362,9 @@ start in the cycle after the last instruction of the previous one and its wait;
 the programs are scheduled so that this is safe. At the start of each pair of
 an evaluation it sends EQV with the pair's inner index. After the last pair of a
 sweep it waits SUM_DRAIN cycles, waits for sum_room, sends SWEEP and issues one
-SUM per point. After the last sweep it sends EVAL_DONE, passes the five
+SUM per point. Accumulators acc0, acc1 and acc2 hold the points X = 0, X = 2
+and infinity. In round 1 no SUM reads acc0, so a round-1 program must not
+accumulate into it. After the last sweep it sends EVAL_DONE, passes the five
 coefficients to tr_out and the challenge from tr_in to the equality partition,
 waits until busy falls, and runs the fold.
 
@@ -387,8 +403,10 @@ and the south margin carry half of a beat's or a word's width (section 7.2). A p
 the room count covers the stage's contents, the beat that is being assembled
 and the last three grants. The stages add three cycles from the core to
 ``sout_`` and tr_out and none from ``sin_`` and tr_in to the core, where the high
-half of a word follows one cycle after the low half. Each stream and
-transcript port moves at most one beat or word every second cycle.
+half of a word follows one cycle after the low half. Sustained, each stream
+and transcript port moves at most one beat or word every second cycle. A stage
+can take or send several in consecutive cycles while it has room or holds them
+(Knot-ZSC interface, section 1).
 
 4.3.3 Clock gating
 
@@ -418,7 +436,8 @@ fabric_clk  2.0 ns      fabric       AHB-Lite slave and its half of the CDC
 both        10 ns       shift mode   scan shift
 =========== =========== ============ ===========================================
 
-core_clk and fabric_clk are asynchronous. The modes are func (test_mode = 0,
+core_clk and fabric_clk are asynchronous, and the core_clk period must be
+shorter than the fabric_clk period. The modes are func (test_mode = 0,
 scan_en = 0) and shift (test_mode = 1, scan_en = 1).
 
 5.2 Resets
