@@ -53,6 +53,7 @@
       "+test=idle",
       "+test=core_reset",
       "+test=fabric_reset",
+      "+test=fabric_reset_cut",
       "+test=resets",
       "+test=backpressure",
       "+test=ahb",
