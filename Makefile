@@ -65,16 +65,28 @@ signoff:
 	$(MAKE) --no-print-directory own || status=1; exit $$status
 
 # The integrator's views of every level: GDS, LEF, Liberty at SS, TT and FF,
-# netlist, parasitics and constraints.
+# netlist, parasitics and the constraints of each mode.
 HANDOFF = build/handoff
 
+# The SDC in constraints/ sources sign-off's own helper and times the flow's
+# mode unless SIGNOFF_MODE is set, so it is not handed off. Each mode's
+# constraints are written from the final database instead, with the port
+# budgets' reference register picked at SS.
 handoff: top-gds top-abstract
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp doc/integration.rst $(HANDOFF)/
 	for level in zsc_lane zsc_eq zsc_top; do \
 	  mkdir -p $(HANDOFF)/$$level && \
 	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef \
 	    build/$$level/$$level.lef build/$$level/$${level}_ss.lib build/$$level/$${level}_tt.lib \
-	    build/$$level/$${level}_ff.lib constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
+	    build/$$level/$${level}_ff.lib $(HANDOFF)/$$level/ || exit 1; \
+	  for mode in func shift; do \
+	    sdc=$(HANDOFF)/$$level/$${level}_$$mode.sdc; \
+	    env SIGNOFF_MODE=$$mode LIB_CORNER=SS IN_DB=build/$$level/final.odb IN_SPEF=build/$$level/final.spef \
+	      HANDOFF_SDC=$$sdc $(MAKE) --no-print-directory -f flow/stages.mk LEVEL=$$level \
+	      --eval 'handoff-sdc: ; openroad -no_init -no_splash -threads 4 -exit scripts/handoff_sdc.tcl' \
+	      handoff-sdc && test -s $$sdc || exit 1; \
+	  done; \
 	done
 
 # -----------------------------------------------------------------------------

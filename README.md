@@ -102,6 +102,7 @@ does not run the ECO stages.
 | doc/spec.rst | Specification: arithmetic, rounds, microarchitecture, microcode, clocks, resets, budgets |
 | doc/interface.rst | Ports, stream order, register map, partition buses |
 | doc/design_review.rst | Review findings, fixes and the tests that cover them |
+| doc/integration.rst | Hand-off views, the constraints of each mode and their port budgets |
 | runs/runs.rst | Table of implementation runs and the records of runs that decided something |
 
 ## Layout of the repository
