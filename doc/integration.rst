@@ -125,27 +125,13 @@ files apply.
 5 Check of the files
 ====================
 
-The files were written from the databases of the clean-checkout build at
-commit 74c5a3b: the lane's final database, and zsc_eq's database after its
-first ECO round (8_eco.odb with its extraction), since zsc_eq's final
-database was not yet built. Each file was read in a fresh OpenSTA session
-with only the Liberty at SS, the netlist, the parasitics and that file, with
-no project script. report_checks ran with no warning about an unknown
-command or an unmatched object. The figures at SS equal those of the
-project's own session on the same database (``make routed-timing``) to the
-last digit printed, and are listed in the following table.
-
-=========== ====== ================== ================== ==================
-Level       Mode   Worst setup        Setup TNS          Worst hold
-=========== ====== ================== ================== ==================
-zsc_lane    func   +1.583 ps          0                  +17.841 ps
-zsc_lane    shift  +1,829.844 ps      0                  +18.898 ps
-zsc_eq      func   -54.5 ps           -1,112.3 ps        +12.3 ps
-zsc_eq      shift  +1,805.4 ps        0                  +21.8 ps
-=========== ====== ================== ================== ==================
-
-The top's files have not been checked this way, because no top database was
-built at that commit.
+Each file is read in a fresh OpenSTA session with only the Liberty of one
+corner, the netlist, the parasitics and that file, with no project script.
+report_checks then runs with no warning about an unknown command or an
+unmatched object, and the slack at SS equals that of the project's own
+session on the same database (``make routed-timing``). The runs of this
+check are recorded in the run records (Knot-ZSC runs,
+section 3.22).
 
 6 Limits
 ========
