@@ -145,8 +145,9 @@ func mode and 3.2 ps in shift mode (output hold +13.4 ps against +10.7 ps).
 In shift mode the kit's clock-gate Liberty gives the arc through an enabled
 gate for the falling clock edge only. With SE held at 1 by case analysis,
 OpenSTA disables the gate's unconditional arc, so no register behind a
-clock gate has a rising clock in shift mode. On the lane's final database
-this leaves 5,181 of 5,835 register clock pins without one, and check_setup
-lists 5,933 unconstrained endpoints. The project's own session shows the
-same endpoints, so the shift files time only the paths between the ungated
-registers and the ports.
+clock gate has a rising clock in shift mode. On the partitions' final
+databases this leaves 5,181 of the lane's 5,835 register clock pins without
+one and 3,783 of zsc_eq's 5,617, and check_setup lists 5,933 and 4,919
+unconstrained endpoints. The project's own session shows the same
+endpoints, so with OpenSTA the shift files time only the paths between the
+ungated registers and the ports; sign-off times the gated registers too.

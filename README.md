@@ -19,8 +19,12 @@ The design is **not signed off** as a whole.
 
 - zsc_lane and zsc_eq are signed off. Runs 35 and 47 each passed a whole
   `signoff run` (SIGNOFF PASS, 27 checks), and the committed flow from a
-  clean checkout builds runs 62 and 63, which passed too (setup +1.6 ps and
-  +0.6 ps at SS, hold +1.3 ps and +1.1 ps at FF, all thin).
+  clean checkout built runs 62 and 63, which passed too (setup +1.6 ps and
+  +0.6 ps at SS, hold +1.3 ps and +1.1 ps at FF, all thin). On the current
+  build machine the same flow built run 72, which repeats run 62's figures
+  and passed on the mended bench, and run 73, a zsc_eq that differs from
+  run 63 with no change to its inputs and passed too (setup +2.1 ps at SS,
+  hold +1.2 ps at FF).
 - The top is not signed off. The RTL changed after every top layout so far:
   commit 3f7b77e mends the AHB-Lite slave, in which a fabric reset that cut
   an access let the idle bus be decoded as a register or microcode write
@@ -31,12 +35,16 @@ The design is **not signed off** as a whole.
   (signoff/pending). The top built by the committed configuration from a
   clean checkout did not close: run 69 ended SIGNOFF FAIL (setup -33.2 ps,
   hold -1.4 ps at SS), run 70 reads -25.4 ps and -11.3 ps by
-  `make routed-timing`, and run 71 was lost with its build machine.
+  `make routed-timing`, and run 71 was lost with its build machine. Run 74,
+  the top with the mended slave on the views of runs 72 and 73, had
+  reached its detailed route at these records (setup -234.7 ps at SS after
+  global route) and has no result yet.
 - Open besides: the top's IR share (the own solve passes only on a top that
   is not closed), flat clock skew and insertion across the levels, the
   partitions' own tree skews over the architecture's 40 ps, the top's
   global-route overflow, `make signoff` and `make handoff` as whole recipes
-  from a clean checkout, and Revision B.
+  from a clean checkout, the top's hand-off constraints (doc/integration.rst;
+  written and read only for the partitions so far), and Revision B.
 
 RTL freeze was declared at commit fead92d, and the AHB-Lite slave's mend is
 the only change since. A later RTL change needs a reason from a report, a
