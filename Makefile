@@ -68,8 +68,8 @@ signoff:
 # netlist, parasitics and the constraints of each mode.
 HANDOFF = build/handoff
 
-# The SDC in constraints/ sources sign-off's own helper and times the flow's
-# mode unless SIGNOFF_MODE is set, so it is not handed off. Each mode's
+# The SDC in constraints/ sources sign-off's own at_mean_arrival and times
+# the flow's mode unless SIGNOFF_MODE is set, so it is not handed off. Each mode's
 # constraints are written from the final database instead, with the port
 # budgets' reference register picked at SS.
 handoff: top-gds top-abstract

@@ -34,9 +34,10 @@ LEVEL_shift.sdc          constraints of scan shift
 
 Each level has one constraints source, constraints/LEVEL.sdc, for the flow
 and both sign-off modes. It is not handed off, because it sources the
-sign-off command's own Tcl helper, which an outside timer does not have, and
-because without SIGNOFF_MODE it times the flow's mode, in which the test
-controls are free and their paths get ten core periods. The handed-off
+sign-off command's own Tcl procedure at_mean_arrival, which an outside
+timer does not have, and because without SIGNOFF_MODE it times the flow's
+mode, in which the test controls are free and their paths get ten core
+periods. The handed-off
 files are written from the level's final database and parasitics, one for
 each mode (scripts/handoff_sdc.tcl). They hold only standard SDC commands,
 and each is read alone.

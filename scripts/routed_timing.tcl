@@ -23,28 +23,7 @@ foreach name {IN_DB IN_SPEF} {
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set ::env(SIGNOFF_MODE) func
 }
-set platform $::env(FLOW_HOME)/platforms/asap7
-set corner $::env(LIB_CORNER)
-source $platform/liberty_suppressions.tcl
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
-  }
-}
-proc env_list {name} {
-  expr {[info exists ::env($name)] ? $::env($name) : {}}
-}
-foreach lib [env_list ADDITIONAL_LIBS] {
-  read_liberty $lib
-}
-foreach lib [env_list PARTITION_LIBS] {
-  read_liberty [regsub {_ss\.lib$} $lib "_[string tolower $corner].lib"]
-}
-read_db $::env(IN_DB)
-read_spef $::env(IN_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+source scripts/routed_session.tcl
 
 puts "routed_timing: $::env(IN_DB) at $corner, mode $::env(SIGNOFF_MODE)"
 report_worst_slack -max -digits 1
