@@ -53,6 +53,18 @@ module zsc_tb;
   localparam int AHB_BURST   = 1;
   localparam int AHB_IGNORED = 2;
 
+  // access cut by a fabric reset, and the IDLE transfer that the master in reset shows
+  typedef struct {
+    int          kind;
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [31:0] wdata_second;
+    bit          error;
+    logic [11:0] idle_addr;
+    logic [31:0] idle_wdata;
+  } cut_t;
+
   localparam int MAX_VARS     = 12;
   localparam int MAX_BEATS    = 4 << MAX_VARS;
   localparam int MAX_ROWS     = 1 << MAX_VARS;
@@ -69,7 +81,14 @@ module zsc_tb;
   localparam logic [31:0] CUT_NUM_VARS    = 32'd3;
   localparam int          CUT_SPARE_WORD  = 500;
   localparam logic [31:0] CUT_SPARE_VALUE = 32'h1357_9bdf;
+  localparam logic [31:0] CUT_NEXT_VALUE  = 32'h0bad_f00d;
   localparam int          CUT_REPEATS     = 3;
+  localparam int          CUT_WATCHED     = 7;
+
+  // The swept reset falls on a grid of eighths of the core period, half a step off the core
+  // edges, at the sixteen points that follow the fabric drive point.
+  localparam int          CUT_PHASES      = 8;
+  localparam int          CUT_STEPS       = 16;
 
   // A reset needs a few edges to pass its synchronizer and the two flops after it, so ports are
   // judged from the fifth edge of a reset on.
@@ -171,6 +190,7 @@ module zsc_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = int'(period_ns * 1000.0);
     high_ps   = period_ps / 2;
+    core_period_ns = period_ps / 1000.0;
     core_clk  = 1'b0;
     forever begin
       #((period_ps - high_ps) / 1000.0);
@@ -193,6 +213,7 @@ module zsc_tb;
     period_ps  = int'(period_ns * 1000.0);
     high_ps    = period_ps / 2;
     phase_ps   = 137 + ((seed_value & 32'h7fff) * 7919) % 1000;
+    fabric_period_ns = period_ps / 1000.0;
     fabric_clk = 1'b0;
     #(phase_ps / 1000.0);
     forever begin
@@ -222,7 +243,10 @@ module zsc_tb;
   // cycle counts
   longint core_cycle;
   longint progress_cycle;
+  real    core_edge_ns;
+  real    core_period_ns;
   real    fabric_edge_ns;
+  real    fabric_period_ns;
   int     core_reset_age;
   int     fabric_reset_age;
   int     fabric_reset_count;
@@ -267,6 +291,7 @@ module zsc_tb;
   int           opt_abort_word;
   int           opt_hold_word;
   int           opt_hold_cycles;
+  int           opt_abort_coefs;
 
   // proof control
   bit            proof_pending;
@@ -321,6 +346,13 @@ module zsc_tb;
   // writes cut by a fabric reset
   int           cut_writes;
   int           cut_writes_landed;
+  int           cut_starts;
+  int           cut_starts_landed;
+  logic [11:0]  watch_addr  [0:CUT_WATCHED-1];
+  logic [31:0]  watch_value [0:CUT_WATCHED-1];
+  int           cut_fall_words;
+  int           cut_fall_beats;
+  longint       round1_first_coef;
 
   // ==========================================================================
   // Reporting
@@ -767,6 +799,7 @@ module zsc_tb;
     bit quiet;
     bit grace;
     core_cycle++;
+    core_edge_ns = $realtime;
     quiet = !core_rst_n && core_reset_age >= GRACE;
     grace = !core_rst_n && core_reset_age < GRACE;
     core_reset_age = core_rst_n ? 0 : core_reset_age + 1;
@@ -1057,9 +1090,13 @@ module zsc_tb;
             ahb_haddr  <= ahb_req_addr + 12'd4;
             ahb_htrans <= HTRANS_SEQ;
             ahb_data_phase(ahb_req_wdata, reset_mark, cycles, unused, ahb_rsp);
-            ahb_hsel   <= 1'b0;
-            ahb_htrans <= HTRANS_IDLE;
-            ahb_data_phase(ahb_req_wdata_second, reset_mark, cycles, unused, ahb_rsp_second);
+
+            // a reset in the first beat leaves the idle bus to the reset
+            if (fabric_reset_count == reset_mark) begin
+              ahb_hsel   <= 1'b0;
+              ahb_htrans <= HTRANS_IDLE;
+              ahb_data_phase(ahb_req_wdata_second, reset_mark, cycles, unused, ahb_rsp_second);
+            end
           end
           default: begin
             ahb_hsel   <= 1'b0;
@@ -1071,7 +1108,7 @@ module zsc_tb;
         endcase
       end
       if (fabric_reset_count == reset_mark) ahb_dphase <= 1'b0;
-      if (ahb_rsp != RESP_LOST) begin
+      if (ahb_rsp != RESP_LOST && (ahb_req_kind != AHB_BURST || ahb_rsp_second != RESP_LOST)) begin
         ahb_last_cycles = cycles;
         note_progress();
       end
@@ -1200,6 +1237,7 @@ module zsc_tb;
     opt_abort_word   = -1;
     opt_hold_word    = -1;
     opt_hold_cycles  = 0;
+    opt_abort_coefs  = -1;
   endtask
 
   // ==========================================================================
@@ -1511,13 +1549,15 @@ module zsc_tb;
     start_write_cycles = ahb_last_cycles;
 
     if (opt_busy_checks) busy_checks();
-    if (opt_abort_cycles >= 0 || opt_abort_word >= 0) begin
+    if (opt_abort_cycles >= 0 || opt_abort_word >= 0 || opt_abort_coefs >= 0) begin
       if (!opt_hold_tau) hooks_done = 1'b1;
       if (opt_abort_word >= 0) begin
         while (sb_words < opt_abort_word && !proof_stop) core_step();
         tr_out_hold = 1'b1;
         for (int k = 0; k < PROGRESS_LIMIT && !tr_out_valid && !proof_stop; k++) core_step();
         wait_core(20);
+      end else if (opt_abort_coefs >= 0) begin
+        while (sb_words < opt_abort_coefs && !proof_stop) core_step();
       end else begin
         wait_core(opt_abort_cycles);
       end
@@ -1737,23 +1777,83 @@ module zsc_tb;
     return REG_UCODE + 12'(4 * entry_image[1]);
   endfunction
 
-  function automatic string cut_label(input bit write, input logic [11:0] addr, input int offset,
+  function automatic logic [11:0] spare_addr();
+    return REG_UCODE + 12'(4 * CUT_SPARE_WORD);
+  endfunction
+
+  function automatic cut_t single_cut(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                                       input logic [11:0] idle_addr, input logic [31:0] idle_wdata);
+    cut_t cut;
+    cut.kind         = AHB_SINGLE;
+    cut.write        = write;
+    cut.addr         = addr;
+    cut.wdata        = wdata;
+    cut.wdata_second = 32'd0;
+    cut.error        = 1'b0;
+    cut.idle_addr    = idle_addr;
+    cut.idle_wdata   = idle_wdata;
+    return cut;
+  endfunction
+
+  function automatic cut_t error_cut(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                     input logic [11:0] idle_addr, input logic [31:0] idle_wdata);
+    cut_t cut;
+    cut       = single_cut(write, addr, wdata, idle_addr, idle_wdata);
+    cut.error = 1'b1;
+    return cut;
+  endfunction
+
+  function automatic cut_t burst_cut(input logic [11:0] addr, input logic [31:0] first, input logic [31:0] second,
+                                     input logic [11:0] idle_addr, input logic [31:0] idle_wdata);
+    cut_t cut;
+    cut              = single_cut(1'b1, addr, first, idle_addr, idle_wdata);
+    cut.kind         = AHB_BURST;
+    cut.wdata_second = second;
+    return cut;
+  endfunction
+
+  function automatic string cut_label(input cut_t cut, input int offset, input int step);
     string where;
-    string kind;
+    string phase;
+    string access;
     if (offset < 0) where = "the address phase";
     else where = $sformatf("data-phase cycle %0d", offset);
-    if (write) kind = "write";
-    else kind = "read";
-    return $sformatf("fabric reset in %s of a %s of 0x%03h, idle bus at 0x%03h with hwdata %h", where, kind, addr,
-                     idle_addr, idle_wdata);
+    if (step >= 0) phase = $sformatf(" at step %0d (core_clk phase %0d.5/%0d)", step, step % CUT_PHASES, CUT_PHASES);
+    else phase = "";
+    if (cut.kind == AHB_BURST)
+      access = $sformatf("burst write of 0x%03h = %h, 0x%03h = %h", cut.addr, cut.wdata, cut.addr + 12'd4,
+                         cut.wdata_second);
+    else if (cut.write)
+      access = $sformatf("write of 0x%03h = %h", cut.addr, cut.wdata);
+    else
+      access = $sformatf("read of 0x%03h", cut.addr);
+    return $sformatf("fabric reset in %s%s of a %s, idle bus at 0x%03h with hwdata %h", where, phase, access,
+                     cut.idle_addr, cut.idle_wdata);
+  endfunction
+
+  // delay from now to the fall of a swept step, inside the present fabric cycle
+  function automatic real phase_delay(input int step);
+    real eighth;
+    real fall;
+    eighth = core_period_ns / CUT_PHASES;
+    fall   = core_edge_ns + (step % CUT_PHASES + 0.5) * eighth;
+    while (fall < $realtime + 0.005) fall += core_period_ns;
+    fall += (step / CUT_PHASES) * core_period_ns;
+    if (fall > fabric_edge_ns + fabric_period_ns - 0.05)
+      fail($sformatf("bench: phase step %0d falls %0.3f ns after the fabric edge, outside the cycle", step,
+                     fall - fabric_edge_ns));
+    return fall - $realtime;
   endfunction
 
   // The master is in reset as well, so it shows an IDLE transfer with hwrite set, at another
-  // address and with other write data. The slave must ignore all of it.
+  // address and with other write data. The slave must ignore all of it. The pin holds hreadyout
+  // high and hresp low by itself, so they are checked from the first edge, also in an ERROR
+  // response.
   task automatic fabric_reset_idle_bus(input logic [11:0] addr, input logic [31:0] wdata, input int fabric_edges);
     fabric_rst_n = 1'b0;
     fabric_reset_count++;
+    cut_fall_words = sb_words;
+    cut_fall_beats = sin_count;
     ahb_hsel   <= 1'b1;
     ahb_haddr  <= addr;
     ahb_htrans <= HTRANS_IDLE;
@@ -1761,47 +1861,112 @@ module zsc_tb;
     ahb_hsize  <= HSIZE_WORD;
     ahb_hwdata <= wdata;
     ahb_dphase <= 1'b0;
+
+    // Every caller lets the pin fall at least 50 ps before a fabric edge, so the ports are judged
+    // 1 ps after the fall without missing an edge.
+    #0.001;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("port ahb_: hreadyout %b and hresp %b just after the fabric reset pin fell", ahb_hreadyout,
+                     ahb_hresp));
     repeat (fabric_edges) begin
       @(posedge fabric_clk);
       if (ahb_hsel !== 1'b1 || ahb_htrans !== HTRANS_IDLE || ahb_hwrite !== 1'b1 || ahb_hsize !== HSIZE_WORD ||
           ahb_haddr !== addr || ahb_hwdata !== wdata)
         fail("bench: the bus left its IDLE transfer during the fabric reset");
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("port ahb_: hreadyout %b and hresp %b while the fabric reset pin is low", ahb_hreadyout,
+                       ahb_hresp));
     end
     fabric_step();
     fabric_rst_n = 1'b1;
   endtask
 
   // Started at a fabric drive point. The reset falls inside data-phase cycle offset, or inside the
-  // address phase for offset -1, and the idle bus stays on for a few cycles after it.
-  task automatic cut_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input int offset,
-                            input logic [11:0] idle_addr, input logic [31:0] idle_wdata);
+  // address phase for offset -1, at a random time or at a swept step, and the idle bus stays on
+  // for a few cycles after it.
+  task automatic cut_access(input cut_t cut, input int offset, input int step, output resp_t resp,
+                            output resp_t second_resp);
     logic [31:0] unused;
-    resp_t       resp;
+    resp        = RESP_LOST;
+    second_resp = RESP_LOST;
     fork
-      ahb_transfer(write, addr, wdata, HSIZE_WORD, HTRANS_NONSEQ, unused, resp);
       begin
-        wait_fabric(offset + 1);
-        #(rand_range(50, 1750) / 1000.0);
-        fabric_reset_idle_bus(idle_addr, idle_wdata, RESET_LONG);
+        if (cut.kind == AHB_BURST) ahb_burst_write(cut.addr, cut.wdata, cut.wdata_second, resp, second_resp);
+        else ahb_transfer(cut.write, cut.addr, cut.wdata, HSIZE_WORD, HTRANS_NONSEQ, unused, resp);
+      end
+      begin
+        if (step < 0) begin
+          wait_fabric(offset + 1);
+          #(rand_range(50, 1750) / 1000.0);
+        end else begin
+          if (offset >= 0) wait_fabric(offset + 1);
+          #(phase_delay(step));
+        end
+        fabric_reset_idle_bus(cut.idle_addr, cut.idle_wdata, RESET_LONG);
       end
     join
-    if (resp == RESP_ERROR)
-      fail($sformatf("%s: ERROR response", cut_label(write, addr, offset, idle_addr, idle_wdata)));
     wait_fabric(4);
   endtask
 
-  // a cut write may land in its own register with its own data
-  task automatic expect_kept(input logic [11:0] addr, input logic [31:0] kept, input bit cut_here,
-                             input logic [31:0] cut_data, input string label);
+  // An ERROR access ends in a fixed number of cycles, so its response must be seen once the
+  // reset falls after them.
+  function automatic void check_response(input cut_t cut, input int offset, input int length, input resp_t resp,
+                                         input resp_t second_resp, input string label);
+    if (cut.error) begin
+      if (resp == RESP_OKAY) fail($sformatf("%s: OKAY response, expected ERROR", label));
+      if (resp == RESP_LOST && offset >= length)
+        fail($sformatf("%s: response lost, although the reset fell after the ERROR response", label));
+    end else if (resp == RESP_ERROR || second_resp == RESP_ERROR) begin
+      fail($sformatf("%s: ERROR response (%s, %s)", label, resp_name(resp), resp_name(second_resp)));
+    end
+  endfunction
+
+  // A cut write may land in its own register with its own data, and a completed one must have.
+  // A register that changed is written back, so that the next trial starts from known contents.
+  task automatic expect_kept(input logic [11:0] addr, input logic [31:0] kept, input logic [31:0] own,
+                             input bit may_land, input bit must_land, input string label);
     logic [31:0] data;
     ahb_read(addr, data);
-    if (cut_here) cut_writes++;
-    if (cut_here && data == cut_data && data != kept) cut_writes_landed++;
-    if (data == kept || (cut_here && data == cut_data)) return;
-    if (cut_here)
-      fail($sformatf("%s: 0x%03h reads %h, expected %h or the cut write's %h", label, addr, data, kept, cut_data));
-    else
+    if (may_land && !must_land) begin
+      cut_writes++;
+      if (data == own) cut_writes_landed++;
+    end
+    if (must_land) begin
+      if (data != own)
+        fail($sformatf("%s: 0x%03h reads %h, expected the completed write's %h", label, addr, data, own));
+    end else if (may_land) begin
+      if (data != kept && data != own)
+        fail($sformatf("%s: 0x%03h reads %h, expected %h or the cut write's %h", label, addr, data, kept, own));
+    end else if (data != kept) begin
       fail($sformatf("%s: 0x%03h reads %h, expected %h", label, addr, data, kept));
+    end
+    if (data != kept) ahb_write(addr, kept);
+  endtask
+
+  // Every register and spare word that a host can write. Only the transfer that the reset cut
+  // may land, and only once its address phase was taken, that is for offset 0 on. The second beat
+  // of a burst is taken only after the first has completed.
+  task automatic check_watched(input cut_t cut, input int offset, input resp_t resp, input resp_t second_resp,
+                               input string label);
+    logic [31:0] own;
+    bit          may_land;
+    bit          must_land;
+    for (int k = 0; k < CUT_WATCHED; k++) begin
+      own       = 32'd0;
+      may_land  = 1'b0;
+      must_land = 1'b0;
+      if (cut.write && !cut.error && offset >= 0 && watch_addr[k] == cut.addr) begin
+        own       = cut.wdata;
+        may_land  = 1'b1;
+        must_land = resp == RESP_OKAY;
+      end
+      if (cut.kind == AHB_BURST && watch_addr[k] == cut.addr + 12'd4) begin
+        own       = cut.wdata_second;
+        may_land  = resp == RESP_OKAY;
+        must_land = second_resp == RESP_OKAY;
+      end
+      expect_kept(watch_addr[k], watch_value[k], own, may_land, must_land, label);
+    end
   endtask
 
   // The whole program is read back, because a write to one word rewrites its store line. It is
@@ -1823,76 +1988,181 @@ module zsc_tb;
     end
   endtask
 
-  task automatic cut_trial_idle(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input int offset,
-                                input logic [11:0] idle_addr, input logic [31:0] idle_wdata);
+  // longest data phase of an access without a reset, in fabric cycles; the caller passes data
+  // that the registers already hold
+  task automatic longest_access(input cut_t cut, output int cycles);
+    logic [31:0] unused;
+    resp_t       resp;
+    resp_t       second_resp;
+    cycles = 0;
+    repeat (4) begin
+      if (cut.kind == AHB_BURST) ahb_burst_write(cut.addr, cut.wdata, cut.wdata_second, resp, second_resp);
+      else ahb_transfer(cut.write, cut.addr, cut.wdata, HSIZE_WORD, HTRANS_NONSEQ, unused, resp);
+      if (ahb_last_cycles - 1 > cycles) cycles = ahb_last_cycles - 1;
+    end
+  endtask
+
+  // The specification allows a cut write to land, and leaves open whether a cut START does. If it
+  // does, an instance starts as after any START (BUSY alone, round 0) and waits for tau, and it
+  // is ended by ABORT, after which DONE stays 0. A completed START must have started one.
+  task automatic cut_trial_idle(input cut_t cut, input int offset, input int step, input int length);
     logic [31:0] status_before;
     logic [31:0] status;
-    logic [11:0] spare_addr;
+    resp_t       resp;
+    resp_t       second_resp;
+    bit          start;
+    bit          started;
     string       label;
-    label      = cut_label(write, addr, offset, idle_addr, idle_wdata);
-    spare_addr = REG_UCODE + 12'(4 * CUT_SPARE_WORD);
-
-    // known contents
-    ahb_write(REG_STAT_ROUND, CUT_STAT_ROUND);
-    ahb_write(REG_NUM_VARS, CUT_NUM_VARS);
-    ahb_write(spare_addr, CUT_SPARE_VALUE);
+    label = cut_label(cut, offset, step);
+    start = cut.write && !cut.error && cut.addr == REG_CTRL && cut.wdata[0] && offset >= 0;
     ahb_read(REG_STATUS, status_before);
 
     fabric_step();
-    cut_access(write, addr, wdata, offset, idle_addr, idle_wdata);
+    cut_access(cut, offset, step, resp, second_resp);
+    check_response(cut, offset, length, resp, second_resp, label);
 
-    // An instance started from the idle bus is ended first, because it would refuse the reads below.
     ahb_read(REG_STATUS, status);
-    if (status != status_before) fail($sformatf("%s: STATUS reads %h, expected %h", label, status, status_before));
+    started = status == 32'(1 << STATUS_BUSY);
+    if (start && resp == RESP_LOST) begin
+      cut_starts++;
+      if (started) cut_starts_landed++;
+    end
+    if (start && resp == RESP_OKAY && !started)
+      fail($sformatf("%s: STATUS reads %h after a completed START, expected %h", label, status, 32'(1 << STATUS_BUSY)));
+    else if (!(start && started) && status != status_before)
+      fail($sformatf("%s: STATUS reads %h, expected %h", label, status, status_before));
+
+    // any instance, allowed or not, is ended because it would refuse the writes below
     if (status[STATUS_BUSY]) begin
       ahb_write(REG_CTRL, CTRL_ABORT);
       wait_status_idle(status);
+      if (status[3:0] != 4'd0) fail($sformatf("%s: STATUS reads %h after ABORT, expected BUSY and DONE low", label, status));
     end
 
-    expect_kept(REG_STAT_ROUND, CUT_STAT_ROUND, write && addr == REG_STAT_ROUND, wdata, label);
-    expect_kept(REG_NUM_VARS, CUT_NUM_VARS, write && addr == REG_NUM_VARS, wdata, label);
-    expect_kept(spare_addr, CUT_SPARE_VALUE, write && addr == spare_addr, wdata, label);
-    expect_program(label);
+    check_watched(cut, offset, resp, second_resp, label);
   endtask
 
-  // Cut after round 1's coefficients, with ABORT on the idle bus. An ABORT that lands stops the
-  // words, so BUSY is watched until the last one and the instance is ended at once if it falls.
+  // One cut while an instance runs, with ABORT on the idle bus. STAT_ROUND written while BUSY is
+  // OKAY and may land, NUM_VARS written while BUSY is an ERROR without effect, cut or not. That
+  // ERROR crosses to the core, so its response time is not fixed and a lost one is accepted.
+  task automatic cut_while_running(input cut_t cut, input int offset, input string label);
+    resp_t resp;
+    resp_t second_resp;
+    bit    round_write;
+    note(label);
+    cut_access(cut, offset, -1, resp, second_resp);
+    check_response(cut, offset, AHB_TIMEOUT, resp, second_resp, label);
+    round_write = cut.write && cut.addr == REG_STAT_ROUND;
+    expect_kept(REG_STAT_ROUND, CUT_STAT_ROUND, cut.wdata, round_write && offset >= 0,
+                round_write && resp == RESP_OKAY, label);
+    expect_kept(REG_NUM_VARS, case_n, 32'd0, 1'b0, 1'b0, label);
+  endtask
+
+  // An ABORT that lands stops the words, so BUSY is watched until the instance's last word, or
+  // until words are due, and the instance is ended at once if it falls.
+  task automatic watch_busy(input int words, input int interval, input string label);
+    logic [31:0] status;
+    while (sb_words < words && !proof_stop) begin
+      ahb_read(REG_STATUS, status);
+      if (!status[STATUS_BUSY] && sb_words < words) begin
+        fail($sformatf("%s: STATUS = %h, instance ended after %0d of %0d words", label, status, sb_words, words));
+        sb_mode      = SB_LENIENT;
+        proof_result = PROOF_ABORTED;
+        proof_stop   = 1'b1;
+      end
+      wait_fabric(interval);
+    end
+  endtask
+
+  // Two cuts into one instance of case n03: in round 1 before its first coefficient, found from
+  // STATUS and the instance that the test ran first, and after round 1's coefficients.
   task automatic cut_trial_running(input bit write, input int offset);
-    logic [11:0] addr;
+    cut_t        cut;
     logic [31:0] status;
     string       label;
-    addr           = write ? REG_STAT_ROUND : REG_STATUS;
-    label          = {cut_label(write, addr, offset, REG_CTRL, CTRL_ABORT), " during case n03"};
+    int          window;
+    cut            = single_cut(write, write ? REG_STAT_ROUND : REG_STATUS, CUT_WRITE_ROUND, REG_CTRL, CTRL_ABORT);
+    label          = {cut_label(cut, offset, -1), " during case n03"};
     opt_stat_round = CUT_STAT_ROUND;
     fork
       run_proof("n03");
       begin
         wait_start();
         wait_hooks();
+
+        // round 1
+        status = '0;
+        while (status[12:8] == 5'd0 && sb_words == 0 && !proof_stop) ahb_read(REG_STATUS, status);
+        window = int'(round1_first_coef - (core_cycle - start_cycle)) - 200;
+        wait_core(rand_range(0, (window > 0) ? window : 0));
+        fabric_step();
+        if (!proof_stop) begin
+          cut_while_running(cut, offset, {label, ", round 1"});
+          if (cut_fall_words != 0) fail($sformatf("bench: %s, round 1: the reset fell after round 1's coefficients", label));
+        end
+
+        // later round
         while (sb_words < 5 && !proof_stop) core_step();
         wait_core(rand_range(0, 400));
         fabric_step();
-        if (!proof_stop) begin
-          note(label);
-          cut_access(write, addr, CUT_WRITE_ROUND, offset, REG_CTRL, CTRL_ABORT);
-          expect_kept(REG_STAT_ROUND, CUT_STAT_ROUND, write, CUT_WRITE_ROUND, label);
-        end
-        while (sb_words < 5 * case_n + 8 && !proof_stop) begin
-          ahb_read(REG_STATUS, status);
-          if (!status[STATUS_BUSY] && sb_words < 5 * case_n + 8) begin
-            fail($sformatf("%s: STATUS = %h, instance ended after %0d of %0d words", label, status, sb_words,
-                           5 * case_n + 8));
-            sb_mode      = SB_LENIENT;
-            proof_result = PROOF_ABORTED;
-            proof_stop   = 1'b1;
-          end
-          wait_fabric(16);
-        end
+        if (!proof_stop) cut_while_running(cut, offset, {label, ", after round 1"});
+
+        watch_busy(5 * case_n + 8, 16, label);
       end
     join
     default_options();
     if (proof_result != PROOF_DONE) begin
       fail($sformatf("%s: case n03 did not complete", label));
+      return;
+    end
+    ahb_expect(REG_NUM_VARS, case_n);
+    ahb_expect(REG_ENTRY_EVAL1, entry_image[0]);
+    ahb_expect(REG_ENTRY_EVAL, entry_image[1]);
+    ahb_expect(REG_ENTRY_FOLD, entry_image[2]);
+  endtask
+
+  // A STATUS read, a STAT_ROUND write and a refused NUM_VARS write cut at every offset while
+  // round 1 of case n11 streams its table for the evaluation, spread over the pass. Round 1's coefficients are checked and the instance is
+  // then ended by ABORT, because the later rounds would double the run's time.
+  task automatic cut_trial_streamed(input int last_offset);
+    cut_t  cut;
+    string label;
+    bit    write;
+    int    beats;
+    int    cuts;
+    int    count;
+    opt_stat_round  = CUT_STAT_ROUND;
+    opt_abort_coefs = 5;
+    cuts            = 3 * (last_offset + 2);
+    count           = 0;
+    fork
+      run_proof("n11");
+      begin
+        wait_start();
+        wait_hooks();
+        beats = 4 << case_n;
+        for (int k = -1; k <= last_offset; k++) begin
+          for (int kind = 0; kind < 3; kind++) begin
+            write = kind != 0;
+            if (kind == 2) cut = error_cut(1'b1, REG_NUM_VARS, 32'd7, REG_CTRL, CTRL_ABORT);
+            else cut = single_cut(write, write ? REG_STAT_ROUND : REG_STATUS, CUT_WRITE_ROUND, REG_CTRL, CTRL_ABORT);
+            label = $sformatf("%s during case n11", cut_label(cut, k, -1));
+            count++;
+            while (sin_count < count * beats / (cuts + 1) && !proof_stop) core_step();
+            fabric_step();
+            if (proof_stop) continue;
+            cut_while_running(cut, k, label);
+            if (cut_fall_beats >= beats || cut_fall_words != 0)
+              fail($sformatf("bench: %s: the reset fell after beat %0d of %0d, not in the evaluation pass", label,
+                             cut_fall_beats, beats));
+          end
+        end
+        watch_busy(5, 64, "case n11 after the cuts");
+      end
+    join
+    default_options();
+    if (proof_result != PROOF_ABORTED || sb_words != 5) begin
+      fail($sformatf("case n11 with fabric resets in round 1: %0d coefficients checked, 5 due", sb_words));
       return;
     end
     ahb_expect(REG_NUM_VARS, case_n);
@@ -2014,39 +2284,113 @@ module zsc_tb;
   endtask
 
   task automatic test_fabric_reset_cut();
-    logic [31:0] unused;
-    logic [11:0] spare_addr;
-    int          data_cycles;
-    int          last_offset;
+    cut_t  status_read;
+    cut_t  num_vars_write;
+    cut_t  random_cuts [0:4];
+    cut_t  more_cuts   [0:8];
+    int    more_last   [0:8];
+    int    register_cycles;
+    int    ucode_cycles;
+    int    error_cycles;
+    int    burst_cycles;
+    int    cycles;
+    int    last_offset;
     power_up(RESET_LONG, RESET_LONG);
     load_ucode();
     run_proof("n03");
     expect_done("n03");
+    round1_first_coef = coef_cycle[0] - start_cycle;
 
-    // data phase of an access without a reset
-    data_cycles = 0;
-    repeat (4) begin
-      ahb_read(REG_STATUS, unused);
-      if (ahb_last_cycles - 1 > data_cycles) data_cycles = ahb_last_cycles - 1;
-      ahb_write(REG_NUM_VARS, CUT_NUM_VARS);
-      if (ahb_last_cycles - 1 > data_cycles) data_cycles = ahb_last_cycles - 1;
+    // known contents
+    watch_addr[0] = REG_NUM_VARS;
+    watch_addr[1] = REG_ENTRY_EVAL1;
+    watch_addr[2] = REG_ENTRY_EVAL;
+    watch_addr[3] = REG_ENTRY_FOLD;
+    watch_addr[4] = REG_STAT_ROUND;
+    watch_addr[5] = spare_addr();
+    watch_addr[6] = spare_addr() + 12'd4;
+    watch_value[0] = CUT_NUM_VARS;
+    watch_value[1] = entry_image[0];
+    watch_value[2] = entry_image[1];
+    watch_value[3] = entry_image[2];
+    watch_value[4] = CUT_STAT_ROUND;
+    watch_value[5] = CUT_SPARE_VALUE;
+    watch_value[6] = CUT_NEXT_VALUE;
+    for (int k = 0; k < CUT_WATCHED; k++) ahb_write(watch_addr[k], watch_value[k]);
+
+    // data phases without a reset
+    status_read    = single_cut(1'b0, REG_STATUS, 32'd0, REG_STAT_ROUND, 32'h17);
+    num_vars_write = single_cut(1'b1, REG_NUM_VARS, 32'd11, REG_STAT_ROUND, 32'h17);
+    longest_access(status_read, register_cycles);
+    longest_access(single_cut(1'b1, REG_NUM_VARS, CUT_NUM_VARS, 12'd0, 32'd0), cycles);
+    if (cycles > register_cycles) register_cycles = cycles;
+    longest_access(single_cut(1'b0, spare_addr(), 32'd0, 12'd0, 32'd0), ucode_cycles);
+    longest_access(single_cut(1'b1, spare_addr(), CUT_SPARE_VALUE, 12'd0, 32'd0), cycles);
+    if (cycles > ucode_cycles) ucode_cycles = cycles;
+    longest_access(error_cut(1'b0, 12'h024, 32'd0, 12'd0, 32'd0), error_cycles);
+    longest_access(error_cut(1'b1, 12'h00d, 32'd11, 12'd0, 32'd0), cycles);
+    if (cycles > error_cycles) error_cycles = cycles;
+    longest_access(burst_cut(spare_addr(), CUT_SPARE_VALUE, CUT_NEXT_VALUE, 12'd0, 32'd0), burst_cycles);
+    last_offset = (register_cycles > 5) ? register_cycles : 5;
+    note($sformatf("data phases of %0d (registers), %0d (UCODE), %0d (ERROR) and %0d (burst) fabric cycles",
+                   register_cycles, ucode_cycles, error_cycles, burst_cycles));
+    note($sformatf("round 1 of case n03 gives its first coefficient %0d core cycles after START", round1_first_coef));
+
+    // swept phases
+    for (int k = -1; k <= last_offset; k++) begin
+      for (int step = 0; step < CUT_STEPS; step++) begin
+        cut_trial_idle(status_read, k, step, register_cycles);
+        cut_trial_idle(num_vars_write, k, step, register_cycles);
+      end
+      expect_program($sformatf("after the swept cuts at offset %0d", k));
     end
-    last_offset = (data_cycles > 5) ? data_cycles : 5;
-    note($sformatf("data phase of %0d fabric cycles, resets in the address phase and data-phase cycles 0 to %0d",
-                   data_cycles, last_offset));
 
-    // Whether a cut access turns into a write depends on the phase of the reset against both
-    // clocks, so each trial on the idle engine is repeated at random phases.
-    spare_addr = REG_UCODE + 12'(4 * CUT_SPARE_WORD);
+    // random phases
+    random_cuts[0] = status_read;
+    random_cuts[1] = num_vars_write;
+    random_cuts[2] = single_cut(1'b0, REG_STATUS, 32'd0, entry_word_addr(), 32'h77);
+    random_cuts[3] = single_cut(1'b1, spare_addr(), 32'h2468_ace0, REG_NUM_VARS, 32'h13);
+    random_cuts[4] = single_cut(1'b0, REG_STATUS, 32'd0, REG_CTRL, CTRL_START);
     for (int k = -1; k <= last_offset; k++) begin
       repeat (CUT_REPEATS) begin
-        cut_trial_idle(1'b0, REG_STATUS, 32'd0, k, REG_STAT_ROUND, 32'h17);
-        cut_trial_idle(1'b1, REG_NUM_VARS, 32'd11, k, REG_STAT_ROUND, 32'h17);
-        cut_trial_idle(1'b0, REG_STATUS, 32'd0, k, entry_word_addr(), 32'h77);
-        cut_trial_idle(1'b1, spare_addr, 32'h2468_ace0, k, REG_NUM_VARS, 32'h13);
-        cut_trial_idle(1'b0, REG_STATUS, 32'd0, k, REG_CTRL, CTRL_START);
+        foreach (random_cuts[index]) begin
+          cut_trial_idle(random_cuts[index], k, -1, register_cycles);
+          expect_program(cut_label(random_cuts[index], k, -1));
+        end
       end
     end
+
+    // more kinds of access, each to one past its end
+    more_cuts[0] = single_cut(1'b0, entry_word_addr(), 32'd0, spare_addr(), 32'h5555_aaaa);
+    more_cuts[1] = single_cut(1'b1, REG_CTRL, 32'hffff_fffc, REG_CTRL, CTRL_START);
+    more_cuts[2] = single_cut(1'b1, REG_CTRL, CTRL_START, REG_NUM_VARS, 32'd0);
+    more_cuts[3] = single_cut(1'b1, REG_ENTRY_EVAL1, 32'h1a5, REG_ENTRY_EVAL, 32'h0f0);
+    more_cuts[4] = single_cut(1'b1, REG_ENTRY_EVAL, 32'h0c3, REG_ENTRY_FOLD, 32'h13c);
+    more_cuts[5] = single_cut(1'b1, REG_ENTRY_FOLD, 32'h15a, REG_ENTRY_EVAL1, 32'h0a5);
+    more_cuts[6] = error_cut(1'b1, 12'h00d, 32'd11, REG_STAT_ROUND, 32'h17);
+    more_cuts[7] = error_cut(1'b0, 12'h024, 32'd0, REG_CTRL, CTRL_START);
+    more_cuts[8] = burst_cut(spare_addr(), 32'h3c3c_0500, 32'hc3c3_0501, REG_NUM_VARS, 32'h13);
+    more_last[0] = (ucode_cycles > 5) ? ucode_cycles : 5;
+    for (int index = 1; index <= 5; index++) more_last[index] = last_offset;
+    more_last[6] = error_cycles;
+    more_last[7] = error_cycles;
+    more_last[8] = burst_cycles;
+    foreach (more_cuts[index]) begin
+      for (int k = -1; k <= more_last[index]; k++) begin
+        repeat (CUT_REPEATS - 1) cut_trial_idle(more_cuts[index], k, -1, more_last[index]);
+      end
+      expect_program($sformatf("after the cuts of %s", cut_label(more_cuts[index], -1, -1)));
+    end
+
+    // The slave decides these ERROR responses without the core, so their last two data-phase
+    // cycles are always the two response cycles.
+    for (int k = error_cycles - 2; k < error_cycles; k++) begin
+      for (int step = 0; step < CUT_STEPS; step++) begin
+        cut_trial_idle(more_cuts[6], k, step, error_cycles);
+        cut_trial_idle(more_cuts[7], k, step, error_cycles);
+      end
+    end
+    expect_program("after the swept cuts of ERROR responses");
 
     // instance running
     for (int k = -1; k <= last_offset; k++) begin
@@ -2055,10 +2399,12 @@ module zsc_tb;
         cut_trial_running(1'b1, k);
       end
     end
+    cut_trial_streamed(last_offset);
 
     run_proof("n03");
     expect_done("n03");
-    note($sformatf("%0d of %0d cut writes landed in their own register", cut_writes_landed, cut_writes));
+    note($sformatf("%0d of %0d cut writes landed in their own register, %0d of %0d cut STARTs started an instance",
+                   cut_writes_landed, cut_writes, cut_starts_landed, cut_starts));
   endtask
 
   task automatic test_resets();
@@ -2294,6 +2640,13 @@ module zsc_tb;
     ahb_last_cycles    = 0;
     cut_writes         = 0;
     cut_writes_landed  = 0;
+    cut_starts         = 0;
+    cut_starts_landed  = 0;
+    cut_fall_words     = 0;
+    cut_fall_beats     = 0;
+    round1_first_coef  = 0;
+    core_edge_ns       = 0.0;
+    fabric_edge_ns     = 0.0;
     sin_open           <= 1'b0;
     tr_in_open         <= 1'b0;
     ports_forced       = 1'b0;
