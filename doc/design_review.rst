@@ -85,15 +85,18 @@ S2   high     Closing the root gates froze sin_ready at 1 and       Ready output
               tr_out_valid at 1, so beats were lost or repeated.    drain before the gates close; ready rises only after   while idle.
                                                                     the clocks run (section 4.3.3).
 S3   high     Fabric reset alone cleared held address and data       Only request and acknowledge state is reset; held      Bench runs fabric_reset, fabric_reset_cut
-              while the core was sampling them.                      address, write data and read data are not. While the   (a fabric reset in each cycle of a read's
-                                                                     pin is low the slave takes no address phase and        and a write's data phase, with another
-                                                                     raises no request, so the idle bus that a master in    address, HWRITE 1 and other data on the
-                                                                     reset shows is never decoded (section 5.2).            idle bus) and resets.
+              while the core was sampling them.                      address, write data and read data are not. The fabric  (a fabric reset at sixteen phase steps in
+                                                                     synchronizer's output clears the request as the pin    each cycle of a read's and a write's data
+                                                                     falls, and the address fields load only in ready       phase, and in UCODE, CTRL, ENTRY_*, ERROR
+                                                                     states or under the synchronized reset, so the idle    and burst accesses, with another address,
+                                                                     bus that a master in reset shows is never decoded      HWRITE 1 and other data on the idle bus)
+                                                                     (section 5.2).                                         and resets; signoff crossings check.
 S4   medium   n = 20, late rounds: 12 weighting products a pair      With one lane multiplier a set arrives at most every   Equality partition unit test, case late:
               outran zsc_eq and no stall was defined.                121 cycles and zsc_eq's one multiplier weights it in   n = 20, round 11, 128 sets back to back,
                                                                      108; a one-set buffer, and the top issues SUM only on  sum_room held back 127 of 127 SWEEPs, no
                                                                      sum_room.                                              sum lost.
 S5   medium   An asynchronously asserted reset reached synchronous-  Each synchronizer output passes two more flops before  signoff crossings check of the reset scheme.
-              reset flops at an arbitrary phase, so tr_valid and     any use (section 5.2).
+              reset flops at an arbitrary phase, so tr_valid and     any use, except as the AHB-Lite slave's asynchronous
+                                                                     request clear (section 5.2).
               tr_data could disagree for a cycle.
 ==== ======== ===================================================== ====================================================== =============================================

@@ -446,8 +446,10 @@ scan_en = 0) and shift (test_mode = 1, scan_en = 1).
 core_rst_n and fabric_rst_n are asserted asynchronously and released through
 zsc_sync in their own domain. Each synchronizer output passes two more flops
 before any logic or clock-gate enable uses it, so that every synchronous-reset
-flop sees the assertion at one edge. Every other flop has a synchronous reset
-or none. Each partition takes a registered reset (core_rst_n port) from the top.
+flop sees the assertion at one edge. The one exception is the AHB-Lite slave's
+request flop, which the fabric synchronizer's output clears asynchronously.
+Every other flop has a synchronous reset or none. Each partition takes a
+registered reset (core_rst_n port) from the top.
 
 Each reset is also synchronized into the other domain, and either reset clears
 both halves of the request/acknowledge handshake. Address, write data and read
@@ -465,9 +467,11 @@ fabric_rst_n   AHB-Lite slave to idle, pending request dropped; the core half of
                handshake is cleared; the engine keeps running. The pin itself holds
                hreadyout high and hresp low while it is low, as AHB-Lite requires, so
                the slave stands beside the north-edge pins to keep that path short.
-               While the pin is low the slave takes no address phase and raises no
-               request, so a transfer that the reset cuts keeps its own address,
-               write flag and data, and the idle bus is never decoded
+               The request drops as the pin falls and none is raised until the
+               synchronizer releases; the address fields load only in the slave's
+               ready states or under the synchronized reset, which loads the idle
+               bus's IDLE transfer. So a transfer that the reset cuts keeps its own
+               address, write flag and data, and the idle bus is never decoded
 ============== ======================================================================
 
 Each reset must be held low for at least 32 core_clk cycles and 32 fabric_clk

@@ -45,6 +45,7 @@ module zsc_top (
 
   logic       core_reset_n;
   logic       fabric_reset_n;
+  logic       fabric_early_reset_n;
   logic       core_reset_in_fabric;
   logic       handshake_core_clear_n;
   logic       handshake_fabric_clear_n;
@@ -67,6 +68,7 @@ module zsc_top (
     .ports_quiet              (ports_quiet),
     .core_reset_n             (core_reset_n),
     .fabric_reset_n           (fabric_reset_n),
+    .fabric_early_reset_n     (fabric_early_reset_n),
     .core_reset_in_fabric     (core_reset_in_fabric),
     .handshake_core_clear_n   (handshake_core_clear_n),
     .handshake_fabric_clear_n (handshake_fabric_clear_n),
@@ -106,6 +108,7 @@ module zsc_top (
     .clk            (fabric_clk),
     .reset_n        (fabric_reset_n),
     .clear_n        (handshake_fabric_clear_n),
+    .early_reset_n  (fabric_early_reset_n),
     .core_in_reset  (core_reset_in_fabric),
     .pin_reset_n    (fabric_rst_n),
     .ahb_hsel       (ahb_hsel),

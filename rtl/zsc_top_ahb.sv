@@ -6,6 +6,7 @@ module zsc_top_ahb (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        clear_n,
+  input  logic        early_reset_n,
   input  logic        core_in_reset,
   input  logic        pin_reset_n,
 
@@ -63,9 +64,9 @@ module zsc_top_ahb (
   // after a fabric reset is held and answered once the slave leaves reset.
   // While the reset pin is low, hreadyout is forced high and the bus shows a
   // master in reset, and the synchronized reset follows two to three edges
-  // later. The fields therefore load only in the slave's own ready states,
-  // and phase_valid clears while the pin is low, so a transfer in progress
-  // keeps its address and no new one is taken from the idle bus.
+  // later. The fields therefore load only in the slave's own ready states or
+  // under the synchronized reset, so a transfer in progress keeps its
+  // address, and the synchronized reset loads phase_valid from the idle bus.
   logic        phase_valid;
   logic [11:0] phase_addr;
   logic        phase_write;
@@ -73,9 +74,7 @@ module zsc_top_ahb (
   logic        ready_state;
 
   always_ff @(posedge clk) begin
-    if (!pin_reset_n) begin
-      phase_valid <= 1'b0;
-    end else if (ahb_hready && ready_state) begin
+    if (ahb_hready && (ready_state || !reset_n)) begin
       phase_valid <= ahb_hsel & ahb_htrans[1];
       phase_addr  <= ahb_haddr;
       phase_write <= ahb_hwrite;
@@ -108,13 +107,11 @@ module zsc_top_ahb (
 
   logic raise;
 
-  // No request starts while the reset pin is low.
-  assign raise = (state == S_WAIT) & ~request & ~ack_seen & ~core_in_reset & pin_reset_n;
+  assign raise = (state == S_WAIT) & ~request & ~ack_seen & ~core_in_reset;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state   <= S_IDLE;
-      request <= 1'b0;
       rdata_q <= 32'd0;
     end else begin
       case (state)
@@ -125,14 +122,10 @@ module zsc_top_ahb (
         end
         S_WAIT: begin
           if (core_in_reset) begin
-            request <= 1'b0;
-            state   <= S_ERROR1;
+            state <= S_ERROR1;
           end else if (request && ack_seen) begin
-            request <= 1'b0;
             rdata_q <= response_rdata;
             state   <= response_error ? S_ERROR1 : S_OKAY;
-          end else if (raise) begin
-            request <= 1'b1;
           end
         end
         S_ERROR1: begin
@@ -142,6 +135,26 @@ module zsc_top_ahb (
           state <= S_IDLE;
         end
       endcase
+    end
+  end
+
+  // early_reset_n falls with the reset pin, through the clear of the fabric
+  // reset synchronizer, and rises with that synchronizer's output, two edges
+  // ahead of reset_n. As the request's asynchronous clear it drops a pending
+  // request at once and starts none while the pin is low, so a request never
+  // carries write data that a cut data phase left behind. The pin itself
+  // reaches only hreadyout and hresp.
+  always_ff @(posedge clk or negedge early_reset_n) begin
+    if (!early_reset_n) begin
+      request <= 1'b0;
+    end else if (!reset_n) begin
+      request <= 1'b0;
+    end else if (state == S_WAIT) begin
+      if (core_in_reset || (request && ack_seen)) begin
+        request <= 1'b0;
+      end else if (raise) begin
+        request <= 1'b1;
+      end
     end
   end
 

@@ -13,6 +13,7 @@ module zsc_top_reset (
   input  logic       ports_quiet,
   output logic       core_reset_n,
   output logic       fabric_reset_n,
+  output logic       fabric_early_reset_n,
   output logic       core_reset_in_fabric,
   output logic       handshake_core_clear_n,
   output logic       handshake_fabric_clear_n,
@@ -133,6 +134,10 @@ module zsc_top_reset (
   end
 
   assign fabric_reset_n       = fabric_stages[1];
+
+  // Falls with the pin through the synchronizer's clear and rises with its
+  // output, two edges ahead of fabric_reset_n
+  assign fabric_early_reset_n = fabric_release;
   assign core_reset_in_fabric = ~core_in_fabric_stages[1];
 
   always_ff @(posedge fabric_clk) begin

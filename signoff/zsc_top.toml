@@ -107,11 +107,12 @@ reason = "four-phase request and acknowledge, each sampled by a two-flop synchro
 
 # request_addr and request_write are the registers phase_addr and
 # phase_write (the netlist names the latter request_write), which load only
-# in the slave's ready states, and request_wdata loads only in the first
-# data-phase cycle, before the request can rise. The slave stays out of its
-# ready states from the address phase until the acknowledge is seen, and a
-# low fabric reset pin starts no request, so all three hold through the
-# handshake.
+# in the slave's ready states or under the synchronized fabric reset, and
+# request_wdata loads only in the first data-phase cycle, before the request
+# can rise. The slave stays out of its ready states from the address phase
+# until the acknowledge is seen, and the fabric reset clears the request as
+# its pin falls, two edges before the synchronized reset lets the fields
+# load, so all three hold while the request is raised.
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb*phase_addr", "u_ahb*request_write", "u_ahb*request_wdata", "u_regs*response_rdata", "u_regs*response_error"]
