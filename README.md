@@ -25,20 +25,21 @@ The design is **not signed off** as a whole.
   and passed on the mended bench, and run 73, a zsc_eq that differs from
   run 63 with no change to its inputs and passed too (setup +2.1 ps at SS,
   hold +1.2 ps at FF).
-- The top is not signed off. The RTL changed after every top layout so far:
-  commit 3f7b77e mends the AHB-Lite slave, in which a fabric reset that cut
-  an access let the idle bus be decoded as a register or microcode write
-  (bench run fabric_reset_cut). The top must be laid out again with it and
-  signed off at every level. The partitions' RTL is unchanged.
-- The best top so far, run 60 (on the RTL before that change), had a whole
-  sign-off run that ended SIGNOFF OPEN, with IR open on a 'tool:' row
-  (signoff/pending). The top built by the committed configuration from a
-  clean checkout did not close: run 69 ended SIGNOFF FAIL (setup -33.2 ps,
-  hold -1.4 ps at SS), run 70 reads -25.4 ps and -11.3 ps by
-  `make routed-timing`, and run 71 was lost with its build machine. Run 74,
-  the top with the mended slave on the views of runs 72 and 73, had
-  reached its detailed route at these records (setup -234.7 ps at SS after
-  global route) and has no result yet.
+- The top is not signed off. Run 74, the top laid out with the AHB-Lite
+  slave's mend of commit 3f7b77e on the views of runs 72 and 73, ended its
+  whole sign-off run SIGNOFF FAIL (23 passed): crossings (the mend sampled
+  the asynchronous fabric_rst_n in the slave's registers), setup -102.4 ps
+  at SS, hold -39.5/-67.4/-89.9 ps at SS/TT/FF in func mode and -125.3 ps
+  at FF in shift mode, port skew 80.4 ps at SS, 3 slew pins; LVS, DRC and
+  routing pass (runs/runs.rst, section 3.23). Commit 24ecaeb moves the
+  fabric reset pin off the slave's registers (crossings pass on a trial
+  netlist, bench 16 of 16). Run 75, the top on that RTL with the same flow,
+  was in its sixth ECO round at these records; the top must still be laid
+  out with the final RTL, closed and signed off.
+- The best top so far, run 60 (on the RTL before commit 3f7b77e), had a
+  whole sign-off run that ended SIGNOFF OPEN, with IR open on a 'tool:' row
+  (signoff/pending). It is the only top in the hand-off and lacks both RTL
+  changes.
 - Open besides: the top's IR share (the own solve passes only on a top that
   is not closed), flat clock skew and insertion across the levels, the
   partitions' own tree skews over the architecture's 40 ps, the top's
@@ -46,8 +47,9 @@ The design is **not signed off** as a whole.
   from a clean checkout, the top's hand-off constraints (doc/integration.rst;
   written and read only for the partitions so far), and Revision B.
 
-RTL freeze was declared at commit fead92d, and the AHB-Lite slave's mend is
-the only change since. A later RTL change needs a reason from a report, a
+RTL freeze was declared at commit fead92d, and the AHB-Lite slave's mend
+(commit 3f7b77e) and its reset-pin change (commit 24ecaeb) are the only
+changes since. A later RTL change needs a reason from a report, a
 review or a failing test. Each run, its commit, its figures and what was not
 run are recorded in runs/runs.rst, and each open item stands in
 signoff/pending with its figure.
@@ -69,7 +71,7 @@ the flow's own or the project's own checks, as marked, on the same runs.
 |---|---|---|---|
 | Core clock at SS | 909 ps, no negative slack | lane +5.1 ps (run 35), zsc_eq +3.7 ps (run 47), top +6.3 ps (run 60; +14.6 ps in shift mode) | met |
 | Hold at SS, TT, FF | no negative slack | lane met (+0.8 ps at FF); zsc_eq met (+1.4 ps at FF); top +18.7, +10.8 and +2.6 ps (run 60) | met |
-| Testbench | every run passes | 12 of 12 on the current RTL (commit 3f7b77e) | met |
+| Testbench | every run passes | 16 of 16 on the current RTL (commit 24ecaeb) | met |
 | Coverage | 90% lines and branches | 99.87% lines, 98.96% branches, no exclusion (commit 3f7b77e) | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20; both partitions pass | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
 | Round cycles (n = 11, round 2) | 32,000 for LANE_MULTS = 1 (about 16,000 for two multipliers, scaled inversely) | 27,359 (run 60's bench) | met |
