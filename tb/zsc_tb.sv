@@ -1988,6 +1988,14 @@ module zsc_tb;
     end
   endtask
 
+  // NUM_VARS and the three entry points hold what the test wrote
+  task automatic expect_setup_kept(input logic [31:0] num_vars);
+    ahb_expect(REG_NUM_VARS, num_vars);
+    ahb_expect(REG_ENTRY_EVAL1, entry_image[0]);
+    ahb_expect(REG_ENTRY_EVAL, entry_image[1]);
+    ahb_expect(REG_ENTRY_FOLD, entry_image[2]);
+  endtask
+
   // longest data phase of an access without a reset, in fabric cycles; the caller passes data
   // that the registers already hold
   task automatic longest_access(input cut_t cut, output int cycles);
@@ -2115,10 +2123,7 @@ module zsc_tb;
       fail($sformatf("%s: case n03 did not complete", label));
       return;
     end
-    ahb_expect(REG_NUM_VARS, case_n);
-    ahb_expect(REG_ENTRY_EVAL1, entry_image[0]);
-    ahb_expect(REG_ENTRY_EVAL, entry_image[1]);
-    ahb_expect(REG_ENTRY_FOLD, entry_image[2]);
+    expect_setup_kept(case_n);
   endtask
 
   // A STATUS read, a STAT_ROUND write and a refused NUM_VARS write cut at every offset while
@@ -2165,10 +2170,7 @@ module zsc_tb;
       fail($sformatf("case n11 with fabric resets in round 1: %0d coefficients checked, 5 due", sb_words));
       return;
     end
-    ahb_expect(REG_NUM_VARS, case_n);
-    ahb_expect(REG_ENTRY_EVAL1, entry_image[0]);
-    ahb_expect(REG_ENTRY_EVAL, entry_image[1]);
-    ahb_expect(REG_ENTRY_FOLD, entry_image[2]);
+    expect_setup_kept(case_n);
   endtask
 
   // ==========================================================================
@@ -2554,10 +2556,7 @@ module zsc_tb;
     run_proof("n03");
     expect_done("n03");
     default_options();
-    ahb_expect(REG_NUM_VARS, 32'd3);
-    ahb_expect(REG_ENTRY_EVAL1, entry_image[0]);
-    ahb_expect(REG_ENTRY_EVAL, entry_image[1]);
-    ahb_expect(REG_ENTRY_FOLD, entry_image[2]);
+    expect_setup_kept(32'd3);
     ahb_expect(REG_UCODE + 12'(4 * entry_image[1]), ucode_image[entry_image[1]]);
 
     // ABORT while waiting for tau, and in mid-traffic

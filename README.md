@@ -59,6 +59,7 @@ signoff/pending with its figure.
 | zsc_lane | run 35: routed, two ECO rounds, trim, GDS | whole: **PASS**, 27 checks | none; setup +5.1 ps at SS and hold +0.8 ps at FF are thin |
 | zsc_eq | run 47: routed, four ECO rounds, two trims, GDS | whole: **PASS**, 27 checks | none; setup +3.7 ps at SS and output hold +1.4 ps at FF are thin |
 | zsc_top | run 60: run 49 with ECO rounds five to ten, GDS, on the RTL before commit 3f7b77e | whole: **OPEN**, 27 pass | the AHB-Lite slave's fabric-reset fault is not mended in it; IR 5.01% by sign-off (tool: lumped partition currents) and 2.30% by the own solve against 1.5%; setup +6.3 ps at SS, hold +2.6 ps at FF, port skew 45.1 ps at FF (bound 45.45 ps) and slew 0.318 ns (bound 0.32 ns) are thin |
+| zsc_top, with the slave's mend | run 74: clean checkout at commit d4276ea, route, ECO rounds one and four to nine, GDS; RTL before commit 24ecaeb | whole (top-signoff): **FAIL**, 23 pass | crossings (fabric_rst_n in the slave's registers, changed by commit 24ecaeb), setup -102.4 ps at SS, func hold -39.5/-67.4/-89.9 ps at SS/TT/FF, shift hold -125.3 ps at FF, port skew 80.4 ps at SS, 3 slew pins up to 0.3485 ns, IR open (tool:); LVS, DRC, routing pass; run 75 on commit 24ecaeb not finished |
 | zsc_top, from the configuration | run 69: clean checkout, run 66's stages to the fourth ECO round, then the configuration's rounds five to seven (commit 0a55ab5), GDS | whole (top-signoff): **FAIL**, 24 pass | setup -33.2 ps and hold -1.4 ps at SS (func), hold -30.5 ps at FF (shift, a scan input), 9 slew pins up to 0.395 ns; clocks, LVS, routing, DRC pass (signoff/pending, top_rebuild); run 70 with rounds six to eight of commit 1017709: -25.4 ps and -11.3 ps at SS by make routed-timing, no sign-off run; run 71 (rounds of commit 74c5a3b) lost in its sixth round with the build machine; not the hand-off |
 
 The targets of the hand-off sheet are listed below against what has been
