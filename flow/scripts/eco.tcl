@@ -218,6 +218,13 @@ foreach net $clock_nets {
   set registers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
+    # A clock gate stays on the gates' tree, which is planned to arrive ahead
+    # of the registers' leaves by the gate and the tree below it
+    # (clock_plan.tcl): on a registers' leaf, the gated registers' clock came
+    # about 160 ps late at FF, and hold from the free registers that feed them
+    # failed on 3,045 endpoints (the top's run 74, round six moved 36 gates).
+    # The count of buffers on the net never included it, and still does not.
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
     if {[[[$iterm getInst] getMaster] isSequential]} {
       lappend registers $iterm
     } else {
