@@ -27,7 +27,7 @@ KIT_LEFS     = $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS  = $(KIT_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(ADDITIONAL_LEFS) $(PARTITION_LEFS)
 
-.PHONY: synth floorplan scan pdn place report cts global_route route eco eco2 trim eco3 trim3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 finish gds abstract
+.PHONY: synth floorplan scan pdn place report cts global_route route eco eco2 trim eco3 trim3 eco4 eco5 eco6 eco7 eco8 eco9 eco10 eco11 finish gds abstract
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -288,7 +288,35 @@ endef
 $(eval $(call ss_round,9,8))
 $(eval $(call ss_round,10,9))
 
-FINISH_FROM = $(if $(filter 1,$(ECO_SLEW_ROUND)),eco10,$(if $(filter 1,$(ECO_FINAL_ROUND)),eco9,$(if $(filter 1,$(ECO_FIX_ROUND)),eco8,$(if $(filter 1,$(ECO_LAST_ROUND)),eco7,$(if $(filter 1,$(ECO_BALANCE)),eco6,$(if $(filter 1,$(ECO_CHAINS)),eco5,$(if $(filter 4,$(ECO_ROUNDS))$(filter 1,$(ECO_TARGETS)),eco4,$(if $(filter 3,$(ECO_ROUNDS)),trim3,$(if $(filter 1,$(TRIM)),trim,$(ECO_LAST))))))))))
+# With ECO_CLOSE_ROUND = 1 (the top), a closing round follows the ninth or
+# tenth (eco_close.tcl, eco_close.sh), at the corners of ECO11_CORNERS (SS
+# by default) and in the mode of ECO11_MODE (func by default), for the last
+# misses of the sign-off run on the routed top: clock delay ahead of listed
+# registers (ECO11_CLOCK_PIN_DELAYS and the other ECO11_CLOCK_ settings of
+# eco_clock.tcl), chains of their own past the runs of buffers on the paths
+# under ECO11_BYPASS_SETUP_PS (eco_bypass.tcl, with ECO_CHAIN_STEP_UM and
+# ECO_BYPASS_MIN_UM), flavors and masters (ECO11_SL_PATHS, ECO11_SWAPS,
+# ECO11_SL_SLACK_PS), repeater chains on slow nets (ECO11_CHAIN_SLEW_PS,
+# ECO11_CHAIN_MIN_UM, ECO11_CHAIN_STEP_UM), delay buffers at the session's
+# hold misses under ECO_TARGET_HOLD_PS and at listed register inputs
+# (ECO11_TARGET_HOLD_PINS) and listed scan inputs (ECO11_SCAN_HOLD_PINS).
+ECO_CLOSE_FROM = $(if $(filter 1,$(ECO_SLEW_ROUND)),eco10,eco9)
+eco11: $(ECO_CLOSE_FROM)
+	$(STAGE) --stage eco11 --vars $(STAGE_VARS) TOP_ROUTING_LAYER FILL_CELL_LIST DRT_END_ITER CLOCK_SLEW_LIMIT_PS \
+	  CLOCK_DELAY_CELL CTS_BUFFERS ECO11_CORNERS ECO11_MODE ECO11_CLOCK_DELAYS ECO11_CLOCK_REMOVALS ECO11_CLOCK_SWAPS \
+	  ECO11_CLOCK_PIN_DELAYS ECO11_CLOCK_PIN_RESIZE ECO11_CLOCK_PIN_BYPASS ECO11_BYPASS_SETUP_PS ECO_BYPASS_SETUP_PS \
+	  ECO_BYPASS_MIN_UM ECO_CHAIN_STEP_UM ECO_CHAIN_CELL ECO11_SL_PATHS ECO11_SWAPS ECO11_SL_SLACK_PS ECO11_SL_KINDS \
+	  ECO11_CHAIN_SLEW_PS ECO11_CHAIN_MIN_UM ECO11_CHAIN_STEP_UM ECO_TARGET_HOLD_PS ECO_TARGET_SETUP_GUARD_PS \
+	  ECO11_TARGET_HOLD_PINS ECO11_SCAN_HOLD_PINS \
+	  --inputs $(OUT)/8_$(ECO_CLOSE_FROM).odb $(COMMON) flow/scripts/eco_close.tcl flow/scripts/eco_close.sh \
+	    flow/scripts/eco_clock.tcl flow/scripts/eco_bypass.tcl flow/scripts/eco_trim.tcl flow/scripts/trim_table.tcl \
+	    flow/scripts/eco_swaps.tcl flow/scripts/eco_chains.tcl flow/scripts/chain_common.tcl flow/scripts/chain_plan.py \
+	    flow/scripts/eco_targets.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl \
+	  --outputs $(OUT)/8_eco11.odb -- env $(BACK_END) STAGE_CORNERS="$(or $(ECO11_CORNERS),SS)" \
+	    SIGNOFF_MODE=$(or $(ECO11_MODE),func) ECO_CLOSE_INPUT=$(OUT)/8_$(ECO_CLOSE_FROM).odb \
+	    bash flow/scripts/eco_close.sh $(OPENROAD)
+
+FINISH_FROM = $(if $(filter 1,$(ECO_CLOSE_ROUND)),eco11,$(if $(filter 1,$(ECO_SLEW_ROUND)),eco10,$(if $(filter 1,$(ECO_FINAL_ROUND)),eco9,$(if $(filter 1,$(ECO_FIX_ROUND)),eco8,$(if $(filter 1,$(ECO_LAST_ROUND)),eco7,$(if $(filter 1,$(ECO_BALANCE)),eco6,$(if $(filter 1,$(ECO_CHAINS)),eco5,$(if $(filter 4,$(ECO_ROUNDS))$(filter 1,$(ECO_TARGETS)),eco4,$(if $(filter 3,$(ECO_ROUNDS)),trim3,$(if $(filter 1,$(TRIM)),trim,$(ECO_LAST)))))))))))
 
 finish: $(FINISH_FROM)
 	$(STAGE) --stage finish --vars $(STAGE_VARS) ECO_ROUNDS TRIM \

@@ -275,6 +275,34 @@ export ECO9_SL_SLACK_PS    = 0
 export ECO9_SL_KINDS       = LOGIC
 export ECO9_TARGET_HOLD_PS = 4
 
+# Run 75's sign-off run on its routed top (crossings, slack, clocks and
+# electrical) passed crossings and clocks (port skew 41.8 ps at SS) and read
+# setup 86.2 ps short at SS in func mode on 15 endpoints: u_sin's
+# load_data[46] to u_lane3 and u_lane2 through three BUFx16f that run from
+# (236, 191) to (262, 213) um and back before ten repeaters 22 um apart
+# (614 ps from u_sin/_1554_ to u_lane3), and top_reset_n to u_sout's and
+# u_sin's port stages through ten buffers; hold 7.6 ps short at TT on 47
+# AHB-Lite inputs (u_ahb's phase_addr, phase_size, request_write and
+# request_wdata), 0.3 ps short at FF in shift mode at
+# u_seq/ucode_instr[27]/SI, whose clock pin round six had moved; and 14
+# pins over the 320 ps slew limit at SS, max_cap16951/A the worst at 423 ps
+# on that load_data net. A session at FF read at least 113 ps of hold
+# through each of those pins. A closing round at SS in func mode
+# (eco_close.tcl) therefore gives each run of buffers on a path under 10 ps
+# of setup slack a chain of its own (a repeater every ECO_CHAIN_STEP_UM),
+# repeater chains to the nets over 280 ps of slew (a repeater every 40 um),
+# two delay buffers to the failing AHB-Lite address, size and write inputs
+# and one to the write data, and one to the scan input. It moves no clock
+# pin: port skew stands 3.6 ps inside its bound.
+export ECO_CLOSE_ROUND        = 1
+export ECO11_BYPASS_SETUP_PS  = 10
+export ECO11_CHAIN_SLEW_PS    = 280
+export ECO11_CHAIN_MIN_UM     = 30
+export ECO11_CHAIN_STEP_UM    = 40
+export ECO11_TARGET_HOLD_PINS = u_ahb/phase_addr*/D:2 u_ahb/phase_size*/D:2 u_ahb/request_write*/D:2 \
+                                u_ahb/request_wdata*/D:1
+export ECO11_SCAN_HOLD_PINS   = u_seq/ucode_instr[27]$$_SDFFE_PN0P_/SI:1
+
 # Rounds five to ten as made for run 49's database (flow/zsc_top/rounds_run60.mk)
 # are read only with TOP_ROUNDS=run60, in place of the four rounds above.
 else ifeq ($(TOP_ROUNDS),run60)
