@@ -291,7 +291,8 @@ $(eval $(call ss_round,10,9))
 # With ECO_CLOSE_ROUND = 1 (the top), a closing round follows the ninth or
 # tenth (eco_close.tcl, eco_close.sh), at the corners of ECO11_CORNERS (SS
 # by default) and in the mode of ECO11_MODE (func by default), for the last
-# misses of the sign-off run on the routed top: clock delay ahead of listed
+# misses of the sign-off run on the routed top: delay cells taken off the
+# setup misses where hold at FF has room (ECO11_TRIM_SETUP_PS), clock delay ahead of listed
 # registers (ECO11_CLOCK_PIN_DELAYS and the other ECO11_CLOCK_ settings of
 # eco_clock.tcl), chains of their own past the runs of buffers on the paths
 # under ECO11_BYPASS_SETUP_PS (eco_bypass.tcl, with ECO_CHAIN_STEP_UM and
@@ -307,7 +308,7 @@ eco11: $(ECO_CLOSE_FROM)
 	  ECO11_CLOCK_PIN_DELAYS ECO11_CLOCK_PIN_RESIZE ECO11_CLOCK_PIN_BYPASS ECO11_BYPASS_SETUP_PS ECO_BYPASS_SETUP_PS \
 	  ECO_BYPASS_MIN_UM ECO_CHAIN_STEP_UM ECO_CHAIN_CELL ECO11_SL_PATHS ECO11_SWAPS ECO11_SL_SLACK_PS ECO11_SL_KINDS \
 	  ECO11_CHAIN_SLEW_PS ECO11_CHAIN_MIN_UM ECO11_CHAIN_STEP_UM ECO_TARGET_HOLD_PS ECO_TARGET_SETUP_GUARD_PS \
-	  ECO11_TARGET_HOLD_PINS ECO11_SCAN_HOLD_PINS \
+	  ECO11_TARGET_HOLD_PINS ECO11_SCAN_HOLD_PINS ECO11_TRIM_SETUP_PS ECO_TRIM_HOLD_PS \
 	  --inputs $(OUT)/8_$(ECO_CLOSE_FROM).odb $(COMMON) flow/scripts/eco_close.tcl flow/scripts/eco_close.sh \
 	    flow/scripts/eco_clock.tcl flow/scripts/eco_bypass.tcl flow/scripts/eco_trim.tcl flow/scripts/trim_table.tcl \
 	    flow/scripts/eco_swaps.tcl flow/scripts/eco_chains.tcl flow/scripts/chain_common.tcl flow/scripts/chain_plan.py \

@@ -291,16 +291,28 @@ export ECO9_TARGET_HOLD_PS = 4
 # (eco_close.tcl) therefore gives each run of buffers on a path under 10 ps
 # of setup slack a chain of its own (a repeater every ECO_CHAIN_STEP_UM),
 # repeater chains to the nets over 280 ps of slew (a repeater every 40 um),
-# two delay buffers to the failing AHB-Lite address, size and write inputs
-# and one to the write data, and one to the scan input. It moves no clock
-# pin: port skew stands 3.6 ps inside its bound.
+# two delay buffers to the failing AHB-Lite inputs, and one to the scan
+# input. It moves no clock pin: port skew stands 3.6 ps inside its bound.
+#
+# Its first version (one delay buffer on the write data, no trim, no
+# swap) left, by the same checks on its GDS: setup 9.8 ps short at SS at
+# u_sout/u_port/select_q from sout_ready, through two HB4xp67 delay cells
+# (214 ps) with 73.5 ps of hold at FF; hold 0.44 ps short at FF on 7 of
+# the write data inputs; and one pin over the slew limit, 331 ps at
+# eco4_slew_41723955/A, whose net the NOR2x1 u_sout/_13097_ drives 26 um,
+# under the chains' 30 um minimum. So the round also takes delay cells off
+# the setup misses where hold at FF keeps 10 ps (ECO11_TRIM_SETUP_PS,
+# eco_trim.tcl), gives the write data two delay buffers, and gives that
+# NOR2 the x2 drive of the SL flavor (ECO11_SWAPS).
 export ECO_CLOSE_ROUND        = 1
 export ECO11_BYPASS_SETUP_PS  = 10
+export ECO11_TRIM_SETUP_PS    = 0
 export ECO11_CHAIN_SLEW_PS    = 280
 export ECO11_CHAIN_MIN_UM     = 30
 export ECO11_CHAIN_STEP_UM    = 40
 export ECO11_TARGET_HOLD_PINS = u_ahb/phase_addr*/D:2 u_ahb/phase_size*/D:2 u_ahb/request_write*/D:2 \
-                                u_ahb/request_wdata*/D:1
+                                u_ahb/request_wdata*/D:2
+export ECO11_SWAPS            = u_sout/_13097_:NOR2x2_ASAP7_75t_SL
 export ECO11_SCAN_HOLD_PINS   = u_seq/ucode_instr[27]$$_SDFFE_PN0P_/SI:1
 
 # Rounds five to ten as made for run 49's database (flow/zsc_top/rounds_run60.mk)
