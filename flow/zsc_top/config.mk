@@ -303,7 +303,10 @@ export ECO9_TARGET_HOLD_PS = 4
 # under the chains' 30 um minimum. So the round also takes delay cells off
 # the setup misses where hold at FF keeps 10 ps (ECO11_TRIM_SETUP_PS,
 # eco_trim.tcl), gives the write data two delay buffers, and gives that
-# NOR2 the x2 drive of the SL flavor (ECO11_SWAPS).
+# NOR2 the x2 drive of the SL flavor (ECO11_SWAPS). The trim keeps both of
+# sout_ready's delay cells: the port's buffer also feeds an endpoint whose
+# hold at FF would fall to -10.8 ps without one of them. The first of them
+# takes the HB3 size instead (ECO11_SWAPS).
 export ECO_CLOSE_ROUND        = 1
 export ECO11_BYPASS_SETUP_PS  = 10
 export ECO11_TRIM_SETUP_PS    = 0
@@ -312,7 +315,7 @@ export ECO11_CHAIN_MIN_UM     = 30
 export ECO11_CHAIN_STEP_UM    = 40
 export ECO11_TARGET_HOLD_PINS = u_ahb/phase_addr*/D:2 u_ahb/phase_size*/D:2 u_ahb/request_write*/D:2 \
                                 u_ahb/request_wdata*/D:2
-export ECO11_SWAPS            = u_sout/_13097_:NOR2x2_ASAP7_75t_SL
+export ECO11_SWAPS            = u_sout/_13097_:NOR2x2_ASAP7_75t_SL hold22631:HB3xp67_ASAP7_75t_R
 export ECO11_SCAN_HOLD_PINS   = u_seq/ucode_instr[27]$$_SDFFE_PN0P_/SI:1
 
 # Rounds five to ten as made for run 49's database (flow/zsc_top/rounds_run60.mk)
