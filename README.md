@@ -9,9 +9,9 @@ lane (placed four times), the equality partition and the top, with 41 SRAMs.
 
 <img src="runs/pictures/zsc_top_routed.png" width="420" alt="zsc_top routed">
 
-The picture is the routed top of run 60 (runs/runs.rst): four lanes and
-zsc_eq as hard blocks, the top region between the lower lanes, the port
-stages in the margins.
+The picture is the routed top of run 77 (runs/runs.rst, section 3.24,
+drawn by the flow's GDS stage): four lanes and zsc_eq as hard blocks, the
+top region between the lower lanes, the port stages in the margins.
 
 ## Status
 
@@ -25,27 +25,29 @@ The design is **not signed off** as a whole.
   and passed on the mended bench, and run 73, a zsc_eq that differs from
   run 63 with no change to its inputs and passed too (setup +2.1 ps at SS,
   hold +1.2 ps at FF).
-- The top is not signed off. Run 74, the top laid out with the AHB-Lite
-  slave's mend of commit 3f7b77e on the views of runs 72 and 73, ended its
-  whole sign-off run SIGNOFF FAIL (23 passed): crossings (the mend sampled
-  the asynchronous fabric_rst_n in the slave's registers), setup -102.4 ps
-  at SS, hold -39.5/-67.4/-89.9 ps at SS/TT/FF in func mode and -125.3 ps
-  at FF in shift mode, port skew 80.4 ps at SS, 3 slew pins; LVS, DRC and
-  routing pass (runs/runs.rst, section 3.23). Commit 24ecaeb moves the
-  fabric reset pin off the slave's registers (crossings pass on a trial
-  netlist, bench 16 of 16). Run 75, the top on that RTL with the same flow,
-  was in its sixth ECO round at these records; the top must still be laid
-  out with the final RTL, closed and signed off.
-- The best top so far, run 60 (on the RTL before commit 3f7b77e), had a
-  whole sign-off run that ended SIGNOFF OPEN, with IR open on a 'tool:' row
-  (signoff/pending). It is the only top in the hand-off and lacks both RTL
+- The top with the final RTL is run 77: run 75 (commit 24ecaeb's RTL, the
+  configuration's ECO rounds one and four to nine, on the views of runs 72
+  and 73) with the closing round of commit 3200fb1 (ECO round eleven, at
+  SS). Its whole sign-off run passed slack (setup +2.4 ps at SS, hold
+  +5.0, +8.0 and +0.7 ps at SS, TT and FF), clocks (port skew within
+  45.45 ps), electrical, crossings, LVS and routing, but the partitions'
+  own sign-off runs were missing beside its build, so its power and IR
+  checks counted them at 0 W; the verdict of the run with them in place
+  was still running at these records (runs/runs.rst, section 3.24). The
+  first run ended SIGNOFF FAIL on levels and record only, both from the
+  missing partition runs. Run 74 (the slave's
+  first mend) failed crossings and is not the hand-off; run 76 (the
+  closing round's first version) missed setup by 9.8 ps.
+- Run 60 (on the RTL before commit 3f7b77e) is the top whose whole
+  sign-off run ended SIGNOFF OPEN on the IR 'tool:' row; it lacks both RTL
   changes.
-- Open besides: the top's IR share (the own solve passes only on a top that
-  is not closed), flat clock skew and insertion across the levels, the
-  partitions' own tree skews over the architecture's 40 ps, the top's
+- Open besides: the top's IR share by the own solve, flat timing across
+  the levels on run 77 (own check: hold -14.0 ps at FF, setup -5.1 ps at
+  SS, clock skew 345.8 ps and insertion 657.2 ps against 100 and 595 ps),
+  the partitions' own tree skews over the architecture's 40 ps, the top's
   global-route overflow, `make signoff` and `make handoff` as whole recipes
-  from a clean checkout, the top's hand-off constraints (doc/integration.rst;
-  written and read only for the partitions so far), and Revision B.
+  from a clean checkout (run 77's hand-off was made from its saved stages),
+  and Revision B.
 
 RTL freeze was declared at commit fead92d, and the AHB-Lite slave's mend
 (commit 3f7b77e) and its reset-pin change (commit 24ecaeb) are the only
@@ -58,20 +60,22 @@ signoff/pending with its figure.
 |---|---|---|---|
 | zsc_lane | run 35: routed, two ECO rounds, trim, GDS | whole: **PASS**, 27 checks | none; setup +5.1 ps at SS and hold +0.8 ps at FF are thin |
 | zsc_eq | run 47: routed, four ECO rounds, two trims, GDS | whole: **PASS**, 27 checks | none; setup +3.7 ps at SS and output hold +1.4 ps at FF are thin |
+| zsc_top, final RTL | run 77: run 75 (commit 24ecaeb, ECO rounds one and four to nine) with the closing round of commit 3200fb1, GDS | whole: **FAIL**, 27 pass (levels, record: partition runs missing beside the build); a second run in progress | slack, electrical, clocks, crossings, LVS and routing pass (setup +2.4 ps at SS, hold +0.7 ps at FF, thin); see runs/runs.rst section 3.24 |
 | zsc_top | run 60: run 49 with ECO rounds five to ten, GDS, on the RTL before commit 3f7b77e | whole: **OPEN**, 27 pass | the AHB-Lite slave's fabric-reset fault is not mended in it; IR 5.01% by sign-off (tool: lumped partition currents) and 2.30% by the own solve against 1.5%; setup +6.3 ps at SS, hold +2.6 ps at FF, port skew 45.1 ps at FF (bound 45.45 ps) and slew 0.318 ns (bound 0.32 ns) are thin |
 | zsc_top, with the slave's mend | run 74: clean checkout at commit d4276ea, route, ECO rounds one and four to nine, GDS; RTL before commit 24ecaeb | whole (top-signoff): **FAIL**, 23 pass | crossings (fabric_rst_n in the slave's registers, changed by commit 24ecaeb), setup -102.4 ps at SS, func hold -39.5/-67.4/-89.9 ps at SS/TT/FF, shift hold -125.3 ps at FF, port skew 80.4 ps at SS, 3 slew pins up to 0.3485 ns, IR open (tool:); LVS, DRC, routing pass; run 75 on commit 24ecaeb not finished |
 | zsc_top, from the configuration | run 69: clean checkout, run 66's stages to the fourth ECO round, then the configuration's rounds five to seven (commit 0a55ab5), GDS | whole (top-signoff): **FAIL**, 24 pass | setup -33.2 ps and hold -1.4 ps at SS (func), hold -30.5 ps at FF (shift, a scan input), 9 slew pins up to 0.395 ns; clocks, LVS, routing, DRC pass (signoff/pending, top_rebuild); run 70 with rounds six to eight of commit 1017709: -25.4 ps and -11.3 ps at SS by make routed-timing, no sign-off run; run 71 (rounds of commit 74c5a3b) lost in its sixth round with the build machine; not the hand-off |
 
 The targets of the hand-off sheet are listed below against what has been
 measured. Sign-off figures come from runs 35 (not rebuilt exactly by the
-committed flow; its rebuild, run 51, passes too), 47 (commit 6cc2415) and 60 (ECO
-rounds of commits a7af1dc and ac78bc7), each a whole run; the others are
-the flow's own or the project's own checks, as marked, on the same runs.
+committed flow; its rebuild, run 51, passes too), 47 (commit 6cc2415), 60 (ECO
+rounds of commits a7af1dc and ac78bc7) and 77 (closing round of commit
+3200fb1), each a whole run; the others are the flow's own or the project's
+own checks, as marked, on the same runs.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at SS | 909 ps, no negative slack | lane +5.1 ps (run 35), zsc_eq +3.7 ps (run 47), top +6.3 ps (run 60; +14.6 ps in shift mode) | met |
-| Hold at SS, TT, FF | no negative slack | lane met (+0.8 ps at FF); zsc_eq met (+1.4 ps at FF); top +18.7, +10.8 and +2.6 ps (run 60) | met |
+| Core clock at SS | 909 ps, no negative slack | lane +5.1 ps (run 35), zsc_eq +3.7 ps (run 47), top +2.4 ps (run 77; +9.9 ps in shift mode) | met |
+| Hold at SS, TT, FF | no negative slack | lane met (+0.8 ps at FF); zsc_eq met (+1.4 ps at FF); top +5.0, +8.0 and +0.7 ps (run 77) | met |
 | Testbench | every run passes | 16 of 16 on the current RTL (commit 24ecaeb) | met |
 | Coverage | 90% lines and branches | 99.87% lines, 98.96% branches, no exclusion (commit 3f7b77e) | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20; both partitions pass | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
