@@ -468,11 +468,18 @@ fabric_rst_n   AHB-Lite slave to idle, pending request dropped; the core half of
                hreadyout high and hresp low while it is low, as AHB-Lite requires, so
                the slave stands beside the north-edge pins to keep that path short.
                The request drops as the pin falls and none is raised until the
-               synchronizer releases; the address fields load only in the slave's
+               synchronizer releases. The address fields load only in the slave's
                ready states or under the synchronized reset, which loads the idle
-               bus's IDLE transfer. So a transfer that the reset cuts keeps its own
-               address, write flag and data, and the idle bus is never decoded
+               bus. The core half copies the address, write flag and write data as
+               it accepts a request, and a microcode access completes from that
+               copy, so a cut transfer acts only on its own word or register and the
+               idle bus is never decoded
 ============== ======================================================================
+
+The core half accepts a request at most two core_clk edges after it drops,
+and the fields reload no earlier than two fabric_clk periods after the pin
+falls. The copy is therefore taken from held fields at every core_clk period
+shorter than the fabric_clk period.
 
 Each reset must be held low for at least 32 core_clk cycles and 32 fabric_clk
 cycles. This covers the synchronizer and its two extra flops in both domains,

@@ -65,8 +65,8 @@ module zsc_top_ahb (
   // While the reset pin is low, hreadyout is forced high and the bus shows a
   // master in reset, and the synchronized reset follows two to three edges
   // later. The fields therefore load only in the slave's own ready states or
-  // under the synchronized reset, so a transfer in progress keeps its
-  // address, and the synchronized reset loads phase_valid from the idle bus.
+  // under the synchronized reset, which loads phase_valid from the idle bus.
+  // The core half works from its own copy once it has accepted a request.
   logic        phase_valid;
   logic [11:0] phase_addr;
   logic        phase_write;

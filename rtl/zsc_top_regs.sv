@@ -93,7 +93,6 @@ module zsc_top_regs (
 
   logic       is_ucode;
   logic [3:0] index;
-  logic [2:0] word;
   logic       perform;
   logic       write_start;
   logic       write_abort;
@@ -102,8 +101,27 @@ module zsc_top_regs (
 
   assign is_ucode = request_addr[9];
   assign index    = request_addr[3:0];
-  assign word     = request_addr[2:0];
   assign perform  = (access_state == A_IDLE) & request_seen & ~acknowledge;
+
+  // Accepted access
+  //
+  // A fabric reset drops the request at once, but the fabric half reloads
+  // its address fields two to three fabric edges later, while a microcode
+  // access can still be in A_READ or A_MODIFY. The store access therefore
+  // works from a copy taken as the request is accepted.
+  logic [5:0]  access_line;
+  logic [2:0]  word;
+  logic        access_write;
+  logic [31:0] access_wdata;
+
+  always_ff @(posedge clk) begin
+    if (perform) begin
+      access_line  <= request_addr[8:3];
+      word         <= request_addr[2:0];
+      access_write <= request_write;
+      access_wdata <= request_wdata;
+    end
+  end
 
   assign write_start = request_write & (index == REG_CTRL) & request_wdata[0];
   assign write_abort = request_write & (index == REG_CTRL) & request_wdata[1] & ~request_wdata[0];
@@ -183,7 +201,7 @@ module zsc_top_regs (
       response_rdata <= request_write ? 32'd0 : read_value;
       response_error <= busy_error;
     end else if (access_state == A_MODIFY) begin
-      response_rdata <= request_write ? 32'd0 : store_word;
+      response_rdata <= access_write ? 32'd0 : store_word;
       response_error <= 1'b0;
     end
   end
@@ -209,17 +227,17 @@ module zsc_top_regs (
   end
 
   assign host_read  = access_state == A_READ;
-  assign host_write = (access_state == A_MODIFY) & request_write;
+  assign host_write = (access_state == A_MODIFY) & access_write;
 
   always_comb begin
     for (int position = 0; position < 8; position++) begin
-      store_wdata[32 * position +: 32] = (word == 3'(position)) ? request_wdata : store_rdata[32 * position +: 32];
+      store_wdata[32 * position +: 32] = (word == 3'(position)) ? access_wdata : store_rdata[32 * position +: 32];
     end
   end
 
   assign store_ce   = host_read | host_write | seq_store_ce;
   assign store_we   = host_write;
-  assign store_addr = (host_read | host_write) ? request_addr[8:3] : seq_store_addr;
+  assign store_addr = (host_read | host_write) ? access_line : seq_store_addr;
 
   // --------------------------------------------------------------------------
   // Registers and run control

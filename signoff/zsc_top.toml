@@ -110,9 +110,11 @@ reason = "four-phase request and acknowledge, each sampled by a two-flop synchro
 # in the slave's ready states or under the synchronized fabric reset, and
 # request_wdata loads only in the first data-phase cycle, before the request
 # can rise. The slave stays out of its ready states from the address phase
-# until the acknowledge is seen, and the fabric reset clears the request as
-# its pin falls, two edges before the synchronized reset lets the fields
-# load, so all three hold while the request is raised.
+# until the acknowledge is seen, so all three hold while the request is
+# raised. A fabric reset clears the request as its pin falls, and the fields
+# reload no earlier than two fabric periods later. The core half samples
+# them at most two core edges after the request drops and works from its own
+# copy after that, which holds at every core period below the fabric period.
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb*phase_addr", "u_ahb*request_write", "u_ahb*request_wdata", "u_regs*response_rdata", "u_regs*response_error"]
