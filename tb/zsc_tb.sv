@@ -90,6 +90,13 @@ module zsc_tb;
   localparam int          CUT_PHASES      = 8;
   localparam int          CUT_STEPS       = 16;
 
+  // Slower core clocks, in thousandths of the fabric period, at which the reset falls on a grid
+  // of eighths of the core period that spans the whole fabric cycle.
+  localparam int          CUT_SLOW_PERMILLE [0:1] = '{656, 950};
+  localparam int          CUT_FIRST_WORD  = 466;
+  localparam logic [31:0] CUT_WORD_DATA   = 32'hc0de_0000;
+  localparam logic [31:0] CUT_IDLE_DATA   = 32'h0000_0077;
+
   // A reset needs a few edges to pass its synchronizer and the two flops after it, so ports are
   // judged from the fifth edge of a reset on.
   localparam int GRACE = 4;
@@ -182,20 +189,18 @@ module zsc_tb;
   // Clocks
   // ==========================================================================
 
+  // The period is read at each phase, so that a test can change it between two edges.
   initial begin : core_clock
     real period_ns;
-    int  period_ps;
-    int  high_ps;
     period_ns = 0.909;
     void'($value$plusargs("period_ns=%f", period_ns));
-    period_ps = int'(period_ns * 1000.0);
-    high_ps   = period_ps / 2;
-    core_period_ns = period_ps / 1000.0;
-    core_clk  = 1'b0;
+    core_period_ps = int'(period_ns * 1000.0);
+    core_period_ns = core_period_ps / 1000.0;
+    core_clk       = 1'b0;
     forever begin
-      #((period_ps - high_ps) / 1000.0);
+      #((core_period_ps - core_period_ps / 2) / 1000.0);
       core_clk = 1'b1;
-      #(high_ps / 1000.0);
+      #((core_period_ps / 2) / 1000.0);
       core_clk = 1'b0;
     end
   end
@@ -244,6 +249,7 @@ module zsc_tb;
   longint core_cycle;
   longint progress_cycle;
   real    core_edge_ns;
+  int     core_period_ps;
   real    core_period_ns;
   real    fabric_edge_ns;
   real    fabric_period_ns;
@@ -257,6 +263,7 @@ module zsc_tb;
   logic [31:0] ucode_image [0:511];
   logic [31:0] entry_image [0:2];
   int          ucode_last;
+  logic [31:0] store_model [0:511];
 
   // case data
   string        case_name;
@@ -370,6 +377,10 @@ module zsc_tb;
 
   function automatic void note(string message);
     $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
+  function automatic void note_clocks();
+    note($sformatf("core_clk %0.3f ns, fabric_clk %0.3f ns", core_period_ns, fabric_period_ns));
   endfunction
 
   function automatic void note_progress();
@@ -877,7 +888,7 @@ module zsc_tb;
     void'($value$plusargs("test=%s", name));
     case (name)
       "n12":              limit_us = 1000;
-      "fabric_reset_cut": limit_us = 1000;
+      "fabric_reset_cut": limit_us = 1600;
       default:            limit_us = 400;
     endcase
     void'($value$plusargs("timeout_us=%d", limit_us));
@@ -1166,6 +1177,7 @@ module zsc_tb;
       end
     join
     wait_fabric(16);
+    note_clocks();
   endtask
 
   // Asserted at the caller's time and released at a fabric drive point, so that an access can
@@ -2174,6 +2186,230 @@ module zsc_tb;
   endtask
 
   // ==========================================================================
+  // Fabric reset at slower core clocks
+  // ==========================================================================
+
+  function automatic logic [11:0] ucode_addr(input int word);
+    return REG_UCODE + 12'(4 * word);
+  endfunction
+
+  function automatic int ucode_word(input logic [11:0] addr);
+    return int'(addr - REG_UCODE) / 4;
+  endfunction
+
+  // word number in the upper half and its complement in the lower, so that a moved word shows
+  function automatic logic [31:0] store_pattern(input int word);
+    return {7'h18, 9'(word), 7'h60, 9'(~word)};
+  endfunction
+
+  // The new period starts at the next low phase, so the caller's sweep begins a few edges later.
+  task automatic set_core_period(input int period_ps);
+    @(posedge core_clk);
+    core_period_ps = period_ps;
+    core_period_ns = period_ps / 1000.0;
+    wait_core(4);
+    note_clocks();
+  endtask
+
+  // points of the grid that fit in the fabric cycle after its drive point
+  function automatic int grid_points();
+    return int'($floor((fabric_period_ns - DRIVE_NS - 0.055) * CUT_PHASES / core_period_ns));
+  endfunction
+
+  // delay from now to a point of a grid of eighths of the core period, half a step off the core
+  // edges, counted from the first point after now
+  function automatic real grid_delay(input int point);
+    real eighth;
+    real fall;
+    eighth = core_period_ns / CUT_PHASES;
+    fall   = core_edge_ns + 0.5 * eighth;
+    while (fall < $realtime + 0.005) fall += eighth;
+    fall += point * eighth;
+    if (fall > fabric_edge_ns + fabric_period_ns - 0.05)
+      fail($sformatf("bench: grid point %0d falls %0.3f ns after the fabric edge, outside the cycle", point,
+                     fall - fabric_edge_ns));
+    return fall - $realtime;
+  endfunction
+
+  // A cut write may land in its own word with its own data, and a completed one must have. Every
+  // other word must hold the model's value. Words that changed are written back from the model.
+  task automatic expect_line(input int line, input cut_t cut, input int offset, input resp_t resp,
+                             input string label);
+    logic [31:0] data [0:7];
+    string       changed;
+    int          missed;
+    int          word;
+    bit          own;
+    bit          good;
+    changed = "";
+    missed  = 0;
+    for (int k = 0; k < 8; k++) begin
+      word = 8 * line + k;
+      own  = cut.write && offset >= 0 && cut.addr == ucode_addr(word);
+      ahb_read(ucode_addr(word), data[k]);
+      if (own && resp == RESP_OKAY) begin
+        good = data[k] == cut.wdata;
+      end else begin
+        good = data[k] == store_model[word] || (own && data[k] == cut.wdata);
+      end
+      if (own && resp != RESP_OKAY) begin
+        cut_writes++;
+        if (data[k] == cut.wdata) cut_writes_landed++;
+      end
+      if (!good) begin
+        missed++;
+        changed = {changed, $sformatf(", word %0d = %h (expected %h)", word, data[k], store_model[word])};
+      end
+    end
+    if (missed > 0)
+      fail($sformatf("%s: UCODE line %0d changed in %0d words%s", label, line, missed, changed));
+
+    for (int k = 0; k < 8; k++) begin
+      word = 8 * line + k;
+      if (data[k] != store_model[word]) ahb_write(ucode_addr(word), store_model[word]);
+    end
+  endtask
+
+  task automatic expect_store(input string label);
+    cut_t none;
+    none = single_cut(1'b0, REG_ID, 32'd0, REG_ID, 32'd0);
+    for (int line = 0; line < 64; line++) expect_line(line, none, -1, RESP_LOST, label);
+  endtask
+
+  // One cut at a grid point, with the idle bus on a word of another store line. The lines of both
+  // addresses, STATUS and the writable registers are then read back against the model.
+  task automatic slow_cut_trial(input cut_t cut, input int offset, input int point, input int length,
+                                inout logic [31:0] status_kept);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    logic [31:0] status;
+    resp_t       resp;
+    int          fall_ps;
+    string       label;
+    bit          may_land;
+
+    fabric_step();
+    fork
+      ahb_transfer(cut.write, cut.addr, cut.wdata, HSIZE_WORD, HTRANS_NONSEQ, rdata, resp);
+      begin
+        if (offset >= 0) wait_fabric(offset + 1);
+        #(grid_delay(point));
+        fall_ps = int'(($realtime - fabric_edge_ns) * 1000.0);
+        fabric_reset_idle_bus(cut.idle_addr, cut.idle_wdata, RESET_FABRIC_MIN);
+      end
+    join
+    wait_fabric(4);
+    label = $sformatf("port ahb_: %s, %0d ps after the cycle's fabric edge, core_clk %0.3f ns",
+                      cut_label(cut, offset, -1), fall_ps, core_period_ns);
+
+    // response and read data
+    check_response(cut, offset, length, resp, RESP_LOST, label);
+    if (!cut.write && resp == RESP_OKAY) begin
+      expected = (cut.addr == REG_STATUS) ? status_kept : store_model[ucode_word(cut.addr)];
+      if (rdata != expected) fail($sformatf("%s: read data %h, expected %h", label, rdata, expected));
+    end
+
+    // status
+    ahb_read(REG_STATUS, status);
+    if (status != status_kept) begin
+      fail($sformatf("%s: STATUS reads %h, expected %h", label, status, status_kept));
+      if (status[STATUS_BUSY]) begin
+        ahb_write(REG_CTRL, CTRL_ABORT);
+        wait_status_idle(status);
+      end
+      status_kept = status;
+    end
+
+    // store lines
+    if (cut.addr >= REG_UCODE) expect_line(cut.addr[10:5], cut, offset, resp, label);
+    expect_line(cut.idle_addr[10:5], cut, offset, resp, label);
+
+    // registers
+    for (int k = 0; k < CUT_WATCHED; k++) begin
+      if (watch_addr[k] >= REG_UCODE) continue;
+      may_land = cut.write && offset >= 0 && cut.addr == watch_addr[k];
+      expect_kept(watch_addr[k], watch_value[k], cut.wdata, may_land, may_land && resp == RESP_OKAY, label);
+    end
+  endtask
+
+  // UCODE reads and writes, a STATUS read and a NUM_VARS write, each cut at every grid point of
+  // every data-phase cycle and one past its end. The cut word moves on by 37 words each trial, and
+  // the idle bus sits 1 to 62 lines away from it.
+  task automatic cut_sweep_slow(input int permille);
+    cut_t        cut;
+    logic [31:0] status_kept;
+    logic [11:0] addr;
+    logic [11:0] idle_addr;
+    logic [31:0] idle_data;
+    int          register_cycles;
+    int          ucode_cycles;
+    int          cycles;
+    int          last;
+    int          points;
+    int          trial;
+    int          word;
+
+    set_core_period(int'(fabric_period_ns * permille));
+    for (int k = 0; k < CUT_WATCHED; k++) begin
+      if (watch_addr[k] < REG_UCODE) ahb_write(watch_addr[k], watch_value[k]);
+    end
+
+    // data phases at this clock
+    word = CUT_SPARE_WORD;
+    longest_access(single_cut(1'b0, REG_STATUS, 32'd0, 12'd0, 32'd0), register_cycles);
+    longest_access(single_cut(1'b1, REG_NUM_VARS, CUT_NUM_VARS, 12'd0, 32'd0), cycles);
+    if (cycles > register_cycles) register_cycles = cycles;
+    longest_access(single_cut(1'b0, ucode_addr(word), 32'd0, 12'd0, 32'd0), ucode_cycles);
+    longest_access(single_cut(1'b1, ucode_addr(word), store_model[word], 12'd0, 32'd0), cycles);
+    if (cycles > ucode_cycles) ucode_cycles = cycles;
+    points = grid_points();
+    note($sformatf("data phases of %0d (registers) and %0d (UCODE) fabric cycles, %0d grid points of %0d ps",
+                   register_cycles, ucode_cycles, points, core_period_ps / CUT_PHASES));
+
+    ahb_read(REG_STATUS, status_kept);
+    cut_writes        = 0;
+    cut_writes_landed = 0;
+    trial             = 0;
+    for (int k = -1; k <= ((ucode_cycles > register_cycles) ? ucode_cycles : register_cycles); k++) begin
+      for (int point = 0; point < points; point++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          last = (kind < 2) ? ucode_cycles : register_cycles;
+          if (k > last) continue;
+          word      = (CUT_FIRST_WORD + 37 * trial) % 512;
+          addr      = ucode_addr(word);
+          idle_addr = ucode_addr((word + 8 * (1 + trial % 61) + 3) % 512);
+          idle_data = CUT_IDLE_DATA ^ 32'(trial << 12);
+          case (kind)
+            0:       cut = single_cut(1'b0, addr, 32'd0, idle_addr, idle_data);
+            1:       cut = single_cut(1'b1, addr, CUT_WORD_DATA | 32'(trial), idle_addr, idle_data);
+            2:       cut = single_cut(1'b0, REG_STATUS, 32'd0, idle_addr, idle_data);
+            default: cut = single_cut(1'b1, REG_NUM_VARS, 32'd11, idle_addr, idle_data);
+          endcase
+          slow_cut_trial(cut, k, point, last, status_kept);
+          trial++;
+        end
+      end
+    end
+
+    expect_store($sformatf("port ahb_: after the cuts at core_clk %0.3f ns", core_period_ns));
+    note($sformatf("core_clk %0.3f ns: %0d cuts, %0d of %0d cut writes landed in their own word or register",
+                   core_period_ns, trial, cut_writes_landed, cut_writes));
+  endtask
+
+  // The whole store is written with a pattern first and is kept as the model. The program is
+  // loaded again afterwards for an instance at the slowest clock.
+  task automatic cut_slow_clocks();
+    for (int k = 0; k < 512; k++) begin
+      store_model[k] = store_pattern(k);
+      ahb_write(ucode_addr(k), store_model[k]);
+    end
+    foreach (CUT_SLOW_PERMILLE[index]) cut_sweep_slow(CUT_SLOW_PERMILLE[index]);
+    load_ucode();
+    run_proof("n03");
+    expect_done("n03");
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
@@ -2407,6 +2643,8 @@ module zsc_tb;
     expect_done("n03");
     note($sformatf("%0d of %0d cut writes landed in their own register, %0d of %0d cut STARTs started an instance",
                    cut_writes_landed, cut_writes, cut_starts_landed, cut_starts));
+
+    cut_slow_clocks();
   endtask
 
   task automatic test_resets();
