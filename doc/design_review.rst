@@ -84,13 +84,16 @@ S1   high     Diagonal buses between the top region and u_lane0     The lane bus
 S2   high     Closing the root gates froze sin_ready at 1 and       Ready outputs are registered low, ``sout_`` and tr_out Bench run idle: no port shows a transfer
               tr_out_valid at 1, so beats were lost or repeated.    drain before the gates close; ready rises only after   while idle.
                                                                     the clocks run (section 4.3.3).
-S3   high     Fabric reset alone cleared held address and data       Only request and acknowledge state is reset; held      Bench runs fabric_reset, fabric_reset_cut
-              while the core was sampling them.                      address, write data and read data are not. The fabric  (a fabric reset at sixteen phase steps in
-                                                                     synchronizer's output clears the request as the pin    each cycle of a read's and a write's data
-                                                                     falls, and the address fields load only in ready       phase, and in UCODE, CTRL, ENTRY_*, ERROR
-                                                                     states or under the synchronized reset, so the idle    and burst accesses, with another address,
-                                                                     bus that a master in reset shows is never decoded      HWRITE 1 and other data on the idle bus)
-                                                                     (section 5.2).                                         and resets; signoff crossings check.
+S3   high     Fabric reset alone cleared held address and data      Only request and acknowledge state is reset; held      Bench runs fabric_reset, fabric_reset_cut (a
+              while the core was sampling them.                     address, write data and read data are not. The fabric  fabric reset at sixteen phase steps in each
+                                                                    synchronizer's output clears the request as the pin    cycle of a read's and a write's data phase,
+                                                                    falls. The core half copies the address, write flag    and in UCODE, CTRL, ENTRY_*, ERROR and burst
+                                                                    and write data as it accepts the request and completes accesses, with another address, HWRITE 1 and
+                                                                    a microcode access from the copy, before the fields    other data on the idle bus; UCODE reads and
+                                                                    can reload under the synchronized reset, so the idle   writes, a STATUS read and a NUM_VARS write
+                                                                    bus that a master in reset shows is never decoded at   cut again at core_clk 1.312 ns and 1.900 ns,
+                                                                    any core_clk period below the fabric_clk period        the whole store checked) and resets; signoff
+                                                                    (section 5.2).                                         crossings check.
 S4   medium   n = 20, late rounds: 12 weighting products a pair      With one lane multiplier a set arrives at most every   Equality partition unit test, case late:
               outran zsc_eq and no stall was defined.                121 cycles and zsc_eq's one multiplier weights it in   n = 20, round 11, 128 sets back to back,
                                                                      108; a one-set buffer, and the top issues SUM only on  sum_room held back 127 of 127 SWEEPs, no
