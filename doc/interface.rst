@@ -142,6 +142,10 @@ or resource, with the stated outcome.
   word changed, so writes to words of one line are independent.
 * Any access while the core reset is seen in the fabric domain: ERROR, and a
   request already raised is dropped.
+* A fabric reset during an access: the access gets no response. No register
+  or UCODE word changes, except that a cut write may land in its own register
+  or word with its own data. The bus shown while the reset is low is never
+  decoded, at every core_clk period below the fabric_clk period.
 
 4 Partition buses
 =================
