@@ -196,7 +196,7 @@ export ECO_TARGET_SETUP_GUARD_PS = 25
 # (TNS -1.0 ns, 53 endpoints, most in the port stages, the worst behind the
 # reset register top_reset_n), and hold at -5.6 ps at SS and -20.9 ps at
 # FF (75 endpoints, 48 of them AHB-Lite input registers).
-ifeq ($(TOP_ROUNDS),)
+ifeq ($(filter-out run77,$(TOP_ROUNDS)),)
 export ECO_CHAINS           = 1
 export ECO_CLOCK_BALANCE_PS = 25
 export ECO_CLOCK_REPEAT_UM  = 60
@@ -307,6 +307,11 @@ export ECO9_TARGET_HOLD_PS = 4
 # sout_ready's delay cells: the port's buffer also feeds an endpoint whose
 # hold at FF would fall to -10.8 ps without one of them. The first of them
 # takes the HB3 size instead (ECO11_SWAPS).
+#
+# The swaps and the scan input name cells of run 75's database, which
+# commit 24ecaeb's RTL built. They stand in flow/zsc_top/rounds_run77.mk
+# and are read only with TOP_ROUNDS=run77, so that the round runs its
+# generic parts on any other database.
 export ECO_CLOSE_ROUND        = 1
 export ECO11_BYPASS_SETUP_PS  = 10
 export ECO11_TRIM_SETUP_PS    = 0
@@ -315,13 +320,14 @@ export ECO11_CHAIN_MIN_UM     = 30
 export ECO11_CHAIN_STEP_UM    = 40
 export ECO11_TARGET_HOLD_PINS = u_ahb/phase_addr*/D:2 u_ahb/phase_size*/D:2 u_ahb/request_write*/D:2 \
                                 u_ahb/request_wdata*/D:2
-export ECO11_SWAPS            = u_sout/_13097_:NOR2x2_ASAP7_75t_SL hold22631:HB3xp67_ASAP7_75t_R
-export ECO11_SCAN_HOLD_PINS   = u_seq/ucode_instr[27]$$_SDFFE_PN0P_/SI:1
+ifeq ($(TOP_ROUNDS),run77)
+include $(PROJECT_ROOT)/flow/zsc_top/rounds_run77.mk
+endif
 
 # Rounds five to ten as made for run 49's database (flow/zsc_top/rounds_run60.mk)
 # are read only with TOP_ROUNDS=run60, in place of the four rounds above.
 else ifeq ($(TOP_ROUNDS),run60)
 include $(PROJECT_ROOT)/flow/zsc_top/rounds_run60.mk
 else
-$(error TOP_ROUNDS is '$(TOP_ROUNDS)': only run60 is known)
+$(error TOP_ROUNDS is '$(TOP_ROUNDS)': only run60 and run77 are known)
 endif
