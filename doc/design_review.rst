@@ -91,9 +91,9 @@ S3   high     Fabric reset alone cleared held address and data      Only request
                                                                     and write data as it accepts the request and completes accesses, with another address, HWRITE 1 and
                                                                     a microcode access from the copy, before the fields    other data on the idle bus; UCODE reads and
                                                                     can reload under the synchronized reset, so the idle   writes, a STATUS read and a NUM_VARS write
-                                                                    bus that a master in reset shows is never decoded at   cut again at core_clk 1.312 ns and 1.900 ns,
-                                                                    any core_clk period below the fabric_clk period        the whole store checked) and resets; signoff
-                                                                    (section 5.2).                                         crossings check.
+                                                                    bus that a master in reset shows is not decoded at     cut again at core_clk 1.312 ns and 1.900 ns,
+                                                                    core_clk periods up to about 1.70 ns (section 5.2;     the whole store checked) and resets; signoff
+                                                                    a long request path nearer 2.0 ns is open).            crossings check.
 S4   medium   n = 20, late rounds: 12 weighting products a pair      With one lane multiplier a set arrives at most every   Equality partition unit test, case late:
               outran zsc_eq and no stall was defined.                121 cycles and zsc_eq's one multiplier weights it in   n = 20, round 11, 128 sets back to back,
                                                                      108; a one-set buffer, and the top issues SUM only on  sum_room held back 127 of 127 SWEEPs, no

@@ -476,10 +476,15 @@ fabric_rst_n   AHB-Lite slave to idle, pending request dropped; the core half of
                idle bus is never decoded
 ============== ======================================================================
 
-The core half accepts a request at most two core_clk edges after it drops,
-and the fields reload no earlier than two fabric_clk periods after the pin
-falls. The copy is therefore taken from held fields at every core_clk period
-shorter than the fabric_clk period.
+The fields reload on the third or fourth fabric_clk edge after the pin
+falls, at least three fabric_clk periods after the request rose. The core
+half accepts a request at most three core_clk periods after it arrives at
+its synchronizer, and the request's path is bounded only by the 909 ps
+maximum delay of the crossing. The copy is therefore taken from held fields
+at core_clk periods up to about 1.70 ns against the 2.0 ns fabric_clk, and
+at the rated 0.909 ns. Nearer the fabric_clk period a long request path can
+let a cut register access be decoded at the idle bus's address; this is an
+open fault.
 
 Each reset must be held low for at least 32 core_clk cycles and 32 fabric_clk
 cycles. This covers the synchronizer and its two extra flops in both domains,

@@ -106,7 +106,7 @@ module zsc_top_regs (
   // Accepted access
   //
   // A fabric reset drops the request at once, but the fabric half reloads
-  // its address fields two to three fabric edges later, while a microcode
+  // its address fields three to four fabric edges later, while a microcode
   // access can still be in A_READ or A_MODIFY. The store access therefore
   // works from a copy taken as the request is accepted.
   logic [5:0]  access_line;

@@ -112,9 +112,10 @@ reason = "four-phase request and acknowledge, each sampled by a two-flop synchro
 # can rise. The slave stays out of its ready states from the address phase
 # until the acknowledge is seen, so all three hold while the request is
 # raised. A fabric reset clears the request as its pin falls, and the fields
-# reload no earlier than two fabric periods later. The core half samples
-# them at most two core edges after the request drops and works from its own
-# copy after that, which holds at every core period below the fabric period.
+# reload at least three fabric periods after the request rose. The core half
+# samples them at most three core periods after the request reaches it and
+# works from its own copy after that, which holds at the rated clocks and at
+# core periods up to about 1.70 ns with the crossing's 909 ps bound.
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb*phase_addr", "u_ahb*request_write", "u_ahb*request_wdata", "u_regs*response_rdata", "u_regs*response_error"]
