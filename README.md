@@ -25,19 +25,25 @@ The design is **not signed off** as a whole.
   and passed on the mended bench, and run 73, a zsc_eq that differs from
   run 63 with no change to its inputs and passed too (setup +2.1 ps at SS,
   hold +1.2 ps at FF).
-- The top with the final RTL is run 77: run 75 (commit 24ecaeb's RTL, the
-  configuration's ECO rounds one and four to nine, on the views of runs 72
-  and 73) with the closing round of commit 3200fb1 (ECO round eleven, at
-  SS). Its whole sign-off run passed slack (setup +2.4 ps at SS, hold
-  +5.0, +8.0 and +0.7 ps at SS, TT and FF), clocks (port skew within
-  45.45 ps), electrical, crossings, LVS and routing, but the partitions'
-  own sign-off runs were missing beside its build, so its power and IR
-  checks counted them at 0 W; the verdict of the run with them in place
-  was still running at these records (runs/runs.rst, section 3.24). The
-  first run ended SIGNOFF FAIL on levels and record only, both from the
-  missing partition runs. Run 74 (the slave's
-  first mend) failed crossings and is not the hand-off; run 76 (the
-  closing round's first version) missed setup by 9.8 ps.
+- No top is laid out with the current RTL. Commit 1c4a5bd makes the
+  AHB-Lite core half finish an access from its own copy of the address,
+  write flag and write data, so that a fabric reset that cuts a microcode
+  access no longer rewrites another store line (bench run
+  fabric_reset_cut fails without it and passes with it). By the edge count
+  of specification 5.2 the copy holds up to a core_clk period of about
+  1.70 ns against the 2.0 ns fabric_clk. Nearer that period, a long request path can still let a cut
+  register access be decoded at the idle bus's address (signoff/pending,
+  ahb_cut_ratio). The rated 0.909 ns is clean.
+- Run 77 (commit 24ecaeb's RTL, without the copy; run 75 with the closing
+  round of commit 3200fb1) is the last finished layout of the top. Its
+  whole sign-off run passed slack (setup +2.4 ps at SS, hold +5.0, +8.0
+  and +0.7 ps at SS, TT and FF), clocks, electrical, crossings, DRC, LVS
+  and routing, and failed levels and record because the partitions' runs
+  were missing beside its build. Its databases and its second whole run
+  were lost with the build machine (runs/runs.rst, sections 3.24 and
+  3.25). On the new machine, run 78 (zsc_lane) passed its whole sign-off
+  run again with run 72's figures; run 79 (zsc_eq) was still building at
+  these records, so the top with the copy (run 80) has not started.
 - Run 60 (on the RTL before commit 3f7b77e) is the top whose whole
   sign-off run ended SIGNOFF OPEN on the IR 'tool:' row; it lacks both RTL
   changes.
@@ -60,7 +66,8 @@ signoff/pending with its figure.
 |---|---|---|---|
 | zsc_lane | run 35: routed, two ECO rounds, trim, GDS | whole: **PASS**, 27 checks | none; setup +5.1 ps at SS and hold +0.8 ps at FF are thin |
 | zsc_eq | run 47: routed, four ECO rounds, two trims, GDS | whole: **PASS**, 27 checks | none; setup +3.7 ps at SS and output hold +1.4 ps at FF are thin |
-| zsc_top, final RTL | run 77: run 75 (commit 24ecaeb, ECO rounds one and four to nine) with the closing round of commit 3200fb1, GDS | whole: **FAIL**, 27 pass (levels, record: partition runs missing beside the build); a second run in progress | slack, electrical, clocks, crossings, LVS and routing pass (setup +2.4 ps at SS, hold +0.7 ps at FF, thin); see runs/runs.rst section 3.24 |
+| zsc_top, current RTL (commit 1c4a5bd) | none yet; run 80 waits for zsc_eq's run 79 | none | not laid out; ahb_cut_ratio open |
+| zsc_top, commit 24ecaeb's RTL | run 77: run 75 (ECO rounds one and four to nine) with the closing round of commit 3200fb1, GDS; databases lost with the build machine | whole: **FAIL**, 27 pass (levels, record: partition runs missing beside the build) | slack, electrical, clocks, crossings, LVS and routing pass (setup +2.4 ps at SS, hold +0.7 ps at FF, thin); see runs/runs.rst section 3.24 |
 | zsc_top | run 60: run 49 with ECO rounds five to ten, GDS, on the RTL before commit 3f7b77e | whole: **OPEN**, 27 pass | the AHB-Lite slave's fabric-reset fault is not mended in it; IR 5.01% by sign-off (tool: lumped partition currents) and 2.30% by the own solve against 1.5%; setup +6.3 ps at SS, hold +2.6 ps at FF, port skew 45.1 ps at FF (bound 45.45 ps) and slew 0.318 ns (bound 0.32 ns) are thin |
 | zsc_top, with the slave's mend | run 74: clean checkout at commit d4276ea, route, ECO rounds one and four to nine, GDS; RTL before commit 24ecaeb | whole (top-signoff): **FAIL**, 23 pass | crossings (fabric_rst_n in the slave's registers, changed by commit 24ecaeb), setup -102.4 ps at SS, func hold -39.5/-67.4/-89.9 ps at SS/TT/FF, shift hold -125.3 ps at FF, port skew 80.4 ps at SS, 3 slew pins up to 0.3485 ns, IR open (tool:); LVS, DRC, routing pass; run 75 on commit 24ecaeb not finished |
 | zsc_top, from the configuration | run 69: clean checkout, run 66's stages to the fourth ECO round, then the configuration's rounds five to seven (commit 0a55ab5), GDS | whole (top-signoff): **FAIL**, 24 pass | setup -33.2 ps and hold -1.4 ps at SS (func), hold -30.5 ps at FF (shift, a scan input), 9 slew pins up to 0.395 ns; clocks, LVS, routing, DRC pass (signoff/pending, top_rebuild); run 70 with rounds six to eight of commit 1017709: -25.4 ps and -11.3 ps at SS by make routed-timing, no sign-off run; run 71 (rounds of commit 74c5a3b) lost in its sixth round with the build machine; not the hand-off |
@@ -76,7 +83,7 @@ own checks, as marked, on the same runs.
 |---|---|---|---|
 | Core clock at SS | 909 ps, no negative slack | lane +5.1 ps (run 35), zsc_eq +3.7 ps (run 47), top +2.4 ps (run 77; +9.9 ps in shift mode) | met |
 | Hold at SS, TT, FF | no negative slack | lane met (+0.8 ps at FF); zsc_eq met (+1.4 ps at FF); top +5.0, +8.0 and +0.7 ps (run 77) | met |
-| Testbench | every run passes | 16 of 16 on the current RTL (commit 24ecaeb) | met |
+| Testbench | every run passes | 16 of 16 on the current RTL (commit 5980fe0's bench, sign-off's bench check) | met |
 | Coverage | 90% lines and branches | 99.87% lines, 98.96% branches, no exclusion (commit 3f7b77e) | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20; both partitions pass | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
 | Round cycles (n = 11, round 2) | 32,000 for LANE_MULTS = 1 (about 16,000 for two multipliers, scaled inversely) | 27,359 (run 60's bench) | met |
@@ -105,7 +112,10 @@ hold at SS for the misses left there. The rounds that
 made run 60 name cells of run 49's database, which the committed flow does
 not build again; they stand in flow/zsc_top/rounds_run60.mk and run only
 with `TOP_ROUNDS=run60` on run 49's fourth-round database (ECO rounds of
-commits a7af1dc and ac78bc7; runs/runs.rst sections 3.16 and 3.17).
+commits a7af1dc and ac78bc7; runs/runs.rst sections 3.16 and 3.17). The closing round's swaps and scan-input list
+that made run 77 name cells of run 75's database (commit 24ecaeb's RTL);
+they stand in flow/zsc_top/rounds_run77.mk and run only with
+`TOP_ROUNDS=run77` at commit 3200fb1's flow on that database.
 
 CI (`.ci/run`, from a clean clone with an empty HOME) runs `make ci`; it
 does not run the ECO stages.
