@@ -115,7 +115,7 @@ with `TOP_ROUNDS=run60` on run 49's fourth-round database (ECO rounds of
 commits a7af1dc and ac78bc7; runs/runs.rst sections 3.16 and 3.17). The closing round's swaps and scan-input list
 that made run 77 name cells of run 75's database (commit 24ecaeb's RTL);
 they stand in flow/zsc_top/rounds_run77.mk and run only with
-`TOP_ROUNDS=run77` at commit 3200fb1's flow on that database.
+`TOP_ROUNDS=run77` on that database.
 
 CI (`.ci/run`, from a clean clone with an empty HOME) runs `make ci`; it
 does not run the ECO stages.
