@@ -473,7 +473,7 @@ fabric_rst_n   AHB-Lite slave to idle, pending request dropped; the core half of
                bus. The core half copies the address, write flag and write data as
                it accepts a request, and a microcode access completes from that
                copy, so a cut transfer acts only on its own word or register and the
-               idle bus is never decoded
+               idle bus is not decoded, within the clock bound given below
 ============== ======================================================================
 
 The fields reload on the third or fourth fabric_clk edge after the pin

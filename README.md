@@ -31,9 +31,10 @@ The design is **not signed off** as a whole.
   access no longer rewrites another store line (bench run
   fabric_reset_cut fails without it and passes with it). By the edge count
   of specification 5.2 the copy holds up to a core_clk period of about
-  1.70 ns against the 2.0 ns fabric_clk. Nearer that period, a long request path can still let a cut
-  register access be decoded at the idle bus's address (signoff/pending,
-  ahb_cut_ratio). The rated 0.909 ns is clean.
+  1.70 ns against the 2.0 ns fabric_clk. Nearer that period, a long
+  request path can still let a cut register access be decoded at the idle
+  bus's address (signoff/pending, ahb_cut_ratio). The rated 0.909 ns is
+  clean.
 - Run 77 (commit 24ecaeb's RTL, without the copy; run 75 with the closing
   round of commit 3200fb1) is the last finished layout of the top. Its
   whole sign-off run passed slack (setup +2.4 ps at SS, hold +5.0, +8.0
@@ -84,8 +85,8 @@ own checks, as marked, on the same runs.
 | Core clock at SS | 909 ps, no negative slack | lane +5.1 ps (run 35), zsc_eq +3.7 ps (run 47), top +2.4 ps (run 77; +9.9 ps in shift mode) | met |
 | Hold at SS, TT, FF | no negative slack | lane met (+0.8 ps at FF); zsc_eq met (+1.4 ps at FF); top +5.0, +8.0 and +0.7 ps (run 77) | met |
 | Testbench | every run passes | 16 of 16 on the current RTL (commit 5980fe0's bench, sign-off's bench check) | met |
-| Coverage | 90% lines and branches | 99.87% lines, 98.96% branches, no exclusion (commit 3f7b77e) | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20; both partitions pass | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
+| Coverage | 90% lines and branches | 99.875% lines, 98.965% branches, no exclusion (sign-off's coverage check on commit 5980fe0) | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20 (sign-off's mutants check on commit 5980fe0); both partitions pass | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
 | Round cycles (n = 11, round 2) | 32,000 for LANE_MULTS = 1 (about 16,000 for two multipliers, scaled inversely) | 27,359 (run 60's bench) | met |
 | Core skew, insertion | 100 and 595 ps flat | flat on runs 35, 47 and 60 (own check): 299.2 ps and 625.4 ps at SS, the core reset synchronizer at 326.1 ps; the levels' means within 37 ps; the partitions' trees 49.4 to 77.9 ps inside; sign-off's port skew 45.1 ps against 45.45 ps (run 60) | open |
 | IR drop | 0.5% per partition, 1.5% top | lane 0.24%, zsc_eq 0.27%; top 5.01% (VSS) and 3.63% (VDD) by sign-off with bump sites (run 60), at the partitions' single centre nodes; 2.30% and 2.12% by the own solve with the partitions' currents on their vias. On the new grid (run 64 with commit 701725c, first ECO round, not closed): 2.95% and 2.64% by sign-off's check, 1.33% and 1.29% by the own solve | met at the partitions; the top's grid meets its share by the own solve on run 64, which is not closed |
@@ -112,8 +113,9 @@ hold at SS for the misses left there. The rounds that
 made run 60 name cells of run 49's database, which the committed flow does
 not build again; they stand in flow/zsc_top/rounds_run60.mk and run only
 with `TOP_ROUNDS=run60` on run 49's fourth-round database (ECO rounds of
-commits a7af1dc and ac78bc7; runs/runs.rst sections 3.16 and 3.17). The closing round's swaps and scan-input list
-that made run 77 name cells of run 75's database (commit 24ecaeb's RTL);
+commits a7af1dc and ac78bc7; runs/runs.rst sections 3.16 and 3.17). The
+closing round's swaps and scan-input list that made run 77 name cells of
+run 75's database (commit 24ecaeb's RTL);
 they stand in flow/zsc_top/rounds_run77.mk and run only with
 `TOP_ROUNDS=run77` on that database.
 
