@@ -66,7 +66,23 @@ module zsc_top_ahb (
   // master in reset, and the synchronized reset follows two to three edges
   // later. The fields therefore load only in the slave's own ready states or
   // under the synchronized reset, which loads phase_valid from the idle bus.
-  // The core half works from its own copy once it has accepted a request.
+  // Under the reset they load only from the second edge after it fell
+  // (reload), the fifth or sixth fabric edge after the pin fell. The request
+  // drops as the pin falls, its path to the core synchronizer is at most
+  // 909 ps, and the core half takes its copy at the third core edge after
+  // the request reaches the synchronizer. With a core_clk period from the
+  // rated 0.909 ns up to the fabric_clk period, 909 ps plus three core
+  // periods is less than four fabric periods, so the copy is always taken
+  // from held fields. The core half works from that copy.
+  logic [1:0]  reset_age;
+  logic        reload;
+
+  always_ff @(posedge clk) begin
+    reset_age <= {reset_age[0], ~reset_n};
+  end
+
+  assign reload = ~reset_n & reset_age[1];
+
   logic        phase_valid;
   logic [11:0] phase_addr;
   logic        phase_write;
@@ -74,7 +90,7 @@ module zsc_top_ahb (
   logic        ready_state;
 
   always_ff @(posedge clk) begin
-    if (ahb_hready && (ready_state || !reset_n)) begin
+    if (ahb_hready && (ready_state || reload)) begin
       phase_valid <= ahb_hsel & ahb_htrans[1];
       phase_addr  <= ahb_haddr;
       phase_write <= ahb_hwrite;
@@ -158,12 +174,14 @@ module zsc_top_ahb (
     end
   end
 
-  // Write data is taken in the first data-phase cycle, an edge ahead of the
-  // earliest request, so a request never rises on the same edge as its data
-  // loads. A fabric reset in that cycle can leave bus data here, but the
-  // request it belongs to is then never raised.
+  // Write data is taken in the first data-phase cycle out of reset, an edge
+  // ahead of the earliest request, so a request never rises on the same edge
+  // as its data loads. A fabric reset in that cycle can leave bus data here,
+  // but the request it belongs to is then never raised. Under the
+  // synchronized reset the write data holds, like the fields, while the core
+  // half may still take its copy.
   always_ff @(posedge clk) begin
-    if ((state == S_IDLE) && phase_valid) begin
+    if (reset_n && (state == S_IDLE) && phase_valid) begin
       request_wdata <= ahb_hwdata;
     end
   end
