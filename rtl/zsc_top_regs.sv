@@ -105,8 +105,8 @@ module zsc_top_regs (
 
   // Accepted access
   //
-  // A fabric reset drops the request at once, but the fabric half reloads
-  // its address fields three to four fabric edges later, while a microcode
+  // A fabric reset drops the request at once, and the fabric half reloads
+  // its address fields five to six fabric edges later, while a microcode
   // access can still be in A_READ or A_MODIFY. The store access therefore
   // works from a copy taken as the request is accepted.
   logic [5:0]  access_line;

@@ -97,6 +97,22 @@ module zsc_tb;
   localparam logic [31:0] CUT_WORD_DATA   = 32'hc0de_0000;
   localparam logic [31:0] CUT_IDLE_DATA   = 32'h0000_0077;
 
+`ifdef REQUEST_PATH_DELAY
+  // fabric reset with the request path at its bound
+  localparam real         PATH_DELAY_NS   = 0.909;
+  localparam int          PATH_FALLS      = 20;
+  localparam int          PATH_PHASES     = 16;
+  localparam int          PATH_KINDS      = 3;
+  localparam int          PATH_SHOWN      = 4;
+  localparam logic [31:0] PATH_NUM_VARS   = 32'd5;
+  localparam logic [31:0] PATH_FOLD       = 32'h0000_0055;
+  localparam logic [31:0] PATH_FOLD_WRITE = 32'h0000_00aa;
+  localparam logic [31:0] PATH_IDLE_DATA  = 32'h0000_0013;
+
+  // core_clk periods, ps
+  localparam int          PATH_PERIOD_PS [0:2] = '{1750, 1990, 1300};
+`endif
+
   // A reset needs a few edges to pass its synchronizer and the two flops after it, so ports are
   // judged from the fifth edge of a reset on.
   localparam int GRACE = 4;
@@ -360,6 +376,18 @@ module zsc_tb;
   int           cut_fall_words;
   int           cut_fall_beats;
   longint       round1_first_coef;
+
+`ifdef REQUEST_PATH_DELAY
+  // request path
+  bit           path_delay_on;
+  logic         request_late;
+  real          request_sent_ns [$];
+  logic         request_sent    [$];
+  int           request_rises;
+  real          request_rise_ns;
+  int           path_cuts;
+  int           path_failed;
+`endif
 
   // ==========================================================================
   // Reporting
@@ -877,6 +905,59 @@ module zsc_tb;
     ahb_idle_dphase = fabric_rst_n && ahb_hsel && ahb_htrans == HTRANS_IDLE && ahb_hreadyout;
   end
 
+`ifdef REQUEST_PATH_DELAY
+  // ==========================================================================
+  // Request path
+  // ==========================================================================
+
+  // The crossing bounds the request's path from the slave to the core half's synchronizer only by
+  // its maximum delay, so the fabric_reset_path run forces the core half's input from a copy of
+  // the slave's output delayed by that bound on both edges. Verilator holds a process on an
+  // intra-assignment delay and gives a force a new value only when it is executed again, so each
+  // edge is carried by a process of its own and forced on arrival. A forced net inside the design
+  // has no place in the sign-off bench, so this run is built only with REQUEST_PATH_DELAY defined,
+  // by the top's unit tests.
+  always @(dut.u_ahb.request) begin
+    if (path_delay_on) begin
+      if (dut.u_ahb.request === 1'b1) begin
+        request_rises++;
+        request_rise_ns = $realtime;
+        if ($realtime - fabric_edge_ns > 0.0005)
+          fail("bench: the slave's request rose off a fabric_clk edge, so the force reaches the slave");
+      end
+      request_sent_ns.push_back($realtime);
+      request_sent.push_back(dut.u_ahb.request);
+      fork
+        automatic logic value = dut.u_ahb.request;
+        #(PATH_DELAY_NS) request_late = value;
+      join_none
+    end
+  end
+
+  always @(request_late) begin
+    if (path_delay_on) force dut.u_regs.request = request_late;
+  end
+
+  // every edge reaches the synchronizer once, exactly the path delay late
+  always @(dut.u_regs.u_sync_request.d) begin
+    real  sent_ns;
+    logic sent;
+    if (path_delay_on) begin
+      if (request_sent.size() == 0) begin
+        fail($sformatf("bench: core half's request went to %b with no edge at the slave",
+                       dut.u_regs.u_sync_request.d));
+      end else begin
+        sent_ns = request_sent_ns.pop_front();
+        sent    = request_sent.pop_front();
+        if (dut.u_regs.u_sync_request.d !== sent || $realtime - sent_ns < PATH_DELAY_NS - 0.0005 ||
+            $realtime - sent_ns > PATH_DELAY_NS + 0.0005)
+          fail($sformatf("bench: core half's request went to %b %0.3f ns after the slave's went to %b",
+                         dut.u_regs.u_sync_request.d, $realtime - sent_ns, sent));
+      end
+    end
+  end
+`endif
+
   // ==========================================================================
   // Global watchdog
   // ==========================================================================
@@ -887,9 +968,12 @@ module zsc_tb;
     name     = "";
     void'($value$plusargs("test=%s", name));
     case (name)
-      "n12":              limit_us = 1000;
-      "fabric_reset_cut": limit_us = 1600;
-      default:            limit_us = 400;
+      "n12":               limit_us = 1000;
+      "fabric_reset_cut":  limit_us = 1600;
+`ifdef REQUEST_PATH_DELAY
+      "fabric_reset_path": limit_us = 800;
+`endif
+      default:             limit_us = 400;
     endcase
     void'($value$plusargs("timeout_us=%d", limit_us));
     #(limit_us * 1000.0);
@@ -2409,6 +2493,206 @@ module zsc_tb;
     expect_done("n03");
   endtask
 
+`ifdef REQUEST_PATH_DELAY
+  // ==========================================================================
+  // Fabric reset with a long request path
+  // ==========================================================================
+
+  // turned on between accesses, with the request low and no edge on its way
+  task automatic request_path_on();
+    wait_fabric(4);
+    if (dut.u_ahb.request !== 1'b0) fail("bench: the slave's request is high where the path delay is turned on");
+    request_late  = 1'b0;
+    path_delay_on = 1'b1;
+    force dut.u_regs.request = request_late;
+    note($sformatf("request path to the core half %0.3f ns long", PATH_DELAY_NS));
+  endtask
+
+  // The clock reads its period at the start of each phase, so a period set in a high phase and
+  // taken back in the next low phase stretches that low phase by the shift alone. Both are written
+  // 1 ps after the edge, because the order of processes at one edge is not defined. The rising
+  // edges then fall phase_ps after the fabric edge at edge_ns, modulo the core period. Verilator
+  // takes $realtime as whole nanoseconds inside an integer cast, so the time is copied first.
+  task automatic shift_core_phase(input real edge_ns, input int phase_ps);
+    real now_ns;
+    int  target_ps;
+    int  period_ps;
+    int  shift_ps;
+    @(posedge core_clk);
+    now_ns         = $realtime;
+    period_ps      = core_period_ps;
+    target_ps      = int'((edge_ns - now_ns) * 1000.0) + phase_ps;
+    shift_ps       = ((target_ps % period_ps) + period_ps) % period_ps;
+    #0.001;
+    core_period_ps = period_ps + 2 * shift_ps;
+    @(negedge core_clk);
+    #0.001;
+    core_period_ps = period_ps;
+    @(posedge core_clk);
+    now_ns = $realtime;
+    if ((int'((now_ns - edge_ns) * 1000.0) - phase_ps) % period_ps != 0)
+      fail($sformatf("bench: core_clk edge at %0.3f ns, off the phase of %0d ps after %0.3f ns", now_ns, phase_ps,
+                     edge_ns));
+  endtask
+
+  // Reads one register against its kept value. Only the cut write's own register may take the
+  // cut write's data, and must have if the write completed. A changed register is written back.
+  task automatic path_expect(input logic [11:0] addr, input logic [31:0] kept, input cut_t cut, input resp_t resp,
+                             inout string misses);
+    logic [31:0] data;
+    bit          own;
+    ahb_read(addr, data);
+    own = cut.write && cut.addr == addr;
+    if (own && resp != RESP_OKAY) begin
+      cut_writes++;
+      if (data == cut.wdata) cut_writes_landed++;
+    end
+    if (own && resp == RESP_OKAY) begin
+      if (data != cut.wdata)
+        misses = {misses, $sformatf("; 0x%03h reads %h, expected the completed write's %h", addr, data, cut.wdata)};
+    end else if (data != kept && !(own && data == cut.wdata)) begin
+      misses = {misses, $sformatf("; 0x%03h reads %h, expected %h", addr, data, kept)};
+    end
+    if (data != kept) ahb_write(addr, kept);
+  endtask
+
+  // One access cut with the core clock's rising edges at a set phase and the reset falling at a
+  // set point of the fabric cycle in which the request rose. The fields then have the least time
+  // before the core half takes its copy (specification 5.2). The address phase is driven a cycle
+  // late, so that the phase is set before the request can reach the core half.
+  task automatic path_cut_trial(input cut_t cut, input int fall, input int phase, inout logic [31:0] status_kept);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    resp_t       resp;
+    real         edge_ns;
+    real         fall_ns;
+    int          phase_ps;
+    int          rises;
+    int          offset;
+    int          after_rise_ps;
+    bit          done;
+    string       label;
+    string       misses;
+
+    fabric_step();
+    edge_ns  = fabric_edge_ns + 2.0 * fabric_period_ns;
+    phase_ps = (2 * phase + 1) * core_period_ps / (2 * PATH_PHASES);
+    rises    = request_rises;
+    done     = 1'b0;
+    fall_ns  = 0.0;
+    fork
+      begin
+        fabric_step();
+        ahb_transfer(cut.write, cut.addr, cut.wdata, HSIZE_WORD, HTRANS_NONSEQ, rdata, resp);
+        done = 1'b1;
+      end
+      begin
+        shift_core_phase(edge_ns, phase_ps);
+        wait (request_rises != rises || done);
+        if (request_rises != rises) begin
+          fall_ns = request_rise_ns + (fall + 0.5) * fabric_period_ns / PATH_FALLS;
+          if (fall_ns < $realtime)
+            fail($sformatf("bench: the request rose at %0.3f ns, before the core phase was set", request_rise_ns));
+          else
+            #(fall_ns - $realtime);
+          fabric_reset_idle_bus(cut.idle_addr, cut.idle_wdata, RESET_FABRIC_MIN + 1);
+        end
+      end
+    join
+    wait_fabric(4);
+
+    if (fall_ns == 0.0) begin
+      fail($sformatf("bench: no request rose for the %s of 0x%03h, so no reset was applied",
+                     cut.write ? "write" : "read", cut.addr));
+      return;
+    end
+    offset        = int'((request_rise_ns - edge_ns) / fabric_period_ns);
+    after_rise_ps = int'((edge_ns - request_rise_ns) * 1000.0) + phase_ps;
+    after_rise_ps = ((after_rise_ps % core_period_ps) + core_period_ps) % core_period_ps;
+    label = $sformatf("port ahb_: %s, %0d ps after the request rose", cut_label(cut, offset, -1),
+                      int'((fall_ns - request_rise_ns) * 1000.0));
+    label = $sformatf("%s, core_clk edges %0d ps after the rise, core_clk %0.3f ns", label, after_rise_ps,
+                      core_period_ns);
+
+    // response
+    misses = "";
+    if (resp == RESP_ERROR) misses = {misses, "; ERROR response"};
+    if (!cut.write && resp == RESP_OKAY && rdata != PATH_FOLD)
+      misses = {misses, $sformatf("; read data %h, expected %h", rdata, PATH_FOLD)};
+
+    // no instance
+    ahb_read(REG_STATUS, status);
+    if (status != status_kept) begin
+      misses = {misses, $sformatf("; STATUS reads %h, expected %h", status, status_kept)};
+      if (status[STATUS_BUSY]) begin
+        ahb_write(REG_CTRL, CTRL_ABORT);
+        wait_status_idle(status);
+      end
+      status_kept = status;
+    end
+
+    // registers
+    path_expect(REG_NUM_VARS, PATH_NUM_VARS, cut, resp, misses);
+    path_expect(REG_ENTRY_FOLD, PATH_FOLD, cut, resp, misses);
+
+    // A failing cut goes to fail() only for the first few, so that the run counts every one
+    // rather than stopping at the error limit. The sweep fails if any cut failed.
+    path_cuts++;
+    if (misses != "") begin
+      path_failed++;
+      misses = misses.substr(2, misses.len() - 1);
+      if (path_failed <= PATH_SHOWN) fail({label, ": ", misses});
+      else note({"failed, ", label, ": ", misses});
+    end
+  endtask
+
+  // A write to ENTRY_FOLD with the idle bus on NUM_VARS, and reads of ENTRY_FOLD with the idle
+  // bus on CTRL (START) and on NUM_VARS. Write data means nothing in a read's data phase, so the
+  // reads drive the idle bus's data there too, and a read decoded as a write at the idle bus's
+  // address would start an instance or change NUM_VARS.
+  task automatic path_sweep(input int period_ps);
+    cut_t        cuts       [0:PATH_KINDS-1];
+    logic [11:0] other_addr [0:2];
+    logic [31:0] other_kept [0:2];
+    logic [31:0] status_kept;
+    int          first_cut;
+    int          first_failed;
+
+    set_core_period(period_ps);
+    ahb_write(REG_NUM_VARS, PATH_NUM_VARS);
+    ahb_write(REG_ENTRY_FOLD, PATH_FOLD);
+    ahb_read(REG_STATUS, status_kept);
+    other_addr[0] = REG_ENTRY_EVAL1;
+    other_addr[1] = REG_ENTRY_EVAL;
+    other_addr[2] = REG_STAT_ROUND;
+    foreach (other_addr[index]) ahb_read(other_addr[index], other_kept[index]);
+
+    cuts[0] = single_cut(1'b1, REG_ENTRY_FOLD, PATH_FOLD_WRITE, REG_NUM_VARS, PATH_IDLE_DATA);
+    cuts[1] = single_cut(1'b0, REG_ENTRY_FOLD, CTRL_START, REG_CTRL, CTRL_START);
+    cuts[2] = single_cut(1'b0, REG_ENTRY_FOLD, PATH_IDLE_DATA, REG_NUM_VARS, PATH_IDLE_DATA);
+    first_cut         = path_cuts;
+    first_failed      = path_failed;
+    cut_writes        = 0;
+    cut_writes_landed = 0;
+    for (int fall = 0; fall < PATH_FALLS; fall++) begin
+      for (int phase = 0; phase < PATH_PHASES; phase++) begin
+        foreach (cuts[kind]) path_cut_trial(cuts[kind], fall, phase, status_kept);
+      end
+    end
+
+    // registers that no cut addressed
+    foreach (other_addr[index]) ahb_expect(other_addr[index], other_kept[index]);
+
+    note($sformatf("core_clk %0.3f ns: %0d cuts, %0d failed, %0d of %0d cut writes landed in their own register",
+                   core_period_ns, path_cuts - first_cut, path_failed - first_failed, cut_writes_landed, cut_writes));
+    $display("FIGURE path_cuts_%0dps %0d", period_ps, path_cuts - first_cut);
+    $display("FIGURE path_cuts_failed_%0dps %0d", period_ps, path_failed - first_failed);
+    if (path_failed != first_failed)
+      fail($sformatf("port ahb_: %0d of %0d cuts at core_clk %0.3f ns failed with the request path at %0.3f ns",
+                     path_failed - first_failed, path_cuts - first_cut, core_period_ns, PATH_DELAY_NS));
+  endtask
+`endif
+
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -2647,6 +2931,14 @@ module zsc_tb;
     cut_slow_clocks();
   endtask
 
+`ifdef REQUEST_PATH_DELAY
+  task automatic test_fabric_reset_path();
+    power_up(RESET_LONG, RESET_LONG);
+    request_path_on();
+    foreach (PATH_PERIOD_PS[index]) path_sweep(PATH_PERIOD_PS[index]);
+  endtask
+`endif
+
   task automatic test_resets();
     int    length;
     resp_t resp;
@@ -2882,6 +3174,14 @@ module zsc_tb;
     cut_fall_words     = 0;
     cut_fall_beats     = 0;
     round1_first_coef  = 0;
+`ifdef REQUEST_PATH_DELAY
+    path_delay_on      = 1'b0;
+    request_late       = 1'b0;
+    request_rises      = 0;
+    request_rise_ns    = 0.0;
+    path_cuts          = 0;
+    path_failed        = 0;
+`endif
     core_edge_ns       = 0.0;
     fabric_edge_ns     = 0.0;
     sin_open           <= 1'b0;
@@ -2932,10 +3232,13 @@ module zsc_tb;
         sout_stall_pct   = 30;
         tr_out_stall_pct = 30;
       end
-      "core_reset":       seed = 3;
-      "fabric_reset":     seed = 4;
-      "fabric_reset_cut": seed = 9;
-      "resets":           seed = 5;
+      "core_reset":        seed = 3;
+      "fabric_reset":      seed = 4;
+      "fabric_reset_cut":  seed = 9;
+`ifdef REQUEST_PATH_DELAY
+      "fabric_reset_path": seed = 10;
+`endif
+      "resets":            seed = 5;
       "backpressure": begin
         seed             = 6;
         sin_gap_pct      = 30;
@@ -2947,8 +3250,8 @@ module zsc_tb;
         seed         = 7;
         dirty_inputs = 1;
       end
-      "tau_zero":         seed = 8;
-      default:            ;
+      "tau_zero":          seed = 8;
+      default:             ;
     endcase
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("sin_gap=%d", sin_gap_pct));
@@ -2966,19 +3269,22 @@ module zsc_tb;
   initial begin : main
     initialize();
     case (test_name)
-      "workload":         test_workload();
-      "n10":              test_n10();
-      "small":            test_small();
-      "n12":              test_n12();
-      "idle":             test_idle();
-      "core_reset":       test_core_reset();
-      "fabric_reset":     test_fabric_reset();
-      "fabric_reset_cut": test_fabric_reset_cut();
-      "resets":           test_resets();
-      "backpressure":     test_backpressure();
-      "ahb":              test_ahb();
-      "tau_zero":         test_tau_zero();
-      default:            fail($sformatf("unknown test %s", test_name));
+      "workload":          test_workload();
+      "n10":               test_n10();
+      "small":             test_small();
+      "n12":               test_n12();
+      "idle":              test_idle();
+      "core_reset":        test_core_reset();
+      "fabric_reset":      test_fabric_reset();
+      "fabric_reset_cut":  test_fabric_reset_cut();
+`ifdef REQUEST_PATH_DELAY
+      "fabric_reset_path": test_fabric_reset_path();
+`endif
+      "resets":            test_resets();
+      "backpressure":      test_backpressure();
+      "ahb":               test_ahb();
+      "tau_zero":          test_tau_zero();
+      default:             fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

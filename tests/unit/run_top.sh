@@ -64,3 +64,38 @@ else
   echo "FAIL zsc_top_smoke_tb $summary(see $work/run.log)"
   exit 1
 fi
+
+# The top-level testbench's run with the request path at its bound forces a
+# net inside the design, so it is built here with its own define.
+path_work=$(dirname "$work")/zsc_tb_request_path
+mkdir -p "$path_work"
+rm -rf "$path_work/obj"
+bench_sources=$(ls "$root"/rtl/zsc_pkg.sv)
+for file in "$root"/rtl/*_pkg.sv; do
+  [ "$file" = "$root/rtl/zsc_pkg.sv" ] || bench_sources="$bench_sources $file"
+done
+for file in "$root"/rtl/*.sv; do
+  case "$file" in
+    *_pkg.sv) continue ;;
+  esac
+  bench_sources="$bench_sources $file"
+done
+if ! (cd "$root" && verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+    -DREQUEST_PATH_DELAY --top-module zsc_tb --Mdir "$path_work/obj" -o zsc_tb \
+    $bench_sources sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_R.sv \
+    tb/zsc_tb.sv) > "$path_work/build.log" 2>&1; then
+  echo "FAIL zsc_tb +test=fabric_reset_path (build, see $path_work/build.log)"
+  exit 1
+fi
+(cd "$root" && "$path_work/obj/zsc_tb" +test=fabric_reset_path +period_ns=0.909) > "$path_work/run.log" 2>&1
+status=$?
+last=$(grep -v '^- ' "$path_work/run.log" | tail -1)
+figures=$(grep -E '^FIGURE path_cuts' "$path_work/run.log" | sed -e 's/^FIGURE //' | tr '\n' ' ')
+if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$path_work/run.log"; then
+  echo "PASS zsc_tb +test=fabric_reset_path $figures"
+else
+  grep -E 'FAIL|ERROR|Error' "$path_work/run.log" | head -20
+  echo "FAIL zsc_tb +test=fabric_reset_path $figures(see $path_work/run.log)"
+  exit 1
+fi
+
