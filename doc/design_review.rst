@@ -87,13 +87,16 @@ S2   high     Closing the root gates froze sin_ready at 1 and       Ready output
 S3   high     Fabric reset alone cleared held address and data      Only request and acknowledge state is reset; held      Bench runs fabric_reset, fabric_reset_cut (a
               while the core was sampling them.                     address, write data and read data are not. The fabric  fabric reset at sixteen phase steps in each
                                                                     synchronizer's output clears the request as the pin    cycle of a read's and a write's data phase,
-                                                                    falls. The core half copies the address, write flag    and in UCODE, CTRL, ENTRY_*, ERROR and burst
-                                                                    and write data as it accepts the request and completes accesses, with another address, HWRITE 1 and
-                                                                    a microcode access from the copy, before the fields    other data on the idle bus; UCODE reads and
-                                                                    can reload under the synchronized reset, so the idle   writes, a STATUS read and a NUM_VARS write
-                                                                    bus that a master in reset shows is not decoded at     cut again at core_clk 1.312 ns and 1.900 ns,
-                                                                    core_clk periods up to about 1.70 ns (section 5.2;     the whole store checked) and resets; signoff
-                                                                    a long request path nearer 2.0 ns is open).            crossings check.
+                                                                    falls. The fields reload under the synchronized reset  and in UCODE, CTRL, ENTRY_*, ERROR and burst
+                                                                    only from its second edge, and the write data holds    accesses, with another address, HWRITE 1 and
+                                                                    under it. The core half copies the address, write flag other data on the idle bus; UCODE reads and
+                                                                    and write data as it accepts the request and completes writes, a STATUS read and a NUM_VARS write
+                                                                    a microcode access from the copy, so the idle bus that cut again at core_clk 1.312 ns and 1.900 ns,
+                                                                    a master in reset shows is not decoded at any clock    the whole store checked) and resets; the top
+                                                                    ratio that section 5.1 allows (section 5.2).           unit tests' run fabric_reset_path (909 ps on
+                                                                                                                           the request's path, 960 register cuts at each
+                                                                                                                           of core_clk 1.75, 1.99 and 1.30 ns); signoff
+                                                                                                                           crossings check.
 S4   medium   n = 20, late rounds: 12 weighting products a pair      With one lane multiplier a set arrives at most every   Equality partition unit test, case late:
               outran zsc_eq and no stall was defined.                121 cycles and zsc_eq's one multiplier weights it in   n = 20, round 11, 128 sets back to back,
                                                                      108; a one-set buffer, and the top issues SUM only on  sum_room held back 127 of 127 SWEEPs, no

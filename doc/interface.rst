@@ -145,8 +145,8 @@ or resource, with the stated outcome.
 * A fabric reset during an access: the access gets no response. No register
   or UCODE word changes, except that a cut write may land in its own register
   or word with its own data. The bus shown while the reset is low is never
-  decoded, at core_clk periods up to about 1.70 ns against the 2.0 ns
-  fabric_clk (specification section 5.2).
+  decoded at any clock ratio that specification section 5.1 allows, by the
+  edge count of section 5.2.
 
 4 Partition buses
 =================

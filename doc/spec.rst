@@ -469,27 +469,28 @@ fabric_rst_n   AHB-Lite slave to idle, pending request dropped; the core half of
                the slave stands beside the north-edge pins to keep that path short.
                The request drops as the pin falls and none is raised until the
                synchronizer releases. The address fields load only in the slave's
-               ready states or under the synchronized reset, which loads the idle
-               bus. The core half copies the address, write flag and write data as
-               it accepts a request, and a microcode access completes from that
-               copy, so a cut transfer acts only on its own word or register and the
-               idle bus is not decoded, within the clock bound given below
+               ready states or, from the second edge after the synchronized reset
+               falls, under that reset, which loads the idle bus. The write data
+               holds while the synchronized reset is low. The core half copies the
+               address, write flag and write data as it accepts a request. A
+               register access is decoded at that edge, and a microcode access
+               completes from the copy, so a cut transfer acts only on its own
+               word or register and the idle bus is never decoded
 ============== ======================================================================
 
-The fields reload on the third or fourth fabric_clk edge after the pin
-falls, at least three fabric_clk periods after the request rose. The core
-half accepts a request at most three core_clk periods after it arrives at
-its synchronizer, and the request's path is bounded only by the 909 ps
-maximum delay of the crossing. The copy is therefore taken from held fields
-at core_clk periods up to about 1.70 ns against the 2.0 ns fabric_clk, and
-at the rated 0.909 ns. Nearer the fabric_clk period a long request path can
-let a cut register access be decoded at the idle bus's address; this is an
-open fault.
+The fields reload on the fifth or sixth fabric_clk edge after the pin falls,
+more than four fabric_clk periods after the request dropped. A request that
+the core half sees has reached its synchronizer no later than the crossing's
+909 ps maximum delay after the pin fell, and the copy is taken two core_clk
+edges after the synchronizer samples it. With a core_clk period from the rated
+0.909 ns up to the fabric_clk period, 909 ps plus three core_clk periods is
+shorter than four fabric_clk periods, so the copy always comes from held
+fields.
 
 Each reset must be held low for at least 32 core_clk cycles and 32 fabric_clk
 cycles. This covers the synchronizer and its two extra flops in both domains,
-the partitions' registered reset, the forced-on clock gates, and a handshake
-in flight.
+the slave's reload of its address fields, the partitions' registered reset,
+the forced-on clock gates, and a handshake in flight.
 
 6 Budgets
 =========

@@ -107,15 +107,15 @@ reason = "four-phase request and acknowledge, each sampled by a two-flop synchro
 
 # request_addr and request_write are the registers phase_addr and
 # phase_write (the netlist names the latter request_write), which load only
-# in the slave's ready states or under the synchronized fabric reset, and
-# request_wdata loads only in the first data-phase cycle, before the request
-# can rise. The slave stays out of its ready states from the address phase
+# in the slave's ready states or, from the second edge after the
+# synchronized fabric reset falls, under that reset. request_wdata loads
+# only in the first data-phase cycle out of reset, before the request can
+# rise. The slave stays out of its ready states from the address phase
 # until the acknowledge is seen, so all three hold while the request is
-# raised. A fabric reset clears the request as its pin falls, and the fields
-# reload at least three fabric periods after the request rose. The core half
-# samples them at most three core periods after the request reaches it and
-# works from its own copy after that, which holds at the rated clocks and at
-# core periods up to about 1.70 ns with the crossing's 909 ps bound.
+# raised. A fabric reset clears the request as its pin falls, and the
+# fields reload more than four fabric periods later. The core half takes
+# its own copy within 909 ps plus three core periods of that fall and works
+# from it after that, at every core period up to the fabric period.
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb*phase_addr", "u_ahb*request_write", "u_ahb*request_wdata", "u_regs*response_rdata", "u_regs*response_error"]

@@ -29,12 +29,16 @@ The design is **not signed off** as a whole.
   AHB-Lite core half finish an access from its own copy of the address,
   write flag and write data, so that a fabric reset that cuts a microcode
   access no longer rewrites another store line (bench run
-  fabric_reset_cut fails without it and passes with it). By the edge count
-  of specification 5.2 the copy holds up to a core_clk period of about
-  1.70 ns against the 2.0 ns fabric_clk. Nearer that period, a long
-  request path can still let a cut register access be decoded at the idle
-  bus's address (signoff/pending, ahb_cut_ratio). The rated 0.909 ns is
-  clean.
+  fabric_reset_cut fails without it and passes with it). Commit f828836
+  makes the slave's held fields reload under the synchronized fabric reset
+  only from its second edge, and holds the write data under it, so that
+  the copy is taken from held fields at every clock ratio that
+  specification 5.1 allows, with the request's path at the crossing's
+  909 ps bound (specification 5.2). The top unit tests' run
+  fabric_reset_path puts that delay on the path and cuts 2,880 register
+  accesses at core_clk 1.75, 1.99 and 1.30 ns against the 2.0 ns
+  fabric_clk: none fails on the current RTL, and 21 and 108 fail at 1.75
+  and 1.99 ns on commit b9a3b82's.
 - Run 77 (commit 24ecaeb's RTL, without the copy; run 75 with the closing
   round of commit 3200fb1) is the last finished layout of the top. Its
   whole sign-off run passed slack (setup +2.4 ps at SS, hold +5.0, +8.0
@@ -42,9 +46,12 @@ The design is **not signed off** as a whole.
   and routing, and failed levels and record because the partitions' runs
   were missing beside its build. Its databases and its second whole run
   were lost with the build machine (runs/runs.rst, sections 3.24 and
-  3.25). On the new machine, run 78 (zsc_lane) passed its whole sign-off
-  run again with run 72's figures; run 79 (zsc_eq) was still building at
-  these records, so the top with the copy (run 80) has not started.
+  3.25). Run 78 (zsc_lane) passed its whole sign-off run again with run
+  72's figures on the machine after that, and run 79 (zsc_eq) did not
+  finish. The build machine was replaced once more, so runs 80 (zsc_lane)
+  and 81 (zsc_eq) rebuild the partitions from commit b9a3b82 (runs/runs.rst,
+  section 3.26), and the top with both mends (run 82) waits for their
+  views.
 - Run 60 (on the RTL before commit 3f7b77e) is the top whose whole
   sign-off run ended SIGNOFF OPEN on the IR 'tool:' row; it lacks both RTL
   changes.
@@ -56,9 +63,11 @@ The design is **not signed off** as a whole.
   from a clean checkout (run 77's hand-off was made from its saved stages),
   and Revision B.
 
-RTL freeze was declared at commit fead92d, and the AHB-Lite slave's mend
-(commit 3f7b77e) and its reset-pin change (commit 24ecaeb) are the only
-changes since. A later RTL change needs a reason from a report, a
+RTL freeze was declared at commit fead92d. The only changes since are the
+AHB-Lite slave's mends for a fabric reset during an access: commit 3f7b77e,
+its reset-pin change (commit 24ecaeb), the core half's copy (commit 1c4a5bd)
+and the delayed reload of the held fields (commit f828836, with a comment
+corrected after it). A later RTL change needs a reason from a report, a
 review or a failing test. Each run, its commit, its figures and what was not
 run are recorded in runs/runs.rst, and each open item stands in
 signoff/pending with its figure.
@@ -67,7 +76,7 @@ signoff/pending with its figure.
 |---|---|---|---|
 | zsc_lane | run 35: routed, two ECO rounds, trim, GDS | whole: **PASS**, 27 checks | none; setup +5.1 ps at SS and hold +0.8 ps at FF are thin |
 | zsc_eq | run 47: routed, four ECO rounds, two trims, GDS | whole: **PASS**, 27 checks | none; setup +3.7 ps at SS and output hold +1.4 ps at FF are thin |
-| zsc_top, current RTL (commit 1c4a5bd) | none yet; run 80 waits for zsc_eq's run 79 | none | not laid out; ahb_cut_ratio open |
+| zsc_top, current RTL (commit f828836) | none yet; run 82 waits for the partitions' runs 80 and 81 | none | not laid out |
 | zsc_top, commit 24ecaeb's RTL | run 77: run 75 (ECO rounds one and four to nine) with the closing round of commit 3200fb1, GDS; databases lost with the build machine | whole: **FAIL**, 27 pass (levels, record: partition runs missing beside the build) | slack, electrical, clocks, crossings, LVS and routing pass (setup +2.4 ps at SS, hold +0.7 ps at FF, thin); see runs/runs.rst section 3.24 |
 | zsc_top | run 60: run 49 with ECO rounds five to ten, GDS, on the RTL before commit 3f7b77e | whole: **OPEN**, 27 pass | the AHB-Lite slave's fabric-reset fault is not mended in it; IR 5.01% by sign-off (tool: lumped partition currents) and 2.30% by the own solve against 1.5%; setup +6.3 ps at SS, hold +2.6 ps at FF, port skew 45.1 ps at FF (bound 45.45 ps) and slew 0.318 ns (bound 0.32 ns) are thin |
 | zsc_top, with the slave's mend | run 74: clean checkout at commit d4276ea, route, ECO rounds one and four to nine, GDS; RTL before commit 24ecaeb | whole (top-signoff): **FAIL**, 23 pass | crossings (fabric_rst_n in the slave's registers, changed by commit 24ecaeb), setup -102.4 ps at SS, func hold -39.5/-67.4/-89.9 ps at SS/TT/FF, shift hold -125.3 ps at FF, port skew 80.4 ps at SS, 3 slew pins up to 0.3485 ns, IR open (tool:); LVS, DRC, routing pass; run 75 on commit 24ecaeb not finished |
@@ -84,7 +93,7 @@ own checks, as marked, on the same runs.
 |---|---|---|---|
 | Core clock at SS | 909 ps, no negative slack | lane +5.1 ps (run 35), zsc_eq +3.7 ps (run 47), top +2.4 ps (run 77; +9.9 ps in shift mode) | met |
 | Hold at SS, TT, FF | no negative slack | lane met (+0.8 ps at FF); zsc_eq met (+1.4 ps at FF); top +5.0, +8.0 and +0.7 ps (run 77) | met |
-| Testbench | every run passes | 16 of 16 on the current RTL (commit 5980fe0's bench, sign-off's bench check) | met |
+| Testbench | every run passes | 16 of 16 on commit 5980fe0 (sign-off's bench check); the top unit tests' fabric_reset_path run passes on the current RTL, 2,880 cuts | met |
 | Coverage | 90% lines and branches | 99.875% lines, 98.965% branches, no exclusion (sign-off's coverage check on commit 5980fe0) | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20 (sign-off's mutants check on commit 5980fe0); both partitions pass | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
 | Round cycles (n = 11, round 2) | 32,000 for LANE_MULTS = 1 (about 16,000 for two multipliers, scaled inversely) | 27,359 (run 60's bench) | met |
