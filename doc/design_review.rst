@@ -94,9 +94,10 @@ S3   high     Fabric reset alone cleared held address and data      Only request
                                                                     a microcode access from the copy, so the idle bus that cut again at core_clk 1.312 ns and 1.900 ns,
                                                                     a master in reset shows is not decoded at any clock    the whole store checked) and resets; the top
                                                                     ratio that section 5.1 allows (section 5.2).           unit tests' run fabric_reset_path (909 ps on
-                                                                                                                           the request's path, 960 register cuts at each
-                                                                                                                           of core_clk 1.75, 1.99 and 1.30 ns); signoff
-                                                                                                                           crossings check.
+                                                                                                                           the request's path; 4,552 register and UCODE
+                                                                                                                           cuts at core_clk 1.00 to 1.99 ns, idle and
+                                                                                                                           while an instance runs); signoff crossings
+                                                                                                                           check.
 S4   medium   n = 20, late rounds: 12 weighting products a pair      With one lane multiplier a set arrives at most every   Equality partition unit test, case late:
               outran zsc_eq and no stall was defined.                121 cycles and zsc_eq's one multiplier weights it in   n = 20, round 11, 128 sets back to back,
                                                                      108; a one-set buffer, and the top issues SUM only on  sum_room held back 127 of 127 SWEEPs, no

@@ -100,17 +100,38 @@ module zsc_tb;
 `ifdef REQUEST_PATH_DELAY
   // fabric reset with the request path at its bound
   localparam real         PATH_DELAY_NS   = 0.909;
-  localparam int          PATH_FALLS      = 20;
-  localparam int          PATH_PHASES     = 16;
-  localparam int          PATH_KINDS      = 3;
   localparam int          PATH_SHOWN      = 4;
+  localparam int          PATH_WATCHED    = 5;
   localparam logic [31:0] PATH_NUM_VARS   = 32'd5;
   localparam logic [31:0] PATH_FOLD       = 32'h0000_0055;
   localparam logic [31:0] PATH_FOLD_WRITE = 32'h0000_00aa;
   localparam logic [31:0] PATH_IDLE_DATA  = 32'h0000_0013;
+  localparam int          PATH_FIRST_WORD = 301;
 
-  // core_clk periods, ps
-  localparam int          PATH_PERIOD_PS [0:2] = '{1750, 1990, 1300};
+  // Reset points, ps after the fabric edge on which the request rises: the first 0.1 ns, the rest
+  // of that cycle, and around the third edge after it. Each is at least 50 ps before an edge.
+  localparam int          PATH_FALL_PS [0:27] = '{10, 30, 60, 90,
+                                                  150, 250, 350, 450, 550, 650, 750, 850, 950, 1050,
+                                                  1150, 1250, 1350, 1450, 1550, 1650, 1750, 1850, 1950,
+                                                  5800, 5940, 6010, 6060, 6200};
+
+  // A reset in the first 0.1 ns leaves the core half a request pulse shorter than a phase step.
+  // Such a point gets two core phases instead: an edge in the middle of the pulse, and one half a
+  // period later, where the core half misses it.
+  localparam int          PATH_SHORT_PS   = 100;
+
+  // core_clk periods, ps, and the core phases swept at each for register and UCODE cuts
+  localparam int          PATH_PERIOD_PS   [0:5] = '{1750, 1990, 1300, 1000, 1100, 1200};
+  localparam int          PATH_REGISTER_PHASES [0:5] = '{8, 8, 6, 6, 6, 6};
+  localparam int          PATH_UCODE_PHASES    [0:5] = '{4, 4, 4, 4, 4, 4};
+
+  // Cuts while an instance of case n03 waits for its first challenge. The idle bus writes ABORT to
+  // CTRL or other data to STAT_ROUND, both of which act while BUSY. Every cut write has ABORT alone
+  // in bits 1:0 for the same reason.
+  localparam int          PATH_BUSY_PERIOD_PS = 1990;
+  localparam int          PATH_BUSY_PHASES    = 2;
+  localparam int          PATH_BUSY_KINDS     = 5;
+  localparam logic [31:0] PATH_BUSY_ROUND     = 32'd6;
 `endif
 
   // A reset needs a few edges to pass its synchronizer and the two flops after it, so ports are
@@ -387,6 +408,12 @@ module zsc_tb;
   real          request_rise_ns;
   int           path_cuts;
   int           path_failed;
+  int           path_words_changed;
+  int           path_trial;
+  bit           challenge_hold;
+  logic [11:0]  path_watch_addr [0:PATH_WATCHED-1];
+  logic [31:0]  path_watch_kept [0:PATH_WATCHED-1];
+  int           path_watched;
 `endif
 
   // ==========================================================================
@@ -971,7 +998,7 @@ module zsc_tb;
       "n12":               limit_us = 1000;
       "fabric_reset_cut":  limit_us = 1600;
 `ifdef REQUEST_PATH_DELAY
-      "fabric_reset_path": limit_us = 800;
+      "fabric_reset_path": limit_us = 2500;
 `endif
       default:             limit_us = 400;
     endcase
@@ -1511,6 +1538,9 @@ module zsc_tb;
       for (int round = 1; round <= case_n; round++) begin
         tr_in_valid <= 1'b0;
         while (sb_words < 5 * round && !proof_stop) core_step();
+`ifdef REQUEST_PATH_DELAY
+        while (challenge_hold && !proof_stop) core_step();
+`endif
         if (proof_stop) return;
         send_tr(input_word(case_chal[round-1]), stopped);
         if (stopped) return;
@@ -2535,51 +2565,147 @@ module zsc_tb;
                      edge_ns));
   endtask
 
-  // Reads one register against its kept value. Only the cut write's own register may take the
-  // cut write's data, and must have if the write completed. A changed register is written back.
-  task automatic path_expect(input logic [11:0] addr, input logic [31:0] kept, input cut_t cut, input resp_t resp,
-                             inout string misses);
-    logic [31:0] data;
-    bit          own;
-    ahb_read(addr, data);
-    own = cut.write && cut.addr == addr;
-    if (own && resp != RESP_OKAY) begin
-      cut_writes++;
-      if (data == cut.wdata) cut_writes_landed++;
-    end
-    if (own && resp == RESP_OKAY) begin
-      if (data != cut.wdata)
-        misses = {misses, $sformatf("; 0x%03h reads %h, expected the completed write's %h", addr, data, cut.wdata)};
-    end else if (data != kept && !(own && data == cut.wdata)) begin
-      misses = {misses, $sformatf("; 0x%03h reads %h, expected %h", addr, data, kept)};
-    end
-    if (data != kept) ahb_write(addr, kept);
+  // registers read back after each cut, with their kept values
+  task automatic path_watch(input logic [11:0] addr, input logic [31:0] kept);
+    path_watch_addr[path_watched] = addr;
+    path_watch_kept[path_watched] = kept;
+    path_watched++;
   endtask
 
-  // One access cut with the core clock's rising edges at a set phase and the reset falling at a
-  // set point of the fabric cycle in which the request rose. The fields then have the least time
-  // before the core half takes its copy (specification 5.2). The address phase is driven a cycle
-  // late, so that the phase is set before the request can reach the core half.
-  task automatic path_cut_trial(input cut_t cut, input int fall, input int phase, inout logic [31:0] status_kept);
-    logic [31:0] rdata;
-    logic [31:0] status;
-    resp_t       resp;
-    real         edge_ns;
-    real         fall_ns;
-    int          phase_ps;
-    int          rises;
-    int          offset;
-    int          after_rise_ps;
-    bit          done;
-    string       label;
-    string       misses;
+  // Only the cut write's own register may take the cut write's data, and must have if the write
+  // completed. A write that gets ERROR while BUSY has no effect, cut or not. A changed register is
+  // written back. While BUSY only STAT_ROUND takes a write, so another changed register is then
+  // judged from its new value until the instance ends, and one change fails one cut.
+  task automatic path_expect_registers(input cut_t cut, input resp_t resp, input bit busy, inout string misses);
+    logic [31:0] data;
+    logic [11:0] addr;
+    bit          own;
+    for (int k = 0; k < path_watched; k++) begin
+      addr = path_watch_addr[k];
+      ahb_read(addr, data);
+      own = cut.write && !cut.error && cut.addr == addr;
+      if (own && resp != RESP_OKAY) begin
+        cut_writes++;
+        if (data == cut.wdata) cut_writes_landed++;
+      end
+      if (own && resp == RESP_OKAY) begin
+        if (data != cut.wdata)
+          misses = {misses, $sformatf("; 0x%03h reads %h, expected the completed write's %h", addr, data, cut.wdata)};
+      end else if (data != path_watch_kept[k] && !(own && data == cut.wdata)) begin
+        misses = {misses, $sformatf("; 0x%03h reads %h, expected %h", addr, data, path_watch_kept[k])};
+      end
+      if (data != path_watch_kept[k]) begin
+        if (!busy || addr == REG_STAT_ROUND) ahb_write(addr, path_watch_kept[k]);
+        else path_watch_kept[k] = data;
+      end
+    end
+  endtask
 
+  // A cut write may land in its own word with its own data, and a completed one must have. Every
+  // other word of the line must hold the model's value. A changed word is written back from the
+  // model, which a write to another word of its line leaves alone.
+  task automatic path_expect_line(input int line, input cut_t cut, input resp_t resp, inout string misses,
+                                  output int changed);
+    logic [31:0] data;
+    int          word;
+    bit          own;
+    changed = 0;
+    for (int k = 0; k < 8; k++) begin
+      word = 8 * line + k;
+      own  = cut.write && !cut.error && cut.addr == ucode_addr(word);
+      ahb_read(ucode_addr(word), data);
+      if (own && resp != RESP_OKAY) begin
+        cut_writes++;
+        if (data == cut.wdata) cut_writes_landed++;
+      end
+      if (own && resp == RESP_OKAY) begin
+        if (data != cut.wdata)
+          misses = {misses, $sformatf("; word %0d reads %h, expected the completed write's %h", word, data,
+                                      cut.wdata)};
+      end else if (data != store_model[word] && !(own && data == cut.wdata)) begin
+        misses = {misses, $sformatf("; word %0d reads %h, expected %h", word, data, store_model[word])};
+        changed++;
+      end
+      if (data != store_model[word]) ahb_write(ucode_addr(word), store_model[word]);
+    end
+  endtask
+
+  // A cut restores the lines that it checks, so a word found here changed on another line, or in a
+  // cut while BUSY, when the store can't be read.
+  task automatic path_expect_store(input string label);
+    cut_t  none;
+    string misses;
+    int    changed;
+    int    total;
+    none   = single_cut(1'b0, REG_ID, 32'd0, REG_ID, 32'd0);
+    misses = "";
+    total  = 0;
+    for (int line = 0; line < 64; line++) begin
+      path_expect_line(line, none, RESP_LOST, misses, changed);
+      total += changed;
+    end
+    path_words_changed += total;
+    if (total > 0) note($sformatf("%s: %0d UCODE words changed%s", label, total, misses));
+  endtask
+
+  // A failing cut goes to fail() only for the first few, so that the run counts every one rather
+  // than stopping at the error limit. The run fails at its end if any cut failed.
+  task automatic path_count(input string label, input string misses);
+    path_cuts++;
+    if (misses != "") begin
+      path_failed++;
+      misses = misses.substr(2, misses.len() - 1);
+      if (path_failed <= PATH_SHOWN) fail({label, ": ", misses});
+      else note({"failed, ", label, ": ", misses});
+    end
+  endtask
+
+  task automatic path_report(input string kind, input int first_cut, input int first_failed);
+    note($sformatf("core_clk %0.3f ns, %s cuts: %0d, %0d failed, %0d of %0d cut writes landed in their own %s",
+                   core_period_ns, kind, path_cuts - first_cut, path_failed - first_failed, cut_writes_landed,
+                   cut_writes, "word or register"));
+    $display("FIGURE path_cuts_%s_%0dps %0d", kind, core_period_ps, path_cuts - first_cut);
+    $display("FIGURE path_cuts_%s_failed_%0dps %0d", kind, core_period_ps, path_failed - first_failed);
+  endtask
+
+  // core edge after the request reaches the core half's synchronizer, ps
+  function automatic int path_delta(input int fall_ps, input int phase, input int phases);
+    if (fall_ps < PATH_SHORT_PS) return fall_ps / 2 + phase * core_period_ps / 2;
+    return (2 * phase + 1) * core_period_ps / (2 * phases);
+  endfunction
+
+  function automatic int path_phase_count(input int fall_ps, input int phases);
+    return (fall_ps < PATH_SHORT_PS) ? 2 : phases;
+  endfunction
+
+  // One access cut with the core clock's rising edges delta_ps after the request reaches the core
+  // half's synchronizer and the reset falling fall_ps after the fabric edge on which the request
+  // rose. A reset in the cycle of the rise leaves the fields the least time before the core half
+  // takes its copy (specification 5.2). The address phase is driven a cycle late, so that the phase
+  // is set before the request can reach the core half. The label is empty if no request rose.
+  task automatic path_cut(input cut_t cut, input int fall_ps, input int delta_ps, output resp_t resp,
+                          output logic [31:0] rdata, output string label);
+    real edge_ns;
+    real fall_ns;
+    int  fabric_ps;
+    int  phase_ps;
+    int  rises;
+    int  offset;
+    int  after_rise_ps;
+    bit  done;
+
+    fabric_ps = int'(fabric_period_ns * 1000.0);
+    if (fall_ps % fabric_ps > fabric_ps - 50)
+      fail($sformatf("bench: reset point %0d ps is less than 50 ps before a fabric_clk edge", fall_ps));
     fabric_step();
     edge_ns  = fabric_edge_ns + 2.0 * fabric_period_ns;
-    phase_ps = (2 * phase + 1) * core_period_ps / (2 * PATH_PHASES);
+    phase_ps = 2 * fabric_ps + int'(PATH_DELAY_NS * 1000.0) + delta_ps;
     rises    = request_rises;
     done     = 1'b0;
     fall_ns  = 0.0;
+    label    = "";
+    resp     = RESP_LOST;
+    rdata    = '0;
     fork
       begin
         fabric_step();
@@ -2590,7 +2716,7 @@ module zsc_tb;
         shift_core_phase(edge_ns, phase_ps);
         wait (request_rises != rises || done);
         if (request_rises != rises) begin
-          fall_ns = request_rise_ns + (fall + 0.5) * fabric_period_ns / PATH_FALLS;
+          fall_ns = request_rise_ns + fall_ps / 1000.0;
           if (fall_ns < $realtime)
             fail($sformatf("bench: the request rose at %0.3f ns, before the core phase was set", request_rise_ns));
           else
@@ -2613,12 +2739,27 @@ module zsc_tb;
                       int'((fall_ns - request_rise_ns) * 1000.0));
     label = $sformatf("%s, core_clk edges %0d ps after the rise, core_clk %0.3f ns", label, after_rise_ps,
                       core_period_ns);
+  endtask
+
+  // A cut with no instance running. The response, STATUS, the watched registers and the store
+  // lines of both addresses are read back. A cut read that completed must give the kept value.
+  task automatic path_cut_trial(input cut_t cut, input int fall_ps, input int delta_ps,
+                                input logic [31:0] read_kept, inout logic [31:0] status_kept);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    resp_t       resp;
+    string       label;
+    string       misses;
+    int          changed;
+
+    path_cut(cut, fall_ps, delta_ps, resp, rdata, label);
+    if (label == "") return;
 
     // response
     misses = "";
     if (resp == RESP_ERROR) misses = {misses, "; ERROR response"};
-    if (!cut.write && resp == RESP_OKAY && rdata != PATH_FOLD)
-      misses = {misses, $sformatf("; read data %h, expected %h", rdata, PATH_FOLD)};
+    if (!cut.write && resp == RESP_OKAY && rdata != read_kept)
+      misses = {misses, $sformatf("; read data %h, expected %h", rdata, read_kept)};
 
     // no instance
     ahb_read(REG_STATUS, status);
@@ -2631,42 +2772,45 @@ module zsc_tb;
       status_kept = status;
     end
 
-    // registers
-    path_expect(REG_NUM_VARS, PATH_NUM_VARS, cut, resp, misses);
-    path_expect(REG_ENTRY_FOLD, PATH_FOLD, cut, resp, misses);
-
-    // A failing cut goes to fail() only for the first few, so that the run counts every one
-    // rather than stopping at the error limit. The sweep fails if any cut failed.
-    path_cuts++;
-    if (misses != "") begin
-      path_failed++;
-      misses = misses.substr(2, misses.len() - 1);
-      if (path_failed <= PATH_SHOWN) fail({label, ": ", misses});
-      else note({"failed, ", label, ": ", misses});
-    end
+    // store lines and registers
+    if (cut.addr >= REG_UCODE) path_expect_line(cut.addr[10:5], cut, resp, misses, changed);
+    if (cut.idle_addr >= REG_UCODE) path_expect_line(cut.idle_addr[10:5], cut, resp, misses, changed);
+    path_expect_registers(cut, resp, 1'b0, misses);
+    path_count(label, misses);
   endtask
 
-  // A write to ENTRY_FOLD with the idle bus on NUM_VARS, and reads of ENTRY_FOLD with the idle
-  // bus on CTRL (START) and on NUM_VARS. Write data means nothing in a read's data phase, so the
-  // reads drive the idle bus's data there too, and a read decoded as a write at the idle bus's
-  // address would start an instance or change NUM_VARS.
-  task automatic path_sweep(input int period_ps);
-    cut_t        cuts       [0:PATH_KINDS-1];
+  // Register cuts: a write to ENTRY_FOLD with the idle bus on NUM_VARS, and reads of ENTRY_FOLD
+  // with the idle bus on CTRL (START) and on NUM_VARS. UCODE cuts: a write and a read of one word
+  // with the idle bus on a word of another line, 1 to 62 lines away, and the cut word moving on by
+  // 37 words each trial. Write data means nothing in a read's data phase, so the reads drive the
+  // idle bus's data there too, and a read decoded as a write at the idle bus's address would
+  // start an instance or change NUM_VARS or the idle bus's word.
+  task automatic path_sweep(input int period_ps, input int register_phases, input int ucode_phases);
+    cut_t        cuts       [0:2];
+    cut_t        cut;
     logic [11:0] other_addr [0:2];
     logic [31:0] other_kept [0:2];
     logic [31:0] status_kept;
+    logic [31:0] data;
     int          first_cut;
     int          first_failed;
+    int          word;
+    int          idle_word;
+    int          fall_ps;
 
     set_core_period(period_ps);
     ahb_write(REG_NUM_VARS, PATH_NUM_VARS);
     ahb_write(REG_ENTRY_FOLD, PATH_FOLD);
+    path_watched = 0;
+    path_watch(REG_NUM_VARS, PATH_NUM_VARS);
+    path_watch(REG_ENTRY_FOLD, PATH_FOLD);
     ahb_read(REG_STATUS, status_kept);
     other_addr[0] = REG_ENTRY_EVAL1;
     other_addr[1] = REG_ENTRY_EVAL;
     other_addr[2] = REG_STAT_ROUND;
     foreach (other_addr[index]) ahb_read(other_addr[index], other_kept[index]);
 
+    // register cuts
     cuts[0] = single_cut(1'b1, REG_ENTRY_FOLD, PATH_FOLD_WRITE, REG_NUM_VARS, PATH_IDLE_DATA);
     cuts[1] = single_cut(1'b0, REG_ENTRY_FOLD, CTRL_START, REG_CTRL, CTRL_START);
     cuts[2] = single_cut(1'b0, REG_ENTRY_FOLD, PATH_IDLE_DATA, REG_NUM_VARS, PATH_IDLE_DATA);
@@ -2674,22 +2818,192 @@ module zsc_tb;
     first_failed      = path_failed;
     cut_writes        = 0;
     cut_writes_landed = 0;
-    for (int fall = 0; fall < PATH_FALLS; fall++) begin
-      for (int phase = 0; phase < PATH_PHASES; phase++) begin
-        foreach (cuts[kind]) path_cut_trial(cuts[kind], fall, phase, status_kept);
+    foreach (PATH_FALL_PS[fall]) begin
+      fall_ps = PATH_FALL_PS[fall];
+      for (int phase = 0; phase < path_phase_count(fall_ps, register_phases); phase++) begin
+        foreach (cuts[kind])
+          path_cut_trial(cuts[kind], fall_ps, path_delta(fall_ps, phase, register_phases), PATH_FOLD, status_kept);
+      end
+    end
+    path_report("register", first_cut, first_failed);
+
+    // UCODE cuts
+    first_cut         = path_cuts;
+    first_failed      = path_failed;
+    cut_writes        = 0;
+    cut_writes_landed = 0;
+    foreach (PATH_FALL_PS[fall]) begin
+      fall_ps = PATH_FALL_PS[fall];
+      for (int phase = 0; phase < path_phase_count(fall_ps, ucode_phases); phase++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          word      = (PATH_FIRST_WORD + 37 * path_trial) % 512;
+          idle_word = (word + 8 * (1 + path_trial % 61) + 3) % 512;
+          data      = PATH_IDLE_DATA ^ 32'(path_trial << 12);
+          if (kind == 0)
+            cut = single_cut(1'b1, ucode_addr(word), CUT_WORD_DATA | 32'(path_trial), ucode_addr(idle_word), data);
+          else
+            cut = single_cut(1'b0, ucode_addr(word), data, ucode_addr(idle_word), data);
+          path_cut_trial(cut, fall_ps, path_delta(fall_ps, phase, ucode_phases), store_model[word], status_kept);
+          path_trial++;
+        end
+      end
+    end
+    path_report("ucode", first_cut, first_failed);
+
+    // whole store, and registers that no cut addressed
+    path_expect_store($sformatf("port ahb_: after the cuts at core_clk %0.3f ns", core_period_ns));
+    foreach (other_addr[index]) ahb_expect(other_addr[index], other_kept[index]);
+  endtask
+
+  // A cut while an instance waits for its challenge. A write that gets ERROR while BUSY must get
+  // no OKAY, and a register read or a STAT_ROUND write no ERROR. STATUS must not change, and the
+  // instance is lost if BUSY falls.
+  task automatic path_busy_trial(input cut_t cut, input int fall_ps, input int delta_ps, input logic [31:0] read_kept,
+                                 inout logic [31:0] status_kept, output bit lost);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    resp_t       resp;
+    string       label;
+    string       misses;
+
+    lost = 1'b0;
+    path_cut(cut, fall_ps, delta_ps, resp, rdata, label);
+    if (label == "") return;
+    label = {label, " during case n03"};
+
+    // response
+    misses = "";
+    if (cut.error && resp == RESP_OKAY) misses = {misses, "; OKAY response, expected ERROR while BUSY"};
+    if (!cut.error && resp == RESP_ERROR) misses = {misses, "; ERROR response"};
+    if (!cut.write && !cut.error && resp == RESP_OKAY && rdata != read_kept)
+      misses = {misses, $sformatf("; read data %h, expected %h", rdata, read_kept)};
+
+    // instance
+    ahb_read(REG_STATUS, status);
+    if (status != status_kept) begin
+      misses = {misses, $sformatf("; STATUS reads %h, expected %h", status, status_kept)};
+      status_kept = status;
+      lost        = !status[STATUS_BUSY];
+    end
+
+    path_expect_registers(cut, resp, 1'b1, misses);
+    path_count(label, misses);
+  endtask
+
+  // UCODE writes and reads, which get ERROR while BUSY, with the idle bus writing ABORT to CTRL; a
+  // write to ENTRY_FOLD, also ERROR, with the idle bus on STAT_ROUND; a STAT_ROUND write and an
+  // ENTRY_FOLD read with the idle bus writing ABORT. The instance of case n03 holds its first
+  // challenge, so BUSY stays high and the ports are drained, and an ABORT that landed would end it
+  // within a few cycles. The UCODE words, outside the program, are read back after the instance.
+  // An instance that ends early is started again for the cuts that remain.
+  task automatic path_busy_sweep(input int period_ps, input int phases);
+    cut_t        cut;
+    int          fall_list  [$];
+    int          delta_list [$];
+    int          kind_list  [$];
+    int          trial;
+    int          first_trial;
+    int          instances;
+    int          first_cut;
+    int          first_failed;
+    int          word;
+    int          spare;
+    bit          lost;
+    logic [31:0] status_kept;
+    logic [31:0] data;
+    logic [31:0] original [0:PATH_WATCHED-1];
+
+    set_core_period(period_ps);
+    foreach (PATH_FALL_PS[fall]) begin
+      for (int phase = 0; phase < path_phase_count(PATH_FALL_PS[fall], phases); phase++) begin
+        for (int kind = 0; kind < PATH_BUSY_KINDS; kind++) begin
+          fall_list.push_back(PATH_FALL_PS[fall]);
+          delta_list.push_back(path_delta(PATH_FALL_PS[fall], phase, phases));
+          kind_list.push_back(kind);
+        end
       end
     end
 
-    // registers that no cut addressed
-    foreach (other_addr[index]) ahb_expect(other_addr[index], other_kept[index]);
+    first_cut         = path_cuts;
+    first_failed      = path_failed;
+    cut_writes        = 0;
+    cut_writes_landed = 0;
+    spare             = 511 - ucode_last;
+    trial             = 0;
+    instances         = 0;
+    while (trial < kind_list.size()) begin
+      first_trial = trial;
+      instances++;
+      lost           = 1'b0;
+      challenge_hold = 1'b1;
+      fork
+        run_proof("n03");
+        begin
+          wait_start();
+          while (sb_words < 5 && !proof_stop) core_step();
+          wait_core(50);
+          ahb_read(REG_STATUS, status_kept);
+          if (status_kept != (32'(1 << STATUS_BUSY) | (32'd1 << 8))) begin
+            fail($sformatf("bench: STATUS = %h while case n03 waits for its first challenge, %s", status_kept,
+                           "expected BUSY in round 1"));
+            lost = 1'b1;
+          end
+          path_watched = 0;
+          path_watch(REG_NUM_VARS, case_n);
+          path_watch(REG_ENTRY_EVAL1, entry_image[0]);
+          path_watch(REG_ENTRY_EVAL, entry_image[1]);
+          path_watch(REG_ENTRY_FOLD, entry_image[2]);
+          path_watch(REG_STAT_ROUND, opt_stat_round);
+          for (int k = 0; k < path_watched; k++) original[k] = path_watch_kept[k];
 
-    note($sformatf("core_clk %0.3f ns: %0d cuts, %0d failed, %0d of %0d cut writes landed in their own register",
-                   core_period_ns, path_cuts - first_cut, path_failed - first_failed, cut_writes_landed, cut_writes));
-    $display("FIGURE path_cuts_%0dps %0d", period_ps, path_cuts - first_cut);
-    $display("FIGURE path_cuts_failed_%0dps %0d", period_ps, path_failed - first_failed);
-    if (path_failed != first_failed)
-      fail($sformatf("port ahb_: %0d of %0d cuts at core_clk %0.3f ns failed with the request path at %0.3f ns",
-                     path_failed - first_failed, path_cuts - first_cut, core_period_ns, PATH_DELAY_NS));
+          while (trial < kind_list.size() && !lost && !proof_stop) begin
+            word = ucode_last + 1 + (37 * trial) % spare;
+            case (kind_list[trial])
+              0: cut = error_cut(1'b1, ucode_addr(word), CUT_WORD_DATA | 32'(trial << 2) | CTRL_ABORT, REG_CTRL,
+                                 CTRL_ABORT);
+              1: cut = error_cut(1'b0, ucode_addr(word), CTRL_ABORT, REG_CTRL, CTRL_ABORT);
+              2: cut = error_cut(1'b1, REG_ENTRY_FOLD, PATH_FOLD_WRITE, REG_STAT_ROUND, PATH_IDLE_DATA);
+              3: cut = single_cut(1'b1, REG_STAT_ROUND, PATH_BUSY_ROUND, REG_CTRL, CTRL_ABORT);
+              default: cut = single_cut(1'b0, REG_ENTRY_FOLD, CTRL_ABORT, REG_CTRL, CTRL_ABORT);
+            endcase
+            path_busy_trial(cut, fall_list[trial], delta_list[trial], entry_image[2], status_kept, lost);
+            trial++;
+          end
+
+          challenge_hold = 1'b0;
+          if (lost) begin
+            sb_mode      = SB_LENIENT;
+            proof_result = PROOF_ABORTED;
+            proof_stop   = 1'b1;
+          end else begin
+            watch_busy(5 * case_n + 8, 16, "case n03 after the cuts while BUSY");
+          end
+        end
+      join
+      if (lost) begin
+        ahb_read(REG_STATUS, data);
+        if (data[STATUS_BUSY]) begin
+          ahb_write(REG_CTRL, CTRL_ABORT);
+          wait_status_idle(data);
+        end
+      end else begin
+        expect_done("n03");
+      end
+
+      // registers that changed while BUSY, once it has fallen
+      for (int k = 0; k < path_watched; k++) begin
+        ahb_read(path_watch_addr[k], data);
+        if (data != original[k]) ahb_write(path_watch_addr[k], original[k]);
+      end
+      if (trial == first_trial) begin
+        fail($sformatf("port ahb_: case n03 lost before a cut, %0d of %0d cuts while BUSY not run",
+                       kind_list.size() - trial, kind_list.size()));
+        break;
+      end
+    end
+    path_report("busy", first_cut, first_failed);
+    note($sformatf("%0d instances of case n03 for the cuts while BUSY", instances));
+    path_expect_store($sformatf("port ahb_: after the cuts while BUSY at core_clk %0.3f ns", core_period_ns));
   endtask
 `endif
 
@@ -2935,7 +3249,23 @@ module zsc_tb;
   task automatic test_fabric_reset_path();
     power_up(RESET_LONG, RESET_LONG);
     request_path_on();
-    foreach (PATH_PERIOD_PS[index]) path_sweep(PATH_PERIOD_PS[index]);
+
+    // whole store from the pattern, then the program
+    for (int k = 0; k < 512; k++) begin
+      store_model[k] = store_pattern(k);
+      ahb_write(ucode_addr(k), store_model[k]);
+    end
+    load_ucode();
+    for (int k = 0; k <= ucode_last; k++) store_model[k] = ucode_image[k];
+
+    foreach (PATH_PERIOD_PS[index])
+      path_sweep(PATH_PERIOD_PS[index], PATH_REGISTER_PHASES[index], PATH_UCODE_PHASES[index]);
+    path_busy_sweep(PATH_BUSY_PERIOD_PS, PATH_BUSY_PHASES);
+
+    $display("FIGURE path_store_words_changed %0d", path_words_changed);
+    if (path_failed > 0 || path_words_changed > 0)
+      fail($sformatf("port ahb_: %0d of %0d cuts failed and %0d UCODE words changed elsewhere, request path %0.3f ns",
+                     path_failed, path_cuts, path_words_changed, PATH_DELAY_NS));
   endtask
 `endif
 
@@ -3181,6 +3511,10 @@ module zsc_tb;
     request_rise_ns    = 0.0;
     path_cuts          = 0;
     path_failed        = 0;
+    path_words_changed = 0;
+    path_trial         = 0;
+    challenge_hold     = 1'b0;
+    path_watched       = 0;
 `endif
     core_edge_ns       = 0.0;
     fabric_edge_ns     = 0.0;

@@ -90,7 +90,7 @@ fi
 (cd "$root" && "$path_work/obj/zsc_tb" +test=fabric_reset_path +period_ns=0.909) > "$path_work/run.log" 2>&1
 status=$?
 last=$(grep -v '^- ' "$path_work/run.log" | tail -1)
-figures=$(grep -E '^FIGURE path_cuts' "$path_work/run.log" | sed -e 's/^FIGURE //' | tr '\n' ' ')
+figures=$(grep -E '^FIGURE path_' "$path_work/run.log" | sed -e 's/^FIGURE //' | tr '\n' ' ')
 if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$path_work/run.log"; then
   echo "PASS zsc_tb +test=fabric_reset_path $figures"
 else

@@ -35,10 +35,11 @@ The design is **not signed off** as a whole.
   the copy is taken from held fields at every clock ratio that
   specification 5.1 allows, with the request's path at the crossing's
   909 ps bound (specification 5.2). The top unit tests' run
-  fabric_reset_path puts that delay on the path and cuts 2,880 register
-  accesses at core_clk 1.75, 1.99 and 1.30 ns against the 2.0 ns
-  fabric_clk: none fails on the current RTL, and 21 and 108 fail at 1.75
-  and 1.99 ns on commit b9a3b82's.
+  fabric_reset_path puts that delay on the path and cuts 4,552 register
+  and microcode accesses, idle and while an instance runs, at core_clk
+  1.00 to 1.99 ns against the 2.0 ns fabric_clk: none fails on the
+  current RTL, and 97 fail on commit b9a3b82's slave (runs/runs.rst,
+  section 3.26).
 - Run 77 (commit 24ecaeb's RTL, without the copy; run 75 with the closing
   round of commit 3200fb1) is the last finished layout of the top. Its
   whole sign-off run passed slack (setup +2.4 ps at SS, hold +5.0, +8.0
@@ -93,7 +94,7 @@ own checks, as marked, on the same runs.
 |---|---|---|---|
 | Core clock at SS | 909 ps, no negative slack | lane +5.1 ps (run 35), zsc_eq +3.7 ps (run 47), top +2.4 ps (run 77; +9.9 ps in shift mode) | met |
 | Hold at SS, TT, FF | no negative slack | lane met (+0.8 ps at FF); zsc_eq met (+1.4 ps at FF); top +5.0, +8.0 and +0.7 ps (run 77) | met |
-| Testbench | every run passes | 16 of 16 on commit f9ed172 (sign-off's bench check); the top unit tests' fabric_reset_path run passes on the current RTL, 2,880 cuts | met |
+| Testbench | every run passes | 16 of 16 on commit f9ed172 (sign-off's bench check); the top unit tests' fabric_reset_path run passes on the current RTL, 4,552 cuts | met |
 | Coverage | 90% lines and branches | 99.875% lines, 98.965% branches, no exclusion (sign-off's coverage check on commit 4f33914) | met |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20 (sign-off's mutants check on commit 4f33914); both partitions pass | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
 | Round cycles (n = 11, round 2) | 32,000 for LANE_MULTS = 1 (about 16,000 for two multipliers, scaled inversely) | 27,359 (run 60's bench) | met |
