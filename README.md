@@ -62,7 +62,9 @@ The design is **not signed off** as a whole.
   the partitions' own tree skews over the architecture's 40 ps, the top's
   global-route overflow, `make signoff` and `make handoff` as whole recipes
   from a clean checkout (run 77's hand-off was made from its saved stages),
-  and Revision B.
+  and Revision B. The sign-off bench's twelve runs take 52 s together
+  (tb/run.sh on commit f828836, under load), above the 40 s that sign-off
+  asks for.
 
 RTL freeze was declared at commit fead92d. The only changes since are the
 AHB-Lite slave's mends for a fabric reset during an access: commit 3f7b77e,
