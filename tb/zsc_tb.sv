@@ -236,7 +236,8 @@ module zsc_tb;
     core_clk       = 1'b0;
     forever begin
       #((core_period_ps - core_period_ps / 2) / 1000.0);
-      core_clk = 1'b1;
+      core_clk     = 1'b1;
+      core_edge_ns = $realtime;
       #((core_period_ps / 2) / 1000.0);
       core_clk = 1'b0;
     end
@@ -350,6 +351,12 @@ module zsc_tb;
   longint        proof_cycles;
   int            start_write_cycles;
   int            proofs_done;
+
+  // output transfers seen at a core edge
+  event         tr_out_taken;
+  event         sout_taken;
+  word_t        tr_out_word;
+  beat_t        sout_beat;
 
   // port bookkeeping
   bit           sin_open;
@@ -865,7 +872,6 @@ module zsc_tb;
     bit quiet;
     bit grace;
     core_cycle++;
-    core_edge_ns = $realtime;
     quiet = !core_rst_n && core_reset_age >= GRACE;
     grace = !core_rst_n && core_reset_age < GRACE;
     core_reset_age = core_rst_n ? 0 : core_reset_age + 1;
@@ -878,10 +884,18 @@ module zsc_tb;
     end
 
     if (!grace) begin
-      if (sin_valid && sin_ready)       sin_transfer();
-      if (tr_in_valid && tr_in_ready)   tr_in_transfer();
-      if (tr_out_valid && tr_out_ready) tr_out_transfer(tr_out_data);
-      if (sout_valid && sout_ready)     sout_transfer(sout_data);
+      if (sin_valid && sin_ready)     sin_transfer();
+      if (tr_in_valid && tr_in_ready) tr_in_transfer();
+      if (tr_out_valid && tr_out_ready) begin
+        note_progress();
+        tr_out_word = tr_out_data;
+        -> tr_out_taken;
+      end
+      if (sout_valid && sout_ready) begin
+        note_progress();
+        sout_beat = sout_data;
+        -> sout_taken;
+      end
     end
 
     if (core_cycle - progress_cycle > PROGRESS_LIMIT) begin
@@ -890,17 +904,43 @@ module zsc_tb;
     end
   end
 
+  // The output checks run in blocks of their own, in the same time step, because the simulator
+  // clears the locals of every function that a block calls on each of the block's events.
+  always @(tr_out_taken) tr_out_transfer(tr_out_word);
+
+  always @(sout_taken) sout_transfer(sout_beat);
+
   // output back-pressure
+  task automatic drive_readies();
+    if (ports_forced) begin
+      sout_ready   <= 1'b1;
+      tr_out_ready <= 1'b1;
+    end else begin
+      sout_ready   <= !chance(sout_stall_pct);
+      tr_out_ready <= !tr_out_hold && !chance(tr_out_stall_pct);
+    end
+  endtask
+
+  // Without stalls the readies follow ports_forced and tr_out_hold alone, and the driver sleeps
+  // until one of them changes. A change between an edge and its drive point is driven at that
+  // drive point, and any other at the next one.
   initial begin : ready_driver
+    bit forced_driven;
+    bit hold_driven;
     forever begin
       @(posedge core_clk);
       #(DRIVE_NS);
-      if (ports_forced) begin
-        sout_ready   <= 1'b1;
-        tr_out_ready <= 1'b1;
-      end else begin
-        sout_ready   <= !chance(sout_stall_pct);
-        tr_out_ready <= !tr_out_hold && !chance(tr_out_stall_pct);
+      forced_driven = ports_forced;
+      hold_driven   = tr_out_hold;
+      drive_readies();
+      while (sout_stall_pct <= 0 && tr_out_stall_pct <= 0) begin
+        do @(ports_forced or tr_out_hold);
+        while (ports_forced == forced_driven && tr_out_hold == hold_driven);
+        if ($realtime - core_edge_ns > DRIVE_NS - 0.0005) break;
+        #(core_edge_ns + DRIVE_NS - $realtime);
+        forced_driven = ports_forced;
+        hold_driven   = tr_out_hold;
+        drive_readies();
       end
     end
   end
@@ -1032,6 +1072,29 @@ module zsc_tb;
   task automatic wait_fabric(input int cycles);
     repeat (cycles) @(posedge fabric_clk);
     #(DRIVE_NS);
+  endtask
+
+  // Ends at the drive point at which a loop of core_step calls would first see a condition that
+  // has just come true.
+  task automatic core_catch_up();
+    real since;
+    since = $realtime - core_edge_ns;
+    if (since < DRIVE_NS - 0.0005) #(DRIVE_NS - since);
+    else if (since > DRIVE_NS + 0.0005) core_step();
+  endtask
+
+  // The waits below end as a loop of core_step calls would, without a wakeup in every cycle.
+  task automatic wait_stop();
+    if (proof_stop) return;
+    @(posedge proof_stop);
+    core_catch_up();
+  endtask
+
+  task automatic wait_words(input int words);
+    if (sb_words >= words || proof_stop) return;
+    do @(sb_words or proof_stop);
+    while (sb_words < words && !proof_stop);
+    core_catch_up();
   endtask
 
   task automatic wait_start();
@@ -1478,14 +1541,14 @@ module zsc_tb;
     sin_open  <= 1'b0;
     sin_valid <= 1'b1;
     sin_data  <= junk_beat();
-    while (!proof_stop) core_step();
+    wait_stop();
   endtask
 
   task automatic tr_in_junk();
     tr_in_open  <= 1'b0;
     tr_in_valid <= 1'b1;
     tr_in_data  <= junk_word();
-    while (!proof_stop) core_step();
+    wait_stop();
   endtask
 
   task automatic drive_sin();
@@ -1508,7 +1571,11 @@ module zsc_tb;
       for (int m = case_n; m > STREAM_ABOVE; m--) begin
         if (round > 1) begin
           sin_valid <= 1'b0;
-          while (sout_count < sout_due && !proof_stop) core_step();
+          if (sout_count < sout_due && !proof_stop) begin
+            do @(sout_count or proof_stop);
+            while (sout_count < sout_due && !proof_stop);
+            core_catch_up();
+          end
           if (proof_stop) return;
         end
         repeat (2) begin
@@ -1537,7 +1604,7 @@ module zsc_tb;
     if (!expect_tau_zero) begin
       for (int round = 1; round <= case_n; round++) begin
         tr_in_valid <= 1'b0;
-        while (sb_words < 5 * round && !proof_stop) core_step();
+        wait_words(5 * round);
 `ifdef REQUEST_PATH_DELAY
         while (challenge_hold && !proof_stop) core_step();
 `endif
@@ -1693,7 +1760,11 @@ module zsc_tb;
     hooks_done = 1'b1;
 
     if (expect_tau_zero) begin
-      while (tr_in_count < case_n && !proof_stop) core_step();
+      if (tr_in_count < case_n && !proof_stop) begin
+        do @(tr_in_count or proof_stop);
+        while (tr_in_count < case_n && !proof_stop);
+        core_catch_up();
+      end
       if (proof_stop) return;
       wait_status_idle(status);
       if (proof_killed) return;
@@ -1702,7 +1773,7 @@ module zsc_tb;
       wait_core(300);
       proof_result = PROOF_TAU_ZERO;
     end else begin
-      while (sb_words < 5 * case_n + 8 && !proof_stop) core_step();
+      wait_words(5 * case_n + 8);
       if (proof_stop) return;
       wait_status_idle(status);
       if (proof_killed) return;
@@ -2236,7 +2307,7 @@ module zsc_tb;
         end
 
         // later round
-        while (sb_words < 5 && !proof_stop) core_step();
+        wait_words(5);
         wait_core(rand_range(0, 400));
         fabric_step();
         if (!proof_stop) cut_while_running(cut, offset, {label, ", after round 1"});
@@ -2279,7 +2350,11 @@ module zsc_tb;
             else cut = single_cut(write, write ? REG_STAT_ROUND : REG_STATUS, CUT_WRITE_ROUND, REG_CTRL, CTRL_ABORT);
             label = $sformatf("%s during case n11", cut_label(cut, k, -1));
             count++;
-            while (sin_count < count * beats / (cuts + 1) && !proof_stop) core_step();
+            if (sin_count < count * beats / (cuts + 1) && !proof_stop) begin
+              do @(sin_count or proof_stop);
+              while (sin_count < count * beats / (cuts + 1) && !proof_stop);
+              core_catch_up();
+            end
             fabric_step();
             if (proof_stop) continue;
             cut_while_running(cut, k, label);
