@@ -62,9 +62,7 @@ The design is **not signed off** as a whole.
   the partitions' own tree skews over the architecture's 40 ps, the top's
   global-route overflow, `make signoff` and `make handoff` as whole recipes
   from a clean checkout (run 77's hand-off was made from its saved stages),
-  and Revision B. The sign-off bench's twelve runs take 52 s together
-  (tb/run.sh on commit f828836, under load), above the 40 s that sign-off
-  asks for.
+  and Revision B.
 
 RTL freeze was declared at commit fead92d. The only changes since are the
 AHB-Lite slave's mends for a fabric reset during an access: commit 3f7b77e,
@@ -96,9 +94,9 @@ own checks, as marked, on the same runs.
 |---|---|---|---|
 | Core clock at SS | 909 ps, no negative slack | lane +5.1 ps (run 35), zsc_eq +3.7 ps (run 47), top +2.4 ps (run 77; +9.9 ps in shift mode) | met |
 | Hold at SS, TT, FF | no negative slack | lane met (+0.8 ps at FF); zsc_eq met (+1.4 ps at FF); top +5.0, +8.0 and +0.7 ps (run 77) | met |
-| Testbench | every run passes | 16 of 16 on commit f9ed172 (sign-off's bench check); the top unit tests' fabric_reset_path run passes on the current RTL, 4,552 cuts | met |
-| Coverage | 90% lines and branches | 99.875% lines, 98.965% branches, no exclusion (sign-off's coverage check on commit 4f33914) | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20 (sign-off's mutants check on commit 4f33914); both partitions pass | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
+| Testbench | every run passes | 16 of 16 on commit f2354de (sign-off's bench check; 35.2 s for the twelve runs by tb/run.sh); the top unit tests' fabric_reset_path run passes on the current RTL, 4,552 cuts | met |
+| Coverage | 90% lines and branches | 99.875% lines, 98.965% branches, no exclusion (sign-off's coverage check on commit f2354de) | met |
+| Mutants | 26 of 30, 14 of 20 in control | top 29/30 and 20/20 (sign-off's mutants check on commit f2354de); both partitions pass | met; the top's survivor (scan_en at a root gate's test enable) is listed in runs/runs.rst |
 | Round cycles (n = 11, round 2) | 32,000 for LANE_MULTS = 1 (about 16,000 for two multipliers, scaled inversely) | 27,359 (run 60's bench) | met |
 | Core skew, insertion | 100 and 595 ps flat | flat on runs 35, 47 and 60 (own check): 299.2 ps and 625.4 ps at SS, the core reset synchronizer at 326.1 ps; the levels' means within 37 ps; the partitions' trees 49.4 to 77.9 ps inside; sign-off's port skew 45.1 ps against 45.45 ps (run 60) | open |
 | IR drop | 0.5% per partition, 1.5% top | lane 0.24%, zsc_eq 0.27%; top 5.01% (VSS) and 3.63% (VDD) by sign-off with bump sites (run 60), at the partitions' single centre nodes; 2.30% and 2.12% by the own solve with the partitions' currents on their vias. On the new grid (run 64 with commit 701725c, first ECO round, not closed): 2.95% and 2.64% by sign-off's check, 1.33% and 1.29% by the own solve | met at the partitions; the top's grid meets its share by the own solve on run 64, which is not closed |
