@@ -51,7 +51,9 @@ The design is **not signed off** as a whole.
   72's figures on the machine after that, and run 79 (zsc_eq) did not
   finish. The build machine was replaced once more, so runs 80 (zsc_lane)
   and 81 (zsc_eq) rebuild the partitions from commit b9a3b82 (runs/runs.rst,
-  section 3.26), and the top with both mends (run 82) waits for their
+  section 3.26). Run 80's flow repeated run 72's zsc_lane_ss.lib, and its
+  whole sign-off run had not ended at these records. Run 81 was in its
+  first ECO round, and the top with both mends (run 82) waits for their
   views.
 - Run 60 (on the RTL before commit 3f7b77e) is the top whose whole
   sign-off run ended SIGNOFF OPEN on the IR 'tool:' row; it lacks both RTL
