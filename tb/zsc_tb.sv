@@ -2647,6 +2647,24 @@ module zsc_tb;
     path_watched++;
   endtask
 
+  // One word read back after a cut. Only the cut write's own word may take its data, and must have
+  // if the write completed. Any other change is a stray one.
+  task automatic path_judge(input string name, input logic [31:0] data, input logic [31:0] kept, input bit own,
+                            input logic [31:0] wdata, input resp_t resp, inout string misses, output bit stray);
+    stray = 1'b0;
+    if (own && resp != RESP_OKAY) begin
+      cut_writes++;
+      if (data == wdata) cut_writes_landed++;
+    end
+    if (own && resp == RESP_OKAY) begin
+      if (data != wdata)
+        misses = {misses, $sformatf("; %s reads %h, expected the completed write's %h", name, data, wdata)};
+    end else if (data != kept && !(own && data == wdata)) begin
+      misses = {misses, $sformatf("; %s reads %h, expected %h", name, data, kept)};
+      stray  = 1'b1;
+    end
+  endtask
+
   // Only the cut write's own register may take the cut write's data, and must have if the write
   // completed. A write that gets ERROR while BUSY has no effect, cut or not. A changed register is
   // written back. While BUSY only STAT_ROUND takes a write, so another changed register is then
@@ -2655,20 +2673,12 @@ module zsc_tb;
     logic [31:0] data;
     logic [11:0] addr;
     bit          own;
+    bit          stray;
     for (int k = 0; k < path_watched; k++) begin
       addr = path_watch_addr[k];
       ahb_read(addr, data);
       own = cut.write && !cut.error && cut.addr == addr;
-      if (own && resp != RESP_OKAY) begin
-        cut_writes++;
-        if (data == cut.wdata) cut_writes_landed++;
-      end
-      if (own && resp == RESP_OKAY) begin
-        if (data != cut.wdata)
-          misses = {misses, $sformatf("; 0x%03h reads %h, expected the completed write's %h", addr, data, cut.wdata)};
-      end else if (data != path_watch_kept[k] && !(own && data == cut.wdata)) begin
-        misses = {misses, $sformatf("; 0x%03h reads %h, expected %h", addr, data, path_watch_kept[k])};
-      end
+      path_judge($sformatf("0x%03h", addr), data, path_watch_kept[k], own, cut.wdata, resp, misses, stray);
       if (data != path_watch_kept[k]) begin
         if (!busy || addr == REG_STAT_ROUND) ahb_write(addr, path_watch_kept[k]);
         else path_watch_kept[k] = data;
@@ -2684,23 +2694,14 @@ module zsc_tb;
     logic [31:0] data;
     int          word;
     bit          own;
+    bit          stray;
     changed = 0;
     for (int k = 0; k < 8; k++) begin
       word = 8 * line + k;
       own  = cut.write && !cut.error && cut.addr == ucode_addr(word);
       ahb_read(ucode_addr(word), data);
-      if (own && resp != RESP_OKAY) begin
-        cut_writes++;
-        if (data == cut.wdata) cut_writes_landed++;
-      end
-      if (own && resp == RESP_OKAY) begin
-        if (data != cut.wdata)
-          misses = {misses, $sformatf("; word %0d reads %h, expected the completed write's %h", word, data,
-                                      cut.wdata)};
-      end else if (data != store_model[word] && !(own && data == cut.wdata)) begin
-        misses = {misses, $sformatf("; word %0d reads %h, expected %h", word, data, store_model[word])};
-        changed++;
-      end
+      path_judge($sformatf("word %0d", word), data, store_model[word], own, cut.wdata, resp, misses, stray);
+      if (stray) changed++;
       if (data != store_model[word]) ahb_write(ucode_addr(word), store_model[word]);
     end
   endtask
